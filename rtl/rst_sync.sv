@@ -1,0 +1,29 @@
+// =============================================================================
+// rst_sync.sv
+// Reset synchronizer, asynchronous assertion
+// =============================================================================
+
+module rst_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic scan_mode,
+  output logic rst_out_n
+);
+
+  logic stage_first;
+  logic stage_second;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage_first  <= 1'b0;
+      stage_second <= 1'b0;
+    end else begin
+      stage_first  <= 1'b1;
+      stage_second <= stage_first;
+    end
+  end
+
+  // Shift mode takes the port reset around both flops
+  assign rst_out_n = scan_mode ? rst_in_n : stage_second;
+
+endmodule
