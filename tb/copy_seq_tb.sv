@@ -1,0 +1,1891 @@
+// =============================================================================
+// copy_seq_tb.sv
+// Self-checking top-level testbench of the copy sequencer
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module copy_seq_tb;
+
+  import copy_seq_pkg::*;
+  import copy_ref_pkg::*;
+  import copy_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------------------
+
+  logic  clk_core   = 1'b0;
+  logic  clk_fe     = 1'b0;
+  logic  rst_core_n;
+  logic  rst_fe_n;
+  real   core_period_ns;
+  real   fe_period_ns;
+
+  // Both resets fall just after time 0, so that the asynchronous clears see
+  // an edge whatever value the simulator starts them with
+  initial begin
+    rst_core_n = 1'b1;
+    rst_fe_n   = 1'b1;
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_fe_n   = 1'b0;
+  end
+
+  initial begin
+    core_period_ns = 0.86956;
+    fe_period_ns   = 1.25;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    fork
+      forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+      forever #(fe_period_ns / 2.0) clk_fe = ~clk_fe;
+    join_none
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  always @(posedge clk_fe) begin
+    fe_cycle <= fe_cycle + 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ports
+  // ---------------------------------------------------------------------------
+
+  logic                    m_axi_arvalid;
+  logic                    m_axi_arready;
+  logic [ADDR_W-1:0]       m_axi_araddr;
+  logic [AXI_ID_W-1:0]     m_axi_arid;
+  logic [7:0]              m_axi_arlen;
+  logic [2:0]              m_axi_arsize;
+  logic [1:0]              m_axi_arburst;
+  logic                    m_axi_rvalid;
+  logic                    m_axi_rready;
+  logic [511:0]            m_axi_rdata;
+  logic [AXI_ID_W-1:0]     m_axi_rid;
+  logic [1:0]              m_axi_rresp;
+  logic                    m_axi_rlast;
+  logic                    m_axi_awvalid;
+  logic                    m_axi_awready;
+  logic [ADDR_W-1:0]       m_axi_awaddr;
+  logic [AXI_ID_W-1:0]     m_axi_awid;
+  logic [7:0]              m_axi_awlen;
+  logic [2:0]              m_axi_awsize;
+  logic [1:0]              m_axi_awburst;
+  logic                    m_axi_wvalid;
+  logic                    m_axi_wready;
+  logic [511:0]            m_axi_wdata;
+  logic [63:0]             m_axi_wstrb;
+  logic                    m_axi_wlast;
+  logic                    m_axi_bvalid;
+  logic                    m_axi_bready;
+  logic [AXI_ID_W-1:0]     m_axi_bid;
+  logic [1:0]              m_axi_bresp;
+  logic                    mmu_flt_valid;
+  logic                    mmu_flt_ready;
+  logic [63:0]             mmu_flt_data;
+  logic                    mmu_rpl_valid;
+  logic                    mmu_rpl_ready;
+  logic [63:0]             mmu_rpl_data;
+  logic                    cmd_valid;
+  logic                    cmd_ready;
+  logic [127:0]            cmd_data;
+  logic                    ntf_valid;
+  logic                    ntf_ready;
+  logic [63:0]             ntf_data;
+  logic                    scan_en   = 1'b0;
+  logic                    scan_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0]  scan_in   = '0;
+  logic [SCAN_CHAINS-1:0]  scan_out;
+
+  logic                    rec_fire;
+  logic [63:0]             rec_data;
+  longint                  rec_stamp;
+  logic                    ntf_quiet;
+  logic [15:0]             poll_gap_now = POLL_GAP_RESET;
+
+  // ---------------------------------------------------------------------------
+  // Design and models
+  // ---------------------------------------------------------------------------
+
+  copy_seq dut (
+    .clk_core      (clk_core),
+    .clk_fe        (clk_fe),
+    .rst_core_n    (rst_core_n),
+    .rst_fe_n      (rst_fe_n),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rid     (m_axi_rid),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awid    (m_axi_awid),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_awsize  (m_axi_awsize),
+    .m_axi_awburst (m_axi_awburst),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_bid     (m_axi_bid),
+    .m_axi_bresp   (m_axi_bresp),
+    .mmu_flt_valid (mmu_flt_valid),
+    .mmu_flt_ready (mmu_flt_ready),
+    .mmu_flt_data  (mmu_flt_data),
+    .mmu_rpl_valid (mmu_rpl_valid),
+    .mmu_rpl_ready (mmu_rpl_ready),
+    .mmu_rpl_data  (mmu_rpl_data),
+    .cmd_valid     (cmd_valid),
+    .cmd_ready     (cmd_ready),
+    .cmd_data      (cmd_data),
+    .ntf_valid     (ntf_valid),
+    .ntf_ready     (ntf_ready),
+    .ntf_data      (ntf_data),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  axi_mem u_mem (
+    .clk      (clk_core),
+    .rst_n    (rst_core_n),
+    .arvalid  (m_axi_arvalid),
+    .arready  (m_axi_arready),
+    .araddr   (m_axi_araddr),
+    .arid     (m_axi_arid),
+    .arlen    (m_axi_arlen),
+    .arsize   (m_axi_arsize),
+    .arburst  (m_axi_arburst),
+    .rvalid   (m_axi_rvalid),
+    .rready   (m_axi_rready),
+    .rdata    (m_axi_rdata),
+    .rid      (m_axi_rid),
+    .rresp    (m_axi_rresp),
+    .rlast    (m_axi_rlast),
+    .awvalid  (m_axi_awvalid),
+    .awready  (m_axi_awready),
+    .awaddr   (m_axi_awaddr),
+    .awid     (m_axi_awid),
+    .awlen    (m_axi_awlen),
+    .awsize   (m_axi_awsize),
+    .awburst  (m_axi_awburst),
+    .wvalid   (m_axi_wvalid),
+    .wready   (m_axi_wready),
+    .wdata    (m_axi_wdata),
+    .wstrb    (m_axi_wstrb),
+    .wlast    (m_axi_wlast),
+    .bvalid   (m_axi_bvalid),
+    .bready   (m_axi_bready),
+    .bid      (m_axi_bid),
+    .bresp    (m_axi_bresp)
+  );
+
+  mmu_model u_mmu (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .flt_valid (mmu_flt_valid),
+    .flt_ready (mmu_flt_ready),
+    .flt_data  (mmu_flt_data),
+    .rpl_valid (mmu_rpl_valid),
+    .rpl_ready (mmu_rpl_ready),
+    .rpl_data  (mmu_rpl_data)
+  );
+
+  notify_monitor u_ntf (
+    .clk       (clk_fe),
+    .rst_n     (rst_fe_n),
+    .quiet     (ntf_quiet),
+    .ntf_valid (ntf_valid),
+    .ntf_ready (ntf_ready),
+    .ntf_data  (ntf_data),
+    .rec_fire  (rec_fire),
+    .rec_data  (rec_data),
+    .rec_stamp (rec_stamp)
+  );
+
+  host_link u_host (
+    .clk       (clk_fe),
+    .rst_n     (rst_fe_n),
+    .cmd_valid (cmd_valid),
+    .cmd_ready (cmd_ready),
+    .cmd_data  (cmd_data),
+    .rec_fire  (rec_fire),
+    .rec_data  (rec_data),
+    .rec_stamp (rec_stamp)
+  );
+
+  scoreboard u_sb (
+    .clk      (clk_core),
+    .rst_n    (rst_core_n),
+    .poll_gap (poll_gap_now),
+    .arvalid  (m_axi_arvalid),
+    .arready  (m_axi_arready),
+    .araddr   (m_axi_araddr),
+    .arid     (m_axi_arid),
+    .rvalid   (m_axi_rvalid),
+    .rready   (m_axi_rready),
+    .rdata    (m_axi_rdata),
+    .rid      (m_axi_rid),
+    .rresp    (m_axi_rresp),
+    .awvalid  (m_axi_awvalid),
+    .awready  (m_axi_awready),
+    .awaddr   (m_axi_awaddr),
+    .awid     (m_axi_awid),
+    .wvalid   (m_axi_wvalid),
+    .wready   (m_axi_wready),
+    .wdata    (m_axi_wdata),
+    .wstrb    (m_axi_wstrb),
+    .bvalid   (m_axi_bvalid),
+    .bready   (m_axi_bready),
+    .bid      (m_axi_bid),
+    .bresp    (m_axi_bresp),
+    .fe_clk   (clk_fe),
+    .rec_fire (rec_fire),
+    .rec_data (rec_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Ports in reset
+  // ---------------------------------------------------------------------------
+
+  // No valid or ready of the memory and MMU ports is high while rst_core_n
+  // is low, from the falling edge on, and their ready outputs rise between
+  // the third and the 16th clock edge after it rises. cmd_ready and
+  // ntf_valid follow rst_fe_n at once. cmd_ready follows rst_core_n within
+  // three clk_fe edges, and during a core reset ntf_valid may only hold a
+  // record that was already offered.
+  logic core_ports_live;
+  logic core_readys;
+  logic fe_ports_live;
+  int   core_low_fe_edges;
+  int   core_high_cycles;
+  int   core_up_edges;
+  int   fe_high_cycles;
+  logic ntf_valid_q;
+  logic ntf_taken_q;
+
+  assign core_ports_live = m_axi_arvalid | m_axi_awvalid | m_axi_wvalid | m_axi_rready | m_axi_bready
+                         | mmu_flt_valid | mmu_rpl_ready;
+  assign core_readys     = m_axi_rready & m_axi_bready & mmu_rpl_ready;
+  assign fe_ports_live   = cmd_ready | ntf_valid;
+
+  // The checks start after the first clock edges, because the reset nets
+  // inside may start low and see no falling edge at power-on.
+  int core_edges_seen = 0;
+  int fe_edges_seen   = 0;
+
+  always @(posedge clk_core) begin
+    if (core_edges_seen < 3) begin
+      core_edges_seen <= core_edges_seen + 1;
+    end
+  end
+
+  always @(posedge clk_fe) begin
+    if (fe_edges_seen < 3) begin
+      fe_edges_seen <= fe_edges_seen + 1;
+    end
+  end
+
+  always @(negedge rst_core_n) begin
+    #0.001;
+    if (core_edges_seen >= 3 && core_ports_live !== 1'b0) begin
+      bench_fail("a memory or MMU port valid or ready is high after rst_core_n falls");
+    end
+  end
+
+  always @(negedge rst_fe_n) begin
+    #0.001;
+    if (fe_edges_seen >= 3 && fe_ports_live !== 1'b0) begin
+      bench_fail("cmd_ready or ntf_valid is high after rst_fe_n falls");
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_up_edges <= 0;
+      if (core_edges_seen >= 3 && core_ports_live !== 1'b0) begin
+        bench_fail("a memory or MMU port valid or ready is high while rst_core_n is low");
+      end
+    end
+    else begin
+      if (core_up_edges < 100) begin
+        core_up_edges <= core_up_edges + 1;
+      end
+      if (core_up_edges < 3 && (m_axi_rready | m_axi_bready | mmu_rpl_ready) !== 1'b0) begin
+        bench_fail($sformatf("a memory or MMU ready is high at clock edge %0d after rst_core_n rises", core_up_edges + 1));
+      end
+      if (core_up_edges == 16 && core_readys !== 1'b1) begin
+        bench_fail("the memory and MMU readys have not risen 16 clock edges after rst_core_n rises");
+      end
+    end
+  end
+
+  always @(posedge clk_fe) begin
+    if (!rst_core_n) begin
+      core_low_fe_edges <= core_low_fe_edges + 1;
+    end
+    else begin
+      core_low_fe_edges <= 0;
+    end
+    ntf_valid_q <= ntf_valid;
+    if (fe_edges_seen >= 3 && !rst_fe_n && fe_ports_live !== 1'b0) begin
+      bench_fail("cmd_ready or ntf_valid is high while rst_fe_n is low");
+    end
+    if (core_low_fe_edges >= 3 && cmd_ready !== 1'b0) begin
+      bench_fail("cmd_ready is high three clk_fe edges into a core reset");
+    end
+    // a record offered up to the third edge of a core reset may still go
+    // ahead of the restart records
+    ntf_taken_q <= ntf_valid && ntf_ready;
+    if (!rst_core_n && rst_fe_n && ntf_valid && (!ntf_valid_q || ntf_taken_q)) begin
+      if (core_low_fe_edges < 3) begin
+        early_records.push_back(ntf_data);
+      end
+      else begin
+        bench_fail($sformatf("notify record %h offered during a core reset", ntf_data));
+      end
+    end
+  end
+
+  initial begin
+    core_low_fe_edges = 0;
+    core_high_cycles  = 0;
+    core_up_edges     = 100;
+    fe_high_cycles    = 0;
+    ntf_valid_q       = 0;
+    ntf_taken_q       = 0;
+  end
+
+  assign ntf_quiet = 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // Unknown control outputs
+  // ---------------------------------------------------------------------------
+
+  // Only the four-state simulator can see X or Z here.
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_high_cycles <= 0;
+    end
+    else if (core_high_cycles < 1000) begin
+      core_high_cycles <= core_high_cycles + 1;
+    end
+    if (core_high_cycles >= 4) begin
+      if ($isunknown({m_axi_arvalid, m_axi_rready, m_axi_awvalid, m_axi_wvalid, m_axi_bready,
+                      mmu_flt_valid, mmu_rpl_ready})) begin
+        bench_fail($sformatf("unknown control output on the memory or MMU port: arvalid %b rready %b awvalid %b wvalid %b bready %b flt_valid %b rpl_ready %b",
+                             m_axi_arvalid, m_axi_rready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, mmu_flt_valid, mmu_rpl_ready));
+      end
+      if ($isunknown(scan_out)) begin
+        bench_fail($sformatf("unknown scan_out %b", scan_out));
+      end
+    end
+  end
+
+  always @(posedge clk_fe) begin
+    if (!rst_fe_n) begin
+      fe_high_cycles <= 0;
+    end
+    else if (fe_high_cycles < 1000) begin
+      fe_high_cycles <= fe_high_cycles + 1;
+    end
+    if (fe_high_cycles >= 4) begin
+      if ($isunknown({cmd_ready, ntf_valid})) begin
+        bench_fail($sformatf("unknown control output on the link: cmd_ready %b ntf_valid %b", cmd_ready, ntf_valid));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Watchdog and end of run
+  // ---------------------------------------------------------------------------
+
+  longint watchdog_cycles = 200000;
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk_core) begin
+    if (core_cycle > watchdog_cycles) begin
+      bench_fail($sformatf("watchdog: the run exceeded %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+    if (errors >= max_errors) begin
+      finish_run();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Building copies
+  // ---------------------------------------------------------------------------
+
+  longint payload_seq = 0;
+
+  function automatic longint source_base(int s);
+    return 64'h0000_1000_0000 + longint'(s) * 64'h0000_0100_0000;
+  endfunction
+
+  function automatic longint dest_base(int s);
+    return 64'h0000_4000_0000 + longint'(s) * 64'h0000_0100_0000;
+  endfunction
+
+  function automatic longint sem_addr(int s, int n);
+    return 64'h0000_7000_0000 + longint'(s) * 64'h1000 + longint'(n) * 64'h40;
+  endfunction
+
+  function automatic copy_t plain(int s, longint src, longint dst, int len);
+    copy_t c;
+    c.stream      = s;
+    c.tag         = 0;
+    c.src         = src;
+    c.dst         = dst;
+    c.row_len     = len;
+    c.rows        = 1;
+    c.src_pitch   = len;
+    c.dst_pitch   = len;
+    c.acq_en      = 0;
+    c.acq_op      = 0;
+    c.acq_addr    = 0;
+    c.acq_value   = 0;
+    c.rel_en      = 0;
+    c.rel_addr    = 0;
+    c.rel_payload = 0;
+    return c;
+  endfunction
+
+  function automatic copy_t pitched(int s, longint src, longint dst, int len, int rows, int sp, int dp);
+    copy_t c;
+    c = plain(s, src, dst, len);
+    c.rows      = rows;
+    c.src_pitch = sp;
+    c.dst_pitch = dp;
+    return c;
+  endfunction
+
+  function automatic copy_t released(copy_t c, longint addr);
+    payload_seq = payload_seq + 1;
+    c.rel_en      = 1;
+    c.rel_addr    = addr;
+    c.rel_payload = 64'hc0de_0000_0000_0000 | (longint'(c.stream) << 40) | payload_seq;
+    return c;
+  endfunction
+
+  function automatic copy_t acquired(copy_t c, longint addr, int op, bit [63:0] value);
+    c.acq_en    = 1;
+    c.acq_addr  = addr;
+    c.acq_op    = op;
+    c.acq_value = value;
+    return c;
+  endfunction
+
+  function automatic int add(copy_t c);
+    int k;
+    k = add_copy(c);
+    cp_pos[k] = stream_list[c.stream].size() - 1;
+    return k;
+  endfunction
+
+  function automatic int send(copy_t c);
+    int k;
+    k = add(c);
+    u_host.push_copy(k);
+    return k;
+  endfunction
+
+  // A semaphore set by the bench, in memory and in the reference image
+  function automatic void set_sem(longint addr, bit [63:0] value);
+    mem_set_word(addr, value);
+    set_word(addr, value);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Waiting
+  // ---------------------------------------------------------------------------
+
+  function automatic bit all_done();
+    for (int k = 0; k < copies.size(); k++) begin
+      if (!cp_done[k] && !cp_dropped[k]) begin
+        return 0;
+      end
+    end
+    return u_host.idle();
+  endfunction
+
+  function automatic string open_copies();
+    string text;
+    int    n;
+    text = "";
+    n = 0;
+    for (int k = 0; k < copies.size() && n < 6; k++) begin
+      if (!cp_done[k] && !cp_dropped[k]) begin
+        text = {text, $sformatf(" [stream %0d tag %0d sent %0d acquire %0d]", copies[k].stream, copies[k].tag, cp_sends[k], cp_acq_passed[k])};
+        n++;
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic wait_done(int limit, string what);
+    longint start;
+    start = core_cycle;
+    while (!all_done()) begin
+      @(posedge clk_core);
+      if (core_cycle - start > limit) begin
+        bench_fail($sformatf("%s: copies open after %0d cycles (%0d lines read, %0d written, %0d releases):%s",
+                             what, limit, n_read_lines, n_write_ok, n_releases, open_copies()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_copy(int k, int limit);
+    longint start;
+    start = core_cycle;
+    while (!cp_done[k]) begin
+      @(posedge clk_core);
+      if (core_cycle - start > limit) begin
+        bench_fail($sformatf("stream %0d tag %0d open after %0d cycles (%0d lines read, %0d written, %0d releases):%s",
+                             copies[k].stream, copies[k].tag, limit, n_read_lines, n_write_ok, n_releases, open_copies()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic wait_host(int limit);
+    longint start;
+    start = core_cycle;
+    while (!u_host.idle()) begin
+      @(posedge clk_core);
+      if (core_cycle - start > limit) begin
+        bench_fail("the link took no packet for too long");
+        finish_run();
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Configuration
+  // ---------------------------------------------------------------------------
+
+  task automatic read_reg(logic [7:0] index, output bit [31:0] data);
+    longint start;
+    u_host.push_read(index);
+    start = core_cycle;
+    while (rb_index.size() == 0) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 4000) begin
+        bench_fail($sformatf("no read-back of register %0d", index));
+        finish_run();
+      end
+    end
+    if (rb_index[0] != int'(index)) begin
+      bench_fail($sformatf("read-back of register %0d, register %0d was read", rb_index[0], index));
+    end
+    data = rb_data[0];
+    void'(rb_index.pop_front());
+    void'(rb_data.pop_front());
+  endtask
+
+  task automatic expect_reg(logic [7:0] index, bit [31:0] value, string what);
+    bit [31:0] data;
+    read_reg(index, data);
+    if (data != value) begin
+      bench_fail($sformatf("%s: register %0d reads %h, expected %h", what, index, data, value));
+    end
+  endtask
+
+  task automatic write_reg(logic [7:0] index, bit [31:0] data);
+    u_host.push_write(index, data);
+  endtask
+
+  // Clears the stream's error once every copy that left its queue has
+  // completed, so that no copy retires around the clear.
+  task automatic clear_error_when_drained(int s, int limit);
+    longint start;
+    bit     drained;
+    start = core_cycle;
+    drained = 0;
+    while (!drained) begin
+      int exited;
+      int completed;
+      int sent;
+      sent = 0;
+      completed = 0;
+      for (int i = 0; i < stream_list[s].size(); i++) begin
+        int k;
+        k = stream_list[s][i];
+        if (cp_sends[k] > 0 && !cp_dropped[k]) begin
+          sent++;
+        end
+        if (cp_done[k]) begin
+          completed++;
+        end
+      end
+      exited = sent - (QUEUE_DEPTH - credits[s]);
+      drained = err_active[s] && completed >= exited;
+      @(posedge clk_core);
+      if (core_cycle - start > limit) begin
+        bench_fail($sformatf("stream %0d did not stop or drain after its error", s));
+        finish_run();
+      end
+    end
+    err_active[s] = 0;
+    write_reg(REG_ERR_STATUS, (32'd1 << s) | (32'd1 << (8 + s)));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  longint axi_handshakes;
+
+  always @(posedge clk_core) begin
+    if ((m_axi_arvalid && m_axi_arready) || (m_axi_awvalid && m_axi_awready) || (m_axi_rvalid && m_axi_rready) || (m_axi_bvalid && m_axi_bready)) begin
+      axi_handshakes <= axi_handshakes + 1;
+    end
+  end
+
+  initial begin
+    axi_handshakes = 0;
+  end
+
+  // Restart records are due from every stream after a reset. A core reset
+  // abandons every transfer on the memory and MMU ports, and every copy that
+  // has not retired runs again.
+  task automatic begin_reset(int kind);
+    for (int s = 0; s < N_STREAMS; s++) begin
+      restart_due[s] = 1;
+    end
+    restart_kind         = kind;
+    restarts_since_reset = 0;
+    early_records.delete();
+    reset_stamp          = fe_cycle;
+    $display("reset of %s at cycle %0d", (kind == 1) ? "clk_core" : "clk_fe", core_cycle);
+    if (kind == 1) begin
+      for (int i = 0; i < N_WTAB; i++) begin
+        hold_state[i] = HOLD_NONE;
+      end
+      for (int k = 0; k < copies.size(); k++) begin
+        if (!cp_done[k]) begin
+          cp_acq_passed[k] = 0;
+          cp_data_err[k]   = 0;
+          cp_rel_err[k]    = 0;
+        end
+      end
+      for (int s = 0; s < N_STREAMS; s++) begin
+        err_active[s] = 0;
+      end
+    end
+  endtask
+
+  task automatic core_reset(int cycles, real skew_ns);
+    #(skew_ns);
+    begin_reset(1);
+    rst_core_n = 1'b0;
+    if (ntf_valid) begin
+      early_records.push_back(ntf_data);
+    end
+    wait_cycles(cycles);
+    #(skew_ns);
+
+    // the host and the MMU each offer a transfer in the first cycle after
+    u_host.push_read_first(REG_ID);
+    rpl_spurious = 1;
+    rst_core_n = 1'b1;
+    $display("end of the clk_core reset at cycle %0d", core_cycle);
+  endtask
+
+  task automatic fe_reset(int cycles, real skew_ns, output longint handshakes_during);
+    longint count_before;
+    #(skew_ns);
+    begin_reset(2);
+    rst_fe_n = 1'b0;
+    count_before = axi_handshakes;
+    repeat (cycles) @(posedge clk_fe);
+    u_host.push_read_first(REG_ID);
+    #(skew_ns);
+    handshakes_during = axi_handshakes - count_before;
+    rst_fe_n = 1'b1;
+  endtask
+
+  task automatic wait_restarts(int limit);
+    longint start;
+    bit     due;
+    start = core_cycle;
+    due = 1;
+    while (due) begin
+      due = 0;
+      for (int s = 0; s < N_STREAMS; s++) begin
+        due = due | restart_due[s];
+      end
+      @(posedge clk_core);
+      if (core_cycle - start > limit) begin
+        bench_fail("restart records missing after a reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic expect_readback_id(int limit, string what);
+    longint start;
+    start = core_cycle;
+    while (rb_index.size() == 0) begin
+      @(posedge clk_core);
+      if (core_cycle - start > limit) begin
+        bench_fail($sformatf("%s: the access right after the reset got no read-back", what));
+        finish_run();
+      end
+    end
+    if (rb_index[0] != int'(REG_ID) || rb_data[0] != BLOCK_ID) begin
+      bench_fail($sformatf("%s: read-back of register %0d gives %h, expected the block ID", what, rb_index[0], rb_data[0]));
+    end
+    void'(rb_index.pop_front());
+    void'(rb_data.pop_front());
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // End-of-run checks
+  // ---------------------------------------------------------------------------
+
+  task automatic check_image();
+    int     bad;
+    int     lines;
+    longint line;
+    bad = 0;
+    lines = 0;
+    if (mem.first(line)) begin
+      do begin
+        line_t   got;
+        line_t   want;
+        strobe_t skip;
+        got  = mem[line];
+        want = image_line(line);
+        skip = free_mask.exists(line) ? free_mask[line] : '0;
+        lines++;
+        for (int i = 0; i < 64; i++) begin
+          if (!skip[i] && got[8*i +: 8] != want[8*i +: 8]) begin
+            if (bad < 4) begin
+              bench_fail($sformatf("memory byte %h is %h, expected %h%s", line * 64 + i, got[8*i +: 8], want[8*i +: 8],
+                                   is_dst(line * 64 + i) ? "" : " (outside every destination)"));
+            end
+            bad++;
+          end
+        end
+      end while (mem.next(line));
+    end
+    if (image.first(line)) begin
+      do begin
+        if (!mem.exists(line)) begin
+          line_t   want;
+          line_t   got;
+          strobe_t skip;
+          want = image[line];
+          got  = init_line(line);
+          skip = free_mask.exists(line) ? free_mask[line] : '0;
+          for (int i = 0; i < 64; i++) begin
+            if (!skip[i] && got[8*i +: 8] != want[8*i +: 8]) begin
+              if (bad < 4) begin
+                bench_fail($sformatf("memory byte %h was never written, expected %h", line * 64 + i, want[8*i +: 8]));
+              end
+              bad++;
+            end
+          end
+        end
+      end while (image.next(line));
+    end
+    if (bad > 0) begin
+      bench_fail($sformatf("%0d bytes of the memory image differ from the reference", bad));
+    end
+    $display("image: %0d lines written, %0d bytes differ", lines, bad);
+  endtask
+
+  task automatic final_checks();
+    longint start;
+    bit     settled;
+    wait_done(20000, "end of run");
+    // credits come back after the last completion
+    start = core_cycle;
+    settled = 0;
+    while (!settled && core_cycle - start < 3000) begin
+      settled = 1;
+      for (int s = 0; s < N_STREAMS; s++) begin
+        settled = settled && credits[s] == QUEUE_DEPTH;
+      end
+      @(posedge clk_core);
+    end
+    for (int s = 0; s < N_STREAMS; s++) begin
+      if (credits[s] != QUEUE_DEPTH) begin
+        bench_fail($sformatf("stream %0d ends with %0d credits", s, credits[s]));
+      end
+      if (restart_due[s]) begin
+        bench_fail($sformatf("no restart record for stream %0d", s));
+      end
+    end
+    for (int i = 0; i < N_WTAB; i++) begin
+      if (hold_state[i] != HOLD_NONE) begin
+        bench_fail($sformatf("faulted write ID %0d to line %h never completed", i, hold_line[i]));
+      end
+    end
+    if (n_fault_records != n_faults) begin
+      bench_fail($sformatf("%0d faulted writes gave %0d fault records", n_faults, n_fault_records));
+    end
+    check_image();
+  endtask
+
+  task automatic check_counters(string what);
+    expect_reg(REG_COPIES,   32'(n_cpl),        {what, ": copies counter"});
+    expect_reg(REG_LINES_RD, 32'(n_read_lines), {what, ": lines read counter"});
+    expect_reg(REG_LINES_WR, 32'(n_write_ok),   {what, ": lines written counter"});
+    expect_reg(REG_FAULTS,   32'(n_faults),     {what, ": fault counter"});
+    expect_reg(REG_REPLAYS,  32'(n_replays),    {what, ": replay counter"});
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Rate over a window
+  // ---------------------------------------------------------------------------
+
+  // Rate between the a-th and b-th logged handshakes, counted from 1
+  function automatic real rate_window(ref longint log_q[$], input int a, input int b);
+    if (a < 1 || b > log_q.size() || b <= a) begin
+      bench_fail($sformatf("a rate window from %0d to %0d over %0d handshakes", a, b, log_q.size()));
+      return 0.0;
+    end
+    return real'(b - a) / real'(log_q[b - 1] - log_q[a - 1]);
+  endfunction
+
+  // ===========================================================================
+  // Sustained workload
+  // ===========================================================================
+
+  // Cycles between successive handshakes of a window, as gap:count
+  function automatic string gap_counts(ref longint log_q[$], input int a, input int b);
+    int    count[int];
+    string text;
+    int    gap;
+    text = "";
+    for (int n = a; n < b && n < log_q.size(); n++) begin
+      gap = int'(log_q[n] - log_q[n - 1]);
+      if (gap > 9) begin
+        gap = 9;
+      end
+      count[gap] = count.exists(gap) ? count[gap] + 1 : 1;
+    end
+    foreach (count[g]) begin
+      text = {text, $sformatf(" %0d:%0d", g, count[g])};
+    end
+    return text;
+  endfunction
+
+  task automatic run_phase(string what, int limit, output real read_lpc, output real write_lpc, input int a, input int b_back);
+    longint start;
+    int     t;
+    start = core_cycle;
+    wait_done(limit, what);
+    log_on = 0;
+    t = ar_log.size();
+    if (aw_log.size() != t) begin
+      bench_fail($sformatf("%s: %0d data reads but %0d data writes", what, t, aw_log.size()));
+    end
+    read_lpc  = rate_window(ar_log, a, t - b_back);
+    write_lpc = rate_window(aw_log, a, aw_log.size() - b_back);
+    $display("%s: %0d lines, %0d cycles, window %0d to %0d, read rate %.4f, write rate %.4f",
+             what, t, core_cycle - start, a, t - b_back, read_lpc, write_lpc);
+    $display("%s: read gaps%s, write gaps%s", what, gap_counts(ar_log, a, t - b_back), gap_counts(aw_log, a, aw_log.size() - b_back));
+    wait_cycles(20);
+    ar_log.delete();
+    aw_log.delete();
+  endtask
+
+  task automatic test_workload();
+    int  sizes_kb[11];
+    int  spread_kb[4];
+    real one_read;
+    real one_write;
+    real eight_read;
+    real eight_write;
+    real small_read;
+    real small_write;
+    longint offset;
+    watchdog_cycles = 40000;
+    lat_r = 128;
+    lat_b = 64;
+    sizes_kb = '{4, 8, 16, 32, 64, 4, 8, 16, 32, 64, 8};
+    spread_kb = '{4, 8, 16, 4};
+
+    // large copies on one stream
+    ar_log.delete();
+    aw_log.delete();
+    log_on = 1;
+    offset = 0;
+    foreach (sizes_kb[i]) begin
+      void'(send(plain(0, source_base(0) + offset, dest_base(0) + offset, sizes_kb[i] * 1024)));
+      offset = offset + longint'(sizes_kb[i]) * 1024;
+    end
+    run_phase("large copies on one stream", 12000, one_read, one_write, 1024, 1024);
+
+    // large copies on eight streams
+    log_on = 1;
+    for (int i = 0; i < 4; i++) begin
+      for (int s = 0; s < N_STREAMS; s++) begin
+        offset = 64'h80_0000 + longint'(i) * 64'h1_0000;
+        void'(send(plain(s, source_base(s) + offset, dest_base(s) + offset, spread_kb[i] * 1024)));
+      end
+    end
+    run_phase("large copies on eight streams", 12000, eight_read, eight_write, 1024, 1024);
+    $display("FIGURE large_read_lpc %.4f", (one_read < eight_read) ? one_read : eight_read);
+    $display("FIGURE large_write_lpc %.4f", (one_write < eight_write) ? one_write : eight_write);
+
+    // 256-byte copies on eight streams
+    log_on = 1;
+    for (int i = 0; i < 64; i++) begin
+      for (int s = 0; s < N_STREAMS; s++) begin
+        offset = 64'hc0_0000 + longint'(i) * 256;
+        void'(send(plain(s, source_base(s) + offset, dest_base(s) + offset, 256)));
+      end
+    end
+    run_phase("256-byte copies on eight streams", 16000, small_read, small_write, 256, 256);
+    $display("FIGURE small_lpc %.4f", (small_read < small_write) ? small_read : small_write);
+    $display("FIGURE slots %0d", N_SLOTS);
+  endtask
+
+  // ===========================================================================
+  // Release latency
+  // ===========================================================================
+
+  task automatic test_release();
+    copy_t c[$];
+    int    worst;
+    watchdog_cycles = 30000;
+    lat_r = 32;
+    lat_b = 16;
+    c.push_back(plain(0, source_base(0), dest_base(0), 64));
+    c.push_back(plain(1, source_base(1), dest_base(1), 256));
+    c.push_back(plain(2, source_base(2), dest_base(2), 4096));
+    c.push_back(plain(3, source_base(3) + 5, dest_base(3) + 37, 100));
+    c.push_back(pitched(4, source_base(4), dest_base(4), 100, 3, 128, 100));
+    c.push_back(plain(5, source_base(5) + 64'h1000, dest_base(5) + 64'h1000, 1024));
+    c.push_back(plain(0, source_base(0) + 64'h2000, dest_base(0) + 64'h2000 + 63, 1));
+    c.push_back(plain(0, source_base(0) + 64'h3000, dest_base(0) + 64'h3000, 2048));
+    set_sem(sem_addr(6, 1), 64'd5);
+    c.push_back(acquired(plain(6, source_base(6), dest_base(6), 512), sem_addr(6, 1), ACQ_GE, 64'd5));
+    worst = -1;
+    foreach (c[i]) begin
+      int k;
+      int n;
+      release_latency.delete();
+      k = send(released(c[i], sem_addr(c[i].stream, 0)));
+      wait_copy(k, 5000);
+      wait_cycles(20);
+      if (release_latency.size() != 1) begin
+        bench_fail($sformatf("stream %0d tag %0d gave %0d releases", copies[k].stream, copies[k].tag, release_latency.size()));
+        continue;
+      end
+      n = int'(release_latency[0]);
+      $display("release latency of a %0d x %0d byte copy: %0d cycles", c[i].rows, c[i].row_len, n);
+      if (n > worst) begin
+        worst = n;
+      end
+    end
+    $display("FIGURE release_latency %0d", worst);
+  endtask
+
+  // ===========================================================================
+  // Large copies
+  // ===========================================================================
+
+  task automatic test_large();
+    longint start;
+    watchdog_cycles = 40000;
+    lat_r = 128;
+    lat_b = 64;
+
+    // one 64 KB copy
+    start = core_cycle;
+    void'(send(released(plain(0, source_base(0), dest_base(0), 65536), sem_addr(0, 0))));
+    wait_done(12000, "one 64 KB copy");
+    $display("one 64 KB copy: %0d cycles", core_cycle - start);
+
+    // 16 concurrent 4 KB copies, two a stream
+    start = core_cycle;
+    for (int i = 0; i < 16; i++) begin
+      int s;
+      s = i % N_STREAMS;
+      void'(send(released(plain(s, source_base(s) + 64'h20_0000 + longint'(i) * 64'h1_0000,
+                              dest_base(s) + 64'h20_0000 + longint'(i) * 64'h1_0000, 4096), sem_addr(s, 0))));
+    end
+    wait_done(12000, "16 concurrent 4 KB copies");
+    $display("16 concurrent 4 KB copies: %0d cycles", core_cycle - start);
+
+    // 4 KB and 256-byte copies on one stream, with releases
+    ar_log.delete();
+    aw_log.delete();
+    log_on = 1;
+    for (int i = 0; i < 24; i++) begin
+      void'(send(released(plain(0, source_base(0) + 64'h40_0000 + longint'(i) * 64'h1_0000,
+                              dest_base(0) + 64'h40_0000 + longint'(i) * 64'h1_0000, 4096), sem_addr(0, 0))));
+    end
+    wait_done(12000, "4 KB copies on one stream");
+    log_on = 0;
+    $display("4 KB copies on one stream with releases: read rate %.4f, write rate %.4f lines per cycle",
+             rate_window(ar_log, 256, ar_log.size() - 256), rate_window(aw_log, 256, aw_log.size() - 256));
+    ar_log.delete();
+    aw_log.delete();
+    log_on = 1;
+    for (int i = 0; i < 160; i++) begin
+      void'(send(plain(0, source_base(0) + 64'h80_0000 + longint'(i) * 256, dest_base(0) + 64'h80_0000 + longint'(i) * 256, 256)));
+    end
+    wait_done(12000, "256-byte copies on one stream");
+    log_on = 0;
+    $display("256-byte copies on one stream: read rate %.4f, write rate %.4f lines per cycle",
+             rate_window(ar_log, 64, ar_log.size() - 64), rate_window(aw_log, 64, aw_log.size() - 64));
+  endtask
+
+  // ===========================================================================
+  // Bypass and overlap
+  // ===========================================================================
+
+  task automatic wait_copy_release(int k, int limit);
+    longint start;
+    start = core_cycle;
+    while (cp_rel_ok[k] == 0) begin
+      @(posedge clk_core);
+      if (core_cycle - start > limit) begin
+        bench_fail($sformatf("no release of stream %0d tag %0d", copies[k].stream, copies[k].tag));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic test_order();
+    longint s1;
+    longint s2;
+    longint base;
+    int     a;
+    int     b;
+    int     c3;
+    int     p;
+    int     l1;
+    int     l2;
+    int     fill;
+    int     refill;
+    watchdog_cycles = 40000;
+    lat_r = 40;
+    lat_b = 20;
+
+    // two waiting acquires, and a copy behind them that reads what the
+    // second one writes
+    s1 = sem_addr(0, 1);
+    s2 = sem_addr(0, 2);
+    set_sem(s1, 64'd0);
+    set_sem(s2, 64'd0);
+    base = source_base(0);
+    a  = send(acquired(plain(0, base + 64'h0000, base + 64'h1_0000, 1024), s1, ACQ_NE, 64'd0));
+    b  = send(acquired(plain(0, base + 64'h2_0000, base + 64'h3_0000, 1024), s2, ACQ_EQ, 64'd7));
+    c3 = send(plain(0, base + 64'h3_0000 + 128, base + 64'h4_0000, 512));
+    u_sb.gate_reads(a, a);
+    u_sb.gate_reads(b, b);
+    u_sb.gate_reads(c3, a);
+
+    // a copy passing a waiting acquire must not release ahead of it
+    set_sem(sem_addr(1, 1), 64'd3);
+    p = send(released(acquired(plain(1, source_base(1), dest_base(1), 512), sem_addr(1, 1), ACQ_LT, 64'd3), sem_addr(1, 0)));
+    void'(send(released(plain(1, source_base(1) + 64'h1000, dest_base(1) + 64'h1000, 512), sem_addr(1, 0))));
+    void'(send(released(plain(1, source_base(1) + 64'h2000, dest_base(1) + 64'h2000, 2048), sem_addr(1, 0))));
+    u_sb.gate_reads(p, p);
+
+    // copies passing the waiting one, whose bounds enclose its destination
+    base = dest_base(2);
+    set_sem(sem_addr(2, 1), 64'd0);
+    p  = send(released(acquired(plain(2, source_base(2) + 64'h8_0000, base + 64'h5000, 4096), sem_addr(2, 1), ACQ_GT, 64'd0), sem_addr(2, 0)));
+    l1 = send(released(plain(2, source_base(2) + 64'h9_0000, base + 64'h1000, 4096), sem_addr(2, 0)));
+    l2 = send(released(plain(2, source_base(2) + 64'ha_0000, base + 64'h9000, 4096), sem_addr(2, 0)));
+    u_sb.gate_reads(p, p);
+
+    // release, then acquire on one semaphore, with a consumer between
+    set_sem(sem_addr(3, 1), 64'd1);
+    begin
+      copy_t c;
+      c = released(plain(3, source_base(3), dest_base(3), 2048), sem_addr(3, 1));
+      c.rel_payload = 64'd0;
+      fill = send(c);
+      c = released(acquired(plain(3, source_base(3) + 64'h1_0000, dest_base(3), 2048), sem_addr(3, 1), ACQ_EQ, 64'd1), sem_addr(3, 1));
+      c.rel_payload = 64'd0;
+      refill = send(c);
+      u_sb.gate_reads(refill, refill);
+    end
+
+    // chains in one stream: read after write, write after read, write after
+    // write, partly overlapping and misaligned
+    base = source_base(4);
+    void'(send(plain(4, base + 64'h0000, base + 64'h1_0000 + 3, 3000)));
+    void'(send(plain(4, base + 64'h1_0000 + 700, base + 64'h2_0000 + 61, 1000)));
+    void'(send(plain(4, base + 64'h3_0000, base + 64'h0000 + 40, 500)));
+    void'(send(plain(4, base + 64'h4_0000 + 9, base + 64'h2_0000 + 500, 1200)));
+    void'(send(pitched(4, base + 64'h2_0000, base + 64'h5_0000, 200, 4, 300, 256)));
+    void'(send(plain(4, base + 64'h5_0000 + 100, base + 64'h1_0000, 900)));
+
+    // a copy writing the source of an older copy of its stream, both long
+    base = source_base(5);
+    void'(send(released(plain(5, base, base + 64'h10_0000, 16384), sem_addr(5, 0))));
+    void'(send(released(plain(5, base + 64'h20_0000, base + 64'h1000, 8192), sem_addr(5, 0))));
+    void'(send(released(plain(5, base + 64'h10_0000 + 64'h2000, base + 64'h30_0000, 4096), sem_addr(5, 0))));
+
+    // the acquires pass in turn
+    wait_cycles(400);
+    set_sem(s1, 64'd1);
+    wait_cycles(300);
+    set_sem(s2, 64'd7);
+    wait_cycles(500);
+    set_sem(sem_addr(1, 1), 64'd2);
+    wait_cycles(600);
+    if (cp_done[l1] || cp_done[l2]) begin
+      bench_fail("a copy behind a waiting acquire completed before it");
+    end
+    set_sem(sem_addr(2, 1), 64'd1);
+
+    // the consumer empties the buffer after the first release
+    wait_copy_release(fill, 10000);
+    wait_cycles(150);
+    begin
+      longint first_bad;
+      int     bad;
+      bad = u_sb.mismatch_count(fill, 0, first_bad);
+      if (bad > 0) begin
+        bench_fail($sformatf("the buffer was overwritten before the consumer read it (%0d bytes, first %h)", bad, first_bad));
+      end
+    end
+    set_sem(sem_addr(3, 1), 64'd1);
+    wait_done(20000, "bypass and overlap");
+
+    // every compare, unsigned, first failing and then passing
+    begin
+      bit [63:0] compare[6];
+      bit [63:0] failing[6];
+      bit [63:0] passing[6];
+      int        waiting[6];
+      compare = '{64'd5, 64'd7, 64'h8000_0000_0000_0000, 64'h10, 64'd3, 64'd1};
+      failing = '{64'd4, 64'd7, 64'h7fff_ffff_ffff_ffff, 64'h10, 64'hffff_ffff_ffff_ffff, 64'h8000_0000_0000_0000};
+      passing = '{64'd5, 64'd8, 64'h8000_0000_0000_0000, 64'h11, 64'd3, 64'd0};
+      for (int op = 0; op < 6; op++) begin
+        set_sem(sem_addr(op, 8), failing[op]);
+        waiting[op] = send(acquired(plain(op, source_base(op) + 64'h60_0000, dest_base(op) + 64'h60_0000, 640), sem_addr(op, 8), op, compare[op]));
+        u_sb.gate_reads(waiting[op], waiting[op]);
+      end
+      wait_cycles(600);
+      for (int op = 0; op < 6; op++) begin
+        if (cp_done[waiting[op]]) begin
+          bench_fail($sformatf("the acquire with compare %0d passed on a failing value", op));
+        end
+        set_sem(sem_addr(op, 8), passing[op]);
+      end
+      wait_done(10000, "compares");
+    end
+
+    // a pipeline over three streams, each stage waiting on the release of
+    // the stage before it
+    set_sem(sem_addr(6, 2), 64'd0);
+    set_sem(sem_addr(7, 2), 64'd0);
+    for (int i = 0; i < 6; i++) begin
+      copy_t  c;
+      int     k;
+      longint stage_a;
+      longint stage_b;
+      stage_a = dest_base(5) + 64'h40_0000 + longint'(i) * 64'h1_0000;
+      stage_b = dest_base(6) + 64'h40_0000 + longint'(i) * 64'h1_0000 + 24;
+      c = released(plain(5, source_base(5) + 64'h40_0000 + longint'(i) * 64'h1_0000 + 7, stage_a, 3000), sem_addr(6, 2));
+      c.rel_payload = 64'(i + 1);
+      void'(send(c));
+      c = released(acquired(plain(6, stage_a + 100, stage_b, 2500), sem_addr(6, 2), ACQ_GE, 64'(i + 1)), sem_addr(7, 2));
+      c.rel_payload = 64'(i + 1);
+      k = send(c);
+      u_sb.gate_reads(k, k);
+      k = send(acquired(plain(7, stage_b, dest_base(7) + 64'h40_0000 + longint'(i) * 64'h1_0000, 2500), sem_addr(7, 2), ACQ_GE, 64'(i + 1)));
+      u_sb.gate_reads(k, k);
+    end
+    wait_done(20000, "pipeline over three streams");
+  endtask
+
+  // ===========================================================================
+  // Pitched and misaligned copies
+  // ===========================================================================
+
+  // Each line of the case file is a copy: stream, source and destination
+  // offsets in hex, row length, row count, source and destination pitch.
+  task automatic test_pitch();
+    int     fd;
+    int     n;
+    string  text;
+    int     count;
+    watchdog_cycles = 40000;
+    lat_r = 30;
+    lat_b = 12;
+    fd = $fopen("tests/cases/pitched_copies.txt", "r");
+    if (fd == 0) begin
+      bench_fail("cannot open tests/cases/pitched_copies.txt");
+      return;
+    end
+    count = 0;
+    while (!$feof(fd)) begin
+      int     s;
+      longint so;
+      longint d_off;
+      int     len;
+      int     rows;
+      int     sp;
+      int     dp;
+      copy_t  c;
+      text = "";
+      void'($fgets(text, fd));
+      if (text.len() < 2 || text.getc(0) == "#") begin
+        continue;
+      end
+      n = $sscanf(text, "%d %h %h %d %d %d %d", s, so, d_off, len, rows, sp, dp);
+      if (n != 7) begin
+        bench_fail($sformatf("bad line in the case file: %s", text));
+        continue;
+      end
+      c = pitched(s, source_base(s) + so, dest_base(s) + d_off, len, rows, sp, dp);
+      if (count % 3 == 0) begin
+        c = released(c, sem_addr(s, 0));
+      end
+      void'(send(c));
+      count++;
+    end
+    $fclose(fd);
+    $display("pitched and misaligned copies: %0d", count);
+    wait_done(30000, "pitched copies");
+  endtask
+
+  // ===========================================================================
+  // Credits and configuration
+  // ===========================================================================
+
+  task automatic test_credit();
+    int        dropped;
+    int        k;
+    bit [31:0] status;
+    longint    sem;
+    watchdog_cycles = 40000;
+    lat_r = 40;
+    lat_b = 20;
+
+    expect_reg(REG_ID, BLOCK_ID, "reset value");
+    expect_reg(REG_SLOTS, 32'(N_SLOTS), "reset value");
+    expect_reg(REG_STREAM_EN, 32'(STREAM_EN_RESET), "reset value");
+    expect_reg(REG_POLL_GAP, 32'(POLL_GAP_RESET), "reset value");
+    expect_reg(REG_ERR_STATUS, 32'd0, "reset value");
+    expect_reg(8'h3c, 32'd0, "unused index");
+    write_reg(REG_ID, 32'h1234_5678);
+    write_reg(REG_SLOTS, 32'd3);
+    expect_reg(REG_ID, BLOCK_ID, "after a write to a read-only register");
+    expect_reg(REG_SLOTS, 32'(N_SLOTS), "after a write to a read-only register");
+
+    // a beat of kind 3 is dropped and flagged
+    u_host.push_raw(128'h3);
+    expect_reg(REG_ERR_STATUS, 32'h0100_0000, "read right after a beat of kind 3");
+    wait_cycles(200);
+    expect_reg(REG_ERR_STATUS, 32'h0100_0000, "200 cycles after a beat of kind 3");
+    write_reg(REG_ERR_STATUS, 32'h0100_0000);
+    expect_reg(REG_ERR_STATUS, 32'd0, "after clearing BAD_PACKET");
+
+    // a disabled stream fills its queue, and a ninth descriptor without a
+    // credit is dropped and flagged while other streams go on
+    write_reg(REG_STREAM_EN, 32'hffff_fffe);
+    expect_reg(REG_STREAM_EN, 32'hfe, "after a write");
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      void'(send(released(plain(0, source_base(0) + longint'(i) * 64'h1000, dest_base(0) + longint'(i) * 64'h1000, 512), sem_addr(0, 0))));
+    end
+    wait_host(5000);
+    wait_cycles(300);
+    if (n_read_lines != 0) begin
+      bench_fail("a disabled stream read its copies");
+    end
+    dropped = add_copy(plain(0, source_base(0) + 64'h9000, dest_base(0) + 64'h9000, 256), 1);
+    cp_pos[dropped] = stream_list[0].size() - 1;
+    cp_dropped[dropped] = 1;
+    u_host.push_copy(dropped, 1);
+    for (int i = 0; i < 20; i++) begin
+      void'(send(plain(1, source_base(1) + longint'(i) * 64'h400, dest_base(1) + longint'(i) * 64'h400, 1024)));
+    end
+    wait_host(5000);
+    expect_reg(REG_ERR_STATUS, 32'h0001_0000, "after a descriptor without a credit");
+    write_reg(REG_ERR_STATUS, 32'h0001_0000);
+    expect_reg(REG_ERR_STATUS, 32'd0, "after clearing OVERFLOW");
+    for (int i = 0; i < stream_list[1].size(); i++) begin
+      wait_copy(stream_list[1][i], 20000);
+    end
+    if (credits[0] != 0) begin
+      bench_fail($sformatf("stream 0 has %0d credits with its queue full", credits[0]));
+    end
+    write_reg(REG_STREAM_EN, 32'hff);
+    wait_done(20000, "after enabling stream 0");
+
+    // a configuration write between two descriptors
+    sem = sem_addr(2, 1);
+    set_sem(sem, 64'd0);
+    k = send(acquired(plain(2, source_base(2), dest_base(2), 256), sem, ACQ_EQ, 64'd1));
+    write_reg(REG_POLL_GAP, 32'hffff_012c);
+    void'(send(acquired(plain(2, source_base(2) + 64'h1000, dest_base(2) + 64'h1000, 256), sem, ACQ_EQ, 64'd2)));
+    expect_reg(REG_POLL_GAP, 32'h012c, "after a write");
+    poll_gap_now = 16'h012c;
+    wait_cycles(1200);
+    set_sem(sem, 64'd1);
+    wait_copy(k, 5000);
+    wait_cycles(1500);
+    set_sem(sem, 64'd2);
+    wait_done(10000, "poll gap");
+    write_reg(REG_POLL_GAP, 32'(POLL_GAP_RESET));
+    expect_reg(REG_POLL_GAP, 32'(POLL_GAP_RESET), "after a write");
+    poll_gap_now = POLL_GAP_RESET;
+
+    // credits return at queue exit, so one stream runs many copies
+    for (int i = 0; i < 48; i++) begin
+      void'(send(plain(3, source_base(3) + longint'(i) * 64'h200, dest_base(3) + longint'(i) * 64'h200, 128)));
+    end
+    wait_done(20000, "credit loop");
+    check_counters("end of run");
+  endtask
+
+  // ===========================================================================
+  // Faults and replays
+  // ===========================================================================
+
+  task automatic fault_line(int k, int line_index, int count);
+    longint line;
+    line = (copies[k].dst >>> 6) + line_index;
+    slverr_left[line] = count;
+    slverr_copy[line] = k;
+  endtask
+
+  task automatic test_fault();
+    int k;
+    watchdog_cycles = 40000;
+    lat_r = 48;
+    lat_b = 24;
+
+    // SLVERR and replay of all faulted writes, with other copies writing
+    rpl_mode  = 0;
+    rpl_delay = 60;
+    k = add(released(plain(0, source_base(0), dest_base(0), 2048), sem_addr(0, 0)));
+    fault_line(k, 5, 1);
+    fault_line(k, 17, 1);
+    u_host.push_copy(k);
+    for (int i = 1; i < 4; i++) begin
+      void'(send(released(plain(0, source_base(0) + longint'(i) * 64'h1000, dest_base(0) + longint'(i) * 64'h1000, 1024), sem_addr(0, 0))));
+      void'(send(released(plain(1, source_base(1) + longint'(i) * 64'h1000, dest_base(1) + longint'(i) * 64'h1000, 1024), sem_addr(1, 0))));
+    end
+    wait_done(20000, "single faults");
+
+    // repeated faults: the command comes before the fault is resolved
+    rpl_delay = 5;
+    k = add(released(plain(1, source_base(1) + 64'h10000 + 9, dest_base(1) + 64'h10000 + 3, 1500), sem_addr(1, 0)));
+    fault_line(k, 0, 3);
+    fault_line(k, 23, 2);
+    u_host.push_copy(k);
+    void'(send(released(plain(1, source_base(1) + 64'h20000, dest_base(1) + 64'h20000, 512), sem_addr(1, 0))));
+    wait_done(20000, "repeated faults");
+
+    // replays by stream mask, faults on two streams at once
+    rpl_mode  = 1;
+    rpl_delay = 80;
+    k = add(released(plain(2, source_base(2), dest_base(2), 4096), sem_addr(2, 0)));
+    fault_line(k, 30, 1);
+    u_host.push_copy(k);
+    k = add(released(plain(3, source_base(3), dest_base(3), 4096), sem_addr(3, 0)));
+    fault_line(k, 2, 1);
+    fault_line(k, 63, 2);
+    u_host.push_copy(k);
+    void'(send(released(plain(3, source_base(3) + 64'h8000, dest_base(3) + 64'h8000, 256), sem_addr(3, 0))));
+    wait_done(30000, "replays by stream");
+
+    // a younger copy writing the bytes of a faulted write, and a command
+    // that covers nothing
+    rpl_mode  = 0;
+    rpl_delay = 300;
+    k = add(released(plain(4, source_base(4), dest_base(4), 1024), sem_addr(4, 0)));
+    fault_line(k, 4, 1);
+    u_host.push_copy(k);
+    void'(send(released(plain(4, source_base(4) + 64'h4000, dest_base(4) + 4 * 64 + 10, 100), sem_addr(4, 0))));
+    void'(send(plain(5, source_base(5), dest_base(5), 4096)));
+    wait_done(20000, "replay against a younger write");
+    begin
+      longint commands;
+      commands = n_replay_cmds;
+      rpl_spurious = 1;
+      wait_cycles(200);
+      if (n_replay_cmds != commands + 1) begin
+        bench_fail("the replay command with nothing to replay was not taken");
+      end
+    end
+    rpl_delay = 40;
+
+    // many faults at once, with the MMU slow to take records
+    flt_stall_pct = 70;
+    for (int i = 0; i < 4; i++) begin
+      k = add(plain(6, source_base(6) + longint'(i) * 64'h4000, dest_base(6) + longint'(i) * 64'h4000, 8192));
+      for (int l = 0; l < 128; l += 9) begin
+        fault_line(k, l, 1 + (l % 2));
+      end
+      u_host.push_copy(k);
+    end
+    wait_done(30000, "many faults");
+    flt_stall_pct = 0;
+    check_counters("after the replays");
+  endtask
+
+  // ===========================================================================
+  // Errors and stream stop
+  // ===========================================================================
+
+  // An error on one line of a copy: 0 DECERR on a write, 1 SLVERR on a read,
+  // 2 a read beat with rlast low, 3 EXOKAY on a write
+  task automatic data_error_case(int s, int kind);
+    int     e;
+    longint base;
+    base = 64'h10_0000 * (kind + 1);
+    e = add(released(plain(s, source_base(s) + base + 64'h100, dest_base(s) + base + 64'h100, 2048), sem_addr(s, 0)));
+    case (kind)
+      0: decerr_line[(copies[e].dst >>> 6) + 3] = e;
+      1: rderr_line[(copies[e].src >>> 6) + 7] = e;
+      2: rlast_low_line[(copies[e].src >>> 6) + 30] = e;
+      default: exokay_line[(copies[e].dst >>> 6) + 12] = e;
+    endcase
+    free_destination(e);
+    u_host.push_copy(e);
+    for (int i = 1; i < 12; i++) begin
+      copy_t c;
+      c = plain(s, source_base(s) + base + longint'(i) * 64'h1000, dest_base(s) + base + longint'(i) * 64'h1000, 256 + 64 * i);
+      if (i % 4 != 3) begin
+        c = released(c, sem_addr(s, 0));
+      end
+      void'(send(c));
+    end
+    wait_copy(e, 10000);
+    expect_reg(REG_ERR_STATUS, 32'd1 << s, $sformatf("after data error %0d on stream %0d", kind, s));
+    clear_error_when_drained(s, 20000);
+    wait_done(20000, $sformatf("after data error %0d on stream %0d", kind, s));
+  endtask
+
+  task automatic test_error();
+    int        e;
+    int        k;
+    bit [31:0] status;
+    watchdog_cycles = 60000;
+    lat_r = 48;
+    lat_b = 24;
+
+    // data errors of each kind: no release for the copy, and the younger
+    // copies' releases withheld until the host clears the error
+    data_error_case(4, 0);
+    data_error_case(5, 1);
+    data_error_case(2, 2);
+    data_error_case(1, 3);
+
+    // release answered with SLVERR: semaphore error, stream stops
+    e = add(released(plain(6, source_base(6), dest_base(6), 512), sem_addr(6, 3)));
+    relerr_addr[sem_addr(6, 3)] = e;
+    u_host.push_copy(e);
+    for (int i = 1; i < 5; i++) begin
+      void'(send(released(plain(6, source_base(6) + longint'(i) * 64'h1000, dest_base(6) + longint'(i) * 64'h1000, 256), sem_addr(6, 0))));
+    end
+    wait_copy(e, 10000);
+    if (cp_status[e] != CPL_REL_ERR) begin
+      bench_fail("the copy whose release failed did not complete with a release error");
+    end
+    expect_reg(REG_ERR_STATUS, 32'h0000_4000, "after a release error on stream 6");
+    clear_error_when_drained(6, 20000);
+    wait_done(20000, "after the release error");
+
+    // poll answered with an error: the copy stays in the poller and polls
+    // again after the clear
+    set_sem(sem_addr(3, 2), 64'd9);
+    k = add(acquired(plain(3, source_base(3), dest_base(3), 512), sem_addr(3, 2), ACQ_EQ, 64'd9));
+    pollerr_addr[sem_addr(3, 2)] = k;
+    u_host.push_copy(k);
+    void'(send(plain(3, source_base(3) + 64'h1000, dest_base(3) + 64'h1000, 256)));
+    begin
+      longint start;
+      start = core_cycle;
+      while (!err_active[3]) begin
+        @(posedge clk_core);
+        if (core_cycle - start > 5000) begin
+          bench_fail("no poll of stream 3");
+          finish_run();
+        end
+      end
+    end
+    wait_cycles(400);
+    if (cp_done[k]) begin
+      bench_fail("the copy whose poll failed completed while its stream was stopped");
+    end
+    expect_reg(REG_ERR_STATUS, 32'h0000_0800, "after a poll error on stream 3");
+    pollerr_addr.delete();
+    err_active[3] = 0;
+    write_reg(REG_ERR_STATUS, 32'h0000_0800);
+    wait_done(10000, "after the poll error");
+
+    // more DECERR writes than the write table has entries
+    e = add(released(plain(7, source_base(7), dest_base(7), 160 * 64), sem_addr(7, 0)));
+    for (int i = 0; i < 160; i++) begin
+      decerr_line[(copies[e].dst >>> 6) + i] = e;
+    end
+    free_destination(e);
+    u_host.push_copy(e);
+    wait_copy(e, 20000);
+    clear_error_when_drained(7, 20000);
+    void'(send(released(plain(7, source_base(7) + 64'h10_0000, dest_base(7) + 64'h10_0000, 8192), sem_addr(7, 0))));
+    wait_done(20000, "after 160 DECERR writes");
+    expect_reg(REG_ERR_STATUS, 32'd0, "end of run");
+    check_counters("end of run");
+  endtask
+
+  // ===========================================================================
+  // Fenced copies
+  // ===========================================================================
+
+  task automatic test_fenced();
+    longint start;
+    watchdog_cycles = 40000;
+    lat_r = 128;
+    lat_b = 64;
+    for (int s = 0; s < N_STREAMS; s++) begin
+      set_sem(sem_addr(s, 5), 64'd1);
+    end
+    ar_log.delete();
+    log_on = 1;
+    start = core_cycle;
+    for (int i = 0; i < 16; i++) begin
+      for (int s = 0; s < N_STREAMS; s++) begin
+        copy_t c;
+        c = acquired(plain(s, source_base(s) + longint'(i) * 256, dest_base(s) + longint'(i) * 256, 256), sem_addr(s, 5), ACQ_EQ, 64'd1);
+        if (i % 2 == 1) begin
+          c = released(c, sem_addr(s, 6));
+        end
+        void'(send(c));
+      end
+    end
+    wait_done(30000, "fenced copies");
+    log_on = 0;
+    $display("fenced 256-byte copies on eight streams: %0d lines in %0d cycles, %.4f lines per cycle",
+             ar_log.size(), core_cycle - start, real'(ar_log.size()) / real'(core_cycle - start));
+  endtask
+
+  // ===========================================================================
+  // Core reset alone
+  // ===========================================================================
+
+  task automatic reset_traffic(int n, int base, int streams);
+    for (int i = 0; i < n; i++) begin
+      for (int s = 0; s < streams; s++) begin
+        void'(send(released(plain(s, source_base(s) + longint'(base + i) * 64'h1000, dest_base(s) + longint'(base + i) * 64'h1000 + 8, 1024), sem_addr(s, 0))));
+      end
+    end
+  endtask
+
+  task automatic test_reset_core();
+    int k;
+    watchdog_cycles = 60000;
+    lat_r = 64;
+    lat_b = 32;
+    rpl_delay = 200;
+
+    // mid-traffic, with faults waiting, notify records held by the host and
+    // the link busy when the reset ends
+    ntf_stall_pct = 50;
+    reset_traffic(12, 0, 4);
+    fault_line(stream_list[2][1], 3, 1);
+    wait_cycles(500);
+    begin
+      longint commands;
+      commands = n_replay_cmds;
+      core_reset(24, 0.21);
+      ntf_stall_pct = 0;
+      expect_readback_id(3000, "core reset");
+      wait_restarts(3000);
+      if (n_replay_cmds != commands + 1) begin
+        bench_fail("the replay command offered in the first cycle after the core reset was not taken");
+      end
+    end
+    wait_done(30000, "after the core reset");
+    expect_reg(REG_STREAM_EN, 32'(STREAM_EN_RESET), "after the core reset");
+
+    // the host holds beat 3 of a descriptor through the reset
+    k = add(released(plain(5, source_base(5), dest_base(5), 512), sem_addr(5, 0)));
+    u_host.pause_at = 2;
+    u_host.push_copy(k);
+    while (u_host.beat_index != 2 || !u_host.busy) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(6);
+    begin_reset(1);
+    #0.13;
+    rst_core_n = 1'b0;
+    if (ntf_valid) begin
+      early_records.push_back(ntf_data);
+    end
+    while (cmd_ready) begin
+      @(posedge clk_fe);
+    end
+    u_host.pause_at = -1;
+    wait_cycles(30);
+    u_host.push_read(REG_ID);
+    rst_core_n = 1'b1;
+    expect_readback_id(3000, "core reset in a descriptor");
+    wait_restarts(3000);
+    wait_done(10000, "after the core reset in a descriptor");
+    if (cp_sends[k] != 2) begin
+      bench_fail($sformatf("the interrupted descriptor was sent %0d times, expected twice", cp_sends[k]));
+    end
+    expect_reg(REG_STREAM_EN, 32'(STREAM_EN_RESET), "after the core reset in a descriptor");
+    expect_reg(REG_POLL_GAP, 32'(POLL_GAP_RESET), "after the core reset in a descriptor");
+    expect_reg(REG_ERR_STATUS, 32'd0, "after the core reset in a descriptor");
+
+    // both resets together, then traffic again
+    reset_traffic(4, 40, 8);
+    wait_cycles(300);
+    begin_reset(1);
+    #0.3;
+    rst_core_n = 1'b0;
+    rst_fe_n   = 1'b0;
+    wait_cycles(20);
+    u_host.push_read_first(REG_ID);
+    rst_fe_n   = 1'b1;
+    rst_core_n = 1'b1;
+    expect_readback_id(3000, "both resets");
+    wait_restarts(3000);
+    reset_traffic(3, 60, 8);
+    wait_done(20000, "after both resets");
+  endtask
+
+  // ===========================================================================
+  // Front-end reset alone
+  // ===========================================================================
+
+  task automatic test_reset_fe();
+    longint during;
+    longint sem;
+    int     first;
+    watchdog_cycles = 60000;
+    lat_r = 64;
+    lat_b = 32;
+
+    // the memory port stalls, so that transfers wait on it when the link
+    // goes into reset
+    ar_stall_pct = 40;
+    aw_stall_pct = 40;
+    w_stall_pct  = 40;
+    r_gap_pct    = 20;
+    b_gap_pct    = 20;
+
+    // registers are reset by rst_core_n only
+    write_reg(REG_POLL_GAP, 32'd80);
+    expect_reg(REG_POLL_GAP, 32'd80, "after a write");
+    poll_gap_now = 16'd80;
+
+    // stream 0 as in the restart-record case: one copy retired, one waiting
+    // on its acquire, others queued behind it on overlapping ranges
+    sem = sem_addr(0, 2);
+    set_sem(sem, 64'd0);
+    first = send(released(plain(0, source_base(0), dest_base(0), 256), sem_addr(0, 0)));
+    wait_copy(first, 5000);
+    void'(send(released(acquired(plain(0, source_base(0) + 64'h1000, dest_base(0) + 64'h1000, 2048), sem, ACQ_EQ, 64'd1), sem_addr(0, 0))));
+    for (int i = 0; i < 7; i++) begin
+      void'(send(released(plain(0, source_base(0) + 64'h2000 + longint'(i) * 64'h100, dest_base(0) + 64'h1000 + longint'(i) * 64'h100, 256), sem_addr(0, 0))));
+    end
+
+    // other streams busy, and the reset in the middle of a descriptor
+    for (int i = 0; i < 16; i++) begin
+      for (int s = 1; s < 5; s++) begin
+        void'(send(released(plain(s, source_base(s) + longint'(i) * 64'h1000, dest_base(s) + longint'(i) * 64'h1000 + 24, 2048), sem_addr(s, 0))));
+      end
+    end
+    wait_cycles(300);
+    while (!(u_host.busy && u_host.beat_index == 2)) begin
+      @(posedge clk_fe);
+    end
+    fe_reset(16, 0.17, during);
+    if (during == 0) begin
+      bench_fail("no memory transfer while rst_fe_n was low: the core stopped");
+    end
+    expect_readback_id(3000, "front-end reset");
+    wait_restarts(3000);
+    wait_cycles(500);
+    set_sem(sem, 64'd1);
+    wait_done(40000, "after the front-end reset");
+
+    // a second reset with the notify link stalled and records waiting
+    for (int s = 0; s < N_STREAMS; s++) begin
+      void'(send(released(plain(s, source_base(s) + 64'h40000, dest_base(s) + 64'h40000, 128), sem_addr(s, 0))));
+    end
+    ntf_stall_pct = 100;
+    wait_cycles(600);
+    fe_reset(10, 0.41, during);
+    ntf_stall_pct = 0;
+    expect_readback_id(3000, "front-end reset with records waiting");
+    wait_restarts(3000);
+    wait_done(20000, "after the second front-end reset");
+    expect_reg(REG_POLL_GAP, 32'd80, "after the front-end resets");
+  endtask
+
+  // ===========================================================================
+  // Random traffic
+  // ===========================================================================
+
+  task automatic test_random();
+    longint next_dst[N_STREAMS];
+    int     last[N_STREAMS];
+    int     n;
+    watchdog_cycles = 80000;
+    lat_r         = 20;
+    lat_b         = 10;
+    jitter_r      = 60;
+    jitter_b      = 30;
+    ar_stall_pct  = 20;
+    aw_stall_pct  = 20;
+    w_stall_pct   = 25;
+    r_gap_pct     = 15;
+    b_gap_pct     = 15;
+    ntf_stall_pct = 30;
+    flt_stall_pct = 30;
+    cmd_gap_pct   = 20;
+    rpl_delay     = 30;
+    for (int s = 0; s < N_STREAMS; s++) begin
+      next_dst[s] = dest_base(s);
+      last[s]     = -1;
+      set_sem(sem_addr(s, 1), 64'd0);
+    end
+    n = 0;
+    for (int i = 0; i < 400; i++) begin
+      int     s;
+      int     len;
+      int     rows;
+      int     sp;
+      int     dp;
+      int     pick;
+      copy_t  c;
+      int     k;
+      s    = $urandom % N_STREAMS;
+      rows = ($urandom % 4 == 0) ? 1 + $urandom % 6 : 1;
+      len  = ($urandom % 5 == 0) ? $urandom % 3000 : 1 + $urandom % 400;
+      if ($urandom % 20 == 0) begin
+        len = 0;
+      end
+      sp = len + $urandom % 200;
+      dp = len + $urandom % 150;
+      c = pitched(s, source_base(s) + 64'h10_0000 + $urandom % 64'h8_0000, next_dst[s] + $urandom % 64, len, rows, sp, dp);
+      next_dst[s] = ((next_dst[s] + 64 + longint'(rows) * dp + len + 191) >>> 6) << 6;
+
+      // some copies read or write what the stream's previous copy wrote
+      pick = $urandom % 8;
+      if (last[s] >= 0 && pick == 0) begin
+        c.src = copies[last[s]].dst + $urandom % 32;
+      end
+      else if (last[s] >= 0 && pick == 1) begin
+        c.dst = copies[last[s]].dst + $urandom % 96;
+      end
+      else if (last[s] >= 0 && pick == 2 && c.row_len > 0) begin
+        c.dst = copies[last[s]].src + $urandom % 64;
+        c.rows = 1;
+      end
+      if (!is_empty(c) && ranges_meet(c.src, src_span(c), c.dst, dst_span(c))) begin
+        c.src = source_base(s) + 64'h40_0000 + $urandom % 64'h8_0000;
+      end
+
+      if ($urandom % 2 == 0) begin
+        c = released(c, sem_addr(s, 0));
+      end
+      if ($urandom % 10 == 0) begin
+        c = acquired(c, sem_addr(s, 1), ACQ_GE, 64'(n / 8));
+      end
+      k = add(c);
+      last[s] = k;
+      if (len > 0 && $urandom % 12 == 0) begin
+        fault_line(k, 0, 1 + $urandom % 2);
+      end
+      u_host.push_copy(k);
+      if (i % 16 == 15) begin
+        n = n + 16;
+        set_sem(sem_addr(s, 1), 64'(n / 8));
+      end
+    end
+    for (int s = 0; s < N_STREAMS; s++) begin
+      set_sem(sem_addr(s, 1), 64'd1000);
+    end
+    wait_done(70000, "random traffic");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+
+  string test_name;
+  int    seed;
+
+  initial begin
+    tb_clear();
+    ref_clear();
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($urandom(seed));
+
+    // power-on reset, which sends restart records like a core reset
+    begin_reset(1);
+    repeat (8) @(posedge clk_core);
+    #0.3;
+    rst_fe_n = 1'b1;
+    repeat (3) @(posedge clk_core);
+    #0.2;
+    rst_core_n = 1'b1;
+    wait_restarts(2000);
+    repeat (10) @(posedge clk_core);
+
+    case (test_name)
+      "workload":   test_workload();
+      "release":    test_release();
+      "large":      test_large();
+      "order":      test_order();
+      "pitch":      test_pitch();
+      "credit":     test_credit();
+      "fault":      test_fault();
+      "error":      test_error();
+      "fenced":     test_fenced();
+      "reset_core": test_reset_core();
+      "reset_fe":   test_reset_fe();
+      "random":     test_random();
+      default:      bench_fail($sformatf("no run is named %s", test_name));
+    endcase
+    final_checks();
+    finish_run();
+  end
+
+endmodule
