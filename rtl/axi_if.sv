@@ -1,0 +1,357 @@
+// =============================================================================
+// axi_if.sv
+// AXI4 and MMU port registers and demultiplexers
+// =============================================================================
+
+module axi_if
+  import copy_seq_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    reset_n,
+  input  logic                    scan_mode,
+
+  // AXI4 memory port
+  output logic                    m_axi_arvalid,
+  input  logic                    m_axi_arready,
+  output logic [ADDR_W-1:0]       m_axi_araddr,
+  output logic [AXI_ID_W-1:0]     m_axi_arid,
+  output logic [7:0]              m_axi_arlen,
+  output logic [2:0]              m_axi_arsize,
+  output logic [1:0]              m_axi_arburst,
+  input  logic                    m_axi_rvalid,
+  output logic                    m_axi_rready,
+  input  logic [511:0]            m_axi_rdata,
+  input  logic [AXI_ID_W-1:0]     m_axi_rid,
+  input  logic [1:0]              m_axi_rresp,
+  input  logic                    m_axi_rlast,
+  output logic                    m_axi_awvalid,
+  input  logic                    m_axi_awready,
+  output logic [ADDR_W-1:0]       m_axi_awaddr,
+  output logic [AXI_ID_W-1:0]     m_axi_awid,
+  output logic [7:0]              m_axi_awlen,
+  output logic [2:0]              m_axi_awsize,
+  output logic [1:0]              m_axi_awburst,
+  output logic                    m_axi_wvalid,
+  input  logic                    m_axi_wready,
+  output logic [511:0]            m_axi_wdata,
+  output logic [63:0]             m_axi_wstrb,
+  output logic                    m_axi_wlast,
+  input  logic                    m_axi_bvalid,
+  output logic                    m_axi_bready,
+  input  logic [AXI_ID_W-1:0]     m_axi_bid,
+  input  logic [1:0]              m_axi_bresp,
+
+  // MMU fault and replay
+  output logic                    mmu_flt_valid,
+  input  logic                    mmu_flt_ready,
+  output logic [63:0]             mmu_flt_data,
+  input  logic                    mmu_rpl_valid,
+  output logic                    mmu_rpl_ready,
+  input  logic [63:0]             mmu_rpl_data,
+
+  // read requests from the issue loop
+  input  logic                    ar_valid,
+  input  logic [ADDR_W-1:0]       ar_addr,
+  input  logic [AXI_ID_W-1:0]     ar_id,
+  input  logic [2:0]              ar_size,
+  output logic                    ar_credit,
+
+  // poll returns
+  output logic                    poll_valid,
+  output logic [STREAM_W-1:0]     poll_stream,
+  output logic [63:0]             poll_data,
+  output logic                    poll_err,
+
+  // data returns
+  output logic                    return_valid,
+  output logic [LINE_W-1:0]       return_line,
+  output logic [511:0]            return_data,
+  output logic                    return_error,
+  output logic                    ev_line_rd,
+
+  // writes
+  input  logic                    write_valid,
+  output logic                    write_ready,
+  output logic                    write_ready_next,
+  input  logic [ADDR_W-1:0]       write_address,
+  input  logic [AXI_ID_W-1:0]     write_id,
+  input  logic [2:0]              write_size,
+  input  logic [511:0]            write_data,
+  input  logic [63:0]             write_strobe,
+
+  // write responses
+  output logic                    response_valid,
+  input  logic                    response_ready,
+  output logic [AXI_ID_W-1:0]     response_id,
+  output logic [AXI_ID_W-1:0]     response_id_next,
+  output logic [1:0]              response_code,
+
+  // fault records and replay commands
+  input  logic                    fault_valid,
+  output logic                    fault_ready,
+  input  logic [63:0]             fault_data,
+  output logic                    replay_valid,
+  output logic [63:0]             replay_data
+);
+
+  localparam int AR_W = ADDR_W + AXI_ID_W + 3;
+  localparam int R_W  = 512 + AXI_ID_W + 3;
+  localparam int AW_W = ADDR_W + AXI_ID_W + 3;
+  localparam int W_W  = 512 + 64;
+  localparam int B_W  = AXI_ID_W + 2;
+
+  // ---------------------------------------------------------------------------
+  // Fixed burst fields
+  // ---------------------------------------------------------------------------
+
+  assign m_axi_arlen   = 8'd0;
+  assign m_axi_arburst = 2'b01;
+  assign m_axi_awlen   = 8'd0;
+  assign m_axi_awburst = 2'b01;
+  assign m_axi_wlast   = 1'b1;
+
+  // ---------------------------------------------------------------------------
+  // AR buffer
+  // ---------------------------------------------------------------------------
+
+  // The issue loop holds AR_CREDITS credits, so the buffer never overflows.
+  localparam int AR_PTR_W = $clog2(AR_CREDITS);
+
+  logic [AR_CREDITS-1:0][AR_W-1:0] ar_entry;
+  logic [AR_PTR_W-1:0]             ar_write_pointer;
+  logic [AR_PTR_W-1:0]             ar_read_pointer;
+  logic [AR_PTR_W:0]               ar_count;
+  logic                            ar_pop;
+  logic                            ar_skid_ready;
+  logic [AR_W-1:0]                 ar_port_data;
+
+  assign ar_pop = (ar_count != '0) & ar_skid_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ar_write_pointer <= '0;
+      ar_read_pointer  <= '0;
+      ar_count         <= '0;
+    end else begin
+      if (ar_valid) begin
+        ar_write_pointer <= ar_write_pointer + 1'b1;
+      end
+      if (ar_pop) begin
+        ar_read_pointer <= ar_read_pointer + 1'b1;
+      end
+      ar_count <= ar_count + (AR_PTR_W+1)'(ar_valid) - (AR_PTR_W+1)'(ar_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_valid) begin
+      ar_entry[ar_write_pointer] <= {ar_addr, ar_id, ar_size};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n) ar_valid |-> (ar_count != (AR_PTR_W+1)'(AR_CREDITS)) | ar_pop);
+
+  mov_skid #(.WIDTH(AR_W)) u_ar_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .in_valid  (ar_pop),
+    .in_ready  (ar_skid_ready),
+    .in_ready_next (),
+    .in_data   (ar_entry[ar_read_pointer]),
+    .out_valid (m_axi_arvalid),
+    .out_ready (m_axi_arready),
+    .out_data  (ar_port_data),
+    .out_data_next ()
+  );
+
+  assign m_axi_araddr = ar_port_data[AR_W-1 -: ADDR_W];
+  assign m_axi_arid   = ar_port_data[3 +: AXI_ID_W];
+  assign m_axi_arsize = ar_port_data[2:0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ar_credit <= 1'b0;
+    end else begin
+      ar_credit <= m_axi_arvalid & m_axi_arready;
+    end
+  end
+
+  // Word of each stream's poll within its line
+  logic [N_STREAMS-1:0][2:0] poll_word;
+
+  always_ff @(posedge clk) begin
+    if (ar_valid & ar_id[8]) begin
+      poll_word[ar_id[STREAM_W-1:0]] <= ar_addr[5:3];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // R channel
+  // ---------------------------------------------------------------------------
+
+  logic           r_valid;
+  logic [R_W-1:0] r_data;
+  logic [AXI_ID_W-1:0] r_id;
+  logic [1:0]     r_resp;
+  logic           r_last;
+  logic           r_error;
+
+  mov_skid #(.WIDTH(R_W), .GATED(1'b1)) u_r_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .in_valid  (m_axi_rvalid),
+    .in_ready  (m_axi_rready),
+    .in_ready_next (),
+    .in_data   ({m_axi_rdata, m_axi_rid, m_axi_rresp, m_axi_rlast}),
+    .out_valid (r_valid),
+    .out_ready (1'b1),
+    .out_data  (r_data),
+    .out_data_next ()
+  );
+
+  assign r_id    = r_data[3 +: AXI_ID_W];
+  assign r_resp  = r_data[2:1];
+  assign r_last  = r_data[0];
+  assign r_error = (r_resp != RESP_OKAY) | ~r_last;
+
+  // data returns, id below 256
+  assign return_valid = r_valid & ~r_id[8];
+  assign return_line  = r_id[LINE_W-1:0];
+  assign return_data  = r_data[R_W-1 -: 512];
+  assign return_error = r_error;
+
+  // poll returns, id 256 and up
+  logic [2:0] r_word;
+
+  assign r_word = poll_word[r_id[STREAM_W-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      poll_valid <= 1'b0;
+      ev_line_rd <= 1'b0;
+    end else begin
+      poll_valid <= r_valid & r_id[8];
+      ev_line_rd <= r_valid & ~r_id[8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_valid & r_id[8]) begin
+      poll_stream <= r_id[STREAM_W-1:0];
+      poll_data   <= return_data[64*r_word +: 64];
+      poll_err    <= r_error;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AW and W channels
+  // ---------------------------------------------------------------------------
+
+  // The two beats of a write enter their buffers in the same cycle.
+  logic           aw_ready;
+  logic           w_ready;
+  logic           aw_ready_next;
+  logic           w_ready_next;
+  logic [AW_W-1:0] aw_port_data;
+  logic [W_W-1:0] w_port_data;
+
+  assign write_ready      = aw_ready & w_ready;
+  assign write_ready_next = aw_ready_next & w_ready_next;
+
+  mov_skid #(.WIDTH(AW_W)) u_aw_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .in_valid  (write_valid & write_ready),
+    .in_ready  (aw_ready),
+    .in_ready_next (aw_ready_next),
+    .in_data   ({write_address, write_id, write_size}),
+    .out_valid (m_axi_awvalid),
+    .out_ready (m_axi_awready),
+    .out_data  (aw_port_data),
+    .out_data_next ()
+  );
+
+  assign m_axi_awaddr = aw_port_data[AW_W-1 -: ADDR_W];
+  assign m_axi_awid   = aw_port_data[3 +: AXI_ID_W];
+  assign m_axi_awsize = aw_port_data[2:0];
+
+  mov_skid #(.WIDTH(W_W), .GATED(1'b1)) u_w_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .in_valid  (write_valid & write_ready),
+    .in_ready  (w_ready),
+    .in_ready_next (w_ready_next),
+    .in_data   ({write_data, write_strobe}),
+    .out_valid (m_axi_wvalid),
+    .out_ready (m_axi_wready),
+    .out_data  (w_port_data),
+    .out_data_next ()
+  );
+
+  assign m_axi_wdata = w_port_data[W_W-1 -: 512];
+  assign m_axi_wstrb = w_port_data[63:0];
+
+  // ---------------------------------------------------------------------------
+  // B channel
+  // ---------------------------------------------------------------------------
+
+  logic [B_W-1:0] b_data;
+  logic [B_W-1:0] b_data_next;
+
+  mov_skid #(.WIDTH(B_W)) u_b_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .in_valid  (m_axi_bvalid),
+    .in_ready  (m_axi_bready),
+    .in_ready_next (),
+    .in_data   ({m_axi_bid, m_axi_bresp}),
+    .out_valid (response_valid),
+    .out_ready (response_ready),
+    .out_data  (b_data),
+    .out_data_next (b_data_next)
+  );
+
+  assign response_id_next = b_data_next[B_W-1 -: AXI_ID_W];
+
+  assign response_id   = b_data[B_W-1 -: AXI_ID_W];
+  assign response_code = b_data[1:0];
+
+  // ---------------------------------------------------------------------------
+  // MMU channels
+  // ---------------------------------------------------------------------------
+
+  mov_skid #(.WIDTH(64)) u_fault_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .in_valid  (fault_valid),
+    .in_ready  (fault_ready),
+    .in_ready_next (),
+    .in_data   (fault_data),
+    .out_valid (mmu_flt_valid),
+    .out_ready (mmu_flt_ready),
+    .out_data  (mmu_flt_data),
+    .out_data_next ()
+  );
+
+  mov_skid #(.WIDTH(64)) u_replay_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .in_valid  (mmu_rpl_valid),
+    .in_ready  (mmu_rpl_ready),
+    .in_ready_next (),
+    .in_data   (mmu_rpl_data),
+    .out_valid (replay_valid),
+    .out_ready (1'b1),
+    .out_data  (replay_data),
+    .out_data_next ()
+  );
+
+endmodule

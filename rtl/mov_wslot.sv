@@ -1,0 +1,411 @@
+// =============================================================================
+// mov_wslot.sv
+// Write side of one slot
+// =============================================================================
+
+module mov_wslot
+  import copy_seq_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset_n,
+
+  // copy load
+  input  logic                   load_reserve,
+  input  logic                   load_valid,
+  input  logic [REC_W-1:0]       load_rec,
+  input  desc_t                  load_desc,
+  output logic                   room,
+
+  // window fill and line completion
+  output logic                   fetch_room,
+  output logic                   fetch_room_two,
+  input  logic                   fetch_valid,
+  input  logic [LINE_W-1:0]      fetch_line,
+  input  logic                   fetch_done,
+  input  logic                   fetch_error,
+  input  logic                   return_valid,
+  input  logic [LINE_W-1:0]      return_line,
+  input  logic                   return_error,
+
+  // next write
+  output logic                   ready,
+  input  logic                   grant,
+  output logic [LINE_ADDR_W-1:0] write_row_line,
+  output logic [ROW_LEN_W-6:0]   write_line_offset,
+  output logic [5:0]             write_first_byte,
+  output logic [5:0]             write_last_byte,
+  output logic [5:0]             write_rotation,
+  output logic                   write_two,
+  output logic                   write_phantom,
+  output logic [LINE_W-1:0]      write_line_a,
+  output logic [LINE_W-1:0]      write_line_b,
+  output logic                   write_pass_a,
+  output logic                   write_pass_b,
+  output logic                   write_error,
+  output logic [REC_W-1:0]       write_rec,
+  output logic                   write_copy_last
+);
+
+  localparam int LINES_W = ROW_LEN_W - 5;
+  localparam int WINDOW  = 4;
+
+  // ---------------------------------------------------------------------------
+  // Queued copy
+  // ---------------------------------------------------------------------------
+
+  logic                   queue_valid;
+  logic [ADDR_W-1:0]      queue_dst;
+  logic [5:0]             queue_src_offset;
+  logic [ROW_LEN_W-1:0]   queue_row_len;
+  logic [ROW_COUNT_W-1:0] queue_row_count;
+  logic [5:0]             queue_src_pitch;
+  logic [PITCH_W-1:0]     queue_dst_pitch;
+  logic [REC_W-1:0]       queue_rec;
+  logic                   queue_empty;
+  logic                   promote;
+  logic                   queue_valid_next;
+
+  assign queue_valid_next = load_valid | (queue_valid & ~promote);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      queue_valid <= 1'b0;
+      room        <= 1'b0;
+    end else begin
+      queue_valid <= queue_valid_next;
+      room        <= ~queue_valid_next & ~load_reserve;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid) begin
+      queue_dst        <= load_desc.dst_addr;
+      queue_src_offset <= load_desc.src_addr[5:0];
+      queue_row_len    <= load_desc.row_len;
+      queue_row_count  <= load_desc.row_count;
+      queue_src_pitch  <= load_desc.src_pitch[5:0];
+      queue_dst_pitch  <= load_desc.dst_pitch;
+      queue_rec        <= load_rec;
+      queue_empty      <= load_desc.empty | (load_desc.row_len == '0) | (load_desc.row_count == '0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Active copy and row
+  // ---------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    SLOT_IDLE,
+    SLOT_SUM,
+    SLOT_SETUP,
+    SLOT_RUN,
+    SLOT_EMPTY
+  } slot_state_t;
+
+  slot_state_t            state;
+  logic [ADDR_W-1:0]      row_dst;
+  logic [5:0]             src_offset;
+  logic [ROW_LEN_W-1:0]   row_end;
+  logic [ROW_COUNT_W-1:0] rows_left;
+  logic [5:0]             src_pitch;
+  logic [PITCH_W-1:0]     dst_pitch;
+  logic [REC_W-1:0]       rec;
+
+  logic [5:0]             rotation;
+  logic [5:0]             end_byte;
+  logic [LINES_W-1:0]     lines_left;
+  logic                   end_high;
+
+  // next row's destination, added in the setup cycle
+  logic [PITCH_W:0]          next_low;
+  logic [ADDR_W-PITCH_W-1:0] next_high;
+
+  // next write of the active copy
+  logic [LINES_W-1:0]     line_offset;
+  logic [5:0]             first_byte;
+  logic [5:0]             last_byte;
+  logic                   two;
+  logic                   pass_a;
+  logic                   pass_b;
+  logic                   row_last;
+  logic                   copy_last;
+
+  logic                   run_grant;
+  logic                   next_row;
+  logic                   finish;
+
+  // An empty copy in a slot completes its record with one write-less pick.
+  assign run_grant = grant & (state == SLOT_RUN);
+  assign next_row  = run_grant & row_last & ~copy_last;
+  assign finish    = (run_grant & copy_last) | (grant & (state == SLOT_EMPTY));
+  assign promote   = queue_valid & ((state == SLOT_IDLE) | finish);
+
+  // Row setup over two cycles: the sums, then the first write. A byte at
+  // offset b of a destination line comes from byte (b + rotation) mod 64
+  // of the merged line. The low source line of the pair is needed when the
+  // first byte does not wrap, the high one when the last byte does.
+  logic [5:0]             sum_rotation;
+  logic [ROW_LEN_W:0]     sum_end;
+  logic                   sum_low;
+  logic [LINES_W-1:0]     setup_lines_left;
+  logic [5:0]             setup_end_byte;
+  logic                   setup_row_last;
+  logic [5:0]             setup_last_byte;
+  logic                   setup_high;
+  logic                   setup_end_high;
+
+  always_ff @(posedge clk) begin
+    if (state == SLOT_SUM) begin
+      sum_rotation <= src_offset - row_dst[5:0];
+      sum_end      <= {{(ROW_LEN_W-5){1'b0}}, row_dst[5:0]} + {1'b0, row_end};
+      sum_low      <= src_offset >= row_dst[5:0];
+    end
+  end
+
+  assign setup_lines_left = sum_end[ROW_LEN_W:6];
+  assign setup_end_byte   = sum_end[5:0];
+  assign setup_row_last   = setup_lines_left == '0;
+  assign setup_last_byte  = setup_row_last ? setup_end_byte : 6'd63;
+  assign setup_high       = ({1'b0, setup_last_byte} + {1'b0, sum_rotation}) > 7'd63;
+  assign setup_end_high   = ({1'b0, setup_end_byte} + {1'b0, sum_rotation}) > 7'd63;
+
+  // Following write within the row
+  logic                   follow_row_last;
+  logic                   follow_high;
+
+  assign follow_row_last = lines_left == LINES_W'(1);
+  assign follow_high     = follow_row_last ? end_high : (rotation != 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state <= SLOT_IDLE;
+    end else if (promote) begin
+      state <= queue_empty ? SLOT_EMPTY : SLOT_SUM;
+    end else if (state == SLOT_SUM) begin
+      state <= SLOT_SETUP;
+    end else if (state == SLOT_SETUP) begin
+      state <= SLOT_RUN;
+    end else if (next_row) begin
+      state <= SLOT_SUM;
+    end else if (finish) begin
+      state <= SLOT_IDLE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (promote) begin
+      row_dst    <= queue_dst;
+      src_offset <= queue_src_offset;
+      row_end    <= queue_row_len - 1'b1;
+      rows_left  <= queue_row_count - 1'b1;
+      src_pitch  <= queue_src_pitch;
+      dst_pitch  <= queue_dst_pitch;
+      rec        <= queue_rec;
+    end else if (next_row) begin
+      row_dst    <= {next_low[PITCH_W] ? next_high : row_dst[ADDR_W-1:PITCH_W], next_low[PITCH_W-1:0]};
+      src_offset <= src_offset + src_pitch;
+      rows_left  <= rows_left - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SLOT_SETUP) begin
+      next_low     <= {1'b0, row_dst[PITCH_W-1:0]} + {1'b0, dst_pitch};
+      next_high    <= row_dst[ADDR_W-1:PITCH_W] + 1'b1;
+      rotation     <= sum_rotation;
+      end_byte     <= setup_end_byte;
+      end_high     <= setup_end_high;
+      lines_left   <= setup_lines_left;
+      line_offset  <= '0;
+      first_byte   <= row_dst[5:0];
+      last_byte    <= setup_last_byte;
+      two          <= sum_low & setup_high;
+      pass_a       <= setup_row_last | sum_low;
+      pass_b       <= setup_row_last & sum_low & setup_high;
+      row_last     <= setup_row_last;
+      copy_last    <= setup_row_last & (rows_left == '0);
+    end else if (run_grant & ~row_last) begin
+      lines_left   <= lines_left - 1'b1;
+      line_offset  <= line_offset + 1'b1;
+      first_byte   <= 6'd0;
+      last_byte    <= follow_row_last ? end_byte : 6'd63;
+      two          <= follow_high;
+      pass_a       <= 1'b1;
+      pass_b       <= follow_row_last & follow_high;
+      row_last     <= follow_row_last;
+      copy_last    <= follow_row_last & (rows_left == '0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line window
+  // ---------------------------------------------------------------------------
+
+  // The front of the slot's line list, in read order. Both next windows,
+  // kept and advanced past the granted write's lines, are formed from
+  // registers, so the grant only selects between them.
+  logic [WINDOW-1:0][LINE_W-1:0] window_line;
+  logic [WINDOW-1:0]             window_done;
+  logic [WINDOW-1:0]             window_error;
+  logic [2:0]                    window_count;
+  logic [1:0]                    shift;
+  logic [WINDOW-1:0]             updated_done;
+  logic [WINDOW-1:0]             updated_error;
+  logic [WINDOW-1:0][LINE_W-1:0] kept_line;
+  logic [WINDOW-1:0]             kept_done;
+  logic [WINDOW-1:0]             kept_error;
+  logic [WINDOW-1:0][LINE_W-1:0] moved_line;
+  logic [WINDOW-1:0]             moved_done;
+  logic [WINDOW-1:0]             moved_error;
+  logic [2:0]                    moved_position;
+
+  assign shift          = {pass_b, pass_a & ~pass_b};
+  assign moved_position = window_count - {1'b0, shift};
+  assign fetch_room     = window_count < 3'(WINDOW);
+  assign fetch_room_two = window_count < 3'(WINDOW - 1);
+
+  always_comb begin
+    for (int entry = 0; entry < WINDOW; entry++) begin
+      logic returning;
+      returning            = return_valid & (return_line == window_line[entry]);
+      updated_done[entry]  = window_done[entry] | returning;
+      updated_error[entry] = returning ? return_error : window_error[entry];
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < WINDOW; entry++) begin
+      kept_line[entry]   = window_line[entry];
+      kept_done[entry]   = updated_done[entry];
+      kept_error[entry]  = updated_error[entry];
+      moved_line[entry]  = window_line[entry];
+      moved_done[entry]  = updated_done[entry];
+      moved_error[entry] = updated_error[entry];
+      for (int source = 1; source < WINDOW; source++) begin
+        if ((entry + source < WINDOW) & (2'(source) == shift)) begin
+          moved_line[entry]  = window_line[entry+source];
+          moved_done[entry]  = updated_done[entry+source];
+          moved_error[entry] = updated_error[entry+source];
+        end
+      end
+      if (fetch_valid & (window_count == 3'(entry))) begin
+        kept_line[entry]  = fetch_line;
+        kept_done[entry]  = fetch_done;
+        kept_error[entry] = fetch_error;
+      end
+      if (fetch_valid & (moved_position == 3'(entry))) begin
+        moved_line[entry]  = fetch_line;
+        moved_done[entry]  = fetch_done;
+        moved_error[entry] = fetch_error;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      window_count <= '0;
+    end else if (run_grant) begin
+      window_count <= moved_position + 3'(fetch_valid);
+    end else begin
+      window_count <= window_count + 3'(fetch_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_grant) begin
+      window_line  <= moved_line;
+      window_done  <= moved_done;
+      window_error <= moved_error;
+    end else begin
+      window_line  <= kept_line;
+      window_done  <= kept_done;
+      window_error <= kept_error;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  assert property (@(posedge clk) disable iff (!reset_n) load_reserve |-> room);
+  assert property (@(posedge clk) disable iff (!reset_n) load_valid |-> (~queue_valid | promote));
+  assert property (@(posedge clk) disable iff (!reset_n) fetch_valid |-> (window_count < 3'(WINDOW)));
+
+  // ---------------------------------------------------------------------------
+  // Next write
+  // ---------------------------------------------------------------------------
+
+  // The slot is ready when its next write's lines are complete. The flag
+  // is registered from both outcomes of this cycle's grant, so the pick
+  // starts from a register.
+  logic [2:0]  kept_count;
+  logic [2:0]  moved_count;
+  slot_state_t kept_state;
+  logic        kept_two;
+  logic        kept_ready;
+  logic        moved_ready;
+  logic        finished_ready;
+
+  assign kept_count  = window_count + 3'(fetch_valid);
+  assign moved_count = moved_position + 3'(fetch_valid);
+
+  always_comb begin
+    if (queue_valid & (state == SLOT_IDLE)) begin
+      kept_state = queue_empty ? SLOT_EMPTY : SLOT_SUM;
+    end else if (state == SLOT_SUM) begin
+      kept_state = SLOT_SETUP;
+    end else if (state == SLOT_SETUP) begin
+      kept_state = SLOT_RUN;
+    end else begin
+      kept_state = state;
+    end
+  end
+
+  assign kept_two = (state == SLOT_SETUP) ? (sum_low & setup_high) : two;
+
+  assign kept_ready = (kept_state == SLOT_EMPTY)
+                    | ((kept_state == SLOT_RUN)
+                       & (kept_count != 3'd0) & kept_done[0]
+                       & (~kept_two | ((kept_count > 3'd1) & kept_done[1])));
+
+  assign finished_ready = queue_valid & queue_empty;
+
+  always_comb begin
+    if (state == SLOT_EMPTY) begin
+      moved_ready = finished_ready;
+    end else if (~row_last) begin
+      moved_ready = (moved_count != 3'd0) & moved_done[0]
+                  & (~follow_high | ((moved_count > 3'd1) & moved_done[1]));
+    end else if (copy_last) begin
+      moved_ready = finished_ready;
+    end else begin
+      moved_ready = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready <= 1'b0;
+    end else if (grant) begin
+      ready <= moved_ready;
+    end else begin
+      ready <= kept_ready;
+    end
+  end
+
+  assign write_row_line     = row_dst[ADDR_W-1:6];
+  assign write_line_offset  = line_offset;
+  assign write_first_byte   = first_byte;
+  assign write_last_byte    = last_byte;
+  assign write_rotation     = rotation;
+  assign write_two          = two;
+  assign write_phantom      = state == SLOT_EMPTY;
+  assign write_line_a       = window_line[0];
+  assign write_line_b       = window_line[1];
+  assign write_pass_a       = pass_a & ~write_phantom;
+  assign write_pass_b       = pass_b & ~write_phantom;
+  assign write_error        = ~write_phantom & (window_error[0] | (two & window_error[1]));
+  assign write_rec          = rec;
+  assign write_copy_last    = copy_last | write_phantom;
+
+endmodule

@@ -1,0 +1,28 @@
+// =============================================================================
+// rf_128x64.sv
+// Wrapper of the 128x64 1R1W register file
+// =============================================================================
+
+module rf_128x64 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .rclk      (clk),
+    .waddr_in  (write_address),
+    .raddr_in  (read_address),
+    .wen_in    (write_enable),
+    .ren_in    (read_enable),
+    .wmask_in  ({64{1'b1}}),
+    .wdata_in  (write_data),
+    .rdata_out (read_data)
+  );
+
+endmodule

@@ -1,0 +1,351 @@
+// =============================================================================
+// rrb.sv
+// Read-return buffer, line table and free lists
+// =============================================================================
+
+module rrb
+  import copy_seq_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset_n,
+  input  logic                          scan_mode,
+
+  // line allocation by the issue loop
+  input  logic                          line_alloc_valid,
+  input  logic                          line_alloc_bank,
+  input  logic [SLOT_W-1:0]             line_alloc_slot,
+  output logic [1:0]                    bank_free,
+  output logic [1:0][6:0]               bank_free_line,
+
+  // data returns
+  input  logic                          return_valid,
+  input  logic [LINE_W-1:0]             return_line,
+  input  logic [511:0]                  return_data,
+  input  logic                          return_error,
+
+  // slot line lists
+  output logic [N_SLOTS-1:0]            list_ready,
+  output logic [N_SLOTS-1:0]            list_more,
+  input  logic [N_SLOTS-1:0]            fetch_grant,
+  input  logic [N_SLOTS-1:0]            fetch_flight,
+  input  logic                          fetch_valid,
+  input  logic [SLOT_W-1:0]             fetch_slot,
+  output logic [LINE_W-1:0]             fetch_line,
+  output logic                          fetch_done,
+  output logic                          fetch_error,
+
+  // line reads for the aligner
+  input  logic [1:0]                    read_enable,
+  input  logic [1:0][6:0]               read_address,
+  input  logic [1:0]                    read_capture,
+  output logic [1:0][511:0]             read_data,
+
+  // use counts
+  input  logic                          use_valid,
+  input  logic [LINE_W-1:0]             use_line_a,
+  input  logic [LINE_W-1:0]             use_line_b,
+  input  logic                          use_two,
+  input  logic                          use_pass_a,
+  input  logic                          use_pass_b,
+  input  logic                          ack_valid,
+  input  logic [LINE_W-1:0]             ack_line_a,
+  input  logic [LINE_W-1:0]             ack_line_b,
+  input  logic                          ack_two
+);
+
+  // ---------------------------------------------------------------------------
+  // Line table
+  // ---------------------------------------------------------------------------
+
+  logic [N_LINES-1:0]              line_used;
+  logic [N_LINES-1:0]              line_passed;
+  logic [N_LINES-1:0][1:0]         line_count;
+  logic [N_LINES-1:0]              line_complete;
+  logic [N_LINES-1:0]              line_error;
+  logic [N_LINES-1:0][LINE_W-1:0]  line_next;
+
+  logic [LINE_W-1:0]               alloc_line;
+  logic [N_LINES-1:0]              alloc_hit;
+  logic [1:0][BANK_LINES-1:0]      offer_onehot;
+
+  assign alloc_line = {line_alloc_bank, bank_free_line[line_alloc_bank]};
+
+  // The hit of each line is decoded from its bank's registered offer, so
+  // the allocation inputs only qualify it.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_hit
+    assign offer_onehot[bank] = BANK_LINES'(1) << bank_free_line[bank];
+    assign alloc_hit[bank*BANK_LINES +: BANK_LINES] = {BANK_LINES{line_alloc_valid & (line_alloc_bank == 1'(bank))}}
+                                                    & offer_onehot[bank];
+  end
+
+  // A line is released once the write side has passed it and every write
+  // that used it has been answered with OKAY or DECERR.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      line_used <= '0;
+    end else begin
+      for (int line = 0; line < N_LINES; line++) begin
+        if (alloc_hit[line]) begin
+          line_used[line] <= 1'b1;
+        end else if (line_passed[line] & (line_count[line] == 2'd0)) begin
+          line_used[line] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int line = 0; line < N_LINES; line++) begin
+      logic increment;
+      logic decrement;
+      logic pass;
+      increment = use_valid & ((use_line_a == LINE_W'(line)) | (use_two & (use_line_b == LINE_W'(line))));
+      decrement = ack_valid & ((ack_line_a == LINE_W'(line)) | (ack_two & (ack_line_b == LINE_W'(line))));
+      pass      = use_valid & ((use_pass_a & (use_line_a == LINE_W'(line))) | (use_pass_b & (use_line_b == LINE_W'(line))));
+      if (alloc_hit[line]) begin
+        line_passed[line]   <= 1'b0;
+        line_count[line]    <= 2'd0;
+        line_complete[line] <= 1'b0;
+        line_error[line]    <= 1'b0;
+      end else begin
+        if (pass) begin
+          line_passed[line] <= 1'b1;
+        end
+        line_count[line] <= line_count[line] + 2'(increment) - 2'(decrement);
+        if (return_valid & (return_line == LINE_W'(line))) begin
+          line_complete[line] <= 1'b1;
+          line_error[line]    <= return_error;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Free offers
+  // ---------------------------------------------------------------------------
+
+  // An offer holds until it is taken, because the issue loop may register
+  // it a cycle before the allocation. The next offer is searched both with
+  // and without the current line, so an allocation only selects.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_offer
+    logic [BANK_LINES-1:0] free_vector;
+    logic [BANK_LINES-1:0] current_offer;
+    logic [BANK_LINES-1:0] other_vector;
+    logic                  any_found;
+    logic [6:0]            any_index;
+    logic                  other_found;
+    logic [6:0]            other_index;
+    logic                  taken;
+
+    assign free_vector   = ~line_used[bank*BANK_LINES +: BANK_LINES];
+    assign current_offer = offer_onehot[bank];
+    assign other_vector  = free_vector & ~current_offer;
+    assign taken         = line_alloc_valid & (line_alloc_bank == 1'(bank));
+
+    mov_first #(.N(BANK_LINES), .W(7)) u_any (
+      .request (free_vector),
+      .found   (any_found),
+      .index   (any_index)
+    );
+
+    mov_first #(.N(BANK_LINES), .W(7)) u_other (
+      .request (other_vector),
+      .found   (other_found),
+      .index   (other_index)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        bank_free[bank]      <= 1'b0;
+        bank_free_line[bank] <= '0;
+      end else if (taken) begin
+        bank_free[bank]      <= other_found;
+        bank_free_line[bank] <= other_index;
+      end else if (~bank_free[bank]) begin
+        bank_free[bank]      <= any_found;
+        bank_free_line[bank] <= any_index;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot line lists
+  // ---------------------------------------------------------------------------
+
+  // Each list holds the lines of a slot not yet taken into its write window.
+  localparam int SLOT_INDEX_W = $clog2(N_SLOTS);
+
+  logic [N_SLOTS-1:0][LINE_W-1:0] list_head;
+  logic [N_SLOTS-1:0][LINE_W-1:0] list_tail;
+  logic [SLOT_INDEX_W-1:0]        alloc_slot;
+  logic [SLOT_INDEX_W-1:0]        take_slot;
+  logic [LINE_W-1:0]              alloc_tail;
+
+  assign alloc_slot = line_alloc_slot[SLOT_INDEX_W-1:0];
+  assign take_slot  = fetch_slot[SLOT_INDEX_W-1:0];
+  assign alloc_tail = list_tail[alloc_slot];
+
+  // A list with a fetch in flight can give another line only if it has two.
+  for (genvar slot = 0; slot < N_SLOTS; slot++) begin : g_more
+    assign list_more[slot] = list_ready[slot] & (list_head[slot] != list_tail[slot]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_alloc_valid & list_ready[alloc_slot]) begin
+      line_next[alloc_tail] <= alloc_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      list_ready <= '0;
+    end else begin
+      for (int slot = 0; slot < N_SLOTS; slot++) begin
+        logic append;
+        logic take;
+        logic single;
+        append = line_alloc_valid & (line_alloc_slot == SLOT_W'(slot));
+        take   = fetch_valid & (fetch_slot == SLOT_W'(slot));
+        single = list_head[slot] == list_tail[slot];
+        if (append) begin
+          list_ready[slot] <= 1'b1;
+        end else if (take & single) begin
+          list_ready[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Only the fetched list advances, so one table read serves every slot.
+  logic [LINE_W-1:0] fetch_next;
+
+  assign fetch_next = line_next[fetch_line];
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < N_SLOTS; slot++) begin
+      logic append;
+      logic take;
+      logic single;
+      append = line_alloc_valid & (line_alloc_slot == SLOT_W'(slot));
+      take   = fetch_valid & (fetch_slot == SLOT_W'(slot));
+      single = list_head[slot] == list_tail[slot];
+      if (append & (~list_ready[slot] | (take & single))) begin
+        list_head[slot] <= alloc_line;
+      end else if (take & ~single) begin
+        list_head[slot] <= fetch_next;
+      end
+      if (append) begin
+        list_tail[slot] <= alloc_line;
+      end
+    end
+  end
+
+  // The line of a granted fill is registered with the one-hot grant. A
+  // slot filled again at once takes the successor of the line in flight.
+  logic [LINE_W-1:0] granted_head;
+
+  always_comb begin
+    granted_head = '0;
+    for (int slot = 0; slot < N_SLOTS; slot++) begin
+      granted_head = granted_head | (fetch_grant[slot] ? list_head[slot] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_grant != '0) begin
+      if ((fetch_grant & fetch_flight) != '0) begin
+        fetch_line <= fetch_next;
+      end else begin
+        fetch_line <= granted_head;
+      end
+    end
+  end
+
+  // Completion in the same cycle is passed straight to the window.
+  logic fetch_returning;
+
+  assign fetch_returning = return_valid & (return_line == fetch_line);
+  assign fetch_done      = line_complete[fetch_line] | fetch_returning;
+  assign fetch_error     = fetch_returning ? return_error : line_error[fetch_line];
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  assert property (@(posedge clk) disable iff (!reset_n) line_alloc_valid |-> bank_free[line_alloc_bank]);
+  assert property (@(posedge clk) disable iff (!reset_n) fetch_valid |-> list_ready[take_slot]);
+  assert property (@(posedge clk) disable iff (!reset_n) (use_valid & use_two) |-> (use_line_a[7] != use_line_b[7]));
+  assert property (@(posedge clk) disable iff (!reset_n) return_valid |-> line_used[return_line]);
+
+  // ---------------------------------------------------------------------------
+  // Return write stage
+  // ---------------------------------------------------------------------------
+
+  logic              row_valid;
+  logic [LINE_W-1:0] row_line;
+  logic [511:0]      row_data;
+  logic              row_clock;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      row_valid <= 1'b0;
+    end else begin
+      row_valid <= return_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_valid) begin
+      row_line <= return_line;
+    end
+  end
+
+  clk_gate u_row_gate (
+    .clk     (clk),
+    .en      (return_valid),
+    .test_en (scan_mode),
+    .gclk    (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    row_data <= return_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macros
+  // ---------------------------------------------------------------------------
+
+  // Bank b holds lines 128b to 128b+127, and slice i holds bytes 8i to 8i+7.
+  logic [1:0][511:0] macro_data;
+  logic [1:0]        capture_clock;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+      rf_128x64 u_rf (
+        .clk           (clk),
+        .write_enable  (row_valid & (row_line[7] == 1'(bank))),
+        .write_address (row_line[6:0]),
+        .write_data    (row_data[64*slice +: 64]),
+        .read_enable   (read_enable[bank]),
+        .read_address  (read_address[bank]),
+        .read_data     (macro_data[bank][64*slice +: 64])
+      );
+    end
+
+    logic [511:0] captured;
+
+    clk_gate u_capture_gate (
+      .clk     (clk),
+      .en      (read_capture[bank]),
+      .test_en (scan_mode),
+      .gclk    (capture_clock[bank])
+    );
+
+    always_ff @(posedge capture_clock[bank]) begin
+      captured <= macro_data[bank];
+    end
+
+    assign read_data[bank] = captured;
+  end
+
+endmodule

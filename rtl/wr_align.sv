@@ -1,0 +1,591 @@
+// =============================================================================
+// wr_align.sv
+// Slot write sides, aligner pipeline and write issue
+// =============================================================================
+
+module wr_align
+  import copy_seq_pkg::*;
+  import mov_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset_n,
+  input  logic                   scan_mode,
+
+  // slot loads and completions
+  output logic [N_SLOTS-1:0]     slot_wr_room,
+  input  logic                   slot_load_valid,
+  input  logic [SLOT_W-1:0]      slot_load_slot,
+  input  logic [REC_W-1:0]       slot_load_rec,
+  input  desc_t                  slot_load_desc,
+  output logic                   slot_done_valid,
+  output logic [SLOT_W-1:0]      slot_done_slot,
+
+  // slot line lists
+  input  logic [N_SLOTS-1:0]     list_ready,
+  input  logic [N_SLOTS-1:0]     list_more,
+  output logic [N_SLOTS-1:0]     fetch_grant,
+  output logic [N_SLOTS-1:0]     fetch_flight,
+  output logic                   fetch_valid,
+  output logic [SLOT_W-1:0]      fetch_slot,
+  input  logic [LINE_W-1:0]      fetch_line,
+  input  logic                   fetch_done,
+  input  logic                   fetch_error,
+  input  logic                   return_valid,
+  input  logic [LINE_W-1:0]      return_line,
+  input  logic                   return_error,
+
+  // buffer reads
+  output logic [1:0]             read_enable,
+  output logic [1:0][6:0]        read_address,
+  output logic [1:0]             read_capture,
+  input  logic [1:0][511:0]      read_data,
+
+  // line use counts
+  output logic                   use_valid,
+  output logic [LINE_W-1:0]      use_line_a,
+  output logic [LINE_W-1:0]      use_line_b,
+  output logic                   use_two,
+  output logic                   use_pass_a,
+  output logic                   use_pass_b,
+
+  // write table
+  input  logic                   entry_available,
+  input  logic [WTAB_W-1:0]      entry_index,
+  output logic                   entry_take,
+  output logic                   entry_return,
+  output logic                   entry_write,
+  output logic [WTAB_W-1:0]      entry_write_index,
+  output write_entry_t           entry_write_data,
+
+  // replays
+  input  logic                   replay_pending,
+  input  logic [WTAB_W-1:0]      replay_index,
+  input  write_entry_t           replay_entry,
+  output logic                   replay_take,
+
+  // records
+  output logic                   issue_valid,
+  output logic                   issue_write,
+  output logic [REC_W-1:0]       issue_rec,
+  output logic                   issue_copy_last,
+  output logic                   issue_error,
+  input  logic [STREAM_W-1:0]    issue_stream,
+
+  // releases
+  input  logic                   release_valid,
+  input  logic [SEM_ADDR_W-1:0]  release_address,
+  input  logic [63:0]            release_payload,
+  input  logic [STREAM_W-1:0]    release_stream,
+  output logic                   release_take,
+
+  // writes to the port
+  output logic                   write_valid,
+  input  logic                   write_ready,
+  input  logic                   write_ready_next,
+  output logic [ADDR_W-1:0]      write_address,
+  output logic [AXI_ID_W-1:0]    write_id,
+  output logic [2:0]             write_size,
+  output logic [511:0]           write_data,
+  output logic [63:0]            write_strobe,
+
+  output logic                   ev_replay
+);
+
+  // ---------------------------------------------------------------------------
+  // Slot write sides
+  // ---------------------------------------------------------------------------
+
+  logic [N_SLOTS-1:0]                  slot_ready;
+  logic [N_SLOTS-1:0]                  slot_grant;
+  logic [N_SLOTS-1:0]                  slot_fetch_room;
+  logic [N_SLOTS-1:0]                  slot_fetch_room_two;
+  logic [N_SLOTS-1:0]                  slot_fetch;
+  logic [N_SLOTS-1:0][LINE_ADDR_W-1:0] slot_row_line;
+  logic [N_SLOTS-1:0][ROW_LEN_W-6:0]   slot_line_offset;
+  logic [N_SLOTS-1:0][5:0]             slot_first_byte;
+  logic [N_SLOTS-1:0][5:0]             slot_last_byte;
+  logic [N_SLOTS-1:0][5:0]             slot_rotation;
+  logic [N_SLOTS-1:0]                  slot_two;
+  logic [N_SLOTS-1:0]                  slot_phantom;
+  logic [N_SLOTS-1:0][LINE_W-1:0]      slot_line_a;
+  logic [N_SLOTS-1:0][LINE_W-1:0]      slot_line_b;
+  logic [N_SLOTS-1:0]                  slot_pass_a;
+  logic [N_SLOTS-1:0]                  slot_pass_b;
+  logic [N_SLOTS-1:0]                  slot_error;
+  logic [N_SLOTS-1:0][REC_W-1:0]       slot_rec;
+  logic [N_SLOTS-1:0]                  slot_copy_last;
+
+  // Loads are registered here before they fan out to the slots; the
+  // slot's room drops at once.
+  logic              load_valid;
+  logic [SLOT_W-1:0] load_slot;
+  logic [REC_W-1:0]  load_rec;
+  desc_t             load_desc;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= slot_load_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_load_valid) begin
+      load_slot <= slot_load_slot;
+      load_rec  <= slot_load_rec;
+      load_desc <= slot_load_desc;
+    end
+  end
+
+  for (genvar slot = 0; slot < N_SLOTS; slot++) begin : g_slot
+    mov_wslot u_wslot (
+      .clk                (clk),
+      .reset_n            (reset_n),
+      .load_reserve       (slot_load_valid & (slot_load_slot == SLOT_W'(slot))),
+      .load_valid         (load_valid & (load_slot == SLOT_W'(slot))),
+      .load_rec           (load_rec),
+      .load_desc          (load_desc),
+      .room               (slot_wr_room[slot]),
+      .fetch_room         (slot_fetch_room[slot]),
+      .fetch_room_two     (slot_fetch_room_two[slot]),
+      .fetch_valid        (slot_fetch[slot]),
+      .fetch_line         (fetch_line),
+      .fetch_done         (fetch_done),
+      .fetch_error        (fetch_error),
+      .return_valid       (return_valid),
+      .return_line        (return_line),
+      .return_error       (return_error),
+      .ready              (slot_ready[slot]),
+      .grant              (slot_grant[slot]),
+      .write_row_line     (slot_row_line[slot]),
+      .write_line_offset  (slot_line_offset[slot]),
+      .write_first_byte   (slot_first_byte[slot]),
+      .write_last_byte    (slot_last_byte[slot]),
+      .write_rotation     (slot_rotation[slot]),
+      .write_two          (slot_two[slot]),
+      .write_phantom      (slot_phantom[slot]),
+      .write_line_a       (slot_line_a[slot]),
+      .write_line_b       (slot_line_b[slot]),
+      .write_pass_a       (slot_pass_a[slot]),
+      .write_pass_b       (slot_pass_b[slot]),
+      .write_error        (slot_error[slot]),
+      .write_rec          (slot_rec[slot]),
+      .write_copy_last    (slot_copy_last[slot])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window fill
+  // ---------------------------------------------------------------------------
+
+  // The fill grant is registered and the line is read from the list in
+  // the next cycle, so a slot with a fill in flight counts it as taken.
+  logic [N_SLOTS-1:0]         fetch_request;
+  logic [N_SLOTS-1:0]         fetch_pick;
+  logic                       fetch_found;
+  logic [$clog2(N_SLOTS)-1:0] fetch_index;
+
+  always_comb begin
+    for (int slot = 0; slot < N_SLOTS; slot++) begin
+      if (fetch_flight[slot]) begin
+        fetch_request[slot] = list_more[slot] & slot_fetch_room_two[slot];
+      end else begin
+        fetch_request[slot] = list_ready[slot] & slot_fetch_room[slot];
+      end
+    end
+  end
+
+  mov_rr_arb #(.N(N_SLOTS)) u_fetch_arb (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .request (fetch_request),
+    .advance (1'b1),
+    .found   (fetch_found),
+    .index   (fetch_index),
+    .grant   (fetch_pick)
+  );
+
+  assign fetch_grant = fetch_pick;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fetch_flight <= '0;
+    end else begin
+      fetch_flight <= fetch_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_found) begin
+      fetch_slot <= SLOT_W'(fetch_index);
+    end
+  end
+
+  assign fetch_valid = fetch_flight != '0;
+  assign slot_fetch  = fetch_flight;
+
+  // ---------------------------------------------------------------------------
+  // Pick
+  // ---------------------------------------------------------------------------
+
+  // The whole pipeline advances together, when the last stage is empty or
+  // the port buffers take its write. The condition is registered a cycle
+  // ahead from the next state of those buffers, because it enables every
+  // stage. A release goes out when the last stage is empty; while one
+  // waits, a single pick is skipped to make that gap.
+  logic                       go;
+  logic                       s3_valid;
+  logic                       s4_valid;
+  logic                       s4_valid_next;
+  logic                       release_gap;
+  logic                       pick_enable;
+  logic                       pick_found;
+  logic [$clog2(N_SLOTS)-1:0] pick_index;
+
+  assign s4_valid_next = go ? s3_valid : s4_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      go          <= 1'b1;
+      release_gap <= 1'b0;
+    end else begin
+      go <= ~s4_valid_next | write_ready_next;
+      if (release_take | (release_valid & ~s4_valid)) begin
+        release_gap <= 1'b0;
+      end else if (release_valid & go) begin
+        release_gap <= 1'b1;
+      end
+    end
+  end
+
+  // A gap that reaches the last stage while the port buffers are full is
+  // lost, so another one is made.
+  logic hold_for_release;
+
+  assign hold_for_release = release_valid & ~release_gap;
+  assign replay_take      = go & replay_pending & ~hold_for_release;
+  assign pick_enable      = go & ~replay_pending & entry_available & ~hold_for_release;
+
+  mov_rr_arb #(.N(N_SLOTS)) u_pick_arb (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .request (slot_ready & {N_SLOTS{pick_enable}}),
+    .advance (1'b1),
+    .found   (pick_found),
+    .index   (pick_index),
+    .grant   (slot_grant)
+  );
+
+  // Every pick takes the offered entry, so the take does not wait for the
+  // grant; a write-less pick gives its entry back from stage 1.
+  assign entry_take = pick_found;
+
+  // The granted slot's write is selected by the one-hot grant.
+  write_entry_t         pick_entry;
+  logic [ROW_LEN_W-6:0] pick_line_offset;
+  logic                 pick_pass_a;
+  logic                 pick_pass_b;
+  logic                 pick_error;
+  logic                 pick_copy_last;
+  logic                 pick_phantom;
+
+  always_comb begin
+    pick_entry       = '0;
+    pick_line_offset = '0;
+    pick_pass_a      = 1'b0;
+    pick_pass_b      = 1'b0;
+    pick_error       = 1'b0;
+    pick_copy_last   = 1'b0;
+    pick_phantom     = 1'b0;
+    for (int slot = 0; slot < N_SLOTS; slot++) begin
+      if (slot_grant[slot]) begin
+        pick_entry.line_address = pick_entry.line_address | slot_row_line[slot];
+        pick_entry.rec          = pick_entry.rec | slot_rec[slot];
+        pick_entry.line_a       = pick_entry.line_a | slot_line_a[slot];
+        pick_entry.line_b       = pick_entry.line_b | slot_line_b[slot];
+        pick_entry.two          = pick_entry.two | slot_two[slot];
+        pick_entry.rotation     = pick_entry.rotation | slot_rotation[slot];
+        pick_entry.first_byte   = pick_entry.first_byte | slot_first_byte[slot];
+        pick_entry.last_byte    = pick_entry.last_byte | slot_last_byte[slot];
+        pick_line_offset        = pick_line_offset | slot_line_offset[slot];
+        pick_pass_a             = pick_pass_a | slot_pass_a[slot];
+        pick_pass_b             = pick_pass_b | slot_pass_b[slot];
+        pick_error              = pick_error | slot_error[slot];
+        pick_copy_last          = pick_copy_last | slot_copy_last[slot];
+        pick_phantom            = pick_phantom | slot_phantom[slot];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: buffer read, table and count updates
+  // ---------------------------------------------------------------------------
+
+  logic                 s1_valid;
+  logic                 s1_replay;
+  logic                 s1_phantom;
+  logic [WTAB_W-1:0]    s1_id;
+  write_entry_t         s1_entry;
+  logic [ROW_LEN_W-6:0] s1_line_offset;
+  logic                 s1_pass_a;
+  logic                 s1_pass_b;
+  logic                 s1_error;
+  logic                 s1_copy_last;
+  logic [SLOT_W-1:0]    s1_slot;
+  logic                 s1_fire;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s1_valid <= 1'b0;
+    end else if (go) begin
+      s1_valid <= replay_take | pick_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_take) begin
+      s1_replay      <= 1'b1;
+      s1_phantom     <= 1'b0;
+      s1_id          <= replay_index;
+      s1_entry       <= replay_entry;
+      s1_line_offset <= '0;
+      s1_pass_a      <= 1'b0;
+      s1_pass_b      <= 1'b0;
+      s1_error       <= 1'b0;
+      s1_copy_last   <= 1'b0;
+    end else if (pick_found) begin
+      s1_replay      <= 1'b0;
+      s1_phantom     <= pick_phantom;
+      s1_id          <= entry_index;
+      s1_entry       <= pick_entry;
+      s1_line_offset <= pick_line_offset;
+      s1_pass_a      <= pick_pass_a;
+      s1_pass_b      <= pick_pass_b;
+      s1_error       <= pick_error;
+      s1_copy_last   <= pick_copy_last;
+      s1_slot        <= SLOT_W'(pick_index);
+    end
+  end
+
+  assign s1_fire = s1_valid & go;
+
+  // A new write's line is its row's first line plus its place in the row.
+  logic [LINE_ADDR_W-1:0] s1_line_address;
+
+  assign s1_line_address = s1_entry.line_address + LINE_ADDR_W'(s1_line_offset);
+
+  // bank use and address
+  logic [1:0]      s1_used;
+  logic [1:0][6:0] s1_address;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_s1_bank
+    logic a_here;
+    assign a_here           = s1_entry.line_a[7] == 1'(bank);
+    assign s1_used[bank]    = ~s1_phantom & (a_here | (s1_entry.two & (s1_entry.line_b[7] == 1'(bank))));
+    assign s1_address[bank] = a_here ? s1_entry.line_a[6:0] : s1_entry.line_b[6:0];
+  end
+
+  assign use_valid  = s1_fire & ~s1_replay & ~s1_phantom;
+  assign use_line_a = s1_entry.line_a;
+  assign use_line_b = s1_entry.line_b;
+  assign use_two    = s1_entry.two;
+  assign use_pass_a = s1_pass_a;
+  assign use_pass_b = s1_pass_b;
+
+  assign issue_valid     = s1_fire & ~s1_replay;
+  assign issue_write     = ~s1_phantom;
+  assign issue_rec       = s1_entry.rec;
+  assign issue_copy_last = s1_copy_last;
+  assign issue_error     = s1_error;
+
+  always_comb begin
+    entry_write_data              = s1_entry;
+    entry_write_data.line_address = s1_line_address;
+    entry_write_data.stream       = issue_stream;
+  end
+
+  assign entry_write       = s1_fire & ~s1_replay & ~s1_phantom;
+  assign entry_return      = s1_fire & s1_phantom;
+  assign entry_write_index = s1_id;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_done_valid <= 1'b0;
+      ev_replay       <= 1'b0;
+    end else begin
+      slot_done_valid <= s1_fire & ~s1_replay & s1_copy_last;
+      ev_replay       <= s1_fire & s1_replay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_fire) begin
+      slot_done_slot <= s1_slot;
+    end
+  end
+
+  // byte strobes and bank selects
+  logic [63:0] s1_strobe;
+  logic [63:0] s1_select;
+
+  always_comb begin
+    for (int byte_index = 0; byte_index < 64; byte_index++) begin
+      s1_strobe[byte_index] = (6'(byte_index) >= s1_entry.first_byte) & (6'(byte_index) <= s1_entry.last_byte);
+      if (s1_entry.two & (6'(byte_index) < s1_entry.rotation)) begin
+        s1_select[byte_index] = s1_entry.line_b[7];
+      end else begin
+        s1_select[byte_index] = s1_entry.line_a[7];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: macro access
+  // ---------------------------------------------------------------------------
+
+  logic                   s2_valid;
+  logic [WTAB_W-1:0]      s2_id;
+  logic [LINE_ADDR_W-1:0] s2_line_address;
+  logic [63:0]            s2_strobe;
+  logic [63:0]            s2_select;
+  logic [5:0]             s2_rotation;
+  logic [1:0]             s2_used;
+  logic [1:0][6:0]        s2_address;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s2_valid <= 1'b0;
+    end else if (go) begin
+      s2_valid <= s1_valid & ~s1_phantom;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      s2_id           <= s1_id;
+      s2_line_address <= s1_line_address;
+      s2_strobe       <= s1_strobe;
+      s2_select       <= s1_select;
+      s2_rotation     <= s1_entry.rotation;
+      s2_used         <= s1_used;
+      s2_address      <= s1_address;
+    end
+  end
+
+  // While the pipeline holds, the macro reads the held line again, so its
+  // output is valid whether or not it keeps data without a read.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_read
+    assign read_enable[bank]  = go ? (s1_valid & s1_used[bank]) : (s2_valid & s2_used[bank]);
+    assign read_address[bank] = go ? s1_address[bank] : s2_address[bank];
+    assign read_capture[bank] = go & s2_valid & s2_used[bank];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: buffer output registers
+  // ---------------------------------------------------------------------------
+
+  logic [WTAB_W-1:0]      s3_id;
+  logic [LINE_ADDR_W-1:0] s3_line_address;
+  logic [63:0]            s3_strobe;
+  logic [63:0]            s3_select;
+  logic [5:0]             s3_rotation;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s3_valid <= 1'b0;
+    end else if (go) begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      s3_id           <= s2_id;
+      s3_line_address <= s2_line_address;
+      s3_strobe       <= s2_strobe;
+      s3_select       <= s2_select;
+      s3_rotation     <= s2_rotation;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: merge
+  // ---------------------------------------------------------------------------
+
+  logic [WTAB_W-1:0]      s4_id;
+  logic [LINE_ADDR_W-1:0] s4_line_address;
+  logic [63:0]            s4_strobe;
+  logic [5:0]             s4_rotation;
+  logic [511:0]           s4_data;
+  logic [511:0]           merged;
+  logic                   merge_clock;
+
+  always_comb begin
+    for (int byte_index = 0; byte_index < 64; byte_index++) begin
+      merged[8*byte_index +: 8] = s3_select[byte_index] ? read_data[1][8*byte_index +: 8]
+                                                        : read_data[0][8*byte_index +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s4_valid <= 1'b0;
+    end else if (go) begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      s4_id           <= s3_id;
+      s4_line_address <= s3_line_address;
+      s4_strobe       <= s3_strobe;
+      s4_rotation     <= s3_rotation;
+    end
+  end
+
+  clk_gate u_merge_gate (
+    .clk     (clk),
+    .en      (go & s3_valid),
+    .test_en (scan_mode),
+    .gclk    (merge_clock)
+  );
+
+  always_ff @(posedge merge_clock) begin
+    s4_data <= merged;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rotate and issue
+  // ---------------------------------------------------------------------------
+
+  // Destination byte b takes merged byte (b + rotation) mod 64.
+  logic [1023:0] doubled;
+  logic [511:0]  rotated;
+  logic [63:0]   release_strobe;
+
+  assign doubled        = {s4_data, s4_data};
+  assign rotated        = doubled[8*s4_rotation +: 512];
+  assign release_strobe = 64'hff << {release_address[2:0], 3'b000};
+
+  assign release_take = release_valid & ~s4_valid & write_ready;
+  assign write_valid  = s4_valid | release_valid;
+
+  always_comb begin
+    if (~s4_valid) begin
+      write_address = {release_address, 3'b000};
+      write_id      = ID_SEM_BASE | AXI_ID_W'(release_stream);
+      write_size    = 3'd3;
+      write_data    = {8{release_payload}};
+      write_strobe  = release_strobe;
+    end else begin
+      write_address = {s4_line_address, 6'b000000};
+      write_id      = AXI_ID_W'(s4_id);
+      write_size    = 3'd6;
+      write_data    = rotated;
+      write_strobe  = s4_strobe;
+    end
+  end
+
+endmodule
