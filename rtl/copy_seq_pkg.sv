@@ -17,7 +17,7 @@ package copy_seq_pkg;
   localparam int N_WTAB        = 128;
   localparam int N_RECORDS     = 64;
   localparam int SCAN_CHAINS   = 32;
-  localparam int AR_CREDITS    = 4;
+  localparam int AR_CREDITS    = 8;
   localparam int AHEAD_LINES   = 8;
 
   localparam int ADDR_W        = 49;
