@@ -1,0 +1,260 @@
+// =============================================================================
+// issue.sv
+// Read issue loop, AR credits and poll share
+// =============================================================================
+
+module issue
+  import copy_seq_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 reset_n,
+
+  // slots
+  input  logic [N_SLOTS-1:0]                   slot_want,
+  input  logic [N_SLOTS-1:0]                   slot_last,
+  input  logic [N_SLOTS-1:0]                   slot_bank,
+  input  logic [N_SLOTS-1:0][LINE_ADDR_W-1:0]  slot_line,
+  output logic [N_SLOTS-1:0]                   slot_grant,
+
+  // pollers
+  input  logic [N_STREAMS-1:0]                 poll_request,
+  input  logic [N_STREAMS-1:0][SEM_ADDR_W-1:0] poll_addr,
+  output logic [N_STREAMS-1:0]                 poll_grant,
+
+  // buffer lines
+  input  logic [1:0]                           bank_free,
+  input  logic [1:0][6:0]                      bank_free_line,
+  output logic                                 line_alloc_valid,
+  output logic                                 line_alloc_bank,
+  output logic [SLOT_W-1:0]                    line_alloc_slot,
+
+  // read requests
+  output logic                                 ar_valid,
+  output logic [ADDR_W-1:0]                    ar_addr,
+  output logic [AXI_ID_W-1:0]                  ar_id,
+  output logic [2:0]                           ar_size,
+  input  logic                                 ar_credit
+);
+
+  localparam int CREDIT_W = $clog2(AR_CREDITS + 1);
+
+  // ---------------------------------------------------------------------------
+  // Credits
+  // ---------------------------------------------------------------------------
+
+  logic [CREDIT_W-1:0] credits;
+  logic                credit_ok;
+  logic                issue_now;
+
+  assign credit_ok = (credits != '0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credits <= CREDIT_W'(AR_CREDITS);
+    end else begin
+      credits <= credits - CREDIT_W'(issue_now) + CREDIT_W'(ar_credit);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Banks
+  // ---------------------------------------------------------------------------
+
+  // The line offered in the bank that is being allocated now is already
+  // taken, and the next offer of that bank is not visible until the next
+  // cycle. Two data reads in a row therefore never use the same bank.
+  logic [1:0] bank_ok;
+
+  assign bank_ok[0] = bank_free[0] & ~(line_alloc_valid & ~line_alloc_bank);
+  assign bank_ok[1] = bank_free[1] & ~(line_alloc_valid & line_alloc_bank);
+
+  // ---------------------------------------------------------------------------
+  // Arbitration
+  // ---------------------------------------------------------------------------
+
+  // Polls go first. Each stream polls at most once per round trip, so they
+  // take a small share of the read requests. A slot keeps the grant for up
+  // to BURST_LINES reads or to the end of its copy. Spreading a copy's reads
+  // over many slots would make every slot finish its reads at the same time
+  // and wait on its write side together, which leaves the loop idle when
+  // there are few slots. 32 lines keep one line per cycle down to 6 slots.
+  //
+  // One round-robin pointer serves the slots that ask for bank 0 and those
+  // that ask for bank 1, with one pick for each. The free lines of the
+  // buffer only choose between the two picks at the end, so the buffer's
+  // offer does not run through the arbiter.
+  logic [N_STREAMS-1:0]            poll_pick;
+  logic                            poll_win;
+  logic                            data_win;
+  logic [N_SLOTS-1:0]              above_last;
+  logic [1:0][N_SLOTS-1:0]         bank_request;
+  logic [1:0][N_SLOTS-1:0]         bank_pick;
+  logic [N_SLOTS-1:0]              below_zero;
+  logic                            zero_seen;
+  logic [1:0]                      bank_wrapped;
+  logic [1:0]                      bank_has;
+  logic [1:0]                      bank_use;
+  logic                            first_is_one;
+  logic                            choose_one;
+  logic [N_SLOTS-1:0]              slot_pick;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      logic [N_SLOTS-1:0] masked;
+      logic [N_SLOTS-1:0] pool;
+      logic               seen;
+      for (int slot = 0; slot < N_SLOTS; slot++) begin
+        bank_request[bank][slot] = slot_want[slot] & (slot_bank[slot] == 1'(bank));
+      end
+      masked             = bank_request[bank] & above_last;
+      bank_wrapped[bank] = (masked == '0);
+      pool               = bank_wrapped[bank] ? bank_request[bank] : masked;
+      seen               = 1'b0;
+      for (int slot = 0; slot < N_SLOTS; slot++) begin
+        bank_pick[bank][slot] = pool[slot] & ~seen;
+        seen                  = seen | pool[slot];
+      end
+      bank_has[bank] = (bank_request[bank] != '0);
+    end
+  end
+
+  // Order of the two picks from the pointer
+  always_comb begin
+    zero_seen = 1'b0;
+    for (int slot = 0; slot < N_SLOTS; slot++) begin
+      below_zero[slot] = ~zero_seen & ~bank_pick[0][slot];
+      zero_seen        = zero_seen | bank_pick[0][slot];
+    end
+  end
+
+  assign first_is_one = (bank_wrapped[0] & ~bank_wrapped[1])
+                      | ((bank_wrapped[0] == bank_wrapped[1]) & ((bank_pick[1] & below_zero) != '0));
+
+  assign bank_use[0] = bank_has[0] & bank_ok[0];
+  assign bank_use[1] = bank_has[1] & bank_ok[1];
+  assign choose_one  = bank_use[1] & (~bank_use[0] | first_is_one);
+
+  assign poll_win  = credit_ok & (poll_request != '0);
+  assign data_win  = credit_ok & (poll_request == '0) & (bank_use != '0);
+  assign issue_now = poll_win | data_win;
+  assign slot_pick = choose_one ? bank_pick[1] : bank_pick[0];
+
+  localparam int BURST_LINES = 32;
+
+  logic [4:0]         burst;
+  logic               burst_hold;
+  logic [N_SLOTS-1:0] above_pick;
+  logic               pick_seen;
+
+  assign burst_hold = ((slot_pick & slot_last) == '0) & (burst != 5'(BURST_LINES - 1));
+
+  always_comb begin
+    pick_seen = 1'b0;
+    for (int slot = 0; slot < N_SLOTS; slot++) begin
+      above_pick[slot] = pick_seen;
+      pick_seen        = pick_seen | slot_pick[slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      burst      <= '0;
+      above_last <= '0;
+    end else if (data_win & burst_hold) begin
+      burst      <= burst + 1'b1;
+      above_last <= above_pick | slot_pick;
+    end else if (data_win) begin
+      burst      <= '0;
+      above_last <= above_pick;
+    end
+  end
+
+  seq_rr_arb #(.WIDTH(N_STREAMS)) u_poll_arb (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .request (poll_request),
+    .advance (poll_win),
+    .hold    (1'b0),
+    .grant   (poll_pick)
+  );
+
+  assign slot_grant = data_win ? slot_pick : '0;
+  assign poll_grant = poll_win ? poll_pick : '0;
+
+  // ---------------------------------------------------------------------------
+  // Granted request
+  // ---------------------------------------------------------------------------
+
+  // The line of each bank's pick is selected before the bank is known
+  logic [1:0][LINE_ADDR_W-1:0] bank_line;
+  logic [1:0][SLOT_W-1:0]      bank_slot;
+  logic [LINE_ADDR_W-1:0]      grant_line;
+  logic                        grant_bank;
+  logic [SLOT_W-1:0]           grant_slot;
+  logic [SEM_ADDR_W-1:0]       grant_poll_addr;
+  logic [STREAM_W-1:0]         grant_stream;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_line[bank] = '0;
+      bank_slot[bank] = '0;
+      for (int slot = 0; slot < N_SLOTS; slot++) begin
+        bank_line[bank] = bank_line[bank] | (bank_pick[bank][slot] ? slot_line[slot] : '0);
+        bank_slot[bank] = bank_slot[bank] | (bank_pick[bank][slot] ? SLOT_W'(slot) : '0);
+      end
+    end
+  end
+
+  assign grant_bank = choose_one;
+  assign grant_line = choose_one ? bank_line[1] : bank_line[0];
+  assign grant_slot = choose_one ? bank_slot[1] : bank_slot[0];
+
+  always_comb begin
+    grant_poll_addr = '0;
+    grant_stream    = '0;
+    for (int stream = 0; stream < N_STREAMS; stream++) begin
+      grant_poll_addr = grant_poll_addr | (poll_pick[stream] ? poll_addr[stream] : '0);
+      grant_stream    = grant_stream | (poll_pick[stream] ? STREAM_W'(stream) : '0);
+    end
+  end
+
+  // The granted request is registered here, beside the arbiter, before it
+  // travels to the AR buffer.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ar_valid         <= 1'b0;
+      line_alloc_valid <= 1'b0;
+    end else begin
+      ar_valid         <= issue_now;
+      line_alloc_valid <= data_win;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ar_addr         <= '0;
+      ar_id           <= '0;
+      ar_size         <= '0;
+      line_alloc_bank <= 1'b0;
+      line_alloc_slot <= '0;
+    end else if (poll_win) begin
+      ar_addr <= {grant_poll_addr, 3'b000};
+      ar_id   <= ID_SEM_BASE | AXI_ID_W'(grant_stream);
+      ar_size <= 3'd3;
+    end else if (data_win) begin
+      ar_addr         <= {grant_line, 6'b000000};
+      ar_id           <= {1'b0, grant_bank, bank_free_line[grant_bank]};
+      ar_size         <= 3'd6;
+      line_alloc_bank <= grant_bank;
+      line_alloc_slot <= grant_slot;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  assert property (@(posedge clk) disable iff (!reset_n) credits <= CREDIT_W'(AR_CREDITS));
+  assert property (@(posedge clk) disable iff (!reset_n) !(poll_win & data_win));
+
+endmodule

@@ -1,0 +1,147 @@
+// =============================================================================
+// seq_pkg.sv
+// Sequencer compare views, bounds and age helpers
+// =============================================================================
+
+package seq_pkg;
+
+  import copy_seq_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+
+  // Exit order number of a copy within its stream. A stream never has more
+  // than N_RECORDS copies between queue exit and retire, so one bit above the
+  // record index tells retired from waiting without ambiguity.
+  localparam int SEQ_W        = REC_W + 1;
+  localparam int ROW_LINES_W  = ROW_LEN_W - 5;
+  localparam int SLOT_GROUPS  = (N_SLOTS + 3) / 4;
+
+  // ---------------------------------------------------------------------------
+  // Types
+  // ---------------------------------------------------------------------------
+
+  // First and last byte of both ranges of a copy
+  typedef struct packed {
+    logic [ADDR_W-1:0]     src_lo;
+    logic [ADDR_W-1:0]     src_hi;
+    logic [ADDR_W-1:0]     dst_lo;
+    logic [ADDR_W-1:0]     dst_hi;
+  } seq_ranges_t;
+
+  typedef struct packed {
+    logic                  acq_en;
+    logic [SEM_ADDR_W-1:0] acq_addr;
+    logic                  rel_en;
+    logic [SEM_ADDR_W-1:0] rel_addr;
+  } seq_sems_t;
+
+  // A copy as the dependency check sees it
+  typedef struct packed {
+    seq_ranges_t           ranges;
+    seq_sems_t             sems;
+  } seq_view_t;
+
+  // Bounding ranges of drained copies, with the youngest copy's exit number
+  typedef struct packed {
+    logic                  valid;
+    logic [SEQ_W-1:0]      mark;
+    seq_ranges_t           ranges;
+  } seq_bound_t;
+
+  // Descriptor as the queue heads keep it, with the last byte of each range
+  typedef struct packed {
+    desc_t                  desc;
+    logic [ADDR_W-1:0]      src_hi;
+    logic [ADDR_W-1:0]      dst_hi;
+  } seq_stored_t;
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+
+  function automatic seq_view_t seq_view_of(seq_stored_t stored);
+    seq_view_t view;
+    view.ranges.src_lo = stored.desc.src_addr;
+    view.ranges.src_hi = stored.src_hi;
+    view.ranges.dst_lo = stored.desc.dst_addr;
+    view.ranges.dst_hi = stored.dst_hi;
+    view.sems.acq_en   = stored.desc.acq_en;
+    view.sems.acq_addr = stored.desc.acq_addr;
+    view.sems.rel_en   = stored.desc.rel_en;
+    view.sems.rel_addr = stored.desc.rel_addr;
+    return view;
+  endfunction
+
+  function automatic logic seq_overlap(
+    logic [ADDR_W-1:0] lo_a,
+    logic [ADDR_W-1:0] hi_a,
+    logic [ADDR_W-1:0] lo_b,
+    logic [ADDR_W-1:0] hi_b
+  );
+    return (lo_a <= hi_b) && (lo_b <= hi_a);
+  endfunction
+
+  // Destination against both ranges of the older copy, source against its
+  // destination. Two sources never conflict.
+  function automatic logic seq_data_conflict(
+    seq_ranges_t candidate,
+    seq_ranges_t older
+  );
+    logic write_read;
+    logic write_write;
+    logic read_write;
+    write_read  = seq_overlap(candidate.dst_lo, candidate.dst_hi, older.src_lo, older.src_hi);
+    write_write = seq_overlap(candidate.dst_lo, candidate.dst_hi, older.dst_lo, older.dst_hi);
+    read_write  = seq_overlap(candidate.src_lo, candidate.src_hi, older.dst_lo, older.dst_hi);
+    return write_read || write_write || read_write;
+  endfunction
+
+  function automatic logic seq_sem_conflict(
+    seq_sems_t candidate,
+    seq_sems_t older
+  );
+    logic acq_acq;
+    logic acq_rel;
+    logic rel_acq;
+    logic rel_rel;
+    acq_acq = candidate.acq_en && older.acq_en && (candidate.acq_addr == older.acq_addr);
+    acq_rel = candidate.acq_en && older.rel_en && (candidate.acq_addr == older.rel_addr);
+    rel_acq = candidate.rel_en && older.acq_en && (candidate.rel_addr == older.acq_addr);
+    rel_rel = candidate.rel_en && older.rel_en && (candidate.rel_addr == older.rel_addr);
+    return acq_acq || acq_rel || rel_acq || rel_rel;
+  endfunction
+
+  function automatic logic seq_copy_conflict(
+    seq_view_t candidate,
+    seq_view_t older
+  );
+    logic data;
+    logic sems;
+    data = seq_data_conflict(candidate.ranges, older.ranges);
+    sems = seq_sem_conflict(candidate.sems, older.sems);
+    return data || sems;
+  endfunction
+
+  // A copy has retired once the stream's retire count has passed its number
+  function automatic logic seq_retired(
+    logic [SEQ_W-1:0] mark,
+    logic [SEQ_W-1:0] retire_count
+  );
+    logic [SEQ_W-1:0] distance;
+    distance = retire_count - mark - 1'b1;
+    return !distance[SEQ_W-1];
+  endfunction
+
+  // Lines of a row after its first, from the start offset and row length
+  function automatic logic [ROW_LINES_W-1:0] seq_row_lines(
+    logic [5:0]           offset,
+    logic [ROW_LEN_W-1:0] row_len_minus_one
+  );
+    logic [ROW_LEN_W:0] last_byte;
+    last_byte = {1'b0, row_len_minus_one} + {{(ROW_LEN_W-5){1'b0}}, offset};
+    return ROW_LINES_W'(last_byte >> 6);
+  endfunction
+
+endpackage
