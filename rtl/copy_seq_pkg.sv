@@ -9,7 +9,7 @@ package copy_seq_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
 
-  localparam int N_SLOTS       = 16;
+  localparam int N_SLOTS       = 6;
   localparam int N_STREAMS     = 8;
   localparam int QUEUE_DEPTH   = 8;
   localparam int N_LINES       = 256;
