@@ -1,0 +1,134 @@
+# =============================================================================
+# settings.tcl
+# Layout settings by stage of the flow
+# =============================================================================
+
+set design_top             copy_seq
+set thread_count           [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# -----------------------------------------------------------------------------
+# Floorplan: outline
+# -----------------------------------------------------------------------------
+
+# Until RTL freeze the core is sized from the netlist, scan flops included,
+# so that cells and macros fill the target share of it. A fixed outline, in
+# um, replaces that once frozen.
+set outline_aspect         1.5
+set outline_utilization    0.62
+set outline_width          ""
+set core_margin            2.16
+
+set site_name              asap7sc7p5t
+set site_width             0.054
+set row_height             0.27
+set macro_grid_x           0.108
+set macro_grid_y           2.16
+
+# -----------------------------------------------------------------------------
+# Floorplan: zones, from south to north
+# -----------------------------------------------------------------------------
+
+# South band: AXI boundary registers, skid buffers, merge and rotate
+set south_band_height      28.08
+
+# Buffer row: 16 register files as 8 slices of 64 bits, bank 0 and bank 1
+# of a slice facing each other across one pin channel
+set buffer_macro           fakeregfile_128x64
+set buffer_channel_least   8.0
+set buffer_channel_most    12.0
+set buffer_back_gap        1.08
+set buffer_gap_open        8.0
+set buffer_row_gap         2.16
+
+# North band: descriptor store west of centre, release list at the east edge
+set store_macro            fakeram7_64x256
+set store_logic_gap        32.4
+
+# Instance names that tell the macros apart, and the bank and slice of each
+# register file
+set store_pattern          {u_host_if\..*}
+set release_pattern        {u_mover\..*rel.*}
+set buffer_bank_pattern    {g_bank\[(\d+)\]}
+set buffer_slice_pattern   {g_slice\[(\d+)\]}
+
+# Keep-outs around macros: rows are cut this far from every macro edge
+set macro_halo             1.08
+
+# -----------------------------------------------------------------------------
+# Floorplan: routing layers and the reserved M7 tracks
+# -----------------------------------------------------------------------------
+
+set signal_layers          M1-M7
+set clock_layers           M5-M7
+set pin_layer_horizontal   M4
+set pin_layer_vertical     M5
+
+# The top level keeps one M7 track in three across the whole block.
+set reserved_layer         M7
+set reserved_every         3
+set reserved_phase         0
+
+# -----------------------------------------------------------------------------
+# Floorplan: taps and power grid
+# -----------------------------------------------------------------------------
+
+set tap_master             TAPCELL_ASAP7_75t_R
+set tap_distance           25
+
+set rail_width             0.018
+set rail_pitch             0.54
+set strap_m5_width         0.12
+set strap_m5_spacing       0.072
+set strap_m5_pitch         5.4
+set strap_m5_offset        0.3
+set strap_m6_width         0.288
+set strap_m6_spacing       0.096
+set strap_m6_pitch         5.4
+set strap_m6_offset        0.513
+set strap_m7_pitch         5.376
+set strap_m8_width         1.6
+set strap_m8_spacing       1.0
+set strap_m8_pitch         10.8
+set strap_m9_width         1.6
+set strap_m9_spacing       1.0
+set strap_m9_pitch         10.8
+set cut_pitch_m6_m7        0.078
+set cut_pitch_m8_m9        0.114
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_R   SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R   SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R   SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L   SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L   SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L   SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL  SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL  SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL  SDFHx3_ASAP7_75t_SL
+}
+set scan_max_length        700
+set scan_enable_port       scan_en
+set scan_async_ports       {rst_core_n rst_fe_n}
+
+# Chains 0 to 2 hold the clk_fe flops, the others the clk_core flops, as the
+# constraints of both modes assume.
+set scan_fe_clock          clk_fe
+set scan_fe_chains         3
+set scan_core_clock        clk_core
+
+# -----------------------------------------------------------------------------
+# Placement and repair
+# -----------------------------------------------------------------------------
+
+set place_density          0.70
+set port_buffer            BUFx4_ASAP7_75t_R
+set place_utilization_max  0.75
+set place_pad_left         1
+set place_pad_right        1
+set repair_slew_margin     10
+set repair_cap_margin      10
+set repair_setup_margin    0

@@ -1,0 +1,32 @@
+# =============================================================================
+# setup.tcl
+# Kit views, settings and tool hook for every stage
+# =============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+
+# -----------------------------------------------------------------------------
+# Kit views
+# -----------------------------------------------------------------------------
+
+# The first Liberty file gives the units, so the standard cells come before
+# the macros, whose views are in ns and pF.
+read_lef $::env(FLOW_TECH_LEF)
+foreach lef $::env(FLOW_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(FLOW_LIBS) {
+  read_liberty $lib
+}
+
+# -----------------------------------------------------------------------------
+# Tool settings
+# -----------------------------------------------------------------------------
+
+# Settings and reports that only the layout tool in use knows stand in its
+# own hook, which stages call where it defines them.
+if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
+  source $::env(FLOW_HOOK)
+}
