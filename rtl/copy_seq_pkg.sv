@@ -16,7 +16,7 @@ package copy_seq_pkg;
   localparam int BANK_LINES    = 128;
   localparam int N_WTAB        = 128;
   localparam int N_RECORDS     = 64;
-  localparam int SCAN_CHAINS   = 32;
+  localparam int SCAN_CHAINS   = 80;
   localparam int AR_CREDITS    = 8;
   localparam int AHEAD_LINES   = 8;
 

@@ -37,6 +37,18 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Scan ports in functional mode
+# ------------------------------------------------------------------------------
+
+# scan_en and scan_mode are held at 0 by case analysis in func, so the scan
+# ports carry no functional data; their budget there is the whole period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+# ------------------------------------------------------------------------------
 # Scan, added in the layout
 # ------------------------------------------------------------------------------
 
