@@ -28,7 +28,8 @@ module cmd_decode
   output logic                cfg_read_valid,
   output logic [7:0]          cfg_index,
   output logic [31:0]         cfg_data,
-  input  logic                readback_busy
+  input  logic                readback_busy,
+  output logic                bad_packet
 );
 
   logic unit_rst_n;
@@ -164,36 +165,40 @@ module cmd_decode
   // Spans
   // ---------------------------------------------------------------------------
 
-  // (row_count - 1) * pitch + row_len - 1 over three stages from beat 1: the
-  // operands, two 8 x 20 partial products per side, then the sum. The spans
-  // are ready by the cycle after beat 3 at the latest.
-  logic [ROW_COUNT_W-1:0] count_less;
-  logic [ROW_LEN_W-1:0]   length_less;
-  logic                   operand_valid;
-  logic [27:0]            src_high;
-  logic [27:0]            src_low;
-  logic [27:0]            dst_high;
-  logic [27:0]            dst_low;
-  logic [ROW_LEN_W-1:0]   product_length;
-  logic                   product_empty;
-  logic                   product_valid;
-  logic [SPAN_W-1:0]      src_span;
-  logic [SPAN_W-1:0]      dst_span;
+  // (row_count - 1) * pitch + row_len - 1 is formed as row_count * pitch plus
+  // row_len - pitch - 1, so that beat 1 needs no decrement. The second stage
+  // forms four 4 x 20 partial products per side and the third adds them with
+  // the offset, so the spans are ready in the cycle after beat 3.
+  localparam int PART_W = PITCH_W + 4;
+  localparam int OFFSET_W = ROW_LEN_W + 2;
 
-  always_ff @(posedge clk) begin
-    if (load[1]) begin
-      count_less  <= packet.row_count - 1'b1;
-      length_less <= row_len - 1'b1;
-    end
+  logic [OFFSET_W-1:0]      src_offset;
+  logic [OFFSET_W-1:0]      dst_offset;
+  logic                     operand_valid;
+  logic [3:0][PART_W-1:0]   src_part;
+  logic [3:0][PART_W-1:0]   dst_part;
+  logic [OFFSET_W-1:0]      src_part_offset;
+  logic [OFFSET_W-1:0]      dst_part_offset;
+  logic                     product_empty;
+  logic                     product_valid;
+  logic [SPAN_W-1:0]        src_span;
+  logic [SPAN_W-1:0]        dst_span;
+
+  // offsets, beat 1
+  always_ff @(posedge group_clk[1]) begin
+    src_offset <= OFFSET_W'(row_len) + {2'b11, ~packet.src_pitch};
+    dst_offset <= OFFSET_W'(row_len) + {2'b11, ~packet.dst_pitch};
   end
 
+  // partial products
   always_ff @(posedge clk) begin
-    src_high       <= count_less[15:8] * src_pitch;
-    src_low        <= count_less[7:0] * src_pitch;
-    dst_high       <= count_less[15:8] * dst_pitch;
-    dst_low        <= count_less[7:0] * dst_pitch;
-    product_length <= length_less;
-    product_empty  <= empty;
+    for (int part = 0; part < 4; part++) begin
+      src_part[part] <= row_count[4*part +: 4] * src_pitch;
+      dst_part[part] <= row_count[4*part +: 4] * dst_pitch;
+    end
+    src_part_offset <= src_offset;
+    dst_part_offset <= dst_offset;
+    product_empty   <= empty;
   end
 
   always_ff @(posedge clk) begin
@@ -208,13 +213,18 @@ module cmd_decode
 
   assign span_load = product_valid;
 
+  // sum
   always_ff @(posedge group_clk[4]) begin
     if (product_empty) begin
       src_span <= '0;
       dst_span <= '0;
     end else begin
-      src_span <= {src_high, 8'd0} + SPAN_W'(src_low) + SPAN_W'(product_length);
-      dst_span <= {dst_high, 8'd0} + SPAN_W'(dst_low) + SPAN_W'(product_length);
+      src_span <= SPAN_W'(src_part[0]) + (SPAN_W'(src_part[1]) << 4) + (SPAN_W'(src_part[2]) << 8)
+                  + (SPAN_W'(src_part[3]) << 12)
+                  + {{(SPAN_W - OFFSET_W){src_part_offset[OFFSET_W-1]}}, src_part_offset};
+      dst_span <= SPAN_W'(dst_part[0]) + (SPAN_W'(dst_part[1]) << 4) + (SPAN_W'(dst_part[2]) << 8)
+                  + (SPAN_W'(dst_part[3]) << 12)
+                  + {{(SPAN_W - OFFSET_W){dst_part_offset[OFFSET_W-1]}}, dst_part_offset};
     end
   end
 
@@ -254,13 +264,16 @@ module cmd_decode
   // Configuration packets
   // ---------------------------------------------------------------------------
 
+  // A beat of kind 3 is a packet of one beat that only raises BAD_PACKET
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       cfg_write_valid <= 1'b0;
       cfg_read_valid  <= 1'b0;
+      bad_packet      <= 1'b0;
     end else begin
       cfg_write_valid <= accept && first && kind == PKT_WRITE;
       cfg_read_valid  <= accept && first && kind == PKT_READ;
+      bad_packet      <= accept && first && kind == 2'd3;
     end
   end
 

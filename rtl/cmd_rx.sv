@@ -90,7 +90,7 @@ module cmd_rx
 
   always_comb begin
     closed_next = closed;
-    if (!unit_rst_n || !link_open_next) begin
+    if (!unit_rst_n || !core_rst_in_fe_n || !link_open_next) begin
       closed_next = 1'b1;
     end else if (restart_sent && link_open) begin
       closed_next = 1'b0;
@@ -101,7 +101,7 @@ module cmd_rx
     closed <= closed_next;
   end
 
-  assign ready_next = core_rst_in_fe_n && !closed_next && !spare_valid_next;
+  assign ready_next = !closed_next && !spare_valid_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

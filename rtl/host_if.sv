@@ -120,6 +120,7 @@ module host_if
   logic [7:0]          cfg_index;
   logic [31:0]         cfg_data;
   logic                readback_busy;
+  logic                bad_packet;
 
   cmd_decode u_cmd_decode (
     .clk             (clk_core),
@@ -138,7 +139,8 @@ module host_if
     .cfg_read_valid  (cfg_read_valid),
     .cfg_index       (cfg_index),
     .cfg_data        (cfg_data),
-    .readback_busy   (readback_busy)
+    .readback_busy   (readback_busy),
+    .bad_packet      (bad_packet)
   );
 
   // ---------------------------------------------------------------------------
@@ -200,6 +202,7 @@ module host_if
     .err_sem_set     (err_sem_set),
     .drop            (drop),
     .drop_stream     (desc_stream),
+    .bad_packet      (bad_packet),
     .ev_copy_done    (ev_copy_done),
     .ev_line_rd      (ev_line_rd),
     .ev_line_wr      (ev_line_wr),

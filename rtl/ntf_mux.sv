@@ -51,6 +51,14 @@ module ntf_mux
   // Selection
   // ---------------------------------------------------------------------------
 
+  // The records follow the link state one cycle late, so that cpl_ready can
+  // be registered from the state that the next cycle will see.
+  logic link_up;
+
+  always_ff @(posedge clk) begin
+    link_up <= unit_rst_n && link_open;
+  end
+
   logic                restart_next;
   logic [STREAM_W-1:0] restart_stream;
   logic                out_free;
@@ -67,11 +75,11 @@ module ntf_mux
 
   // Restart records go out first, one per stream, once both FIFOs have been
   // flushed and the last descriptor taken before the flush is stored.
-  assign take_restart = out_free && link_open && restart_pending && store_idle;
-  assign take_readback = out_free && link_open && !restart_pending && readback_valid;
-  assign take_complete = out_free && link_open && !restart_pending && !readback_valid
+  assign take_restart = out_free && link_up && restart_pending && store_idle;
+  assign take_readback = out_free && link_up && !restart_pending && readback_valid;
+  assign take_complete = out_free && link_up && !restart_pending && !readback_valid
                          && complete_held && !(credit_any && credit_turn);
-  assign take_credit = out_free && link_open && !restart_pending && !readback_valid
+  assign take_credit = out_free && link_up && !restart_pending && !readback_valid
                        && credit_any && !(complete_held && !credit_turn);
 
   // A read-back still held when the link went down belongs to the old link
@@ -79,7 +87,7 @@ module ntf_mux
 
   always_comb begin
     restart_next = restart_pending;
-    if (!link_open) begin
+    if (!link_up) begin
       restart_next = 1'b1;
     end else if (take_restart && restart_stream == STREAM_W'(N_STREAMS - 1)) begin
       restart_next = 1'b0;
@@ -93,7 +101,7 @@ module ntf_mux
       credit_turn     <= 1'b0;
     end else begin
       restart_pending <= restart_next;
-      if (!link_open) begin
+      if (!link_up) begin
         restart_stream <= '0;
       end else if (take_restart) begin
         restart_stream <= restart_stream + 1'b1;
@@ -118,10 +126,23 @@ module ntf_mux
 
   assign cpl_take = cpl_valid && cpl_ready;
 
-  // A completion held when the link goes down is covered by the restart record
+  // While the link is down after a reset of clk_fe, copies go on retiring.
+  // Their completions are taken and dropped, and the restart record covers
+  // them by its retired tag. After a core reset no copy is retired ahead of
+  // the first restart records, so that their retired tags stay invalid.
+  logic first_link;
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      first_link <= 1'b1;
+    end else if (take_restart && restart_stream == STREAM_W'(N_STREAMS - 1)) begin
+      first_link <= 1'b0;
+    end
+  end
+
   always_comb begin
     complete_held_next = complete_held;
-    if (!link_open) begin
+    if (!link_up) begin
       complete_held_next = 1'b0;
     end else if (cpl_take) begin
       complete_held_next = 1'b1;
@@ -137,7 +158,7 @@ module ntf_mux
       retired_valid <= '0;
     end else begin
       complete_held <= complete_held_next;
-      cpl_ready     <= !restart_next && !complete_held_next;
+      cpl_ready     <= (!link_open && !first_link) || (!restart_next && !complete_held_next);
       if (cpl_take) begin
         retired_valid[cpl_stream] <= 1'b1;
       end
@@ -264,7 +285,7 @@ module ntf_mux
   end
 
   always_ff @(posedge clk) begin
-    if (!unit_rst_n || !link_open) begin
+    if (!unit_rst_n || !link_up) begin
       record_valid <= 1'b0;
     end else if (out_free) begin
       record_valid <= take_restart || take_readback || take_complete || take_credit;

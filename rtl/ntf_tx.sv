@@ -40,15 +40,15 @@ module ntf_tx
   // so ntf_ready only loads registers.
   logic        spare_valid;
   logic [63:0] spare_data;
-  logic        clear;
+  logic        stop;
   logic        take;
   logic        port_free;
   logic        valid_next;
 
-  // Records held while either domain is in reset or the FIFO flushes are
-  // covered by the restart records that follow. Once a reset is seen, older
-  // records still in the FIFO are dropped until its flush begins, so the
-  // restart records are the next records the host receives.
+  // A core reset or a flush stops the link, and the records still waiting
+  // are covered by the restart records that follow. Once a core reset is
+  // seen, older records still in the FIFO are dropped until its flush begins,
+  // so the restart records are the next records offered.
   logic flush_due;
 
   always_ff @(posedge clk) begin
@@ -59,15 +59,19 @@ module ntf_tx
     end
   end
 
-  assign clear = !unit_rst_n || !core_rst_in_fe_n || flush_due || !link_open;
+  assign stop = !unit_rst_n || !core_rst_in_fe_n || flush_due || !link_open;
   assign take = record_valid && record_ready;
   assign port_free = !ntf_valid || ntf_ready;
   assign record_ready = !spare_valid;
 
+  // A record already offered stays on the port until the host takes it,
+  // because only the link's own reset may withdraw it.
   always_comb begin
     valid_next = ntf_valid;
-    if (clear) begin
+    if (!unit_rst_n) begin
       valid_next = 1'b0;
+    end else if (stop) begin
+      valid_next = ntf_valid && !ntf_ready;
     end else if (port_free) begin
       valid_next = spare_valid || take;
     end
@@ -82,7 +86,7 @@ module ntf_tx
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (stop) begin
       spare_valid <= 1'b0;
     end else if (port_free) begin
       spare_valid <= 1'b0;
@@ -108,9 +112,20 @@ module ntf_tx
   // Restart seen by the host
   // ---------------------------------------------------------------------------
 
+  // A record held on the port through a stop belongs to the link before it
+  logic port_stale;
+
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      port_stale <= 1'b1;
+    end else if (port_free) begin
+      port_stale <= 1'b0;
+    end
+  end
+
   // The command link reopens once the last restart record has been taken
   always_ff @(posedge clk) begin
-    restart_sent <= !clear && ntf_valid && ntf_ready
+    restart_sent <= !stop && !port_stale && ntf_valid && ntf_ready
                     && ntf_data[6:0] == {STREAM_W'(N_STREAMS - 1), NTF_RESTART};
   end
 
