@@ -12,87 +12,97 @@ Copy sequencer design review
 
 The plan of the copy sequencer was reviewed against the requirement before any
 design work, and findings R1 to R15 came from that review. Cases C1 to C6 came
-from a second review of the same plan. Each finding was shown by a failing case.
-A high finding loses or corrupts data, hangs the block or misses a target, and
-a medium one breaks a budget or a margin. Every fix below is part of the Copy
-sequencer specification. A test or run marked as planned does not exist yet.
+from a second review of the same plan, and M2 from the message model of the
+Copy sequencer specification, section 10.1. Each finding was shown by a failing
+case. A high finding loses or corrupts data, hangs the block or misses a
+target, and a medium one breaks a budget or a margin. Every fix below is part
+of the Copy sequencer specification.
 
-The findings are listed in the following table.
+A finding is covered when the named run checks its case, and planned when no
+run checks it yet. Runs named test=NAME are testbench runs, and the flow is the
+implementation flow at full size. Whether each run passes is recorded with the
+runs. The findings are listed in the following table.
 
-====  ============================================  ======  ============================================  ==========================
+====  ============================================  ======  ============================================  ==============================
 ID    Failing case                                  Sev.    Fix, or reason for none                       Covered by
-====  ============================================  ======  ============================================  ==========================
-R1    Writes started only after a copy's last       high    Reads and writes of a copy run together in    planned: test=large
+====  ============================================  ======  ============================================  ==============================
+R1    Writes started only after a copy's last       high    Reads and writes of a copy run together in    test=large
       read, so one 64 KB copy, or eight streams             its slot, and a copy read ahead holds at
       of 4 KB copies on 16 slots, filled all 256            most 8 lines until it starts writing
       buffer lines with no write able to free one
-R2    A copy without an acquire was checked only    high    A copy with an acquire waits at the queue     planned: test=order
-      against the poller's copy, passed a second            head while the poller is busy, and nothing
-      copy waiting behind it, and read that copy's          passes it, so a copy passes at most the
+R2    A copy without an acquire was checked only    high    A copy with an acquire waits at the queue     test=order, with the memory
+      against the poller's copy, passed a second            head while the poller is busy, and nothing    image against the reference
+      copy waiting behind it, and read that copy's          passes it, so a copy passes at most the       model
       destination before it was written                     poller's copy
-R3    A copy that passed the poller's copy took     high    Records are taken at queue exit, in stream    planned: test=order
-      its record at slot load, became the oldest            order, with one free record kept for each
+R3    A copy that passed the poller's copy took     high    Records are taken at queue exit, in stream    test=order, release order
+      its record at slot load, became the oldest            order, with one free record kept for each     checked at every release
       record and released first                             stream that has none
-R4    Pitched copies were rotated and strobed per   high    Each row has its own rotation and strobes,    planned: test=pitch
+R4    Pitched copies were rotated and strobed per   high    Each row has its own rotation and strobes,    test=pitch
       copy, so rows with different offsets were             a line shared by two rows is written once
       misplaced, gap bytes overwritten, and an              per row, and a line waits only for the
       aligned last line waited for a line never             source lines that it uses
       read
-R5    Credits returned with the completion, about   high    A credit returns when its descriptor leaves   planned: test=workload
-      300 cycles after use, capped one stream at            its queue, about 23 cycles after its last     on one stream and on
-      0.11 line per cycle on 256-byte copies                beat                                          eight
-R6    One drain range over sources and              medium  Separate source and destination bounds, no    planned: test=workload
-      destinations covered the next copy's                  source-to-source compare, and two epochs      (single stream at one
-      source and never shrank in a busy stream              per stream                                    line per cycle)
-R7    One acquire at a time per stream holds        medium  None in hardware. The targets are measured    planned: test=fenced
-      fenced 256-byte copies on eight streams to            on copies without an acquire, and the cost
+R5    Credits returned with the completion, about   high    A credit returns when its descriptor leaves   test=workload, large copies
+      300 cycles after use, capped one stream at            its queue, about 23 cycles after its last     on one stream and on eight
+      0.11 line per cycle on 256-byte copies                beat
+R6    One drain range over sources and              medium  Separate source and destination bounds, no    test=workload, one stream at
+      destinations covered the next copy's                  source-to-source compare, and two epochs      one line per cycle
+      source and never shrank in a busy stream              per stream
+R7    One acquire at a time per stream holds        medium  None in hardware. The targets are measured    test=fenced, which records
+      fenced 256-byte copies on eight streams to            on copies without an acquire, and the cost    the rate against no limit
       about 0.24 line per cycle                             is derived in the specification
-R8    A reset of one domain lost notify records     high    Either reset empties both FIFOs through a     planned: test=reset_core,
+R8    A reset of one domain lost notify records     high    Either reset empties both FIFOs through a     test=reset_core,
       with their credits, or left stale beats               flush handshake, and restart records give     test=reset_fe
       that ran a descriptor twice                           credits and tags
-R9    Port valid and ready stayed high for up to    high    Port valid and ready flops have an            planned: bench assertions
-      two cycles into a reset, so a beat could be           asynchronous clear and stay off the scan      in every run
-      accepted and then flushed                             chains
-R10   A release answered with SLVERR had no         medium  Semaphores must be resident. An error on a    planned: test=error
+R9    Port valid and ready stayed high for up to    high    Port valid and ready flops have an            Port checks in every run,
+      two cycles into a reset, so a beat could be           asynchronous clear and stay off the scan      exercised by test=reset_core
+      accepted and then flushed                             chains                                        and test=reset_fe
+R10   A release answered with SLVERR had no         medium  Semaphores must be resident. An error on a    test=error
       replay path, and a late replay could move             poll or a release stops the stream with an
       a semaphore backward                                  error, and is not replayed
-R11   The buffer macros had no supply straps,       high    M5 and M6 straps cover the macro bodies,      planned: static drop at
-      because their M4 supplies are reached only            and the buses keep to the pin channels        sign-off
+R11   The buffer macros had no supply straps,       high    M5 and M6 straps cover the macro bodies,      planned: static drop in the
+      because their M4 supplies are reached only            and the buses keep to the pin channels        sign-off run
       from M5, and one strap per macro dropped
       about 3.9% against 2%
-R12   The stage budget was 60 to 100 ps short,      medium  The budget is derived again (about 670 ps),   planned: placed slack at
-      and the issue loop's ready came from south            the AR credit counter sits beside the         the trial netlist
+R12   The stage budget was 60 to 100 ps short,      medium  The budget is derived again (about 670 ps),   The flow through placement,
+      and the issue loop's ready came from south            the AR credit counter sits beside the         setup slack at SS
       of the buffer row                                     arbiter, and the grant is registered
-R13   The south band could not hold its contents,   medium  One rotate after the merge, the write table   planned: placement density
-      and a 32-byte rotate put 1,024 wires                  moves to the middle band, and band heights    and overflow at the trial
-      across its centre                                     follow the trial netlist                      netlist
-R14   The locked cell count admits a netlist of     medium  None. The value is a ceiling at twice the     planned: cell count at
-      three times the estimate                              estimate, and N_SLOTS steers the size to      each synthesis, in the run
-                                                            82,000 instances                              table
-R15   A throughput goal of 0.99 eased one line      medium  The goals are a minimum of 1.0 over a         planned: test=workload
-      per cycle                                             steady-state window that the interface        figures against the goals
+R13   The south band could not hold its contents,   medium  One rotate after the merge, the write table   The flow through placement,
+      and a 32-byte rotate put 1,024 wires                  moves to the middle band, and band heights    density. Planned: global
+      across its centre                                     follow the trial netlist                      route overflow
+R14   The locked cell count admits a netlist of     medium  None. The value is a ceiling at twice the     The flow, cell count at each
+      three times the estimate                              estimate. N_SLOTS is 6, the least of its      synthesis
+                                                            range, and the units with the most
+                                                            registers are reduced toward the machine's
+                                                            fit
+R15   A throughput goal of 0.99 eased one line      medium  The goals are a minimum of 1.0 over a         test=workload figures
+      per cycle                                             steady-state window that the interface        against the goals
                                                             datasheet defines
-C1    A copy leaving the poller was checked         high    Drain bounds of copies that passed the        planned: test=order
-      against drain bounds that held younger                poller's copy are kept apart, left out of
-      copies that had passed it, so it waited for           its check, and merged once it has a slot
-      them while they waited for it
-C2    An acquire polled before an older release     high    An acquire does not poll until every older    planned: test=order
-      of its stream to the same semaphore, passed           copy of its stream with a release has
-      on the old value and overwrote a buffer               retired
+C1    A copy leaving the poller was checked         high    Drain bounds of copies that passed the        planned: test=order, the
+      against drain bounds that held younger                poller's copy are kept apart, left out of     model's four-copy case. The
+      copies that had passed it, so it waited for           its check, and merged once it has a slot      three-copy case in test=order
+      them while they waited for it                                                                       cannot fail under the epoch
+                                                                                                          rule
+C2    An acquire polled before an older release     high    An acquire does not poll until every older    test=order, release then
+      of its stream to the same semaphore, passed           copy of its stream with a release has         acquire, checked at every
+      on the old value and overwrote a buffer               retired                                       poll
       that the release handed to a consumer
-C3    A copy with a data error still wrote its      high    No release for that copy, and later           planned: test=error,
-      release, a later copy's release could                 releases of the stream are withheld until     test=fault
+C3    A copy with a data error still wrote its      high    No release for that copy, and later           test=error
+      release, a later copy's release could                 releases of the stream are withheld until
       satisfy a greater-or-equal compare, and               the clear. DECERR frees the entry
       each DECERR leaked a write-table entry
-C4    After a core reset in mid-descriptor, the     high    The beat position lives in the clk_fe         planned: test=reset_core
+C4    After a core reset in mid-descriptor, the     high    The beat position lives in the clk_fe         test=reset_core
       rest of the packet was decoded as a new               domain and survives a core reset, and the
       packet                                                rest of the packet is dropped
-C5    A reset of clk_fe cleared AXI handshakes      high    AXI and MMU port flops are cleared only by    planned: test=reset_fe,
-      of the running core between clock edges,              the core reset and link port flops only by    bench assertions
+C5    A reset of clk_fe cleared AXI handshakes      high    AXI and MMU port flops are cleared only by    test=reset_fe, and port
+      of the running core between clock edges,              the core reset and link port flops only by    checks in every run
       so awvalid fell before its handshake and an           the link reset. The other domain's reset is
       R beat could be lost                                  synchronized and stops transfers on an edge
-C6    A restart record with free credits and the    high    Each restart record also carries the tag of   planned: test=reset_fe
+C6    A restart record with free credits and the    high    Each restart record also carries the tag of   test=reset_fe
       last retired tag could not tell which                 the stream's last descriptor written to its
       descriptors a clk_fe reset had lost, so the           queue, and the host resumes after it
       host ran a copy twice or lost one
-====  ============================================  ======  ============================================  ==========================
+M2    A copy with a data error wrote its release    high    The record keeps the copy's own data-error    planned: test=error, with the
+      when the host cleared the error before the            flag, and a copy with it set never writes     clear written before the
+      copy retired                                          its release                                   copy's last write is answered
+====  ============================================  ======  ============================================  ==============================

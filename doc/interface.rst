@@ -89,14 +89,15 @@ ntf_ready          1      in     clk_fe    Notify record ready
 ntf_data           64     out    clk_fe    Notify record (section 5)
 scan_en            1      in     both      Scan shift enable, 0 in functional mode
 scan_mode          1      in     both      Scan mode, 0 in functional mode
-scan_in            32     in     both      Scan chain inputs
-scan_out           32     out    both      Scan chain outputs
+scan_in            80     in     both      Scan chain inputs
+scan_out           80     out    both      Scan chain outputs
 =================  =====  =====  ========  =====================================================
 
 In functional mode ``scan_en`` and ``scan_mode`` must be held at 0. In shift
 mode both are 1, both clocks run at 100 MHz and both resets are held high at
 the ports. ``scan_mode`` routes each reset port around its synchronizer and
-enables every clock gate. The RTL holds ``scan_out`` at 0, and the chains are
+enables every clock gate. Chains 0 to 2 hold clk_fe flops and chains 3 to 79
+hold clk_core flops. The RTL holds ``scan_out`` at 0, and the chains are
 stitched in the layout.
 
 3 Memory port
@@ -143,10 +144,13 @@ the data bus, where k is A[5:3]. A poll takes the 64-bit value from
 with ``wstrb`` equal to 0xFF shifted left by 8k, and drives the other data
 bytes to 0.
 
-A write offers its W beat no earlier than its AW request, and W beats follow
-the order of their AW requests. Data reads and polls share the AR channel, and
-data writes and releases share the AW and W channels. The order between them is
-free, and none of them waits indefinitely.
+The W beat of a write is offered no earlier than the cycle in which
+``m_axi_awvalid`` first carries the write's AW request, and W beats are offered
+in the order of their AW requests. The block never waits for ``m_axi_awready``
+before it offers the W beat, so the W handshake may come before, with or after
+the AW handshake, as AXI4 allows. Data reads and polls share the AR channel,
+and data writes and releases share the AW and W channels. The order between
+them is free, and none of them waits indefinitely.
 
 3.2 Responses
 -------------
@@ -237,12 +241,9 @@ is 0, and release fields when ``rel_en`` is 0.
 
 The range of a copy's source (or destination) is the bounding byte range from
 its address to its address plus ``(row_count - 1)*pitch + row_len - 1``. The
-block orders copies by these bounding ranges, gap bytes included. The following
-uses are outside the specification, and their results are not specified: a copy
-whose own source and destination ranges overlap, a destination pitch smaller
-than ``row_len`` with more than one row, a range that passes the top of the
-49-bit address space, and a semaphore that lies inside the data range of a copy
-of its own stream.
+block orders copies by these bounding ranges, gap bytes included. The uses
+that the host must avoid, such as a semaphore inside a data range of its own
+stream, are listed in section 12.
 
 4.2 Configuration packets
 -------------------------
@@ -263,7 +264,10 @@ Bits    Field       Meaning
 
 A write takes effect after all earlier packets have been taken and before any
 later packet is taken. A read returns the value left by all earlier writes.
-Each read packet gets one NTF_READBACK record, and read-back records are sent in the order of their read packets.
+Each read packet gets one NTF_READBACK record, and read-back records are sent
+in the order of their read packets. The block holds one read-back at a time, so
+``cmd_ready`` may stay low while an earlier read-back waits for the notify
+link.
 
 4.3 Acquire compare
 -------------------
@@ -281,16 +285,21 @@ acq_op  Name    Passes when
 3       ACQ_GT  M > V
 4       ACQ_LE  M <= V
 5       ACQ_LT  M < V
-6, 7    none    Reserved. The first poll's return is taken as a semaphore error
+6, 7    none    Reserved. Every poll's return is taken as an error response
 ======  ======  ============
 
 A copy with an acquire sits in its stream's poller, which reads the semaphore
 until the compare passes. Its first poll is issued only after each older copy
 of its stream that releases to the same semaphore has retired (section 9.1).
-The block may also wait for older copies that release to other semaphores. The
-next poll's AR handshake comes no earlier than
-REG_POLL_GAP cycles after the previous poll's R handshake. The copy issues no
-data read or write before the R handshake of its passing poll.
+The block may also wait for older copies that release to other semaphores.
+Between two polls of one copy, the AR handshake of the later poll comes at
+least REG_POLL_GAP cycles after the R handshake of the earlier one. The first
+poll of a copy has no such bound. The copy issues no data read or write before
+the R handshake of its passing poll.
+
+An empty copy with an acquire stays at the head of its queue while it polls.
+It leaves the queue, and returns its credit, once its acquire passes, and no
+younger copy of its stream leaves the queue before it.
 
 5 Notify link
 =============
@@ -316,18 +325,21 @@ NTF_RESTART   4     48      Bits 31:16 are valid
 NTF_RESTART   4     49      Bits 47:32 are valid
 ============  ====  ======  =========================================================
 
+A tag field whose valid bit is clear is 0. The free credits of a restart record
+are 8 minus the stream's queue occupancy (section 8).
+
 A completion record reports one copy. Its status codes are given in the
 following table. A copy with a data error reports CPL_DATA_ERR even when its
 stream was stopped, and a copy without a release reports CPL_WITHHELD when it
-retires while its stream is stopped.
+retires while its stream is stopped (section 10).
 
 ======  ============  ====================================================================
 Status  Name          Meaning
 ======  ============  ====================================================================
 0       CPL_OK        Data written, and the release (if any) written and acknowledged
-1       CPL_DATA_ERR  A data error. The release was not written, and the destination is not specified
+1       CPL_DATA_ERR  A data error. The release was not written (section 10)
 2       CPL_REL_ERR   Data written, and the release got an error response
-3       CPL_WITHHELD  Data written while the stream was stopped, and the release (if any) not written (section 10)
+3       CPL_WITHHELD  Data written, but the copy retired while its stream was stopped and the release (if any) was not written
 ======  ============  ====================================================================
 
 Completion records of one stream are sent in the stream's descriptor order.
@@ -365,9 +377,11 @@ Bits    Field         Meaning
 15:8    stream mask   When bit 0 is 0, replay those of the streams whose bit is 1
 ======  ============  ==============================================================
 
-A command covers exactly the faulted writes whose fault records completed their
-handshake before the command's handshake. Faulted writes reported later wait for
-a later command, and a command that covers none is accepted and has no effect.
+A command covers exactly the faulted writes of the streams that it names whose
+fault records completed their handshake in the cycle of the command's handshake
+or earlier. Faulted writes reported later wait for a later command, and a
+command that covers none is accepted and has no effect. Fault records and
+replays are handled one at a time, each in about 5 clk_core cycles.
 A replayed write has the same ID, address, strobes and data as the original, the
 data coming from the source lines read before the fault. ``mmu_rpl_ready`` may
 be low for any number of cycles while earlier replays are issued. A copy with a
@@ -389,7 +403,7 @@ Index  Name             Access  Reset         Meaning
 0x01   REG_STREAM_EN    RW      0x0000_00FF   Bit s enables stream s. Bits 31:8 read 0
 0x02   REG_POLL_GAP     RW      0x0000_0040   Bits 15:0 are the cycles between polls (section 4.3). Bits 31:16 read 0
 0x03   REG_ERR_STATUS   W1C     0x0000_0000   Error bits (next table)
-0x04   REG_SLOTS        RO      N_SLOTS       The number of copy slots (16)
+0x04   REG_SLOTS        RO      N_SLOTS       The number of copy slots (6)
 0x05   REG_COPIES       RO      0             Completion records sent
 0x06   REG_LINES_RD     RO      0             Data read beats received
 0x07   REG_LINES_WR     RO      0             Data writes answered with OKAY
@@ -397,12 +411,14 @@ Index  Name             Access  Reset         Meaning
 0x09   REG_REPLAYS      RO      0             Data writes re-issued by a replay command
 =====  ===============  ======  ============  =====================================================
 
-The counters at indices 0x05 to 0x09 are 32 bits wide and wrap. A stream whose
+The counters at indices 0x05 to 0x09 are 32 bits wide, wrap, and ignore writes
+like the other read-only registers. A stream whose
 enable bit is 0 takes no copy out of its queue, but it accepts descriptors and
 finishes the copies that have left its queue.
 
 The bits of REG_ERR_STATUS are given in the following table. Writing 1 to a bit
-clears it, and writing 0 leaves it. Bits 31:25 read 0.
+clears it, and writing 0 leaves it. A bit that an error sets in the cycle of a
+clearing write stays set. Bits 31:25 read 0.
 
 ======  ===============  ========================================================================
 Bits    Name             Set by
@@ -421,7 +437,10 @@ credits per stream after a reset. It spends one credit for each descriptor it
 sends. A descriptor leaves its queue in order, to a copy slot, to the stream's
 poller, or as an empty copy, and its credit is returned in an NTF_CREDIT record
 at that moment. Credits of several descriptors of one stream may be returned in
-one record, and each credit is returned once.
+one record, and each credit is returned once. In a stream that is enabled and
+not stopped, an empty copy without an acquire leaves its queue as soon as it is
+at the head, and an empty copy with an acquire once its acquire passes
+(section 4.3).
 
 A stream's queue occupancy is the number of its descriptors written to the
 queue minus those that have left it. A descriptor that arrives when the
@@ -437,19 +456,24 @@ does not stall, and other streams are not affected.
 
 Copy B is younger than copy A when both are in one stream and B came later on
 the link. B depends on A when B's destination range meets A's source or
-destination range, when B's source range meets A's destination range, or when
-the two copies share a semaphore address. An empty copy has no data range. When
-B depends on A, B issues no data read or write before A has retired. When B
-depends on no older copy, the order of their reads and writes is free.
+destination range, or when B's source range meets A's destination range. An
+empty copy has no data range, so it depends on no copy and no copy depends on
+it. When B depends on A, B issues no data read or write before A has retired.
+When B depends on no older copy, the order of their reads and writes is free.
+Semaphore addresses are never compared with data ranges (section 12).
 
 Copies retire in stream order. A copy retires once the older copies of its
 stream have retired, all its data writes have been answered with OKAY or
 DECERR, and its release has been acknowledged or withheld, or it has none.
 
-A copy that waits on its acquire holds up its queue. Younger copies without an
-acquire may pass it, each only if it does not depend on it. A younger copy with
-an acquire waits at the head of the queue until the poller is free, and nothing
-passes it there. No copy ever passes more than the one copy in the poller.
+A copy that waits on its acquire in the poller holds up its queue. A younger
+copy without an acquire may pass it if the younger copy does not depend on it
+and no acquire or release address of one equals an acquire or release address
+of the other. An empty copy without an acquire passes it without that check. A
+younger copy with an acquire waits at the head of the queue until the poller is
+free, and nothing passes it there. No copy ever passes more than the one copy
+in the poller. Once its acquire passes, the copy in the poller waits only for
+older copies that it depends on, never for younger copies that passed it.
 
 Releases of one stream are written in stream order. A release's AW handshake
 comes after the B handshakes of all data writes of its copy and of the older
@@ -489,32 +513,53 @@ Completion and restart      Each copy either retired before its stream's restart
                             neither
 Credit and restart          A credit is either counted in the restart record's free credits or returned in a later
                             NTF_CREDIT record, never both
+Fault record and command    A fault record whose handshake comes in the cycle of a replay command's handshake, or
+                            earlier, is covered by that command if it names the stream (section 6.2)
+Error and clear             An error bit set in the cycle of a clearing write stays set (section 7)
+Semaphore in a data range   In one stream this is outside the specification (section 12). Across streams the order is
+                            free
 ==========================  ============================================================================================
 
 10 Errors and stream stop
 =========================
 
 A data error is an error response or a low ``rlast`` on a data read, or DECERR
-(or EXOKAY) on a data write. The rest of the copy's reads and writes may be
-issued or dropped, the write-table entry of a DECERR write is freed, and the
-copy completes with CPL_DATA_ERR. The destination range of that copy is
-not specified afterwards. A semaphore error is an error response to a poll or a
-release. Semaphores must be resident, so neither is replayed.
+(or EXOKAY) on a data write. Every read and write of the copy is still issued,
+and a write that uses a failed read line carries whatever the read returned.
+The write-table entry and source lines of a DECERR write are freed as for OKAY.
+The copy completes with CPL_DATA_ERR, and the bytes written from failed lines
+and the bytes of DECERR writes are not specified. A semaphore error is an error
+response to a poll or a release. Semaphores must be resident, so neither is
+replayed.
 
-An error sets the stream's bit in REG_ERR_STATUS, and the stream is stopped
-while its DATA_ERR or SEM_ERR bit is set. A stopped stream takes no copy out of
-its queue and its poller issues no poll. A copy whose poll got an error stays in
-the poller and polls again once the stream is no longer stopped. Copies that
-have left the queue go on moving data, and faulted writes are replayed.
+Each error has an error cycle, which is the cycle of its error response, or for
+a read error the first cycle in which the AW request of the first data write
+that uses the failed line is offered. The error sets the stream's bit in
+REG_ERR_STATUS, and the stream is stopped while its DATA_ERR or SEM_ERR bit is
+set. From 16 clk_core cycles after the error cycle until the clearing write,
+the bit reads 1, and the stream takes no copy out of its queue and issues no
+poll. Copies that have left the queue go on moving data and retiring, and
+faulted writes are replayed. A copy whose poll got an error stays in the
+poller. It polls again once the stream is no longer stopped, and then runs and
+completes as if the error had not occurred.
 
-No release is written for a copy with a data error. A copy that retires while
-its stream is stopped reports CPL_WITHHELD, and its release, if it has one, is
-not written. The stop is certain for each copy of the stream that retires
-after the copy with a data error or a failed release, or more than 8 clk_core
-cycles after the R handshake of a failed poll, until the host's write that
-clears the bit. A copy that retires between the error response and that point
-may be withheld or not. A withheld release is never written later, and after
-the clear the stream resumes with its queue head.
+No release is written for a copy with a data error, even when the host clears
+DATA_ERR before the copy retires, because the copy keeps its own error flag.
+Such a copy reports CPL_DATA_ERR, and a copy whose release got an error
+response reports CPL_REL_ERR. Any other copy that retires while its stream is
+stopped reports CPL_WITHHELD, whether or not it has a release, and its release
+is not written. The stop is
+certain for each copy of the stream that retires after the copy with a data
+error or a failed release, or more than 8 clk_core cycles after the R handshake
+of a failed poll, until the host's write that clears the bit. A copy that
+retires between the error response and that point may be withheld or not.
+
+A withheld release is never written later, and after the clear the stream
+resumes with its queue head. Clearing the bits tells the block that the host
+has dealt with the lost data. A later release of the stream is then written,
+and with a greater-or-equal compare it also covers the failed copy. After an
+error the host may write a semaphore itself, for example so that a copy of
+another stream that acquires on a withheld release can pass.
 
 11 Resets
 =========
@@ -530,9 +575,10 @@ A reset of clk_core alone clears all copies, queues, slots, records, buffer line
 faulted writes and registers. The memory system and the MMU share ``rst_core_n``,
 so transfers outstanding at that moment are abandoned on both sides. A reset of
 clk_fe alone leaves the core running. Both crossing FIFOs are emptied by a
-flush handshake after a reset of either domain. After each reset the block
-sends one NTF_RESTART record for each stream, streams 0 to 7 in order, ahead of
-any other record formed after the reset. The host front end resumes from them.
+flush handshake after a reset of either domain. At power-up and after each
+reset, once both FIFOs are flushed, the block sends one NTF_RESTART record for
+each stream, streams 0 to 7 in order, ahead of any other record formed after the
+reset. The host front end resumes from them.
 
 The behaviour of each port group during and after a reset of each domain alone
 is given in the following table. Both resets together behave as a reset of
@@ -547,36 +593,80 @@ Ports          rst_core_n alone                                    rst_fe_n alon
 ``mmu_*``      ``mmu_flt_valid`` and ``mmu_rpl_ready`` are low     No change
                from the assertion until the reset has ended.
                Faulted writes and unsent fault records are lost
-``cmd_*``      ``cmd_ready`` is low from the third rising clk_fe   ``cmd_ready`` is low from the assertion. A partly
-               edge after the assertion at the latest. Beats       received packet is dropped
-               accepted in between are dropped. After the reset,
-               the rest of the interrupted packet is accepted and
-               dropped
-``ntf_*``      A record already offered stays offered until its    ``ntf_valid`` is low from the assertion. Records
-               handshake. No other record is sent until the        waiting to cross are dropped. Copies keep retiring
-               restart records                                     and leaving their queues, and their completion and
-                                                                   credit records are dropped
+``cmd_*``      ``cmd_ready`` is low from the third rising clk_fe   ``cmd_ready`` is low from the assertion until the
+               edge after the assertion at the latest, counting    handshake of the eighth restart record. A partly
+               from the first edge that meets the setup time of    received packet is dropped
+               the synchronizer, until the handshake of the
+               eighth restart record. Beats taken before it
+               falls are dropped, with every packet not yet
+               carried out. After the restart records the rest
+               of the interrupted packet is accepted and dropped
+``ntf_*``      A record offered before the third rising clk_fe     ``ntf_valid`` is low from the assertion. Records
+               edge after the assertion stays offered until its    waiting to cross are dropped. Copies keep retiring
+               handshake and may precede the restart records. No   and leaving their queues, and their completion and
+               other record is offered until the restart records   credit records are dropped
 NTF_RESTART    Free credits 8, bits 48 and 49 clear                Free credits, last retired tag and last written tag
                                                                    of each stream
 =============  ==================================================  ==================================================
 
 After any reset, the block accepts the first beat of a new packet only after the
 handshake of the eighth restart record. The host front end takes its credits
-from the restart records. After a reset of clk_fe alone it resends, on each
-stream, the descriptors that follow the last written tag, and takes the copies
-up to the last retired tag as complete. Configuration writes that were in
-flight at a reset of clk_fe may be lost, so the host writes them again. After a
-reset of clk_core the registers have their reset values and all copies that had
-not completed are lost. Tags should be unique among the last 128 descriptors of
-a stream (a sequence number serves), so that the tags in a restart record are
-not ambiguous.
+from the restart records. After a reset of clk_fe alone, a descriptor of a
+stream was stored exactly when it was sent no later than the one whose tag the
+restart record gives as last written. The host front end resends the
+descriptors that follow it, and takes the copies up to the last retired tag as
+complete. Configuration writes that were in flight at a reset of clk_fe may or
+may not have been applied, so the host writes them again, and read packets in
+flight get no read-back. After a reset of clk_core the registers have their
+reset values and all copies that had not completed are lost.
 
 The AXI and MMU ready outputs rise no earlier than the third and no later than
 the 16th rising clk_core edge after ``rst_core_n`` rises. A transfer offered on
 a port in the first cycle after its reset ends is held by the sender and
 accepted once ready rises.
 
-12 Figures for verification
+12 Obligations of the system
+============================
+
+The block relies on the host front end, the memory system and the MMU for the
+rules in the following table. Where a rule is broken, the block's behaviour is
+as given in the last column.
+
+======  ======================================================  ===================================================
+Party   Obligation                                              Otherwise
+======  ======================================================  ===================================================
+Host    No semaphore of a copy lies inside the source or        Not specified. Data ranges are never compared with
+        destination range of a copy of the same stream          semaphore addresses
+Host    A copy's own source and destination ranges do not       Not specified
+        overlap
+Host    The destination pitch is at least ``row_len`` when a    Not specified
+        copy has more than one row
+Host    No range passes the top of the 49-bit address space     Not specified
+Host    Semaphore addresses are 8-byte aligned with bits 63:49  Not specified
+        at 0, and semaphores are resident
+Host    ``acq_op`` is 0 to 5                                    Every poll of the copy is an error, so its stream
+                                                                stays stopped (section 10)
+Host    A descriptor is sent only with a credit                 The descriptor is dropped (section 8)
+Host    Reserved and zero fields are 0, and no beat of kind 3   Kind 3 is dropped with BAD_PACKET. Other fields
+        is sent                                                 are ignored
+Host    Notify records are taken whether or not the command     The command link and the restart after a reset can
+        link is stalled                                         stall for ever
+Host    Tags are unique among the last 128 descriptors of a     The tags of a restart record are ambiguous
+        stream (a sequence number serves)
+Host    After a reset of clk_fe, credits are taken from the     Copies are lost or run twice, and configuration
+        restart records, descriptors after the last written     may be stale
+        tag are sent again, and configuration writes in
+        flight are written again
+Host    An error bit is cleared only once the lost data has     A later release covers a failed copy (section 10)
+        been dealt with
+Memory  Each request gets exactly one response, with its ID,    A low ``rlast`` is a read error. Anything else is
+        and ``rlast`` is 1                                      not specified
+Memory  The memory system shares ``rst_core_n`` with the block  Not specified after a core reset
+MMU     Each fault record is followed by a replay command       The copy of the faulted write never completes
+        that covers it
+======  ======================================================  ===================================================
+
+13 Figures for verification
 ===========================
 
 The numbers that a testbench needs are given in the following table.
@@ -586,7 +676,7 @@ Quantity                          Value
 ================================  =============================================================
 Streams                           8
 Queue depth and credits           8 per stream
-Copy slots (N_SLOTS)              16, read from REG_SLOTS
+Copy slots (N_SLOTS)              6, read from REG_SLOTS
 Buffer lines                      256 (data read IDs 0 to 255)
 Write-table entries               128 (data write IDs 0 to 127)
 Release records                   64
@@ -594,11 +684,11 @@ Poll gap after reset              64 cycles
 Read latency L_r                  Cycles from a read's AR handshake to its R handshake
 Write latency L_b                 Cycles from the later of a write's AW and W handshakes to its B handshake
 Large-copy target                 1.0 line read and 1.0 line written per cycle
-Small-copy target                 N_SLOTS / 32 lines per cycle (0.5 at 16 slots)
+Small-copy target                 N_SLOTS / 32 lines per cycle (0.1875 at 6 slots)
 Release latency                   At most 7 cycles
 ================================  =============================================================
 
-12.1 Throughput windows
+13.1 Throughput windows
 -----------------------
 
 The throughput figures are measured in clk_core cycles with a memory model that
@@ -628,7 +718,7 @@ The run also reports ``slots``, the value of N_SLOTS. The large-copy figures
 must be at least 1.0, which means one handshake in every cycle of the window,
 and ``small_lpc * 32 / slots`` must be at least 1.0.
 
-12.2 Release latency
+13.2 Release latency
 --------------------
 
 The release latency of a copy is the number of clk_core cycles from the B

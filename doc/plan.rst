@@ -13,7 +13,7 @@ Copy sequencer specification
 ``copy_seq`` is the sequencer and data mover of one GPU copy engine in an
 automotive central-compute SoC that has four such engines. It takes copy
 descriptors for 8 streams from the host front end, runs up to N_SLOTS copies at
-once (16, within the accepted range of 6 to 20), moves 64-byte lines over a
+once (6, the least of the accepted range of 6 to 20), moves 64-byte lines over a
 512-bit AXI4 port, fences copies with 64-bit semaphores, and replays writes that
 fault in the MMU. It is closed flat, as one level, on ASAP7 at 1.15 GHz in the
 SS corner (0.63 V, 100 C) with the automotive end-of-life grade. The estimate
@@ -44,9 +44,13 @@ cdc_fifo (2)  both      8 entries each, Gray pointers, flush handshake
 cmd_decode    clk_core  Packet assembly, range extents, store write, configuration
 desc_store    clk_core  8 queues of 8 descriptors, credit occupancy                     2 x fakeram7_64x256
 csr           clk_core  Configuration registers, error bits, counters
+ntf_mux       clk_core  Notify record selection, restart records, credit returns
 ntf_tx        clk_fe    Notify FIFO read, port skid buffer, restart record count
+seq_queue     clk_core  Queue head and queue exit of one stream, one per stream
 sem_acq       clk_core  One acquire poller per stream
-slot_table    clk_core  Read side of each slot, dependency check, drain bounds
+dep_check     clk_core  Dependency check in three stages
+seq_drain     clk_core  Drain bounds with two epochs and bypass bounds per stream
+slot_table    clk_core  Read side of each slot, source address generators, read-ahead
 issue         clk_core  Round-robin read issue, AR credit counter
 axi_if        clk_core  AXI skid buffers, AR buffer, R and B demultiplexing, MMU ports
 rrb           clk_core  256 lines in two banks, line table, two free lists              16 x fakeregfile_128x64
@@ -87,17 +91,22 @@ completes, which keeps the credit loop short (section 8.6).
 A slot holds a copy's source and destination address generators, which walk
 rows for pitched copies. Reads and writes of a copy run together in its slot.
 Source lines are read row by row, and a line that holds the end of one row and
-the start of the next is read once for each row. The k-th read of a slot goes to
-bank k mod 2, so the two source lines that one destination line needs always lie
-in different banks.
+the start of the next is read once for each row. The k-th read of a slot,
+counted across its copies from reset, goes to bank k mod 2, so the two source
+lines that one destination line needs always lie in different banks. A read
+whose bank has no free line waits and does not switch banks.
 
-The issue loop picks one ready slot per cycle by round robin, sends its read and
-advances its address, all in one cycle. A slot is ready when it has a read left,
-the bank of its next read has a free line, an AR credit is left and its
-read-ahead limit is not reached. Each slot's next address is computed ahead, so
-the grant only enables registers. The AR credit counter (4 credits) sits beside
-the arbiter, and the granted request is registered before it leaves the middle
-band, so the loop never reaches the south band.
+The issue loop picks one ready slot per cycle, sends its read and advances its
+address, all in one cycle. A slot is ready when it has a read left, the bank of
+its next read has a free line, an AR credit is left and its read-ahead limit is
+not reached. Two data reads in a row never use the same bank. The pick is round
+robin, but a slot keeps the grant for up to 32 lines or to the end of its copy,
+and a slot with no copy being written is served before one that would read
+ahead. Polls go ahead of data reads on the AR channel. Each slot's next address
+is computed ahead, so the grant only enables registers. The AR credit counter
+(AR_CREDITS = 8, section 8.10) sits beside the arbiter, and the granted request
+is registered before it leaves the middle band, so the loop never reaches the
+south band.
 
 The read-return buffer holds 256 lines in two banks of 128. A line is made of
 eight fakeregfile_128x64 macros side by side, one per 64-bit slice. The read ID
@@ -120,26 +129,30 @@ by two rows is written once for each row, and both writes count in the record
 and in the line use counts.
 
 Each data write takes one of the 128 write-table entries, whose index is its
-AXI ID. The entry holds what a replay needs that the release record cannot
-rebuild, which is its two source lines, its row and line within the copy, and
-its record index. It is freed by OKAY or DECERR.
+AXI ID. The entry holds what a replay needs, which is its destination line
+address, its one or two source lines, its rotation and byte range, its stream
+and its record index. A replay re-issues the write from the entry under the same
+ID. The entry is freed by OKAY or DECERR.
 
 2.4 Release records and completion
 ----------------------------------
 
 ``rel_list`` keeps one record per copy from a pool of 64 in one
-fakeram7_64x256, linked per stream in stream order. A record holds the release,
-the tag and the destination parameters that a replay needs to rebuild an
-address. The count of unanswered writes of each record, and a flag set when the
-copy's last write has been issued, are kept in flops. Each stream's oldest
-record is prefetched into a register, so retiring it needs no SRAM read.
+fakeram7_64x256, linked per stream in stream order. A record holds the release
+and the tag. The count of unanswered writes of each record, a flag set when the
+copy's last write has been issued, and the copy's own data-error flag are kept
+in flops. The error flag is set by a read error or a DECERR of that copy. Each
+stream's oldest record is prefetched into a register, so retiring it needs no
+SRAM read.
 
 A stream's oldest record retires when its flag is set and its count is zero.
 Its release is then written with the stream's release ID, and once the release
 is acknowledged (or at once when it has none or it is withheld) the completion
 record is sent and the next record becomes the oldest. A stream therefore has
 at most one release outstanding, which keeps the stream-stop rule of section 4
-exact.
+exact and keeps releases in stream order whatever the interconnect does with
+one ID. At most one completion is taken every two cycles, which is far above
+the completion rate of any workload in section 8.
 
 3 Ordering
 ==========
@@ -149,13 +162,29 @@ exact.
 
 Before a copy takes a slot, its destination range is compared with the source
 and destination ranges of every older copy of its stream that is in a slot or
-in the poller, its source range with their destination ranges, and its
-semaphore addresses with theirs. Two sources are never compared, because reads
-do not conflict. The copy is also compared with its stream's drain bounds
-(section 3.2). Any overlap makes the copy wait until the older copies concerned
-retire. The check runs over three pipeline stages (broadcast, compare and
-reduce), and the broadcast copy is registered once for each group of four slots
-to keep the fan-out inside the transition limit.
+in the poller, and its source range with their destination ranges. Two sources
+are never compared, because reads do not conflict. Each slot holds its copy's
+position in its stream, so that a younger copy that passed the copy in the
+poller, and sits in a slot when that copy is checked, does not block it. The
+copy is also compared with its stream's drain bounds (section 3.2). Any overlap
+makes the copy wait until the older copies concerned retire. A failed check
+runs again after a copy of its stream retires, and at least every 64 cycles.
+
+Semaphore addresses, acquire and release alike, are compared only between a
+copy and the copy in its stream's poller. Slot entries and drain bounds are
+compared by data range only, and data ranges are never compared with semaphore
+addresses, so the host must keep each semaphore out of the data ranges of its
+own stream (interface datasheet, section 12). Releases stay in order through the
+record list, not through this compare, which is kept because the requirement
+names it.
+
+The check runs over three pipeline stages (broadcast, compare and reduce), and
+the broadcast copy is registered once for each group of four slots to keep the
+fan-out inside the transition limit. The stages are safe because every older
+copy is visible to the check in exactly one place in every cycle (the poller, a
+slot or the drain bounds), a move between them takes effect for the check in
+one cycle, and the conflicts that a copy can meet only shrink between its
+compare and its load. Copies leave their queues at least three cycles apart.
 
 A copy with an acquire leaves its queue to the stream's poller and holds no
 slot while it waits, so waiting copies never fill the slot table. A later copy
@@ -164,37 +193,52 @@ overlap it. A copy with an acquire that reaches the queue head while the poller
 is busy stays there, and nothing passes it. A copy can therefore pass only the
 one copy in its poller, and it is checked against that copy.
 
+An empty copy without an acquire leaves its queue as soon as it is at the head.
+It takes a record but no slot and skips the check. An empty copy with an
+acquire polls from its queue head, and nothing behind it leaves the queue until
+its acquire passes.
+
 3.2 Drain epochs
 ----------------
 
-A copy that has issued its last write leaves its slot but cannot retire until
-its writes are answered and the older copies of its stream have retired. Its
-ranges then live on in its stream's drain bounds, which are a bounding source
-range and a bounding destination range. Each stream keeps two epochs of drain
-bounds. Copies leaving their slots join the open epoch, while the other epoch
-only drains. When every copy of the draining epoch has retired it is cleared,
-the open epoch closes and starts to drain, and the cleared one opens. The
-draining epoch takes no new copy, so it empties as soon as its own copies and
-the older ones still in slots have retired, and the bounds stay small while a
-stream is busy.
+A copy joins its stream's drain bounds in the cycle in which its last read is
+issued, and leaves the slot's compare in the same cycle. It cannot retire until
+its writes are answered and the older copies of its stream have retired. The
+drain bounds are a bounding source range and a bounding destination range, kept
+to the byte.
 
-Copies that passed the copy in the poller keep their drain bounds apart from
-the main bounds. When the copy in the poller is checked for its slot, those
-bounds are left out, because each of them belongs to a younger copy that was
-checked against it already. They join the main bounds once that copy has a
-slot. Without this, the copy in the poller would wait for younger copies that
-wait for it to retire, and the stream would hang.
+Each stream keeps two epochs of drain bounds, an open one that copies join and
+a closed one that only drains. Whenever the closed epoch is empty and the open
+one holds a copy that has not retired, the open epoch closes and an empty one
+opens. An epoch is cleared one cycle after its last copy retires. The closed
+epoch takes no new copy, so it empties as soon as its own copies and the older
+ones have retired, and the bounds stay small while a stream is busy.
+
+A copy that joins while an older copy of its stream is in the poller joins the
+stream's bypass bounds instead. The copy in the poller is not checked against
+them, because each belongs to a younger copy that was checked against it
+already, and every other copy of the stream is. Once the copy in the poller has
+a slot, the bypass bounds join the open epoch, and the next copy with an acquire
+enters the poller only after that merge. Without bypass bounds the copy in the
+poller would wait for younger copies that wait for it to retire, and the stream
+would hang (the pipeline model's counterexample P1, section 10.1).
 
 3.3 Acquire rule
 ----------------
 
-An acquire does not start polling until each older copy of its stream that has
-a release has retired. Each stream counts its copies with a release that have
-left the queue and not retired, and the poller starts once the count taken when
-its copy left the queue has drained to zero. A poll taken earlier could pass on
-a value from before an older release of the same stream and let the copy
-overwrite a buffer that the release hands to a consumer. Comparing semaphore
-addresses would allow earlier polls, but the rule does not need it.
+An acquire does not start polling until every older copy of its stream that has
+a release has retired, whatever its semaphore. Each stream counts its copies
+with a release that have left the queue and not retired, and the poller starts
+once the count taken when its copy left the queue has drained to zero. A poll
+taken earlier could pass on a value from before an older release of the same
+stream and let the copy overwrite a buffer that the release hands to a consumer.
+Comparing semaphore addresses would allow earlier polls, but the rule does not
+need it.
+
+A failing poll is repeated no earlier than REG_POLL_GAP + 4 cycles after its
+return. The poller issues no poll while its stream is stopped, but it goes on
+polling while the stream is disabled in REG_STREAM_EN, because its copy has
+left the queue. A compare operation of 6 or 7 is taken as a poll error.
 
 3.4 Record pool
 ---------------
@@ -213,33 +257,58 @@ of records by another.
 When a copy's last read is issued, its slot may take the next copy and start
 reading it ahead. Until the first copy's last write is issued, the copy read
 ahead holds at most 8 buffer lines. Each slot's write side holds at most two
-copies, the one being written and the one read ahead. Copies that are not yet
-writing therefore hold at most 8 x N_SLOTS lines (128 at 16 slots, 160 at 20),
-and the remaining lines serve copies whose writes can free them, so the buffer
-cannot fill with lines that no write will free.
+copies, the one being written and the one read ahead. A slot has room for a
+copy when it is empty, or when its writing copy has issued its last read and no
+copy is read ahead. One copy loads per cycle.
+
+The buffer cannot fill with lines that no write will free, because the reads
+and writes of a copy run together and read-ahead starts only after the writing
+copy's last read. That copy still holds the line of its next write, and the
+copy read ahead becomes the writing copy as soon as the other's last write is
+issued. The cap of 8 lines, 48 lines at 6 slots, bounds how long the other
+slots wait for a free line. The pipeline model found no deadlock with the cap
+raised to the whole buffer (section 10).
 
 4 Faults, errors and stream stop
 ================================
 
 A data write answered with SLVERR has faulted in the MMU and was not performed.
-Its write-table entry and source lines are kept, and a fault record is queued
-for ``mmu_flt``. A replay command re-issues the faulted writes that it covers
-from the buffer, with the address rebuilt from the release record and the
-entry. A replayed write may fault again. While a fault record waits for the MMU,
-the B channel may be held.
+Its write-table entry and source lines are kept, and a fault record is sent on
+``mmu_flt``. A faulted write counts as reported at its fault record's
+handshake. A replay command takes every reported faulted write of the streams
+that it names, including those reported in the cycle of the command's
+handshake, and the aligner re-issues them ahead of new writes, from the buffer
+and with the address held in the entry. A replayed write may fault again and is
+then reported again. Fault records and replays use the write table's port one
+at a time, about five cycles each, so the B channel may be held for a cycle
+while they read it, and for longer while fault records wait for the MMU.
 
 A data write answered with DECERR, or any error on a data read, is not replayed.
-The write-table entry is freed, so errors never leak entries. The copy completes
-with a data error, and its stream stops taking copies until the host clears the
-error. No release is written for that copy, and every later copy of the stream
-that retires before the clear has its release withheld. Withholding only the
+A DECERR write frees its entry and source lines as OKAY does, so errors never
+leak entries and the record's count still reaches zero. The copy's other reads
+and writes are still issued, and a write that uses a failed line carries
+whatever the read returned. The record's own data-error flag is set, and the
+stream's DATA_ERR bit with it, by DECERR at its response and by a read error
+when the first write that uses the line is issued. The copy completes with a
+data error and never writes its release, even when the host clears the bit
+before the copy retires (the message model's counterexample M2, section 10.1).
+The stream stops taking copies until the host clears the error, and every copy
+that retires while it is stopped has its release withheld. Withholding only the
 failing copy's release would not protect the consumer, because a later copy's
 higher payload would satisfy a greater-or-equal compare.
 
 Semaphores must be resident, so an error on a poll or a release is not replayed
 either. It stops the stream with a semaphore error. A copy whose poll failed
-stays in the poller and polls again after the clear. A failed release is reported in its
-completion, and later releases of the stream are withheld until the clear.
+stays in the poller, polls again after the clear, and then runs and completes as
+if the poll had not failed. A failed release is reported in its completion, and
+later releases of the stream are withheld until the clear.
+
+A stopped stream stops only its queue exit and its poller. Records keep
+retiring, with their releases withheld and their completions sent, because the
+host needs the failing copy's completion to decide when to clear. Clearing the
+bits means that the host has dealt with the lost data, and a later release then
+covers the failed copy. The host may also write a semaphore itself, which frees
+a copy of another stream that acquires on a withheld release.
 
 5 Resets
 ========
@@ -255,15 +324,22 @@ off the scan chains. Each domain also sees the other domain's reset through a
 therefore never changes a port of the other domain between clock edges, and a
 running AXI handshake is never cut short by a reset of clk_fe.
 
-Both crossing FIFOs are emptied through a flush handshake. When either domain
-enters reset, each side stops, clears its own pointers and raises a flushed
-flag that crosses to the other side, and neither side reads or writes again
-until it has seen both flags. No pointer jump is ever sampled across the
-crossing.
+Both crossing FIFOs are emptied through a flush handshake. A request flag
+crosses from the write side to the read side, and need and ack flags cross
+back, each through a ``sync_cell``. A reset of the write side puts it in the
+request state, and a reset of the read side raises need, which moves a running
+writer to request as well. In request the writer stops writing and keeps its
+pointer. On seeing request the reader stops reading, clears its pointer and
+raises ack. On seeing ack the writer clears its pointer, and once its copy of
+the read pointer reads zero it drops request. The reader then drops ack and
+runs again, and the writer follows. A pointer jumps only to zero, and only while
+the other side has stopped and ignores its copy of it, so no pointer jump is
+ever sampled across the crossing. While a side runs, the two pointers that it
+sees are never more than 8 apart, which an assertion checks.
 
 A reset of clk_core clears all copies, slots, records, buffer lines, faulted
-writes and registers. The memory system and the MMU share ``rst_core_n``, so transfers
-outstanding at that moment are abandoned on both sides. ``cmd_rx`` keeps the
+writes and registers. The memory system and the MMU share ``rst_core_n``, so
+transfers outstanding at that moment are abandoned on both sides. ``cmd_rx`` keeps the
 beat position of the current packet through a core reset, and after it accepts
 and drops the rest of a packet that the reset interrupted. The link has no
 packet marker, so without this a payload beat would be decoded as a new packet.
@@ -272,13 +348,16 @@ A reset of clk_fe alone leaves the core running. Copies keep moving data and
 retiring, and their completion and credit records are dropped while the link is
 in reset, because the restart records cover them.
 
-After each reset the block sends one restart record per stream, with the free
-credits, the tag of the last retired copy and the tag of the last descriptor
-written to the queue, and accepts no new packet until the last of them has been
-taken. The written tag tells the host front end which descriptors were lost in
-the flush, which the free credits alone cannot, because copies that have left
-the queue and not retired are counted in neither. The outcome at each port is
-given in the Copy sequencer interface datasheet, section 11.
+At power-up and after each reset, once both FIFOs are flushed, the block sends
+one restart record per stream, with the free credits, the tag of the last
+retired copy and the tag of the last descriptor written to the queue, and
+accepts no new packet until the last of them has been taken. Completions are
+held while the restart records are due, except that copies retire, and their
+completions are dropped, while the link is in reset. The written tag tells the
+host front end which descriptors were lost in the flush, which the free credits
+alone cannot, because copies that have left the queue and not retired are
+counted in neither. The outcome at each port is given in the Copy sequencer
+interface datasheet, section 11.
 
 6 Clocking and modes
 ====================
@@ -333,10 +412,12 @@ enables every clock gate through its test input. Chains never mix the two
 domains, so shift needs no lockup latch between them. Scan is added in the
 layout. The flops are swapped to scan flops after the floorplan, and the chains
 are stitched by location after a first global placement. No chain holds more
-than 700 flops. The 32 chains of the port list therefore carry at most 22,400
-flops across both domains, which the trial netlist must confirm. The port flops
-with an asynchronous clear stay off the chains. Until the chains are stitched
-the RTL holds ``scan_out`` at 0, so the port list never changes.
+than 700 flops. The placed netlist at 6 slots holds 52,352 scan flops, which
+need 76 chains once the domains are kept apart. SCAN_CHAINS is therefore 80,
+an average of about 650 flops a chain. Chains 0 to 2 take the clk_fe flops and
+chains 3 to 79 the clk_core flops. The port flops with an asynchronous clear
+stay off the chains. Until the chains are stitched the RTL holds ``scan_out``
+at 0, so the port list never changes.
 
 8 Sizes and margins
 ===================
@@ -404,11 +485,14 @@ Total                                       L_r + L_b + 16
 ==========================================  ==============
 
 At one line per cycle the buffer holds L_r + L_b + 16 lines in use, plus the
-lines of copies read ahead that wait for their slot's writes. In the large-copy
-workload a slot spends about 140 of every 1,160 cycles in that state, so about
-two slots hold 8 lines each. At L_r = 128 and L_b = 64 the buffer then holds
-208 + 16 = 224 of its 256 lines, a margin of 32 lines. One line per cycle holds
-up to L_r + L_b = 224 cycles on large copies.
+lines of copies read ahead that wait for their slot's writes. At L_r = 128 and
+L_b = 64 that is 208 lines. In the large-copy workload a slot spends about 140
+of every 1,160 cycles reading ahead, so about two slots hold 8 lines each and
+the buffer holds 224 of its 256 lines, a margin of 32 lines. Even with all 6
+slots reading ahead, the buffer needs 208 + 48 = 256 lines, which still fits,
+with no margin left. The run
+test=workload measures 1.00 line read and 1.00 line written per cycle on large
+copies, on one stream and on eight.
 
 8.3 Write-table size
 --------------------
@@ -424,25 +508,34 @@ The same entries also hold faulted writes until their replay.
 A 256-byte copy is 4 line-aligned lines. Without read-ahead, a slot holds it from
 load to its last write, which is about 2 cycles to the first read, 3 more to the
 last read, L_r to its return, 4 to the last write and 2 to load the next copy,
-or L_r + 12 = 140 cycles. That gives N_SLOTS x 4 / 140 = 0.46 line per cycle at
-16 slots, short of the 0.5 target.
+or L_r + 12 = 140 cycles. That gives 6 x 4 / 140 = 0.171 line per cycle at 6
+slots, short of the target of N_SLOTS / 32 = 0.1875.
 
 With read-ahead, the next copy is loaded once the last read is issued, and its
 reads return while the first copy's lines are still on their way. When the first
 copy has issued its writes, the second writes at once, and the slot loads its
-third copy. Each slot thus finishes two copies in about 140 cycles, or
-N_SLOTS x 8 / 140 = 0.91 line per cycle at 16 slots. The target of N_SLOTS / 32
-lines per cycle is met with a margin of about 80% in this count, over the whole
-range of N_SLOTS.
+third copy. Each slot thus carries two copies, 8 lines, per turn of about
+L_r + 12 cycles, or 6 x 8 / 140 = 0.343 line per cycle at 6 slots.
+
+The run test=workload measures 0.333 line per cycle on 256-byte copies over
+eight streams, read and write alike, which is 1.78 times the target. This
+corresponds to a turn of 48 / 0.333 = 144 cycles, or L_r + 16. The read gaps
+show the bound: the 6 slots issue their 48 lines in a burst and then wait about
+78 cycles for the first returns. The rate is therefore bound by the slot count
+and the read latency, and not by the command link (section 8.5), the queue
+exit (one copy every 3 cycles, 1.33 lines per cycle) or the completions (one
+every 2 cycles). The same count gives N_SLOTS x 8 / (L_r + 16) = N_SLOTS / 18
+line per cycle, above the target over the whole range of N_SLOTS until the link
+takes over as the bound at about 13 slots.
 
 8.5 Link-bound rate
 -------------------
 
 A descriptor takes four beats on the command link, which is 5 ns at 800 MHz or
 5.75 clk_core cycles. On 256-byte copies the link carries at most
-4 / 5.75 = 0.70 line per cycle, which is the bound on the small-copy rate at
-16 slots. It stays above the target of N_SLOTS / 32 up to 22 slots, so it holds
-over the whole range. Each descriptor also produces at most two notify records,
+4 / 5.75 = 0.70 line per cycle, about twice the slot-bound rate at 6 slots. It
+stays above the target of N_SLOTS / 32 up to 22 slots, so it holds over the
+whole range. Each descriptor also produces at most two notify records,
 a credit and a completion, which use half of the notify link.
 
 8.6 Credit loop
@@ -476,8 +569,9 @@ turnaround.
 From the B handshake of a copy's last data write, the release passes through
 the B register, the record count, the retire decision, the AW arbitration and
 the AW register, and reaches the port skid buffer in the sixth cycle. The AW
-handshake then comes in cycle 6 or 7, within the limit of 7. This path uses the
-prefetched head register, so no SRAM read lies on it.
+handshake then comes in cycle 6 or 7, within the limit of 7, and the run
+test=release measures 6 cycles. This path uses the prefetched head register,
+so no SRAM read lies on it.
 
 One release outstanding per stream bounds the releasing copies of a stream to
 one per L_b + 8 cycles, 72 cycles at L_b = 64. Eight streams of 256-byte copies
@@ -488,18 +582,44 @@ cycles, so fenced 256-byte copies on eight streams reach about
 8 x 4 / 132 = 0.24 line per cycle. The throughput targets are therefore
 measured on copies with neither acquire nor release.
 
-8.8 Record pool and cell count
-------------------------------
+8.8 Record pool
+---------------
 
 A record is held from queue exit to retire, about L_r + L_b + 20 = 212 cycles.
-At the link-bound rate of 0.174 copies per cycle, about 37 records are in use,
-within the 56 that remain when 8 are reserved for idle streams.
+At the slot-bound rate of 0.083 copies per cycle at 6 slots about 18 records
+are in use, and at the link-bound rate of 0.174 copies per cycle about 37. Both
+lie within the 56 that remain when 8 are reserved for idle streams.
+
+8.9 Cell count and N_SLOTS
+--------------------------
 
 The cells are counted at the first synthesis, and N_SLOTS is then set within 6
-to 20 to come nearest to 82,000 instances. The slot table, the dependency check
-and the write table are the largest logic. The locked cell limit is a ceiling at
-twice the estimate, and the machine fits about 110,000 synthesized cells in one
-level.
+to 20 to come nearest to 82,000 instances. The trial netlist at 16 slots had
+212,224 synthesized cells. The logic that grows with the slots (the read side,
+write side and dependency check of each slot) came to about 4,000 cells a slot,
+and the rest lies mostly in the write table, the line table, the queue heads
+and the drain bounds, which hold most of the registers. N_SLOTS is therefore 6,
+the least of the range and the nearest to the estimate, and every throughput
+target holds there (sections 8.2 and 8.4).
+
+At 6 slots the same figures give about 212,224 - 10 x 4,000 = 172,000 cells,
+still above the locked ceiling of 164,000 (twice the estimate) and above the
+about 110,000 synthesized cells that the sign-off run fits in one level on this
+machine. The units with the most registers are reduced without loss of
+function, and N_SLOTS goes below 6, as the requirement allows, only if that is
+not enough.
+
+8.10 Read-request credits
+-------------------------
+
+The AR credit counter holds AR_CREDITS credits, one for each entry of the AR
+buffer. A credit is taken at the grant of a data read or a poll and returns 5
+cycles later, once the request has left the buffer, so the issue loop grants at
+most AR_CREDITS / 5 reads per cycle. With 4 credits the
+bound was 0.80, and the trial netlist's workload measured 0.80 line per cycle
+on large copies. AR_CREDITS is therefore 8, a power of two to suit the buffer's
+pointers, which allows 1.6 reads per cycle against the one line per cycle that
+large copies need.
 
 9 Floorplan
 ===========
@@ -515,11 +635,11 @@ standard-cell area and A_macro the macro area, the core is
 
 with W rounded to the 0.054 um site width and H to the 0.27 um row height. The
 macro area is 3 x 33.25 x 46.80 + 16 x 8.36 x 33.60 = 9,163 um2. The figures
-are filled at the trial netlist in the following table. The first estimate of
+are filled at RTL freeze in the following table. The first estimate of
 13,500 um2 of cells gives a core of about 234 x 156 um.
 
 =====================  ============  ============
-Quantity               Estimate      Trial netlist
+Quantity               Estimate      RTL freeze
 =====================  ============  ============
 A_cell (um2)           13,500        open
 A_macro (um2)          9,163         9,163
@@ -600,51 +720,223 @@ band.
 10 Protocol models
 ==================
 
-The release ordering, the bypass rule, the record pool and fault replay are
-model-checked in Murphi before their RTL. Two models are run by ``make model``
-outside continuous integration, each within five minutes.
+The release ordering, the bypass rule, the record pool and fault replay were
+model-checked in Murphi before their RTL was written. ``make model`` builds two
+models with rumur, compiles them with ``-O2 -mcx16`` and runs each with four
+checker threads, outside continuous integration. A run fails on the first
+property that fails, on a deadlock, or on a cover statement that is never
+reached. Each model has named switches for the rules under test, and a
+counterexample is replayed by setting its switch to false.
 
-* The message model has 2 streams, 2 or 3 copies and 2 writes per copy, with
-  SLVERR and replay, release order and bypass past the poller's copy. A message
-  that a state does not expect is an error.
-* The pipeline model steps cycle by cycle through the slots with read-ahead,
-  the write table, the record pool and counters, the line use counts and the
-  bank free lists, with only the stalls and bypasses that this specification
-  states.
+The message model has the engine (queue exit, poller, dependency check with
+exact ranges, slots, write table, buffer lines, record pool, retire and
+release), a memory that answers requests in any order, an MMU that takes fault
+records and sends replay commands for all streams or for one, and a host that
+may clear a stream's error bits at any time and may write a semaphore after an
+error. Its sizes are 2 streams, 3 copies of 2 writes, 2 slots, 3 buffer lines,
+2 write-table entries, 3 records, 2 semaphores and 3 address regions of 2
+lines. A run has at most 2 SLVERR answers and 1 answer that is not replayed (a
+read error, DECERR, or an error on a poll or release). Six cases of acquires
+and releases within and across streams are explored, each with every placement
+of a copy's regions against the older copies of its stream, except one case
+that keeps the placement in which all three copies run at once. A message that
+a state does not expect is an error, and so is a state with no enabled rule
+before every copy has completed.
 
-Both check ownership, data, order and deadlock. Each counterexample becomes a
-bench test.
+The pipeline model takes one clock cycle per rule. In each cycle the oldest
+finished record retires, the aligner issues one write (a replay first), the
+issue loop grants one read, the queue heads move, one copy loads, one poller
+may pass, the memory returns at most one read and answers at most one write,
+and a replay command may arrive. Its tables are the slots, the round-robin
+pointer, the line table, both bank free lists, the write table, the record pool
+and the drain bounds with both epochs and the bypass bounds. Its sizes are 2
+slots, 4 lines in 2 banks, 2 write-table entries, a read-ahead cap of 1 line
+(half the buffer, as 8 lines at 16 slots), up to 4 copies of up to 3 writes and
+6 address blocks, with misaligned copies that read one line more, so that lines
+have a use count of 2. Five cases are explored, four of them with every mix of
+aligned and misaligned copies. A cycle that changes nothing is a deadlock.
 
-10.1 Findings and what the models leave out
--------------------------------------------
+The two models check the following:
 
-This section is completed from the model runs. Until then it claims no result,
-and no finding of the models is part of this specification.
+* ownership, so that every buffer line, write-table entry, record and slot has
+  exactly one owner, and line use counts and record counts match the writes in
+  flight, faulted or waiting for replay,
+* data, so that every data read and write of a copy comes after the conflicting
+  accesses of the older copies of its stream, and a replay finds its source
+  lines still in the buffer,
+* releases, so that a release is written only for a copy with no data error,
+  all its writes performed and every older copy of its stream complete,
+* acquires, so that no poll comes before an older release of its stream to the
+  same semaphore,
+* order and deadlock, so that releases and completions keep stream order with
+  one release in flight per stream, a buffer never holds only lines read ahead,
+  and every path of every case ends with every copy complete.
+
+Their results on this machine are given in the following table. The whole
+``make model`` took 3 min 45 s with compilation. Over four runs the checker
+times were 153 to 169 s and 55 to 60 s, with the same state counts.
+
+==========  ===========  ===========  ============  =======  ==============================
+Model       States       Rules fired  Checker time  Memory   Result
+==========  ===========  ===========  ============  =======  ==============================
+Messages    8,562,943    31,319,124   157 s         515 MB   No error, every cover reached
+Pipeline    808,436      3,278,320    56 s          87 MB    No error, every cover reached
+==========  ===========  ===========  ============  =======  ==============================
+
+10.1 Counterexamples
+--------------------
+
+Each rule below was switched off in turn, and the model then failed as the
+following table shows. Each counterexample is a bench case at full size.
+
+====  ============================  ===============================================  ==============================================
+ID    Rule switched off             Failing trace                                    Bench case
+====  ============================  ===============================================  ==============================================
+M1    An acquire waits for older    Copy B polls semaphore S and passes while the    test=order, release then acquire on one
+      releases (section 3.3)        release of the older copy A to S is unwritten    semaphore, checked at every poll
+M2    A copy keeps its own          A read of copy A fails, the host clears          planned: test=error, one copy with a release
+      data-error flag (section 4)   REG_ERR_STATUS before A retires, and A writes    and a failed read, with the clear written
+                                    its release for data from the failed line        before its last write is answered
+M3    DECERR frees the write-table  The entry of a DECERR write stays taken with     test=error, 160 DECERR writes on one copy
+      entry (section 4)             no write in flight
+M4    One record is kept for each   With 2 records, a poller's copy P and a copy     planned: test=order, stream 1 sends P and
+      stream that has none          that passed it take both, and the copy of        enough copies to fill the pool before stream
+      (section 3.4)                 another stream that P waits on cannot leave      0 sends the copy that P acquires on
+                                    its queue
+P1    Bypass bounds (section 3.2)   O drains, P waits in the poller, L1 and L2       planned: test=order, O, P, L1 and L2 with O
+                                    pass P and drain into one epoch around P's       drained before L1 and its responses held
+                                    destination, and P then waits for them           until L1 and L2 have issued their writes
+====  ============================  ===============================================  ==============================================
+
+The review's own case for P1 has no copy O. Under the epoch rule of section 3.2
+its two passing copies land in different epochs, so it cannot hang even
+without bypass bounds, and one older copy is needed to hold the first epoch.
+
+Two rules were checked and found not needed at the models' size. Without the
+semaphore compare at bypass, all six message cases pass (11.4 million states,
+204 s), because a copy that passes the poller's copy has no acquire and its
+release waits behind the older record anyway. The compare stays because the
+requirement names it. With the read-ahead cap raised to the whole buffer, the
+pipeline model finds no deadlock (447,000 states, 30 s), which gives the
+argument of section 3.5.
+
+10.2 Decisions
+--------------
+
+The models' writer had to decide the cases that the plan left open. The
+decisions, and where this specification differs from them, are given in the
+following table.
+
+====  ==========================================================  ==============================================
+ID    Decision in the models                                      In this specification
+====  ==========================================================  ==============================================
+D1    A replay command that finds no faulted write is accepted    The same
+      and does nothing
+D2    A replay command takes every write that is faulted when     Only writes whose fault record has been taken,
+      it arrives, including writes not yet reported               in the cycle of the command or earlier
+D3    DECERR frees the entry and source lines as OKAY does        The same
+D4    A read error does not stop the copy's writes                The same, every write is still issued
+D5    A copy whose poll failed moves no data and completes with   The copy stays in the poller and polls again
+      an error status                                             after the clear
+D6    A release is withheld for the copy's own data error, or     The same
+      when the stream's error bits are set at retire
+D7    A stopped stream stops only its queue exit                  The poller also stops polling
+D8    Clearing the error bits means that the host has dealt with  The same
+      the lost data
+D9    One release is in flight per stream                         The same
+D10   The host may write a semaphore after an error               The same
+D11   The open epoch closes when the other epoch is empty and     The same, applied in every cycle rather than
+      the open one is not                                         at a join, which groups copies alike
+D12   Copies that pass the poller's copy join bypass bounds,      The same, with the next acquire waiting until
+      which join the open epoch when that copy loads              the merge is done
+D13   Each slot holds its copy's position in its stream           The same
+D14   Every older copy is visible to the check in exactly one     The same, and a copy moving to the bounds is
+      place, and moves take effect in one cycle                   visible in both places for one cycle
+D15   One copy loads per cycle, an empty slot before read-ahead   The same
+      room
+D16   The k-th read of a slot goes to bank k mod 2, and a read    The same
+      never switches banks
+D17   Replays go ahead of new writes, and lines are freed only    The same
+      by OKAY or DECERR
+D18   A record retires when its count is zero and its last        The same
+      write is issued, with the count read before the cycle's
+      answers
+D19   A freed line can be allocated from the next cycle           A freed line or record is offered one cycle
+                                                                  later
+====  ==========================================================  ==============================================
+
+10.3 What the models leave out
+------------------------------
+
+The message model leaves out credits and the command link, read-ahead,
+misaligned and pitched copies, polls that fail their compare and the poll
+interval, the notify FIFO and both resets. The memory answer is taken in the
+step that gives it, so R and B never queue. Each run has at most 2 SLVERR
+answers and 1 error that is not replayed, the regions overlap whole or not at
+all, and drain bounds are exact ranges. A first version with separate answer
+channels and failing polls took more than 2 minutes for one placement of one
+case, so those were cut. The model checks the poll error of D5, not the retry
+of section 4.
+
+The pipeline model leaves out fault records and the MMU (a replay command takes
+every faulted write), errors that are not replayed, releases and the acquire
+rule, AR and AW credits and skid buffers, the three stages of the dependency
+check, the order of each free list, and per-row strobes. Each run has at most 2
+SLVERR answers, and each range is one block.
+
+Both models were written from the plan, not from the RTL, and say nothing of
+the RTL as built.
 
 11 Verification
 ===============
 
 The self-checking top-level testbench is written from this specification and
 the interface datasheet, against a reference model, by someone other than the
-RTL's author. Its planned runs are given in the following table.
+RTL's author. Its runs are given in the following table. In every run the
+testbench checks the port rules during and after each reset, the AXI channel
+rules (including the order of W beats against their AW requests), every poll
+and release against the stream's older copies, and each completion's order,
+status and destination bytes. At the end of every run it compares the memory
+image with the reference model and checks that every credit has returned and
+every faulted write has completed.
 
 ==================  ====================================================================
 Run                 Content
 ==================  ====================================================================
-test=workload       Sustained workload, throughput figures and activity for power
-test=release        Release latency
-test=large          One 64 KB copy, and 16 concurrent 4 KB copies, to completion
-test=order          Bypass and overlap, the acquire rule and release order
-test=pitch          Pitched, packed, gapped and misaligned copies
-test=credit         Credits, full queues, configuration writes and reads between descriptors
-test=fault          SLVERR and replay, repeated faults, DECERR on data writes
-test=error          Data and semaphore errors, stream stop and withheld releases
-test=fenced         Fenced copies, whose rate is recorded
-test=reset_core     Core reset alone in mid-traffic and mid-descriptor, access in the first cycle after
-test=reset_fe       Link reset alone in mid-traffic, restart records, access in the first cycle after
-test=random         Mixed traffic against the reference model
+test=workload       Copies of 4 KB to 64 KB on one stream and then on eight, and 256-byte
+                    copies on eight streams, at L_r = 128 and L_b = 64. Prints the
+                    throughput figures and gives the activity for power
+test=release        Nine copies of different shapes, each with a release, one at a time.
+                    Prints the worst release latency
+test=large          One 64 KB copy, 16 concurrent 4 KB copies, and 4 KB and 256-byte
+                    copies on one stream, to completion
+test=order          Two waiting acquires with a copy behind them, a copy passing a
+                    waiting acquire, copies passing the poller's copy, release then
+                    acquire on one semaphore with a consumer, dependency chains, every
+                    compare operation, and a pipeline over three streams
+test=pitch          Pitched, packed, gapped, aligned, misaligned and empty copies from
+                    the project's case file
+test=credit         Register reset values and writes, BAD_PACKET, a disabled stream that
+                    fills its queue, a descriptor without a credit, a poll gap written
+                    between descriptors, and 48 copies on one stream
+test=fault          SLVERR with replays of all streams and by stream mask, repeated faults,
+                    a younger copy over a faulted write, a command that covers nothing,
+                    and many faults with a slow MMU
+test=error          Each kind of data error with later copies withheld until the clear, a
+                    release error, a poll error with its retry after the clear, and 160
+                    DECERR writes on one copy
+test=fenced         Fenced 256-byte copies on eight streams, whose rate is recorded
+test=reset_core     Core reset alone in mid-traffic with faults waiting, in the middle of
+                    a descriptor, and together with the link reset, each followed by an
+                    access in the first cycle after
+test=reset_fe       Link reset alone in mid-traffic and in the middle of a descriptor,
+                    and again with records waiting, each followed by an access in the
+                    first cycle after
+test=random         400 copies of random shape over eight streams, with random
+                    latencies, stalls, faults, acquires and releases
 ==================  ====================================================================
 
+The runs fault, reset_core and reset_fe also run in the four-state simulator.
 The project's own scripts cover a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset,
 utilization, the SLVT share, clock wire above the leaf buffers on M5 to M7, the
