@@ -1,6 +1,6 @@
 // =============================================================================
 // dep_check.sv
-// Dependency check in three stages
+// Slot dependency entries and the three-stage check
 // =============================================================================
 
 module dep_check
@@ -9,6 +9,20 @@ module dep_check
 (
   input  logic                              clk,
   input  logic                              reset_n,
+  input  logic                              scan_mode,
+
+  // dependency entry of a slot, written when the slot is claimed
+  input  logic                              load_valid,
+  input  logic [SLOT_W-1:0]                 load_slot,
+  input  logic [STREAM_W-1:0]               load_stream,
+  input  logic [SEQ_W-1:0]                  load_seq,
+  input  seq_ranges_t                       load_ranges,
+
+  // entry of the slot picked for the drain, registered
+  input  logic                              drain_load,
+  input  logic [N_SLOTS-1:0]                drain_select,
+  output logic [SEQ_W-1:0]                  drain_mark,
+  output seq_ranges_t                       drain_ranges,
 
   // candidate and the copy in its stream's poller
   input  logic                              select_valid,
@@ -19,13 +33,12 @@ module dep_check
 
   // older copies
   input  logic [N_SLOTS-1:0]                entry_valid,
-  input  logic [N_SLOTS-1:0][STREAM_W-1:0]  entry_stream,
   input  logic [N_SLOTS-1:0]                entry_bypass,
-  input  seq_ranges_t [N_SLOTS-1:0]         entry_ranges,
   input  logic [N_STREAMS-1:0]              poller_present,
-  input  seq_bound_t [N_STREAMS-1:0]        old_bound,
-  input  seq_bound_t [N_STREAMS-1:0]        new_bound,
-  input  seq_bound_t [N_STREAMS-1:0]        bypass_bound,
+
+  // drain bounds of the candidate's stream, registered with the broadcast
+  input  logic [2:0]                        bound_valid,
+  input  seq_ranges_t [2:0]                 bound_ranges,
 
   // result
   output logic                              verdict_valid,
@@ -35,23 +48,82 @@ module dep_check
 );
 
   // ---------------------------------------------------------------------------
+  // Entries
+  // ---------------------------------------------------------------------------
+
+  // The slot's own valid and bypass bits tell whether its entry counts
+  logic [N_SLOTS-1:0][STREAM_W-1:0]  entry_stream;
+  logic [N_SLOTS-1:0][SEQ_W-1:0]     entry_seq;
+  seq_ranges_t [N_SLOTS-1:0]         entry_ranges;
+
+  for (genvar slot = 0; slot < N_SLOTS; slot++) begin : g_entry
+    logic                entry_clk;
+    logic [STREAM_W-1:0] stream;
+    logic [SEQ_W-1:0]    seq;
+    seq_ranges_t         ranges;
+
+    clk_gate u_clk_gate (
+      .clk     (clk),
+      .en      (load_valid & (load_slot == SLOT_W'(slot))),
+      .test_en (scan_mode),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stream <= load_stream;
+      seq    <= load_seq;
+      ranges <= load_ranges;
+    end
+
+    assign entry_stream[slot] = stream;
+    assign entry_seq[slot]    = seq;
+    assign entry_ranges[slot] = ranges;
+  end
+
+  // The drain register holds the complement of the picked entry, so that
+  // the flops' inverted outputs drive the drain unit without inverters.
+  logic [SEQ_W-1:0] picked_mark;
+  seq_ranges_t      picked_ranges;
+  logic             drain_clk;
+  logic [SEQ_W-1:0] drain_mark_inverted;
+  seq_ranges_t      drain_ranges_inverted;
+
+  always_comb begin
+    picked_mark   = '0;
+    picked_ranges = '0;
+    for (int slot = 0; slot < N_SLOTS; slot++) begin
+      picked_mark   = picked_mark | (drain_select[slot] ? entry_seq[slot] : '0);
+      picked_ranges = picked_ranges | (drain_select[slot] ? entry_ranges[slot] : '0);
+    end
+  end
+
+  clk_gate u_drain_gate (
+    .clk     (clk),
+    .en      (drain_load),
+    .test_en (scan_mode),
+    .gclk    (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    drain_mark_inverted   <= ~picked_mark;
+    drain_ranges_inverted <= ~picked_ranges;
+  end
+
+  assign drain_mark   = ~drain_mark_inverted;
+  assign drain_ranges = ~drain_ranges_inverted;
+
+  // ---------------------------------------------------------------------------
   // Broadcast
   // ---------------------------------------------------------------------------
 
   // One copy of the candidate's ranges per group of four slots keeps the
   // fan-out of each register within the transition limit. These copies must
   // survive synthesis as separate registers.
-  //
-  // The stream's drain bounds are taken here, one cycle before the slot
-  // entries are compared. A drained entry therefore stays valid for one
-  // cycle after it joins the bounds, so that no copy is missed.
   logic                                  cast_valid;
   logic                                  cast_poller;
   logic [STREAM_W-1:0]                   cast_stream;
   seq_view_t                             cast_view;
   seq_view_t                             cast_poller_view;
-  logic [2:0]                            cast_bound_valid;
-  seq_ranges_t [2:0]                     cast_bound_ranges;
   logic [SLOT_GROUPS-1:0]                group_poller;
   logic [SLOT_GROUPS-1:0][STREAM_W-1:0]  group_stream;
   seq_ranges_t [SLOT_GROUPS-1:0]         group_ranges;
@@ -69,12 +141,6 @@ module dep_check
     cast_stream          <= select_stream;
     cast_view            <= select_view;
     cast_poller_view     <= select_poller_view;
-    cast_bound_valid[0]  <= old_bound[select_stream].valid;
-    cast_bound_valid[1]  <= new_bound[select_stream].valid;
-    cast_bound_valid[2]  <= bypass_bound[select_stream].valid & ~select_poller;
-    cast_bound_ranges[0] <= old_bound[select_stream].ranges;
-    cast_bound_ranges[1] <= new_bound[select_stream].ranges;
-    cast_bound_ranges[2] <= bypass_bound[select_stream].ranges;
     for (int group = 0; group < SLOT_GROUPS; group++) begin
       group_poller[group] <= select_poller;
       group_stream[group] <= select_stream;
@@ -101,7 +167,7 @@ module dep_check
                      & seq_data_conflict(group_ranges[slot / 4], entry_ranges[slot]);
     end
     for (int bound = 0; bound < 3; bound++) begin
-      bound_hit[bound] = cast_bound_valid[bound] & seq_data_conflict(cast_view.ranges, cast_bound_ranges[bound]);
+      bound_hit[bound] = bound_valid[bound] & seq_data_conflict(cast_view.ranges, bound_ranges[bound]);
     end
   end
 

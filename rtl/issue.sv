@@ -18,8 +18,9 @@ module issue
 
   // pollers
   input  logic [N_STREAMS-1:0]                 poll_request,
-  input  logic [N_STREAMS-1:0][SEM_ADDR_W-1:0] poll_addr,
   output logic [N_STREAMS-1:0]                 poll_grant,
+  output logic [N_STREAMS-1:0]                 poll_stage,
+  input  logic [SEM_ADDR_W-1:0]                poll_stage_addr,
 
   // buffer lines
   input  logic [1:0]                           bank_free,
@@ -38,21 +39,32 @@ module issue
 
   localparam int CREDIT_W = $clog2(AR_CREDITS + 1);
 
+  // A slot keeps the grant for up to BURST_LINES reads or to the end of its
+  // copy. Spreading a copy's reads over many slots would make every slot
+  // finish its reads at the same time and wait on its write side together,
+  // which leaves the loop idle when there are few slots. 32 lines keep one
+  // line per cycle down to 6 slots.
+  localparam int BURST_LINES = 32;
+
   // ---------------------------------------------------------------------------
   // Credits
   // ---------------------------------------------------------------------------
 
   logic [CREDIT_W-1:0] credits;
+  logic [CREDIT_W-1:0] credits_held;
+  logic [CREDIT_W-1:0] credits_taken;
   logic                credit_ok;
   logic                issue_now;
 
-  assign credit_ok = (credits != '0);
+  assign credit_ok     = (credits != '0);
+  assign credits_held  = credits + CREDIT_W'(ar_credit);
+  assign credits_taken = credits - CREDIT_W'(!ar_credit);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credits <= CREDIT_W'(AR_CREDITS);
     end else begin
-      credits <= credits - CREDIT_W'(issue_now) + CREDIT_W'(ar_credit);
+      credits <= issue_now ? credits_taken : credits_held;
     end
   end
 
@@ -73,11 +85,9 @@ module issue
   // ---------------------------------------------------------------------------
 
   // Polls go first. Each stream polls at most once per round trip, so they
-  // take a small share of the read requests. A slot keeps the grant for up
-  // to BURST_LINES reads or to the end of its copy. Spreading a copy's reads
-  // over many slots would make every slot finish its reads at the same time
-  // and wait on its write side together, which leaves the loop idle when
-  // there are few slots. 32 lines keep one line per cycle down to 6 slots.
+  // take a small share of the read requests. A granted poll waits one cycle
+  // in the stage register while its address is read out of the queue heads,
+  // and no read is granted in that cycle.
   //
   // One round-robin pointer serves the slots that ask for bank 0 and those
   // that ask for bank 1, with one pick for each. The free lines of the
@@ -85,6 +95,7 @@ module issue
   // offer does not run through the arbiter.
   logic [N_STREAMS-1:0]            poll_pick;
   logic                            poll_win;
+  logic                            poll_staged;
   logic                            data_win;
   logic [N_SLOTS-1:0]              above_last;
   logic [1:0][N_SLOTS-1:0]         bank_request;
@@ -96,7 +107,6 @@ module issue
   logic [1:0]                      bank_use;
   logic                            first_is_one;
   logic                            choose_one;
-  logic [N_SLOTS-1:0]              slot_pick;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
@@ -134,40 +144,9 @@ module issue
   assign bank_use[1] = bank_has[1] & bank_ok[1];
   assign choose_one  = bank_use[1] & (~bank_use[0] | first_is_one);
 
-  assign poll_win  = credit_ok & (poll_request != '0);
-  assign data_win  = credit_ok & (poll_request == '0) & (bank_use != '0);
+  assign poll_win  = credit_ok & ~poll_staged & (poll_request != '0);
+  assign data_win  = credit_ok & ~poll_staged & (poll_request == '0) & (bank_use != '0);
   assign issue_now = poll_win | data_win;
-  assign slot_pick = choose_one ? bank_pick[1] : bank_pick[0];
-
-  localparam int BURST_LINES = 32;
-
-  logic [4:0]         burst;
-  logic               burst_hold;
-  logic [N_SLOTS-1:0] above_pick;
-  logic               pick_seen;
-
-  assign burst_hold = ((slot_pick & slot_last) == '0) & (burst != 5'(BURST_LINES - 1));
-
-  always_comb begin
-    pick_seen = 1'b0;
-    for (int slot = 0; slot < N_SLOTS; slot++) begin
-      above_pick[slot] = pick_seen;
-      pick_seen        = pick_seen | slot_pick[slot];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      burst      <= '0;
-      above_last <= '0;
-    end else if (data_win & burst_hold) begin
-      burst      <= burst + 1'b1;
-      above_last <= above_pick | slot_pick;
-    end else if (data_win) begin
-      burst      <= '0;
-      above_last <= above_pick;
-    end
-  end
 
   seq_rr_arb #(.WIDTH(N_STREAMS)) u_poll_arb (
     .clk     (clk),
@@ -178,8 +157,46 @@ module issue
     .grant   (poll_pick)
   );
 
-  assign slot_grant = data_win ? slot_pick : '0;
+  assign slot_grant = data_win ? (choose_one ? bank_pick[1] : bank_pick[0]) : '0;
   assign poll_grant = poll_win ? poll_pick : '0;
+
+  // ---------------------------------------------------------------------------
+  // Pointer and burst
+  // ---------------------------------------------------------------------------
+
+  // The next pointer and burst count are formed for both picks before the
+  // choice between them, so that the choice only selects registered values.
+  logic [1:0][N_SLOTS-1:0] bank_above;
+  logic [1:0]              bank_hold;
+  logic [4:0]              burst;
+  logic [4:0]              burst_next;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      logic seen;
+      seen = 1'b0;
+      for (int slot = 0; slot < N_SLOTS; slot++) begin
+        bank_above[bank][slot] = seen;
+        seen                   = seen | bank_pick[bank][slot];
+      end
+      bank_hold[bank] = ((bank_pick[bank] & slot_last) == '0) & (burst != 5'(BURST_LINES - 1));
+      if (bank_hold[bank]) begin
+        bank_above[bank] = bank_above[bank] | bank_pick[bank];
+      end
+    end
+  end
+
+  assign burst_next = burst + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      burst      <= '0;
+      above_last <= '0;
+    end else if (data_win) begin
+      burst      <= bank_hold[choose_one] ? burst_next : '0;
+      above_last <= choose_one ? bank_above[1] : bank_above[0];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Granted request
@@ -188,11 +205,7 @@ module issue
   // The line of each bank's pick is selected before the bank is known
   logic [1:0][LINE_ADDR_W-1:0] bank_line;
   logic [1:0][SLOT_W-1:0]      bank_slot;
-  logic [LINE_ADDR_W-1:0]      grant_line;
-  logic                        grant_bank;
-  logic [SLOT_W-1:0]           grant_slot;
-  logic [SEM_ADDR_W-1:0]       grant_poll_addr;
-  logic [STREAM_W-1:0]         grant_stream;
+  logic [STREAM_W-1:0]         stage_stream;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
@@ -203,18 +216,19 @@ module issue
         bank_slot[bank] = bank_slot[bank] | (bank_pick[bank][slot] ? SLOT_W'(slot) : '0);
       end
     end
+    stage_stream = '0;
+    for (int stream = 0; stream < N_STREAMS; stream++) begin
+      stage_stream = stage_stream | (poll_stage[stream] ? STREAM_W'(stream) : '0);
+    end
   end
 
-  assign grant_bank = choose_one;
-  assign grant_line = choose_one ? bank_line[1] : bank_line[0];
-  assign grant_slot = choose_one ? bank_slot[1] : bank_slot[0];
-
-  always_comb begin
-    grant_poll_addr = '0;
-    grant_stream    = '0;
-    for (int stream = 0; stream < N_STREAMS; stream++) begin
-      grant_poll_addr = grant_poll_addr | (poll_pick[stream] ? poll_addr[stream] : '0);
-      grant_stream    = grant_stream | (poll_pick[stream] ? STREAM_W'(stream) : '0);
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      poll_staged <= 1'b0;
+      poll_stage  <= '0;
+    end else begin
+      poll_staged <= poll_win;
+      poll_stage  <= poll_grant;
     end
   end
 
@@ -225,7 +239,7 @@ module issue
       ar_valid         <= 1'b0;
       line_alloc_valid <= 1'b0;
     end else begin
-      ar_valid         <= issue_now;
+      ar_valid         <= data_win | poll_staged;
       line_alloc_valid <= data_win;
     end
   end
@@ -237,16 +251,16 @@ module issue
       ar_size         <= '0;
       line_alloc_bank <= 1'b0;
       line_alloc_slot <= '0;
-    end else if (poll_win) begin
-      ar_addr <= {grant_poll_addr, 3'b000};
-      ar_id   <= ID_SEM_BASE | AXI_ID_W'(grant_stream);
+    end else if (poll_staged) begin
+      ar_addr <= {poll_stage_addr, 3'b000};
+      ar_id   <= ID_SEM_BASE | AXI_ID_W'(stage_stream);
       ar_size <= 3'd3;
     end else if (data_win) begin
-      ar_addr         <= {grant_line, 6'b000000};
-      ar_id           <= {1'b0, grant_bank, bank_free_line[grant_bank]};
+      ar_addr         <= {(choose_one ? bank_line[1] : bank_line[0]), 6'b000000};
+      ar_id           <= {1'b0, choose_one, (choose_one ? bank_free_line[1] : bank_free_line[0])};
       ar_size         <= 3'd6;
-      line_alloc_bank <= grant_bank;
-      line_alloc_slot <= grant_slot;
+      line_alloc_bank <= choose_one;
+      line_alloc_slot <= choose_one ? bank_slot[1] : bank_slot[0];
     end
   end
 
@@ -256,5 +270,6 @@ module issue
 
   assert property (@(posedge clk) disable iff (!reset_n) credits <= CREDIT_W'(AR_CREDITS));
   assert property (@(posedge clk) disable iff (!reset_n) !(poll_win & data_win));
+  assert property (@(posedge clk) disable iff (!reset_n) $onehot0(poll_stage));
 
 endmodule

@@ -21,6 +21,7 @@ module sem_acq
   input  logic [SEQ_W-1:0]        retire_count,
 
   // polls
+  input  logic                    stop,
   input  logic [15:0]             poll_gap,
   output logic                    poll_request,
   input  logic                    poll_grant,
@@ -33,7 +34,6 @@ module sem_acq
   output logic                    busy,
   output logic                    exited,
   output logic                    passed,
-  output logic                    failed,
   output logic                    entry,
   output logic [SEQ_W-1:0]        seq,
   output logic [REC_W-1:0]        rec,
@@ -46,8 +46,7 @@ module sem_acq
     POLL_REQUEST,
     POLL_OUTSTANDING,
     POLL_GAP,
-    POLL_PASSED,
-    POLL_FAILED
+    POLL_PASSED
   } poll_state_t;
 
   poll_state_t  state;
@@ -59,6 +58,9 @@ module sem_acq
   // Poll sequence
   // ---------------------------------------------------------------------------
 
+  // An error answer is retried like a failed compare. The stream stops on
+  // the error, and requests wait while it is stopped, so the copy stays here
+  // and polls again once the host has cleared the error.
   logic release_clear;
 
   assign release_clear = ~wait_valid | seq_retired(wait_seq, retire_count);
@@ -87,9 +89,9 @@ module sem_acq
         end
         POLL_OUTSTANDING: begin
           if (return_valid & return_error) begin
-            state       <= POLL_FAILED;
             error_pulse <= 1'b1;
-          end else if (return_valid & return_pass) begin
+          end
+          if (return_valid & return_pass & ~return_error) begin
             state <= POLL_PASSED;
           end else if (return_valid & (poll_gap == '0)) begin
             state <= POLL_REQUEST;
@@ -103,11 +105,6 @@ module sem_acq
           end
         end
         POLL_PASSED: begin
-          if (leave) begin
-            state <= POLL_IDLE;
-          end
-        end
-        POLL_FAILED: begin
           if (leave) begin
             state <= POLL_IDLE;
           end
@@ -159,15 +156,14 @@ module sem_acq
 
   assign busy         = (state != POLL_IDLE);
   assign passed       = (state == POLL_PASSED);
-  assign failed       = (state == POLL_FAILED);
-  assign poll_request = (state == POLL_REQUEST);
+  assign poll_request = (state == POLL_REQUEST) & ~stop;
 
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (!reset_n) !start || (state == POLL_IDLE));
-  assert property (@(posedge clk) disable iff (!reset_n) !leave || (passed | failed));
+  assert property (@(posedge clk) disable iff (!reset_n) !leave || passed);
   assert property (@(posedge clk) disable iff (!reset_n) !return_valid || (state == POLL_OUTSTANDING));
 
 endmodule

@@ -26,11 +26,22 @@ module seq_drain
   input  logic [N_STREAMS-1:0]             merge_request,
   input  logic [N_STREAMS-1:0][SEQ_W-1:0]  retire_count,
 
-  output seq_bound_t [N_STREAMS-1:0]       old_bound,
-  output seq_bound_t [N_STREAMS-1:0]       new_bound,
-  output seq_bound_t [N_STREAMS-1:0]       bypass_bound,
+  // bounds of the stream of the copy being checked, registered
+  input  logic [STREAM_W-1:0]              check_stream,
+  input  logic                             check_poller,
+  output logic [2:0]                       check_valid,
+  output seq_ranges_t [2:0]                check_ranges,
+
+  // bypass bounds, claimed by the first copy that passes a poller's copy
+  input  logic [N_STREAMS-1:0]             bypass_claim,
+  output logic [N_STREAMS-1:0]             bypass_ready,
   output logic [N_STREAMS-1:0]             bypass_busy
 );
+
+  logic [N_STREAMS-1:0]                    bypass_owned;
+  seq_bound_t [BYPASS_BOUNDS-1:0]          shared_bound;
+  logic [BYPASS_BOUNDS-1:0]                in_use;
+  logic [BYPASS_BOUNDS-1:0][STREAM_W-1:0]  owner;
 
   // ---------------------------------------------------------------------------
   // Merges of bypass bounds
@@ -79,19 +90,22 @@ module seq_drain
   // Epoch ages
   // ---------------------------------------------------------------------------
 
-  // Whether an epoch's youngest copy has retired is registered, so an epoch
-  // clears a cycle late but never early. A join clears it, and a rotation
-  // takes the mark that moves.
-  logic [N_STREAMS-1:0] old_retired;
-  logic [N_STREAMS-1:0] new_retired;
-  logic [N_STREAMS-1:0] old_keep;
-  logic [N_STREAMS-1:0] new_keep;
-  logic [N_STREAMS-1:0] rotate;
+  // Each stream has two epochs, one open to joins and one draining, and a
+  // bit that tells which is open. Whether an epoch's youngest copy has
+  // retired is registered, so an epoch clears a cycle late but never early.
+  // When the draining epoch has cleared and the open one holds copies, the
+  // two swap roles, and the cleared one opens empty.
+  logic [N_STREAMS-1:0]      open;
+  logic [N_STREAMS-1:0][1:0] epoch_valid;
+  logic [N_STREAMS-1:0][1:0] epoch_retired;
+  logic [N_STREAMS-1:0]      old_keep;
+  logic [N_STREAMS-1:0]      new_keep;
+  logic [N_STREAMS-1:0]      rotate;
 
   always_comb begin
     for (int stream = 0; stream < N_STREAMS; stream++) begin
-      old_keep[stream] = old_bound[stream].valid & ~old_retired[stream];
-      new_keep[stream] = new_bound[stream].valid & ~new_retired[stream];
+      old_keep[stream] = epoch_valid[stream][~open[stream]] & ~epoch_retired[stream][~open[stream]];
+      new_keep[stream] = epoch_valid[stream][open[stream]] & ~epoch_retired[stream][open[stream]];
       rotate[stream]   = ~old_keep[stream] & new_keep[stream];
     end
   end
@@ -100,22 +114,9 @@ module seq_drain
   // Operation select, compare and write
   // ---------------------------------------------------------------------------
 
-  // An operation reads its bound when it is taken, is compared with it in
-  // the next cycle and written in the one after. The bound must not be
-  // written in between, so an operation on the stream of one still in
-  // flight waits.
-  logic                sel_valid;
-  logic                sel_merge;
-  logic [SLOT_W-1:0]   sel_slot;
-  logic [STREAM_W-1:0] sel_stream;
-  logic                sel_to_bypass;
-  logic                sel_addition_valid;
-  logic [SEQ_W-1:0]    sel_mark;
-  seq_ranges_t         sel_ranges;
-  logic                sel_base_valid;
-  logic [SEQ_W-1:0]    sel_base_mark;
-  seq_ranges_t         sel_base_ranges;
-
+  // An operation reads its bound and compares with it when it is taken, and
+  // writes it in the next cycle. The bound must not be written in between,
+  // so an operation on the stream of the one in flight waits.
   logic                op_valid;
   logic                op_merge;
   logic [SLOT_W-1:0]   op_slot;
@@ -132,84 +133,86 @@ module seq_drain
   logic [3:0]          op_upper_equal;
   logic [3:0]          op_lower_beyond;
 
-  localparam int HALF = ADDR_W / 2;
+  localparam int HALF = LINE_ADDR_W / 2;
 
   logic [STREAM_W-1:0] take_stream;
   logic                take_conflict;
   logic                take;
 
   assign take_stream   = merge_next ? merge_stream : drain_stream;
-  assign take_conflict = (sel_valid & (sel_stream == take_stream)) | (op_valid & (op_stream == take_stream));
+  assign take_conflict = op_valid & (op_stream == take_stream);
   assign merge_taken   = merge_next & ~take_conflict;
   assign drain_accept  = ~merge_next & drain_valid & ~take_conflict;
   assign take          = merge_taken | drain_accept;
 
   // The bounds are selected one-hot, from registered streams only
+  seq_bound_t [N_STREAMS-1:0][1:0] epoch_bound;
   logic [N_STREAMS-1:0] take_onehot;
   seq_bound_t           take_new;
   seq_bound_t           take_bypass;
   logic                 take_to_bypass;
+  logic                 take_addition_valid;
+  logic [SEQ_W-1:0]     take_mark;
+  seq_ranges_t          take_ranges;
+  logic                 take_base_valid;
+  logic [SEQ_W-1:0]     take_base_mark;
+  seq_ranges_t          take_base_ranges;
 
   always_comb begin
     take_new    = '0;
     take_bypass = '0;
     for (int stream = 0; stream < N_STREAMS; stream++) begin
       take_onehot[stream] = merge_next ? merge_onehot[stream] : (drain_stream == STREAM_W'(stream));
-      take_new            = take_new | (take_onehot[stream] ? new_bound[stream] : '0);
-      take_bypass         = take_bypass | (take_onehot[stream] ? bypass_bound[stream] : '0);
+      take_new            = take_new | ((take_onehot[stream] & ~open[stream]) ? epoch_bound[stream][0] : '0)
+                                     | ((take_onehot[stream] & open[stream]) ? epoch_bound[stream][1] : '0);
+    end
+    for (int bound = 0; bound < BYPASS_BOUNDS; bound++) begin
+      take_bypass = take_bypass | ((in_use[bound] & (owner[bound] == take_stream)) ? shared_bound[bound] : '0);
     end
     take_new.valid = ((take_onehot & new_keep & ~rotate) != '0);
     take_to_bypass = ~merge_next & drain_bypass;
   end
 
+  assign take_addition_valid = merge_next ? take_bypass.valid : 1'b1;
+  assign take_mark           = merge_next ? take_bypass.mark : drain_mark;
+  assign take_ranges         = merge_next ? take_bypass.ranges : drain_ranges;
+  assign take_base_valid     = take_to_bypass ? take_bypass.valid : take_new.valid;
+  assign take_base_mark      = take_to_bypass ? take_bypass.mark : take_new.mark;
+  assign take_base_ranges    = take_to_bypass ? take_bypass.ranges : take_new.ranges;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      sel_valid <= 1'b0;
-      op_valid  <= 1'b0;
+      op_valid <= 1'b0;
     end else begin
-      sel_valid <= take;
-      op_valid  <= sel_valid;
+      op_valid <= take;
     end
   end
 
-  // Both stages are loaded in every cycle and qualified by their valid bits
+  // The stage is loaded in every cycle and qualified by its valid bit
   always_ff @(posedge clk) begin
-    sel_merge          <= merge_next;
-    sel_slot           <= drain_slot;
-    sel_stream         <= take_stream;
-    sel_to_bypass      <= take_to_bypass;
-    sel_addition_valid <= merge_next ? take_bypass.valid : 1'b1;
-    sel_mark           <= merge_next ? take_bypass.mark : drain_mark;
-    sel_ranges         <= merge_next ? take_bypass.ranges : drain_ranges;
-    sel_base_valid     <= take_to_bypass ? take_bypass.valid : take_new.valid;
-    sel_base_mark      <= take_to_bypass ? take_bypass.mark : take_new.mark;
-    sel_base_ranges    <= take_to_bypass ? take_bypass.ranges : take_new.ranges;
-  end
-
-  always_ff @(posedge clk) begin
-    op_merge           <= sel_merge;
-    op_slot            <= sel_slot;
-    op_stream          <= sel_stream;
-    op_to_bypass       <= sel_to_bypass;
-    op_addition_valid  <= sel_addition_valid;
-    op_mark            <= sel_mark;
-    op_ranges          <= sel_ranges;
-    op_base_valid      <= sel_base_valid;
-    op_base_mark       <= sel_base_mark;
-    op_base_ranges     <= sel_base_ranges;
-    op_younger         <= (sel_base_mark - sel_mark) >= SEQ_W'(1 << (SEQ_W - 1));
-    op_upper_beyond[0] <= sel_ranges.src_lo[ADDR_W-1:HALF] < sel_base_ranges.src_lo[ADDR_W-1:HALF];
-    op_upper_beyond[1] <= sel_ranges.src_hi[ADDR_W-1:HALF] > sel_base_ranges.src_hi[ADDR_W-1:HALF];
-    op_upper_beyond[2] <= sel_ranges.dst_lo[ADDR_W-1:HALF] < sel_base_ranges.dst_lo[ADDR_W-1:HALF];
-    op_upper_beyond[3] <= sel_ranges.dst_hi[ADDR_W-1:HALF] > sel_base_ranges.dst_hi[ADDR_W-1:HALF];
-    op_upper_equal[0]  <= sel_ranges.src_lo[ADDR_W-1:HALF] == sel_base_ranges.src_lo[ADDR_W-1:HALF];
-    op_upper_equal[1]  <= sel_ranges.src_hi[ADDR_W-1:HALF] == sel_base_ranges.src_hi[ADDR_W-1:HALF];
-    op_upper_equal[2]  <= sel_ranges.dst_lo[ADDR_W-1:HALF] == sel_base_ranges.dst_lo[ADDR_W-1:HALF];
-    op_upper_equal[3]  <= sel_ranges.dst_hi[ADDR_W-1:HALF] == sel_base_ranges.dst_hi[ADDR_W-1:HALF];
-    op_lower_beyond[0] <= sel_ranges.src_lo[HALF-1:0] < sel_base_ranges.src_lo[HALF-1:0];
-    op_lower_beyond[1] <= sel_ranges.src_hi[HALF-1:0] > sel_base_ranges.src_hi[HALF-1:0];
-    op_lower_beyond[2] <= sel_ranges.dst_lo[HALF-1:0] < sel_base_ranges.dst_lo[HALF-1:0];
-    op_lower_beyond[3] <= sel_ranges.dst_hi[HALF-1:0] > sel_base_ranges.dst_hi[HALF-1:0];
+    op_merge           <= merge_next;
+    op_slot            <= drain_slot;
+    op_stream          <= take_stream;
+    op_to_bypass       <= take_to_bypass;
+    op_addition_valid  <= take_addition_valid;
+    op_mark            <= take_mark;
+    op_ranges          <= take_ranges;
+    op_base_valid      <= take_base_valid;
+    op_base_mark       <= take_base_mark;
+    op_base_ranges     <= take_base_ranges;
+    op_younger         <= (take_base_mark - take_mark) >= SEQ_W'(1 << (SEQ_W - 1));
+    op_upper_beyond[0] <= take_ranges.src_lo[LINE_ADDR_W-1:HALF] < take_base_ranges.src_lo[LINE_ADDR_W-1:HALF];
+    op_upper_beyond[1] <= take_ranges.src_hi[LINE_ADDR_W-1:HALF] > take_base_ranges.src_hi[LINE_ADDR_W-1:HALF];
+    op_upper_beyond[2] <= take_ranges.dst_lo[LINE_ADDR_W-1:HALF] < take_base_ranges.dst_lo[LINE_ADDR_W-1:HALF];
+    op_upper_beyond[3] <= take_ranges.dst_hi[LINE_ADDR_W-1:HALF] > take_base_ranges.dst_hi[LINE_ADDR_W-1:HALF];
+    op_upper_equal[0]  <= take_ranges.src_lo[LINE_ADDR_W-1:HALF] == take_base_ranges.src_lo[LINE_ADDR_W-1:HALF];
+    op_upper_equal[1]  <= take_ranges.src_hi[LINE_ADDR_W-1:HALF] == take_base_ranges.src_hi[LINE_ADDR_W-1:HALF];
+    op_upper_equal[2]  <= take_ranges.dst_lo[LINE_ADDR_W-1:HALF] == take_base_ranges.dst_lo[LINE_ADDR_W-1:HALF];
+    op_upper_equal[3]  <= take_ranges.dst_hi[LINE_ADDR_W-1:HALF] == take_base_ranges.dst_hi[LINE_ADDR_W-1:HALF];
+    op_lower_beyond[0] <= take_ranges.src_lo[HALF-1:0] < take_base_ranges.src_lo[HALF-1:0];
+    op_lower_beyond[1] <= take_ranges.src_hi[HALF-1:0] > take_base_ranges.src_hi[HALF-1:0];
+    op_lower_beyond[2] <= take_ranges.dst_lo[HALF-1:0] < take_base_ranges.dst_lo[HALF-1:0];
+    op_lower_beyond[3] <= take_ranges.dst_hi[HALF-1:0] > take_base_ranges.dst_hi[HALF-1:0];
   end
 
   // Each compare is taken in two halves, joined after the register
@@ -258,102 +261,178 @@ module seq_drain
   // Bounds
   // ---------------------------------------------------------------------------
 
-  // Joins go to the new epoch. When the old epoch has retired, the new one
-  // takes its place and stops growing, so the bounds of a busy stream clear.
-  // The bound values sit behind clock gates and take one source each.
+  // Joins go to the open epoch. The bound values sit behind clock gates and
+  // take one source each.
   for (genvar stream = 0; stream < N_STREAMS; stream++) begin : g_stream
     logic             op_here;
-    logic             merging;
     logic             join_main;
-    logic             join_bypass;
-    logic             old_clk;
-    logic             new_clk;
-    logic             bypass_clk;
-    logic             old_valid;
-    logic             new_valid;
-    logic             bypass_valid;
-    logic [SEQ_W-1:0] old_mark;
-    logic [SEQ_W-1:0] new_mark;
-    logic [SEQ_W-1:0] bypass_mark;
-    seq_ranges_t      old_ranges;
-    seq_ranges_t      new_ranges;
-    seq_ranges_t      bypass_ranges;
+    logic             join_target;
 
-    assign op_here     = op_valid & (op_stream == STREAM_W'(stream));
-    assign merging     = op_here & op_merge;
-    assign join_main   = op_here & ~op_to_bypass & op_addition_valid;
-    assign join_bypass = op_here & op_to_bypass;
+    assign op_here         = op_valid & (op_stream == STREAM_W'(stream));
+    assign join_main       = op_here & ~op_to_bypass & op_addition_valid;
+    assign join_target     = open[stream] ^ rotate[stream];
 
-    clk_gate u_old_gate (
-      .clk     (clk),
-      .en      (rotate[stream]),
-      .test_en (scan_mode),
-      .gclk    (old_clk)
-    );
+    for (genvar epoch = 0; epoch < 2; epoch++) begin : g_epoch
+      logic             join_here;
+      logic             epoch_clk;
+      logic [SEQ_W-1:0] mark;
+      seq_ranges_t      ranges;
 
-    clk_gate u_new_gate (
-      .clk     (clk),
-      .en      (join_main),
-      .test_en (scan_mode),
-      .gclk    (new_clk)
-    );
+      assign join_here = join_main & (join_target == 1'(epoch));
 
-    clk_gate u_bypass_gate (
-      .clk     (clk),
-      .en      (join_bypass),
-      .test_en (scan_mode),
-      .gclk    (bypass_clk)
-    );
+      clk_gate u_gate (
+        .clk     (clk),
+        .en      (join_here),
+        .test_en (scan_mode),
+        .gclk    (epoch_clk)
+      );
 
-    always_ff @(posedge old_clk) begin
-      old_mark   <= new_mark;
-      old_ranges <= new_ranges;
-    end
+      always_ff @(posedge epoch_clk) begin
+        mark   <= merged_mark;
+        ranges <= merged_ranges;
+      end
 
-    always_ff @(posedge new_clk) begin
-      new_mark   <= merged_mark;
-      new_ranges <= merged_ranges;
-    end
+      // The epoch that opens in a swap is empty unless a copy joins it
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          epoch_valid[stream][epoch]   <= 1'b0;
+          epoch_retired[stream][epoch] <= 1'b0;
+        end else begin
+          epoch_retired[stream][epoch] <= ~join_here & seq_retired(mark, retire_count[stream]);
+          if (join_here) begin
+            epoch_valid[stream][epoch] <= 1'b1;
+          end else if (open[stream] == 1'(epoch)) begin
+            epoch_valid[stream][epoch] <= new_keep[stream] | rotate[stream];
+          end else begin
+            epoch_valid[stream][epoch] <= old_keep[stream] & ~rotate[stream];
+          end
+        end
+      end
 
-    always_ff @(posedge bypass_clk) begin
-      bypass_mark   <= merged_mark;
-      bypass_ranges <= merged_ranges;
+      assign epoch_bound[stream][epoch] = '{valid: epoch_valid[stream][epoch], mark: mark, ranges: ranges};
     end
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        old_retired[stream] <= 1'b0;
-        new_retired[stream] <= 1'b0;
-      end else begin
-        old_retired[stream] <= rotate[stream] ? seq_retired(new_mark, retire_count[stream])
-                                              : seq_retired(old_mark, retire_count[stream]);
-        new_retired[stream] <= ~join_main & seq_retired(new_mark, retire_count[stream]);
+        open[stream] <= 1'b0;
+      end else if (rotate[stream]) begin
+        open[stream] <= ~open[stream];
       end
     end
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        old_valid    <= 1'b0;
-        new_valid    <= 1'b0;
-        bypass_valid <= 1'b0;
-      end else begin
-        old_valid    <= old_keep[stream] | rotate[stream];
-        new_valid    <= join_main | (new_keep[stream] & ~rotate[stream]);
-        bypass_valid <= join_bypass | (bypass_valid & ~merging);
-      end
-    end
-
-    assign old_bound[stream]    = '{valid: old_valid, mark: old_mark, ranges: old_ranges};
-    assign new_bound[stream]    = '{valid: new_valid, mark: new_mark, ranges: new_ranges};
-    assign bypass_bound[stream] = '{valid: bypass_valid, mark: bypass_mark, ranges: bypass_ranges};
 
     // A new acquire copy waits until the bypass bound of the last one has
     // joined the new epoch
-    assign bypass_busy[stream] = bypass_valid
+    assign bypass_busy[stream] = bypass_owned[stream]
                                | merge_pending[stream]
                                | (merge_next & (merge_stream == STREAM_W'(stream)))
-                               | (sel_valid & (sel_stream == STREAM_W'(stream)))
                                | op_here;
   end
+
+  // ---------------------------------------------------------------------------
+  // Bypass bounds
+  // ---------------------------------------------------------------------------
+
+  // A stream claims a bound when its first copy passes the poller's copy,
+  // and frees it when the bound has joined the open epoch. Joins of copies
+  // that passed go to the stream's bound.
+  logic [BYPASS_BOUNDS-1:0]                free_first;
+  logic                                    free_seen;
+  logic [STREAM_W-1:0]                     claim_stream;
+
+  always_comb begin
+    free_seen    = 1'b0;
+    claim_stream = '0;
+    for (int bound = 0; bound < BYPASS_BOUNDS; bound++) begin
+      free_first[bound] = ~in_use[bound] & ~free_seen;
+      free_seen         = free_seen | ~in_use[bound];
+    end
+    for (int stream = 0; stream < N_STREAMS; stream++) begin
+      claim_stream = claim_stream | (bypass_claim[stream] ? STREAM_W'(stream) : '0);
+      bypass_owned[stream] = 1'b0;
+      for (int bound = 0; bound < BYPASS_BOUNDS; bound++) begin
+        bypass_owned[stream] = bypass_owned[stream] | (in_use[bound] & (owner[bound] == STREAM_W'(stream)));
+      end
+    end
+    bypass_ready = bypass_owned | {N_STREAMS{free_seen}};
+  end
+
+  for (genvar bound = 0; bound < BYPASS_BOUNDS; bound++) begin : g_bypass
+    logic             claim_here;
+    logic             owned_by_op;
+    logic             join_here;
+    logic             merge_here;
+    logic             bound_clk;
+    logic             bound_valid;
+    logic [SEQ_W-1:0] mark;
+    seq_ranges_t      ranges;
+
+    assign claim_here  = (bypass_claim != '0) & ~bypass_owned[claim_stream] & free_first[bound];
+    assign owned_by_op = in_use[bound] & (owner[bound] == op_stream);
+    assign join_here   = op_valid & op_to_bypass & owned_by_op;
+    assign merge_here  = op_valid & op_merge & owned_by_op;
+
+    clk_gate u_gate (
+      .clk     (clk),
+      .en      (join_here),
+      .test_en (scan_mode),
+      .gclk    (bound_clk)
+    );
+
+    always_ff @(posedge bound_clk) begin
+      mark   <= merged_mark;
+      ranges <= merged_ranges;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        in_use[bound] <= 1'b0;
+        owner[bound]  <= '0;
+        bound_valid   <= 1'b0;
+      end else if (claim_here) begin
+        in_use[bound] <= 1'b1;
+        owner[bound]  <= claim_stream;
+        bound_valid   <= 1'b0;
+      end else if (merge_here) begin
+        in_use[bound] <= 1'b0;
+        bound_valid   <= 1'b0;
+      end else if (join_here) begin
+        bound_valid   <= 1'b1;
+      end
+    end
+
+    assign shared_bound[bound] = '{valid: bound_valid, mark: mark, ranges: ranges};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Check port
+  // ---------------------------------------------------------------------------
+
+  // The bounds are taken one cycle before the slot entries are compared. A
+  // drained entry therefore stays valid for one cycle after it joins the
+  // bounds, so that no copy is missed. A poller copy is not checked against
+  // the copies that bypassed it.
+  //
+  // The ranges are held as their complement, so that the flops' inverted
+  // outputs drive the check without an inverter on each bit.
+  seq_bound_t        check_bypass;
+  seq_ranges_t [2:0] check_inverted;
+
+  always_comb begin
+    check_bypass = '0;
+    for (int bound = 0; bound < BYPASS_BOUNDS; bound++) begin
+      check_bypass = check_bypass | ((in_use[bound] & (owner[bound] == check_stream)) ? shared_bound[bound] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_valid[0]    <= epoch_bound[check_stream][0].valid;
+    check_valid[1]    <= epoch_bound[check_stream][1].valid;
+    check_valid[2]    <= check_bypass.valid & ~check_poller;
+    check_inverted[0] <= ~epoch_bound[check_stream][0].ranges;
+    check_inverted[1] <= ~epoch_bound[check_stream][1].ranges;
+    check_inverted[2] <= ~check_bypass.ranges;
+  end
+
+  assign check_ranges = ~check_inverted;
 
 endmodule

@@ -18,16 +18,26 @@ package seq_pkg;
   localparam int ROW_LINES_W  = ROW_LEN_W - 5;
   localparam int SLOT_GROUPS  = (N_SLOTS + 3) / 4;
 
+  // Queue head entries are shared by the streams. Each stream holds at most
+  // two, and can always take one when it holds none.
+  localparam int HEAD_ENTRIES = N_STREAMS + 1;
+  localparam int HEAD_W       = $clog2(HEAD_ENTRIES);
+
+  // Bypass bounds are shared by the streams as well. A copy may pass the
+  // poller's copy only when its stream holds one or one is free.
+  localparam int BYPASS_BOUNDS = 2;
+
   // ---------------------------------------------------------------------------
   // Types
   // ---------------------------------------------------------------------------
 
-  // First and last byte of both ranges of a copy
+  // First and last line of both ranges of a copy. Ranges that share a line
+  // are taken as overlapping, which only makes a copy wait longer.
   typedef struct packed {
-    logic [ADDR_W-1:0]     src_lo;
-    logic [ADDR_W-1:0]     src_hi;
-    logic [ADDR_W-1:0]     dst_lo;
-    logic [ADDR_W-1:0]     dst_hi;
+    logic [LINE_ADDR_W-1:0] src_lo;
+    logic [LINE_ADDR_W-1:0] src_hi;
+    logic [LINE_ADDR_W-1:0] dst_lo;
+    logic [LINE_ADDR_W-1:0] dst_hi;
   } seq_ranges_t;
 
   typedef struct packed {
@@ -51,34 +61,93 @@ package seq_pkg;
   } seq_bound_t;
 
   // Descriptor as the queue heads keep it, with the last byte of each range
+  // in place of its span
   typedef struct packed {
-    desc_t                  desc;
+    logic [TAG_W-1:0]       tag;
+    logic                   acq_en;
+    logic                   rel_en;
+    logic [2:0]             acq_op;
+    logic                   empty;
+    logic [ADDR_W-1:0]      src_addr;
+    logic [ADDR_W-1:0]      dst_addr;
+    logic [ROW_LEN_W-1:0]   row_len;
+    logic [ROW_COUNT_W-1:0] row_count;
+    logic [PITCH_W-1:0]     src_pitch;
+    logic [PITCH_W-1:0]     dst_pitch;
     logic [ADDR_W-1:0]      src_hi;
     logic [ADDR_W-1:0]      dst_hi;
+    logic [SEM_ADDR_W-1:0]  acq_addr;
+    logic [63:0]            acq_value;
+    logic [SEM_ADDR_W-1:0]  rel_addr;
+    logic [63:0]            rel_payload;
   } seq_stored_t;
 
   // ---------------------------------------------------------------------------
   // Helpers
   // ---------------------------------------------------------------------------
 
+  function automatic seq_stored_t seq_stored_of(desc_t desc);
+    seq_stored_t stored;
+    stored.tag         = desc.tag;
+    stored.acq_en      = desc.acq_en;
+    stored.rel_en      = desc.rel_en;
+    stored.acq_op      = desc.acq_op;
+    stored.empty       = desc.empty;
+    stored.src_addr    = desc.src_addr;
+    stored.dst_addr    = desc.dst_addr;
+    stored.row_len     = desc.row_len;
+    stored.row_count   = desc.row_count;
+    stored.src_pitch   = desc.src_pitch;
+    stored.dst_pitch   = desc.dst_pitch;
+    stored.src_hi      = desc.src_addr + ADDR_W'(desc.src_span);
+    stored.dst_hi      = desc.dst_addr + ADDR_W'(desc.dst_span);
+    stored.acq_addr    = desc.acq_addr;
+    stored.acq_value   = desc.acq_value;
+    stored.rel_addr    = desc.rel_addr;
+    stored.rel_payload = desc.rel_payload;
+    return stored;
+  endfunction
+
+  function automatic desc_t seq_desc_of(seq_stored_t stored);
+    desc_t desc;
+    desc.tag         = stored.tag;
+    desc.acq_en      = stored.acq_en;
+    desc.rel_en      = stored.rel_en;
+    desc.acq_op      = stored.acq_op;
+    desc.empty       = stored.empty;
+    desc.src_addr    = stored.src_addr;
+    desc.dst_addr    = stored.dst_addr;
+    desc.row_len     = stored.row_len;
+    desc.row_count   = stored.row_count;
+    desc.src_pitch   = stored.src_pitch;
+    desc.dst_pitch   = stored.dst_pitch;
+    desc.src_span    = SPAN_W'(stored.src_hi - stored.src_addr);
+    desc.dst_span    = SPAN_W'(stored.dst_hi - stored.dst_addr);
+    desc.acq_addr    = stored.acq_addr;
+    desc.acq_value   = stored.acq_value;
+    desc.rel_addr    = stored.rel_addr;
+    desc.rel_payload = stored.rel_payload;
+    return desc;
+  endfunction
+
   function automatic seq_view_t seq_view_of(seq_stored_t stored);
     seq_view_t view;
-    view.ranges.src_lo = stored.desc.src_addr;
-    view.ranges.src_hi = stored.src_hi;
-    view.ranges.dst_lo = stored.desc.dst_addr;
-    view.ranges.dst_hi = stored.dst_hi;
-    view.sems.acq_en   = stored.desc.acq_en;
-    view.sems.acq_addr = stored.desc.acq_addr;
-    view.sems.rel_en   = stored.desc.rel_en;
-    view.sems.rel_addr = stored.desc.rel_addr;
+    view.ranges.src_lo = stored.src_addr[ADDR_W-1:6];
+    view.ranges.src_hi = stored.src_hi[ADDR_W-1:6];
+    view.ranges.dst_lo = stored.dst_addr[ADDR_W-1:6];
+    view.ranges.dst_hi = stored.dst_hi[ADDR_W-1:6];
+    view.sems.acq_en   = stored.acq_en;
+    view.sems.acq_addr = stored.acq_addr;
+    view.sems.rel_en   = stored.rel_en;
+    view.sems.rel_addr = stored.rel_addr;
     return view;
   endfunction
 
   function automatic logic seq_overlap(
-    logic [ADDR_W-1:0] lo_a,
-    logic [ADDR_W-1:0] hi_a,
-    logic [ADDR_W-1:0] lo_b,
-    logic [ADDR_W-1:0] hi_b
+    logic [LINE_ADDR_W-1:0] lo_a,
+    logic [LINE_ADDR_W-1:0] hi_a,
+    logic [LINE_ADDR_W-1:0] lo_b,
+    logic [LINE_ADDR_W-1:0] hi_b
   );
     return (lo_a <= hi_b) && (lo_b <= hi_a);
   endfunction
@@ -132,6 +201,16 @@ package seq_pkg;
     logic [SEQ_W-1:0] distance;
     distance = retire_count - mark - 1'b1;
     return !distance[SEQ_W-1];
+  endfunction
+
+  // A row that lies within one line, from the start offset and row length
+  function automatic logic seq_row_single(
+    logic [5:0]           offset,
+    logic [ROW_LEN_W-1:0] row_len_minus_one
+  );
+    logic [6:0] last_byte;
+    last_byte = {1'b0, offset} + {1'b0, row_len_minus_one[5:0]};
+    return (row_len_minus_one[ROW_LEN_W-1:6] == '0) & ~last_byte[6];
   endfunction
 
   // Lines of a row after its first, from the start offset and row length

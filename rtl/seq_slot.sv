@@ -16,10 +16,7 @@ module seq_slot
   input  logic                    reserved,
   input  logic                    claim,
   input  logic                    load,
-  input  logic                    load_entry,
-  input  seq_ranges_t             load_ranges,
   input  logic [STREAM_W-1:0]     load_stream,
-  input  logic [SEQ_W-1:0]        load_seq,
   input  logic                    load_bypass,
   input  logic [LINE_ADDR_W-1:0]  load_line,
   input  logic [ROW_LINES_W-1:0]  load_row_lines,
@@ -49,9 +46,7 @@ module seq_slot
   input  logic                    drain_done,
   output logic                    entry_valid,
   output logic [STREAM_W-1:0]     entry_stream,
-  output logic [SEQ_W-1:0]        entry_seq,
   output logic                    entry_bypass,
-  output seq_ranges_t             entry_ranges,
   output logic                    drain_request
 );
 
@@ -105,12 +100,14 @@ module seq_slot
   logic [PITCH_W-1:0]         src_pitch;
   logic [ROW_LEN_W-1:0]       row_len_minus_one;
   logic [ADDR_W-1:0]          following_start;
+  logic [5:0]                 following_offset;
   logic [ROW_LINES_W-1:0]     following_lines;
-  logic                       row_change;
 
-  assign following_start = next_start + ADDR_W'(src_pitch);
-  assign following_lines = seq_row_lines(following_start[5:0], row_len_minus_one);
-  assign row_change      = grant & row_end & ~last_row;
+  // The row's offset in its first line is summed on its own, so that the
+  // line count does not wait for the carry of the whole address.
+  assign following_start  = next_start + ADDR_W'(src_pitch);
+  assign following_offset = next_start[5:0] + src_pitch[5:0];
+  assign following_lines  = seq_row_lines(following_offset, row_len_minus_one);
 
   assign last = row_end & last_row;
 
@@ -162,7 +159,7 @@ module seq_slot
       last_row    <= (rows_left == ROW_COUNT_W'(1));
       next_start  <= following_start;
       next_lines  <= following_lines;
-      next_single <= (following_lines == '0);
+      next_single <= seq_row_single(following_offset, row_len_minus_one);
     end
   end
 
@@ -178,39 +175,44 @@ module seq_slot
   // Consecutive reads of a slot alternate banks, across copies. A copy loaded
   // while an older copy of the slot is still writing reads ahead, and stops
   // at AHEAD_LINES until the older copy is done. The write side sees a copy
-  // in the cycle of the claim, and can report an empty copy done in the
-  // next, so the copy is counted from its claim.
-  // The read request itself is registered, from the next state of the
-  // slot, so that the issue loop starts at a register.
+  // in the cycle of the claim, and can report it done soon after, so the
+  // copy is counted from its claim.
+  //
+  // The read request is registered, so that the issue loop starts at a
+  // register. Every value that a grant changes is formed for both outcomes
+  // from registers, and the grant only selects between them.
   logic       active;
   logic [1:0] pending;
   logic       ahead;
   logic [3:0] ahead_reads;
-  logic       active_next;
+  logic       active_held;
+  logic       active_granted;
   logic [1:0] pending_next;
   logic       ahead_next;
-  logic [3:0] ahead_reads_next;
+  logic [3:0] reads_held;
+  logic [3:0] reads_granted;
+  logic       want_held;
+  logic       want_granted;
   logic [1:0] pending_after_done;
 
   assign pending_after_done = pending - {1'b0, done};
 
   always_comb begin
-    active_next      = active;
-    pending_next     = pending_after_done;
-    ahead_next       = ahead & ~done;
-    ahead_reads_next = ahead_reads;
-    if (load) begin
-      active_next = load_entry;
-    end else if (grant & last) begin
-      active_next = 1'b0;
-    end
+    active_held    = load | active;
+    active_granted = active & ~last;
+    pending_next   = pending_after_done;
+    ahead_next     = ahead & ~done;
+    reads_held     = ahead_reads;
+    reads_granted  = ahead ? (ahead_reads + 1'b1) : ahead_reads;
     if (claim) begin
-      pending_next     = pending_after_done + 1'b1;
-      ahead_next       = (pending_after_done != 2'd0);
-      ahead_reads_next = '0;
-    end else if (grant & ahead) begin
-      ahead_reads_next = ahead_reads + 1'b1;
+      pending_next  = pending_after_done + 1'b1;
+      ahead_next    = (pending_after_done != 2'd0);
+      reads_held    = '0;
+      reads_granted = '0;
     end
+    want_held    = active_held & ~(ahead_next & (reads_held == 4'(AHEAD_LINES)));
+    want_granted = active_granted & ~(ahead_next & (reads_granted == 4'(AHEAD_LINES)))
+                 & ~(row_end & ~last_row & next_single);
   end
 
   always_ff @(posedge clk) begin
@@ -223,12 +225,12 @@ module seq_slot
       want        <= 1'b0;
       row_pending <= 1'b0;
     end else begin
-      row_pending <= ~load & row_change;
-      active      <= active_next;
+      row_pending <= grant & row_end & ~last_row;
+      active      <= grant ? active_granted : active_held;
       pending     <= pending_next;
       ahead       <= ahead_next;
-      ahead_reads <= ahead_reads_next;
-      want        <= active_next & ~(ahead_next & (ahead_reads_next == 4'(AHEAD_LINES))) & ~(row_change & next_single);
+      ahead_reads <= grant ? reads_granted : reads_held;
+      want        <= grant ? want_granted : want_held;
       if (grant) begin
         bank <= ~bank;
       end
@@ -239,6 +241,7 @@ module seq_slot
   // Dependency entry
   // ---------------------------------------------------------------------------
 
+  // The entry's ranges are kept by the dependency check, and its state here.
   // The entry drains into its stream's bounds once the last read is issued,
   // which is always before the write side reports the copy done. It is
   // picked into the drain stage, joins the bounds a cycle or more later, and
@@ -258,7 +261,7 @@ module seq_slot
       drain_request <= 1'b0;
       draining      <= 1'b0;
     end else if (load) begin
-      entry_valid   <= load_entry;
+      entry_valid   <= 1'b1;
       entry_bypass  <= load_bypass_kept;
       drain_request <= 1'b0;
       draining      <= 1'b0;
@@ -283,8 +286,6 @@ module seq_slot
 
   always_ff @(posedge entry_clk) begin
     entry_stream <= load_stream;
-    entry_seq    <= load_seq;
-    entry_ranges <= load_ranges;
   end
 
   // ---------------------------------------------------------------------------

@@ -76,91 +76,87 @@ module sequencer
   end
 
   // ---------------------------------------------------------------------------
-  // Descriptor capture and extents
-  // ---------------------------------------------------------------------------
-
-  // A returned descriptor is registered here first, and written into its
-  // queue entry in the next cycle with the last bytes of its ranges.
-  logic                capture_valid;
-  logic [STREAM_W-1:0] capture_stream;
-  desc_t               capture_desc;
-  logic                capture_clk;
-  seq_stored_t         capture_stored;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      capture_valid  <= 1'b0;
-      capture_stream <= '0;
-    end else begin
-      capture_valid  <= q_data_valid;
-      capture_stream <= q_data_stream;
-    end
-  end
-
-  clk_gate u_capture_gate (
-    .clk     (clk),
-    .en      (q_data_valid),
-    .test_en (scan_mode),
-    .gclk    (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    capture_desc <= q_data;
-  end
-
-  assign capture_stored.desc   = capture_desc;
-  assign capture_stored.src_hi = capture_desc.src_addr + ADDR_W'(capture_desc.src_span);
-  assign capture_stored.dst_hi = capture_desc.dst_addr + ADDR_W'(capture_desc.dst_span);
-
-  // ---------------------------------------------------------------------------
   // Queue heads
   // ---------------------------------------------------------------------------
 
-  seq_stored_t [N_STREAMS-1:0][1:0]        entry;
   logic  [N_STREAMS-1:0]                   can_fetch;
-  logic  [N_STREAMS-1:0]                   fetch_accept;
+  logic  [N_STREAMS-1:0]                   fetch_claim;
   logic  [N_STREAMS-1:0]                   head_valid;
   logic  [N_STREAMS-1:0]                   head_index;
+  logic  [N_STREAMS-1:0]                   head_acq;
+  logic  [N_STREAMS-1:0]                   head_empty;
   logic  [N_STREAMS-1:0]                   exit_head;
   logic  [N_STREAMS-1:0]                   exit_poller;
   logic  [N_STREAMS-1:0]                   kind_slot;
   logic  [N_STREAMS-1:0]                   kind_empty;
   logic  [N_STREAMS-1:0]                   kind_poll;
   logic  [N_STREAMS-1:0]                   kind_empty_acq;
+  logic  [2*N_STREAMS-1:0]                 pick_entry;
+  logic                                    pick_valid;
+  seq_stored_t                             exit_stored_q;
+  logic  [2*N_STREAMS-1:0]                 select_entry;
+  logic  [2*N_STREAMS-1:0]                 select_other;
+  seq_stored_t                             read_stored;
+  logic  [STREAM_W-1:0]                    select_stream;
+  seq_view_t                               select_view;
+  seq_view_t                               select_poller_view;
+  logic  [N_STREAMS-1:0]                   poller_entry;
+  logic  [N_STREAMS-1:0]                   poll_stage;
+  logic  [2*N_STREAMS-1:0]                 poll_select;
+  logic  [SEM_ADDR_W-1:0]                  poll_addr;
+  logic  [2*N_STREAMS-1:0]                 compare_select;
+  logic  [63:0]                            compare_value;
+  logic  [2:0]                             compare_op;
 
-  for (genvar stream = 0; stream < N_STREAMS; stream++) begin : g_queue
-    logic head_acq;
-    logic head_empty;
+  seq_queue u_queue (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .scan_mode        (scan_mode),
+    .can_fetch        (can_fetch),
+    .fetch_claim      (fetch_claim),
+    .capture_valid    (q_data_valid),
+    .capture_stream   (q_data_stream),
+    .capture_desc     (q_data),
+    .exit             (exit_head),
+    .exit_lock        (kind_poll),
+    .unlock           (exit_poller),
+    .head_valid       (head_valid),
+    .head_index       (head_index),
+    .head_acq         (head_acq),
+    .head_empty       (head_empty),
+    .read_select      (pick_entry | select_entry),
+    .read_stored      (read_stored),
+    .exit_load        (pick_valid),
+    .exit_stored      (exit_stored_q),
+    .other_select     (select_other),
+    .other_view       (select_poller_view),
+    .poll_select      (poll_select),
+    .poll_addr        (poll_addr),
+    .compare_load     (poll_valid),
+    .compare_select   (compare_select),
+    .compare_value    (compare_value),
+    .compare_op       (compare_op)
+  );
 
-    seq_queue u_queue (
-      .clk            (clk),
-      .reset_n        (reset_n),
-      .scan_mode      (scan_mode),
-      .fetch_accept   (fetch_accept[stream]),
-      .capture        (capture_valid & (capture_stream == STREAM_W'(stream))),
-      .capture_stored (capture_stored),
-      .can_fetch      (can_fetch[stream]),
-      .exit           (exit_head[stream]),
-      .exit_lock      (kind_poll[stream]),
-      .unlock         (exit_poller[stream]),
-      .head_valid     (head_valid[stream]),
-      .head_index     (head_index[stream]),
-      .entry          (entry[stream])
-    );
+  assign kind_slot      = ~head_acq & ~head_empty;
+  assign kind_empty     = ~head_acq & head_empty;
+  assign kind_poll      = head_acq & ~head_empty;
+  assign kind_empty_acq = head_acq & head_empty;
+  assign select_view    = seq_view_of(read_stored);
 
-    assign head_acq   = entry[stream][head_index[stream]].desc.acq_en;
-    assign head_empty = entry[stream][head_index[stream]].desc.empty;
-
-    assign kind_slot[stream]      = ~head_acq & ~head_empty;
-    assign kind_empty[stream]     = ~head_acq & head_empty;
-    assign kind_poll[stream]      = head_acq & ~head_empty;
-    assign kind_empty_acq[stream] = head_acq & head_empty;
+  always_comb begin
+    for (int stream = 0; stream < N_STREAMS; stream++) begin
+      poll_select[2*stream]   = poll_stage[stream] & ~poller_entry[stream];
+      poll_select[2*stream+1] = poll_stage[stream] & poller_entry[stream];
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Fetch requests
   // ---------------------------------------------------------------------------
 
+  // A way of the stream and an entry are claimed when the fetch is picked,
+  // not at its handshake, so that the pool's count holds every fetch.
   logic [N_STREAMS-1:0] fetch_request;
   logic [N_STREAMS-1:0] fetch_pick;
   logic                 fetch_load;
@@ -171,8 +167,8 @@ module sequencer
   always_comb begin
     fetch_pick_stream = '0;
     for (int stream = 0; stream < N_STREAMS; stream++) begin
-      fetch_accept[stream]  = q_fetch_valid & q_fetch_ready & (q_fetch_stream == STREAM_W'(stream));
-      fetch_request[stream] = can_fetch[stream] & q_ready[stream] & ~fetch_accept[stream];
+      fetch_request[stream] = can_fetch[stream] & q_ready[stream];
+      fetch_claim[stream]   = fetch_load & fetch_pick[stream];
       fetch_pick_stream     = fetch_pick_stream | (fetch_pick[stream] ? STREAM_W'(stream) : '0);
     end
   end
@@ -208,6 +204,7 @@ module sequencer
   logic [N_STREAMS-1:0]            release_valid;
   logic [N_STREAMS-1:0]            retire_pulse;
   logic [N_STREAMS-1:0]            local_stop;
+  logic [N_STREAMS-1:0]            halt;
   logic [N_STREAMS-1:0]            go;
   logic                            exit_release;
 
@@ -265,28 +262,39 @@ module sequencer
       end
     end
 
-    assign go[stream] = enabled & ~stopped & ~local_stop[stream];
+    assign halt[stream] = stopped | local_stop[stream] | err_poll_set[stream];
+    assign go[stream]   = enabled & ~stopped & ~local_stop[stream];
   end
 
   // ---------------------------------------------------------------------------
   // Acquire pollers
   // ---------------------------------------------------------------------------
 
-  // Poll returns are registered, then compared in a second stage by one
-  // comparator for all streams, since at most one returns per cycle.
+  // Poll returns are compared by one comparator for all streams, since at
+  // most one returns per cycle. The return is registered with a one-hot
+  // select of its compare value, so that the second cycle reads the value
+  // and compares it in four parts without decoding the stream.
   logic                            poll_return_valid;
   logic [STREAM_W-1:0]             poll_return_stream;
   logic [63:0]                     poll_return_data;
   logic                            poll_return_error;
-  logic [N_STREAMS-1:0]            poller_entry;
-  logic [63:0]                     compare_value;
-  logic [2:0]                      compare_op;
+  logic [3:0]                      part_equal;
+  logic [3:0]                      part_greater;
+  logic                            value_equal;
+  logic                            value_greater;
   logic                            compare_true;
   logic                            compare_reserved;
   logic                            poll_result_valid;
   logic [STREAM_W-1:0]             poll_result_stream;
   logic                            poll_result_pass;
   logic                            poll_result_error;
+
+  always_comb begin
+    for (int stream = 0; stream < N_STREAMS; stream++) begin
+      compare_select[2*stream]   = (poll_stream == STREAM_W'(stream)) & ~poller_entry[stream];
+      compare_select[2*stream+1] = (poll_stream == STREAM_W'(stream)) & poller_entry[stream];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -298,29 +306,45 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (poll_valid) begin
-      poll_return_stream <= poll_stream;
-      poll_return_data   <= poll_data;
-      poll_return_error  <= poll_err;
+  logic poll_clk;
+
+  clk_gate u_poll_gate (
+    .clk     (clk),
+    .en      (poll_valid),
+    .test_en (scan_mode),
+    .gclk    (poll_clk)
+  );
+
+  always_ff @(posedge poll_clk) begin
+    poll_return_stream <= poll_stream;
+    poll_return_data   <= poll_data;
+    poll_return_error  <= poll_err;
+  end
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      part_equal[part]   = (poll_return_data[16*part +: 16] == compare_value[16*part +: 16]);
+      part_greater[part] = (poll_return_data[16*part +: 16] >  compare_value[16*part +: 16]);
+    end
+    value_equal   = (part_equal == '1);
+    value_greater = part_greater[0];
+    for (int part = 1; part < 4; part++) begin
+      value_greater = part_greater[part] | (part_equal[part] & value_greater);
     end
   end
 
-  assign compare_value = entry[poll_return_stream][poller_entry[poll_return_stream]].desc.acq_value;
-  assign compare_op    = entry[poll_return_stream][poller_entry[poll_return_stream]].desc.acq_op;
-
   // Unsigned compare. A reserved operation fails like an error response, so
-  // the stream stops with a semaphore error instead of polling forever.
+  // the stream stops with a semaphore error.
   always_comb begin
     compare_true     = 1'b0;
     compare_reserved = 1'b0;
     case (compare_op)
-      ACQ_EQ:  compare_true = (poll_return_data == compare_value);
-      ACQ_NE:  compare_true = (poll_return_data != compare_value);
-      ACQ_GE:  compare_true = (poll_return_data >= compare_value);
-      ACQ_GT:  compare_true = (poll_return_data >  compare_value);
-      ACQ_LE:  compare_true = (poll_return_data <= compare_value);
-      ACQ_LT:  compare_true = (poll_return_data <  compare_value);
+      ACQ_EQ:  compare_true = value_equal;
+      ACQ_NE:  compare_true = ~value_equal;
+      ACQ_GE:  compare_true = value_greater | value_equal;
+      ACQ_GT:  compare_true = value_greater;
+      ACQ_LE:  compare_true = ~value_greater;
+      ACQ_LT:  compare_true = ~value_greater & ~value_equal;
       default: compare_reserved = 1'b1;
     endcase
   end
@@ -339,29 +363,31 @@ module sequencer
   logic [N_STREAMS-1:0]                  poller_busy;
   logic [N_STREAMS-1:0]                  poller_exited;
   logic [N_STREAMS-1:0]                  poller_passed;
-  logic [N_STREAMS-1:0]                  poller_failed;
   logic [N_STREAMS-1:0][SEQ_W-1:0]       poller_seq;
   logic [N_STREAMS-1:0][REC_W-1:0]       poller_rec;
   logic [N_STREAMS-1:0]                  poll_request;
   logic [N_STREAMS-1:0]                  poll_grant;
-  logic [N_STREAMS-1:0][SEM_ADDR_W-1:0]  poll_addr;
   logic [N_STREAMS-1:0]                  poller_present;
   logic                                  exit_from_poller_q;
   logic                                  exit_load_q;
   logic [STREAM_W-1:0]                   exit_stream_q;
+  logic                                  exit_alloc_q;
+  logic [SLOT_W-1:0]                     exit_slot_q;
+  logic [REC_W-1:0]                      exit_rec_q;
+  logic [SEQ_W-1:0]                      exit_seq_q;
+  logic                                  exit_bypass_q;
   logic                                  stage_from_poller;
   logic [STREAM_W-1:0]                   stage_stream;
+  logic [REC_W-1:0]                      pick_rec;
 
   for (genvar stream = 0; stream < N_STREAMS; stream++) begin : g_poller
     // An empty copy with an acquire polls from its queue head and leaves
-    // the queue only when its poll ends, because its record would otherwise
-    // retire, and release, at once.
+    // the queue only when its poll passes, because its record would
+    // otherwise retire, and release, at once.
     assign poller_start_exited[stream] = exit_head[stream] & kind_poll[stream];
     assign poller_start[stream]        = poller_start_exited[stream]
                                        | (head_valid[stream] & kind_empty_acq[stream] & go[stream] & ~poller_busy[stream]);
     assign poller_leave[stream]        = exit_poller[stream] | (exit_head[stream] & kind_empty_acq[stream]);
-
-    assign poll_addr[stream] = entry[stream][poller_entry[stream]].desc.acq_addr;
 
     sem_acq u_sem_acq (
       .clk              (clk),
@@ -374,6 +400,7 @@ module sequencer
       .start_wait_valid (release_valid[stream]),
       .start_wait_seq   (release_seq[stream]),
       .retire_count     (retire_count[stream]),
+      .stop             (halt[stream]),
       .poll_gap         (poll_gap),
       .poll_request     (poll_request[stream]),
       .poll_grant       (poll_grant[stream]),
@@ -384,7 +411,6 @@ module sequencer
       .busy             (poller_busy[stream]),
       .exited           (poller_exited[stream]),
       .passed           (poller_passed[stream]),
-      .failed           (poller_failed[stream]),
       .entry            (poller_entry[stream]),
       .seq              (poller_seq[stream]),
       .rec              (poller_rec[stream]),
@@ -434,6 +460,7 @@ module sequencer
   logic [CANDIDATES-1:0] candidate_ready;
   logic [CANDIDATES-1:0] check_request;
   logic [CANDIDATES-1:0] check_pick;
+  logic [CANDIDATES-1:0] check_grant;
   logic                  verdict_valid;
   logic                  verdict_poller;
   logic [STREAM_W-1:0]   verdict_stream;
@@ -470,7 +497,7 @@ module sequencer
         candidate_checking[candidate] <= 1'b0;
         candidate_waiting[candidate]  <= 1'b0;
         candidate_wake[candidate]     <= 1'b0;
-      end else if (check_pick[candidate]) begin
+      end else if (check_grant[candidate]) begin
         candidate_checking[candidate] <= 1'b1;
         candidate_waiting[candidate]  <= 1'b0;
         candidate_wake[candidate]     <= retire_pulse[STREAM];
@@ -492,14 +519,11 @@ module sequencer
   // ---------------------------------------------------------------------------
 
   logic                check_any;
+  logic                exit_any;
   logic                check_poller;
   logic [STREAM_W-1:0] check_stream;
   logic                select_valid;
   logic                select_poller;
-  logic [STREAM_W-1:0] select_stream;
-  logic                select_index;
-  seq_view_t           select_view;
-  seq_view_t           select_poller_view;
 
   seq_rr_arb #(.WIDTH(CANDIDATES)) u_check_arb (
     .clk     (clk),
@@ -510,8 +534,21 @@ module sequencer
     .grant   (check_pick)
   );
 
+  // Checks start and exits are decided in alternate cycles, because the
+  // candidate and the exit share a read port of the queue heads.
+  logic exit_phase;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      exit_phase <= 1'b0;
+    end else begin
+      exit_phase <= ~exit_phase;
+    end
+  end
+
   always_comb begin
-    check_any    = (check_request != '0);
+    check_any    = (check_request != '0) & ~exit_phase;
+    check_grant  = check_any ? check_pick : '0;
     check_poller = (check_pick[CANDIDATES-1:N_STREAMS] != '0);
     check_stream = '0;
     for (int stream = 0; stream < N_STREAMS; stream++) begin
@@ -526,52 +563,64 @@ module sequencer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       select_valid <= 1'b0;
+      select_entry <= '0;
+      select_other <= '0;
     end else begin
       select_valid <= check_any;
+      for (int stream = 0; stream < N_STREAMS; stream++) begin
+        for (int index = 0; index < 2; index++) begin
+          select_entry[2*stream+index] <= (check_grant[stream] & (head_index[stream] == 1'(index)))
+                                        | (check_grant[N_STREAMS+stream] & (poller_entry[stream] == 1'(index)));
+          select_other[2*stream+index] <= check_grant[stream] & (head_index[stream] != 1'(index));
+        end
+      end
     end
   end
 
+  // The poller copy of a stream always sits in the way beside its head
   always_ff @(posedge clk) begin
     if (check_any) begin
       select_poller <= check_poller;
       select_stream <= check_stream;
-      select_index  <= check_poller ? poller_entry[check_stream] : head_index[check_stream];
     end
   end
 
-  // The poller copy of a stream always sits in the entry beside its head
-  seq_stored_t [1:0] select_pair;
-
-  assign select_pair        = entry[select_stream];
-  assign select_view        = seq_view_of(select_pair[select_index]);
-  assign select_poller_view = seq_view_of(select_pair[~select_index]);
-
   logic [N_SLOTS-1:0]                entry_valid;
-  logic [N_SLOTS-1:0][STREAM_W-1:0]  entry_stream;
+  logic                              drain_load;
+  logic [N_SLOTS-1:0]                drain_first;
+  logic [SEQ_W-1:0]                  drain_mark;
+  seq_ranges_t                       drain_ranges;
   logic [N_SLOTS-1:0]                entry_bypass;
-  seq_ranges_t [N_SLOTS-1:0]         entry_ranges;
-  seq_bound_t [N_STREAMS-1:0]        old_bound;
-  seq_bound_t [N_STREAMS-1:0]        new_bound;
-  seq_bound_t [N_STREAMS-1:0]        bypass_bound;
+  logic [2:0]                        bound_valid;
+  seq_ranges_t [2:0]                 bound_ranges;
   logic [N_STREAMS-1:0]              bypass_busy;
+  logic [N_STREAMS-1:0]              bypass_ready;
+  logic [N_STREAMS-1:0]              bypass_claim;
   logic [N_STREAMS-1:0]              bypass_busy_q;
 
   dep_check u_dep_check (
     .clk                (clk),
     .reset_n            (reset_n),
+    .scan_mode          (scan_mode),
+    .load_valid         (exit_load_q),
+    .load_slot          (exit_slot_q),
+    .load_stream        (exit_stream_q),
+    .load_seq           (exit_seq_q),
+    .load_ranges        (seq_view_of(exit_stored_q).ranges),
+    .drain_load         (drain_load),
+    .drain_select       (drain_first),
+    .drain_mark         (drain_mark),
+    .drain_ranges       (drain_ranges),
     .select_valid       (select_valid),
     .select_poller      (select_poller),
     .select_stream      (select_stream),
     .select_view        (select_view),
     .select_poller_view (select_poller_view),
     .entry_valid        (entry_valid),
-    .entry_stream       (entry_stream),
     .entry_bypass       (entry_bypass),
-    .entry_ranges       (entry_ranges),
     .poller_present     (poller_present),
-    .old_bound          (old_bound),
-    .new_bound          (new_bound),
-    .bypass_bound       (bypass_bound),
+    .bound_valid        (bound_valid),
+    .bound_ranges       (bound_ranges),
     .verdict_valid      (verdict_valid),
     .verdict_poller     (verdict_poller),
     .verdict_stream     (verdict_stream),
@@ -582,28 +631,16 @@ module sequencer
   // Queue exit and slot load
   // ---------------------------------------------------------------------------
 
-  // One winner per cycle. The decision registers only the winner, which
-  // acts in the next cycle: it leaves its queue or poller, and its
-  // descriptor is read out of its entry into the exit registers. The winner
-  // takes the record offered in the cycle of the decision, which the record
-  // pool replaces only in the cycle after the allocation leaves here, two
-  // cycles later, so exits are at least three cycles apart.
-  logic                   pick_valid;
+  // One winner per decision, and decisions are two cycles apart. The
+  // decision registers only the winner, which acts in the next cycle: it
+  // leaves its queue or poller, and its descriptor is read out of its entry
+  // into the exit register. The winner takes the record offered in the cycle
+  // of the decision, which the record pool replaces only in the cycle after
+  // the allocation leaves here, so the next decision takes no record.
   logic                   pick_from_poller;
   logic [STREAM_W-1:0]    pick_stream;
   logic [CANDIDATES-1:0]  pick_onehot;
-  logic [2*N_STREAMS-1:0] pick_entry;
   logic [SLOT_W-1:0]      pick_slot;
-  logic [REC_W-1:0]       pick_rec;
-
-  logic                  exit_alloc_q;
-  logic                  exit_entry_q;
-  logic [SLOT_W-1:0]     exit_slot_q;
-  logic [REC_W-1:0]      exit_rec_q;
-  logic [SEQ_W-1:0]      exit_seq_q;
-  logic                  exit_bypass_q;
-  desc_t                 exit_desc_q;
-  seq_ranges_t           exit_ranges_q;
 
   logic                  free_valid;
   logic [SLOT_W-1:0]     free_slot;
@@ -611,23 +648,22 @@ module sequencer
   logic                  slot_ok;
   logic [CANDIDATES-1:0] exit_request;
   logic [CANDIDATES-1:0] exit_pick;
-  logic                  exit_any;
   logic                  exit_from_poller;
   logic [STREAM_W-1:0]   exit_stream;
 
-  assign record_ok = ~(pick_valid & ~pick_from_poller) & ~exit_alloc_q;
-  assign slot_ok   = free_valid & ~(pick_valid & (pick_slot == free_slot));
+  assign record_ok = ~exit_alloc_q;
+  assign slot_ok   = free_valid;
 
   always_comb begin
     for (int stream = 0; stream < N_STREAMS; stream++) begin
-      exit_request[stream] = head_valid[stream] & record_ok & rec_avail[stream]
-                           & ((kind_empty[stream] & go[stream])
-                            | (kind_poll[stream] & go[stream] & ~poller_busy[stream] & ~bypass_busy_q[stream])
-                            | (kind_slot[stream] & go[stream] & candidate_ready[stream] & slot_ok)
-                            | (kind_empty_acq[stream] & ~poller_exited[stream] & (poller_passed[stream] | poller_failed[stream])));
-      exit_request[N_STREAMS+stream] = poller_exited[stream] & slot_ok
-                                     & ~(pick_valid & pick_from_poller & (pick_stream == STREAM_W'(stream)))
-                                     & ((poller_passed[stream] & candidate_ready[N_STREAMS+stream]) | poller_failed[stream]);
+      exit_request[stream] = exit_phase & head_valid[stream] & record_ok & rec_avail[stream] & go[stream]
+                           & (kind_empty[stream]
+                            | (kind_poll[stream] & ~poller_busy[stream] & ~bypass_busy_q[stream])
+                            | (kind_slot[stream] & candidate_ready[stream] & slot_ok
+                               & (~poller_exited[stream] | bypass_ready[stream]))
+                            | (kind_empty_acq[stream] & ~poller_exited[stream] & poller_passed[stream]));
+      exit_request[N_STREAMS+stream] = exit_phase & poller_exited[stream] & poller_passed[stream] & slot_ok
+                                     & candidate_ready[N_STREAMS+stream];
     end
   end
 
@@ -639,6 +675,14 @@ module sequencer
     .hold    (1'b0),
     .grant   (exit_pick)
   );
+
+  // The first copy that passes a poller's copy claims a bypass bound as it
+  // leaves. The next exit decision comes two cycles later and sees it.
+  always_comb begin
+    for (int stream = 0; stream < N_STREAMS; stream++) begin
+      bypass_claim[stream] = pick_onehot[stream] & kind_slot[stream] & poller_exited[stream];
+    end
+  end
 
   always_comb begin
     exit_any         = (exit_request != '0);
@@ -664,8 +708,15 @@ module sequencer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pick_onehot <= '0;
+      pick_entry  <= '0;
     end else begin
       pick_onehot <= exit_pick;
+      for (int stream = 0; stream < N_STREAMS; stream++) begin
+        for (int index = 0; index < 2; index++) begin
+          pick_entry[2*stream+index] <= (exit_pick[stream] & (head_index[stream] == 1'(index)))
+                                      | (exit_pick[N_STREAMS+stream] & (poller_entry[stream] == 1'(index)));
+        end
+      end
     end
   end
 
@@ -675,12 +726,6 @@ module sequencer
       pick_stream      <= exit_stream;
       pick_slot        <= free_slot;
       pick_rec         <= rec_free_idx;
-      for (int stream = 0; stream < N_STREAMS; stream++) begin
-        for (int index = 0; index < 2; index++) begin
-          pick_entry[2*stream+index] <= (exit_pick[stream] & (head_index[stream] == 1'(index)))
-                                             | (exit_pick[N_STREAMS+stream] & (poller_entry[stream] == 1'(index)));
-        end
-      end
     end
   end
 
@@ -690,11 +735,7 @@ module sequencer
 
   // The entry of a copy that left keeps its descriptor for at least three
   // cycles, because a new fetch into it takes that long.
-  logic        exit_failed;
   logic        exit_load;
-  logic        exit_entry;
-  seq_stored_t exit_stored;
-  desc_t       exit_desc;
 
   always_comb begin
     for (int stream = 0; stream < N_STREAMS; stream++) begin
@@ -703,45 +744,17 @@ module sequencer
     end
   end
 
-  always_comb begin
-    exit_stored = '0;
-    for (int stream = 0; stream < N_STREAMS; stream++) begin
-      for (int index = 0; index < 2; index++) begin
-        exit_stored = exit_stored | (pick_entry[2*stream+index] ? entry[stream][index] : '0);
-      end
-    end
-  end
-
-  assign exit_failed  = poller_failed[pick_stream] & (pick_from_poller | kind_empty_acq[pick_stream]);
   assign exit_load    = pick_from_poller | kind_slot[pick_stream];
-  assign exit_entry   = pick_from_poller ? poller_passed[pick_stream] : kind_slot[pick_stream];
-  assign exit_release = exit_stored.desc.rel_en & ~exit_failed;
-
-  // A copy whose poll failed keeps no release. One that holds data already
-  // took its record, and is loaded as an empty copy so that the write side
-  // completes the record without writes.
-  always_comb begin
-    exit_desc = exit_stored.desc;
-    if (exit_failed) begin
-      exit_desc.rel_en = 1'b0;
-    end
-    if (exit_failed & pick_from_poller) begin
-      exit_desc.empty     = 1'b1;
-      exit_desc.row_len   = '0;
-      exit_desc.row_count = '0;
-    end
-  end
+  assign exit_release = read_stored.rel_en;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       exit_alloc_q       <= 1'b0;
       exit_load_q        <= 1'b0;
-      exit_entry_q       <= 1'b0;
       exit_from_poller_q <= 1'b0;
     end else begin
       exit_alloc_q       <= pick_valid & ~pick_from_poller;
       exit_load_q        <= pick_valid & exit_load;
-      exit_entry_q       <= pick_valid & exit_entry;
       exit_from_poller_q <= pick_valid & pick_from_poller;
     end
   end
@@ -763,8 +776,6 @@ module sequencer
     if (pick_valid) begin
       exit_seq_q    <= pick_from_poller ? poller_seq[pick_stream] : exit_count[pick_stream];
       exit_bypass_q <= ~pick_from_poller & poller_exited[pick_stream];
-      exit_desc_q   <= exit_desc;
-      exit_ranges_q <= seq_view_of(exit_stored).ranges;
     end
   end
 
@@ -772,11 +783,11 @@ module sequencer
   assign q_exit_stream    = exit_stream_q;
   assign rec_alloc_valid  = exit_alloc_q;
   assign rec_alloc_stream = exit_stream_q;
-  assign rec_alloc_desc   = exit_desc_q;
+  assign rec_alloc_desc   = seq_desc_of(exit_stored_q);
   assign slot_load_valid  = exit_load_q;
   assign slot_load_slot   = exit_slot_q;
   assign slot_load_rec    = exit_rec_q;
-  assign slot_load_desc   = exit_desc_q;
+  assign slot_load_desc   = seq_desc_of(exit_stored_q);
 
   // ---------------------------------------------------------------------------
   // Slot table and drain bounds
@@ -794,8 +805,6 @@ module sequencer
   logic [SLOT_W-1:0]                   drain_slot;
   logic [STREAM_W-1:0]                 drain_stream;
   logic                                drain_bypass;
-  logic [SEQ_W-1:0]                    drain_mark;
-  seq_ranges_t                         drain_ranges;
   logic [N_STREAMS-1:0]                merge_request;
 
   slot_table u_slot_table (
@@ -806,14 +815,12 @@ module sequencer
     .reserve_slot        (pick_slot),
     .load_valid          (exit_load_q),
     .load_slot           (exit_slot_q),
-    .load_entry          (exit_entry_q),
     .load_from_poller    (exit_from_poller_q),
-    .load_ranges         (exit_ranges_q),
-    .load_row_len        (exit_desc_q.row_len),
-    .load_row_count      (exit_desc_q.row_count),
-    .load_src_pitch      (exit_desc_q.src_pitch),
+    .load_src_addr       (exit_stored_q.src_addr),
+    .load_row_len        (exit_stored_q.row_len),
+    .load_row_count      (exit_stored_q.row_count),
+    .load_src_pitch      (exit_stored_q.src_pitch),
     .load_stream         (exit_stream_q),
-    .load_seq            (exit_seq_q),
     .load_bypass         (exit_bypass_q),
     .stage_from_poller   (stage_from_poller),
     .stage_stream        (stage_stream),
@@ -830,9 +837,7 @@ module sequencer
     .bypass_clear        (exit_from_poller_q),
     .bypass_clear_stream (exit_stream_q),
     .entry_valid         (entry_valid),
-    .entry_stream        (entry_stream),
     .entry_bypass        (entry_bypass),
-    .entry_ranges        (entry_ranges),
     .drain_accept        (drain_accept),
     .drained_valid       (drained_valid),
     .drained_slot        (drained_slot),
@@ -840,8 +845,8 @@ module sequencer
     .drain_slot          (drain_slot),
     .drain_stream        (drain_stream),
     .drain_bypass        (drain_bypass),
-    .drain_mark          (drain_mark),
-    .drain_ranges        (drain_ranges)
+    .drain_load          (drain_load),
+    .drain_first         (drain_first)
   );
 
   always_comb begin
@@ -865,9 +870,12 @@ module sequencer
     .drained_slot        (drained_slot),
     .merge_request       (merge_request),
     .retire_count        (retire_count),
-    .old_bound           (old_bound),
-    .new_bound           (new_bound),
-    .bypass_bound        (bypass_bound),
+    .check_stream        (select_stream),
+    .check_poller        (select_poller),
+    .check_valid         (bound_valid),
+    .check_ranges        (bound_ranges),
+    .bypass_claim        (bypass_claim),
+    .bypass_ready        (bypass_ready),
     .bypass_busy         (bypass_busy)
   );
 
@@ -895,8 +903,9 @@ module sequencer
     .slot_line        (slot_line),
     .slot_grant       (slot_grant),
     .poll_request     (poll_request),
-    .poll_addr        (poll_addr),
     .poll_grant       (poll_grant),
+    .poll_stage       (poll_stage),
+    .poll_stage_addr  (poll_addr),
     .bank_free        (bank_free),
     .bank_free_line   (bank_free_line),
     .line_alloc_valid (line_alloc_valid),
@@ -914,5 +923,6 @@ module sequencer
   // ---------------------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (!reset_n) !exit_alloc_q || ~(exit_any & ~exit_from_poller));
+  assert property (@(posedge clk) disable iff (!reset_n) !exit_phase || !pick_valid);
 
 endmodule

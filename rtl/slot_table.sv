@@ -16,14 +16,12 @@ module slot_table
   input  logic [SLOT_W-1:0]                    reserve_slot,
   input  logic                                 load_valid,
   input  logic [SLOT_W-1:0]                    load_slot,
-  input  logic                                 load_entry,
   input  logic                                 load_from_poller,
-  input  seq_ranges_t                          load_ranges,
+  input  logic [ADDR_W-1:0]                    load_src_addr,
   input  logic [ROW_LEN_W-1:0]                 load_row_len,
   input  logic [ROW_COUNT_W-1:0]               load_row_count,
   input  logic [PITCH_W-1:0]                   load_src_pitch,
   input  logic [STREAM_W-1:0]                  load_stream,
-  input  logic [SEQ_W-1:0]                     load_seq,
   input  logic                                 load_bypass,
 
   // copy of a poller in the load stage
@@ -48,9 +46,7 @@ module slot_table
   input  logic                                 bypass_clear,
   input  logic [STREAM_W-1:0]                  bypass_clear_stream,
   output logic [N_SLOTS-1:0]                   entry_valid,
-  output logic [N_SLOTS-1:0][STREAM_W-1:0]     entry_stream,
   output logic [N_SLOTS-1:0]                   entry_bypass,
-  output seq_ranges_t [N_SLOTS-1:0]            entry_ranges,
 
   // drain of one entry per cycle
   input  logic                                 drain_accept,
@@ -60,8 +56,10 @@ module slot_table
   output logic [SLOT_W-1:0]                    drain_slot,
   output logic [STREAM_W-1:0]                  drain_stream,
   output logic                                 drain_bypass,
-  output logic [SEQ_W-1:0]                     drain_mark,
-  output seq_ranges_t                          drain_ranges
+
+  // the check registers the dependency entry of the slot picked here
+  output logic                                 drain_load,
+  output logic [N_SLOTS-1:0]                   drain_first
 );
 
   // ---------------------------------------------------------------------------
@@ -72,15 +70,14 @@ module slot_table
   // registered, so the slots only take registered values.
   logic [ROW_LEN_W-1:0]     len_minus_one;
   logic [ADDR_W-1:0]        second_start;
+  logic [5:0]               second_offset;
 
   assign len_minus_one = load_row_len - 1'b1;
-  assign second_start  = load_ranges.src_lo + ADDR_W'(load_src_pitch);
+  assign second_start  = load_src_addr + ADDR_W'(load_src_pitch);
+  assign second_offset = load_src_addr[5:0] + load_src_pitch[5:0];
 
   logic                     stage_valid;
   logic [SLOT_W-1:0]        stage_slot;
-  logic                     stage_entry;
-  seq_ranges_t              stage_ranges;
-  logic [SEQ_W-1:0]         stage_seq;
   logic                     stage_bypass;
   logic [LINE_ADDR_W-1:0]   stage_line;
   logic [ROW_LINES_W-1:0]   stage_row_lines;
@@ -100,33 +97,37 @@ module slot_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_valid) begin
-      stage_slot          <= load_slot;
-      stage_entry         <= load_entry;
-      stage_ranges        <= load_ranges;
-      stage_stream        <= load_stream;
-      stage_seq           <= load_seq;
-      stage_bypass        <= load_bypass;
-      stage_line          <= load_ranges.src_lo[ADDR_W-1:6];
-      stage_row_lines     <= seq_row_lines(load_ranges.src_lo[5:0], len_minus_one);
-      stage_rows_left     <= load_row_count - 1'b1;
-      stage_next_start    <= second_start;
-      stage_next_lines    <= seq_row_lines(second_start[5:0], len_minus_one);
-      stage_src_pitch     <= load_src_pitch;
-      stage_len_minus_one <= len_minus_one;
-    end
+  logic stage_clk;
+
+  clk_gate u_stage_gate (
+    .clk     (clk),
+    .en      (load_valid),
+    .test_en (scan_mode),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_slot          <= load_slot;
+    stage_stream        <= load_stream;
+    stage_bypass        <= load_bypass;
+    stage_line          <= load_src_addr[ADDR_W-1:6];
+    stage_row_lines     <= seq_row_lines(load_src_addr[5:0], len_minus_one);
+    stage_rows_left     <= load_row_count - 1'b1;
+    stage_next_start    <= second_start;
+    stage_next_lines    <= seq_row_lines(second_offset, len_minus_one);
+    stage_src_pitch     <= load_src_pitch;
+    stage_len_minus_one <= len_minus_one;
   end
 
   // ---------------------------------------------------------------------------
   // Slots
   // ---------------------------------------------------------------------------
 
+  logic [N_SLOTS-1:0][STREAM_W-1:0]   entry_stream;
   logic [N_SLOTS-1:0]                 free_idle;
   logic [N_SLOTS-1:0]                 free_ahead;
   logic [N_SLOTS-1:0]                 drain_request;
   logic [N_SLOTS-1:0]                 drain_pick;
-  logic [N_SLOTS-1:0][SEQ_W-1:0]      entry_seq;
 
   for (genvar slot = 0; slot < N_SLOTS; slot++) begin : g_slot
     logic reserved;
@@ -146,10 +147,7 @@ module slot_table
       .reserved               (reserved),
       .claim                  (claim_here),
       .load                   (load_here),
-      .load_entry             (stage_entry),
-      .load_ranges            (stage_ranges),
       .load_stream            (stage_stream),
-      .load_seq               (stage_seq),
       .load_bypass            (stage_bypass),
       .load_line              (stage_line),
       .load_row_lines         (stage_row_lines),
@@ -173,9 +171,7 @@ module slot_table
       .drain_done             (drained_valid & (drained_slot == SLOT_W'(slot))),
       .entry_valid            (entry_valid[slot]),
       .entry_stream           (entry_stream[slot]),
-      .entry_seq              (entry_seq[slot]),
       .entry_bypass           (entry_bypass[slot]),
-      .entry_ranges           (entry_ranges[slot]),
       .drain_request          (drain_request[slot])
     );
   end
@@ -223,14 +219,15 @@ module slot_table
   // Drain stage
   // ---------------------------------------------------------------------------
 
-  // One entry is picked into a register before it is merged into the bounds
+  // One entry is picked into a register before it is merged into the bounds.
+  // The check keeps the entry ranges and registers those of the pick.
   logic              drain_free;
   logic              drain_seen;
 
   assign drain_free = ~drain_valid | drain_accept;
+  assign drain_load = drain_free;
 
   // The pick does not wait for the stage to be free; only its load does
-  logic [N_SLOTS-1:0] drain_first;
 
   always_comb begin
     drain_seen = 1'b0;
@@ -257,8 +254,6 @@ module slot_table
           drain_slot       <= SLOT_W'(slot);
           drain_stream     <= entry_stream[slot];
           drain_bypass     <= entry_bypass[slot] & ~(bypass_clear & (entry_stream[slot] == bypass_clear_stream));
-          drain_mark       <= entry_seq[slot];
-          drain_ranges     <= entry_ranges[slot];
         end
       end
     end else if (bypass_clear & (drain_stream == bypass_clear_stream)) begin
