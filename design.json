@@ -19,6 +19,7 @@
     "rtl/mov_first.sv",
     "rtl/mov_rr_arb.sv",
     "rtl/mov_skid.sv",
+    "rtl/mov_wskid.sv",
     "rtl/mov_wslot.sv",
     "rtl/mover.sv",
     "rtl/ntf_mux.sv",

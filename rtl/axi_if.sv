@@ -66,7 +66,7 @@ module axi_if
   // data returns
   output logic                    return_valid,
   output logic [LINE_W-1:0]       return_line,
-  output logic [511:0]            return_data,
+  output logic [511:0]            return_data_n,
   output logic                    return_error,
   output logic                    ev_line_rd,
 
@@ -77,7 +77,7 @@ module axi_if
   input  logic [ADDR_W-1:0]       write_address,
   input  logic [AXI_ID_W-1:0]     write_id,
   input  logic [2:0]              write_size,
-  input  logic [511:0]            write_data,
+  input  logic [511:0]            write_data_n,
   input  logic [63:0]             write_strobe,
 
   // write responses
@@ -95,9 +95,10 @@ module axi_if
   output logic [63:0]             replay_data
 );
 
-  localparam int AR_W = ADDR_W + AXI_ID_W + 3;
+  // Request addresses are 8-byte aligned, so bits 2:0 are not kept.
+  localparam int AR_W = SEM_ADDR_W + AXI_ID_W + 3;
   localparam int R_W  = 512 + AXI_ID_W + 3;
-  localparam int AW_W = ADDR_W + AXI_ID_W + 3;
+  localparam int AW_W = SEM_ADDR_W + AXI_ID_W + 3;
   localparam int W_W  = 512 + 64;
   localparam int B_W  = AXI_ID_W + 2;
 
@@ -115,10 +116,12 @@ module axi_if
   // AR buffer
   // ---------------------------------------------------------------------------
 
-  // The issue loop holds AR_CREDITS credits, so the buffer never overflows.
-  localparam int AR_PTR_W = $clog2(AR_CREDITS);
+  // The issue loop holds AR_CREDITS credits. A request waits here only while
+  // the port's skid buffer is full, so two places fewer suffice.
+  localparam int AR_DEPTH = AR_CREDITS - 2;
+  localparam int AR_PTR_W = $clog2(AR_DEPTH);
 
-  logic [AR_CREDITS-1:0][AR_W-1:0] ar_entry;
+  logic [AR_DEPTH-1:0][AR_W-4:0]   ar_entry;
   logic [AR_PTR_W-1:0]             ar_write_pointer;
   logic [AR_PTR_W-1:0]             ar_read_pointer;
   logic [AR_PTR_W:0]               ar_count;
@@ -135,22 +138,43 @@ module axi_if
       ar_count         <= '0;
     end else begin
       if (ar_valid) begin
-        ar_write_pointer <= ar_write_pointer + 1'b1;
+        ar_write_pointer <= (ar_write_pointer == AR_PTR_W'(AR_DEPTH - 1)) ? '0 : ar_write_pointer + 1'b1;
       end
       if (ar_pop) begin
-        ar_read_pointer <= ar_read_pointer + 1'b1;
+        ar_read_pointer <= (ar_read_pointer == AR_PTR_W'(AR_DEPTH - 1)) ? '0 : ar_read_pointer + 1'b1;
       end
       ar_count <= ar_count + (AR_PTR_W+1)'(ar_valid) - (AR_PTR_W+1)'(ar_pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ar_valid) begin
-      ar_entry[ar_write_pointer] <= {ar_addr, ar_id, ar_size};
+  for (genvar entry = 0; entry < AR_DEPTH; entry++) begin : g_ar_entry
+    logic entry_clock;
+
+    clk_gate u_entry_gate (
+      .clk     (clk),
+      .en      (ar_valid & (ar_write_pointer == AR_PTR_W'(entry))),
+      .test_en (scan_mode),
+      .gclk    (entry_clock)
+    );
+
+    logic [AR_W-4:0] stored;
+
+    always_ff @(posedge entry_clock) begin
+      stored <= {ar_addr[ADDR_W-1:3], ar_id};
     end
+
+    assign ar_entry[entry] = stored;
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) ar_valid |-> (ar_count != (AR_PTR_W+1)'(AR_CREDITS)) | ar_pop);
+  assert property (@(posedge clk) disable iff (!reset_n) ar_valid |-> (ar_count != (AR_PTR_W+1)'(AR_DEPTH)) | ar_pop);
+  assert property (@(posedge clk) disable iff (!reset_n) ar_valid |-> (ar_size == (ar_id[8] ? 3'd3 : 3'd6)));
+
+  // A read's size follows from its ID: polls use the IDs from 256 on.
+  logic [AR_W-4:0] ar_head;
+  logic [2:0]      ar_head_size;
+
+  assign ar_head      = ar_entry[ar_read_pointer];
+  assign ar_head_size = ar_head[8] ? 3'd3 : 3'd6;
 
   mov_skid #(.WIDTH(AR_W)) u_ar_skid (
     .clk       (clk),
@@ -159,14 +183,14 @@ module axi_if
     .in_valid  (ar_pop),
     .in_ready  (ar_skid_ready),
     .in_ready_next (),
-    .in_data   (ar_entry[ar_read_pointer]),
+    .in_data   ({ar_head, ar_head_size}),
     .out_valid (m_axi_arvalid),
     .out_ready (m_axi_arready),
     .out_data  (ar_port_data),
     .out_data_next ()
   );
 
-  assign m_axi_araddr = ar_port_data[AR_W-1 -: ADDR_W];
+  assign m_axi_araddr = {ar_port_data[AR_W-1 -: SEM_ADDR_W], 3'b000};
   assign m_axi_arid   = ar_port_data[3 +: AXI_ID_W];
   assign m_axi_arsize = ar_port_data[2:0];
 
@@ -198,19 +222,33 @@ module axi_if
   logic           r_last;
   logic           r_error;
 
-  mov_skid #(.WIDTH(R_W), .GATED(1'b1)) u_r_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .in_valid  (m_axi_rvalid),
-    .in_ready  (m_axi_rready),
-    .in_ready_next (),
-    .in_data   ({m_axi_rdata, m_axi_rid, m_axi_rresp, m_axi_rlast}),
-    .out_valid (r_valid),
-    .out_ready (1'b1),
-    .out_data  (r_data),
-    .out_data_next ()
+  // The buffer takes a beat in every cycle, so the port needs no skid place
+  // and m_axi_rready stays high once reset has ended.
+  logic r_take;
+  logic r_clock;
+
+  assign r_take = m_axi_rvalid & m_axi_rready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_rready <= 1'b0;
+      r_valid      <= 1'b0;
+    end else begin
+      m_axi_rready <= 1'b1;
+      r_valid      <= r_take;
+    end
+  end
+
+  clk_gate u_r_gate (
+    .clk     (clk),
+    .en      (r_take),
+    .test_en (scan_mode),
+    .gclk    (r_clock)
   );
+
+  always_ff @(posedge r_clock) begin
+    r_data <= {m_axi_rdata, m_axi_rid, m_axi_rresp, m_axi_rlast};
+  end
 
   assign r_id    = r_data[3 +: AXI_ID_W];
   assign r_resp  = r_data[2:1];
@@ -220,7 +258,7 @@ module axi_if
   // data returns, id below 256
   assign return_valid = r_valid & ~r_id[8];
   assign return_line  = r_id[LINE_W-1:0];
-  assign return_data  = r_data[R_W-1 -: 512];
+  assign return_data_n = ~r_data[R_W-1 -: 512];
   assign return_error = r_error;
 
   // poll returns, id 256 and up
@@ -241,7 +279,7 @@ module axi_if
   always_ff @(posedge clk) begin
     if (r_valid & r_id[8]) begin
       poll_stream <= r_id[STREAM_W-1:0];
-      poll_data   <= return_data[64*r_word +: 64];
+      poll_data   <= r_data[R_W-512+64*r_word +: 64];
       poll_err    <= r_error;
     end
   end
@@ -250,48 +288,29 @@ module axi_if
   // AW and W channels
   // ---------------------------------------------------------------------------
 
-  // The two beats of a write enter their buffers in the same cycle.
-  logic           aw_ready;
-  logic           w_ready;
-  logic           aw_ready_next;
-  logic           w_ready_next;
   logic [AW_W-1:0] aw_port_data;
-  logic [W_W-1:0] w_port_data;
+  logic [W_W-1:0]  w_port_data;
 
-  assign write_ready      = aw_ready & w_ready;
-  assign write_ready_next = aw_ready_next & w_ready_next;
-
-  mov_skid #(.WIDTH(AW_W)) u_aw_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .in_valid  (write_valid & write_ready),
-    .in_ready  (aw_ready),
-    .in_ready_next (aw_ready_next),
-    .in_data   ({write_address, write_id, write_size}),
-    .out_valid (m_axi_awvalid),
-    .out_ready (m_axi_awready),
-    .out_data  (aw_port_data),
-    .out_data_next ()
+  mov_wskid #(.AW_WIDTH(AW_W), .W_WIDTH(W_W)) u_write_skid (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_mode     (scan_mode),
+    .in_valid      (write_valid),
+    .in_ready      (write_ready),
+    .in_ready_next (write_ready_next),
+    .in_aw_data    ({write_address[ADDR_W-1:3], write_id, write_size}),
+    .in_w_data_n   ({write_data_n, ~write_strobe}),
+    .aw_valid      (m_axi_awvalid),
+    .aw_ready      (m_axi_awready),
+    .aw_data       (aw_port_data),
+    .w_valid       (m_axi_wvalid),
+    .w_ready       (m_axi_wready),
+    .w_data        (w_port_data)
   );
 
-  assign m_axi_awaddr = aw_port_data[AW_W-1 -: ADDR_W];
+  assign m_axi_awaddr = {aw_port_data[AW_W-1 -: SEM_ADDR_W], 3'b000};
   assign m_axi_awid   = aw_port_data[3 +: AXI_ID_W];
   assign m_axi_awsize = aw_port_data[2:0];
-
-  mov_skid #(.WIDTH(W_W), .GATED(1'b1)) u_w_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .in_valid  (write_valid & write_ready),
-    .in_ready  (w_ready),
-    .in_ready_next (w_ready_next),
-    .in_data   ({write_data, write_strobe}),
-    .out_valid (m_axi_wvalid),
-    .out_ready (m_axi_wready),
-    .out_data  (w_port_data),
-    .out_data_next ()
-  );
 
   assign m_axi_wdata = w_port_data[W_W-1 -: 512];
   assign m_axi_wstrb = w_port_data[63:0];
@@ -326,19 +345,12 @@ module axi_if
   // MMU channels
   // ---------------------------------------------------------------------------
 
-  mov_skid #(.WIDTH(64)) u_fault_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .in_valid  (fault_valid),
-    .in_ready  (fault_ready),
-    .in_ready_next (),
-    .in_data   (fault_data),
-    .out_valid (mmu_flt_valid),
-    .out_ready (mmu_flt_ready),
-    .out_data  (mmu_flt_data),
-    .out_data_next ()
-  );
+  // The fault record register drives the port, so a record counts as
+  // reported only at its port handshake, which is what a replay command
+  // covers.
+  assign mmu_flt_valid = fault_valid;
+  assign mmu_flt_data  = fault_data;
+  assign fault_ready   = mmu_flt_ready;
 
   mov_skid #(.WIDTH(64)) u_replay_skid (
     .clk       (clk),

@@ -5,16 +5,22 @@
 
 module mov_wslot
   import copy_seq_pkg::*;
+  import mov_pkg::*;
 (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   scan_mode,
 
   // copy load
-  input  logic                   load_reserve,
   input  logic                   load_valid,
   input  logic [REC_W-1:0]       load_rec,
   input  desc_t                  load_desc,
   output logic                   room,
+
+  // copy fields read from the release record
+  output logic                   copy_request,
+  input  logic                   copy_grant,
+  input  copy_shape_t            record_shape,
 
   // window fill and line completion
   output logic                   fetch_room,
@@ -30,36 +36,25 @@ module mov_wslot
   // next write
   output logic                   ready,
   input  logic                   grant,
-  output logic [LINE_ADDR_W-1:0] write_row_line,
-  output logic [ROW_LEN_W-6:0]   write_line_offset,
-  output logic [5:0]             write_first_byte,
-  output logic [5:0]             write_last_byte,
-  output logic [5:0]             write_rotation,
-  output logic                   write_two,
+  output write_entry_t           write_entry_n,
+  output write_shape_t           write_shape_n,
   output logic                   write_phantom,
-  output logic [LINE_W-1:0]      write_line_a,
-  output logic [LINE_W-1:0]      write_line_b,
   output logic                   write_pass_a,
   output logic                   write_pass_b,
   output logic                   write_error,
-  output logic [REC_W-1:0]       write_rec,
   output logic                   write_copy_last
 );
 
   localparam int LINES_W = ROW_LEN_W - 5;
-  localparam int WINDOW  = 4;
+  localparam int WINDOW  = 3;
 
   // ---------------------------------------------------------------------------
   // Queued copy
   // ---------------------------------------------------------------------------
 
+  // A queued copy keeps only its record; its fields are read from the
+  // record when it becomes the active copy.
   logic                   queue_valid;
-  logic [ADDR_W-1:0]      queue_dst;
-  logic [5:0]             queue_src_offset;
-  logic [ROW_LEN_W-1:0]   queue_row_len;
-  logic [ROW_COUNT_W-1:0] queue_row_count;
-  logic [5:0]             queue_src_pitch;
-  logic [PITCH_W-1:0]     queue_dst_pitch;
   logic [REC_W-1:0]       queue_rec;
   logic                   queue_empty;
   logic                   promote;
@@ -73,21 +68,23 @@ module mov_wslot
       room        <= 1'b0;
     end else begin
       queue_valid <= queue_valid_next;
-      room        <= ~queue_valid_next & ~load_reserve;
+      room        <= ~queue_valid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_valid) begin
-      queue_dst        <= load_desc.dst_addr;
-      queue_src_offset <= load_desc.src_addr[5:0];
-      queue_row_len    <= load_desc.row_len;
-      queue_row_count  <= load_desc.row_count;
-      queue_src_pitch  <= load_desc.src_pitch[5:0];
-      queue_dst_pitch  <= load_desc.dst_pitch;
-      queue_rec        <= load_rec;
-      queue_empty      <= load_desc.empty | (load_desc.row_len == '0) | (load_desc.row_count == '0);
-    end
+  // Registers loaded from one source are clock-gated by their load.
+  logic queue_clock;
+
+  clk_gate u_queue_gate (
+    .clk     (clk),
+    .en      (load_valid),
+    .test_en (scan_mode),
+    .gclk    (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
+    queue_rec   <= load_rec;
+    queue_empty <= load_desc.empty | (load_desc.row_len == '0) | (load_desc.row_count == '0);
   end
 
   // ---------------------------------------------------------------------------
@@ -96,6 +93,8 @@ module mov_wslot
 
   typedef enum logic [2:0] {
     SLOT_IDLE,
+    SLOT_FETCH,
+    SLOT_LOAD,
     SLOT_SUM,
     SLOT_SETUP,
     SLOT_RUN,
@@ -106,19 +105,20 @@ module mov_wslot
   logic [ADDR_W-1:0]      row_dst;
   logic [5:0]             src_offset;
   logic [ROW_LEN_W-1:0]   row_end;
-  logic [ROW_COUNT_W-1:0] rows_left;
+  logic [ROW_COUNT_W-1:0] last_row;
   logic [5:0]             src_pitch;
   logic [PITCH_W-1:0]     dst_pitch;
   logic [REC_W-1:0]       rec;
+  logic [STREAM_W-1:0]    stream;
 
   logic [5:0]             rotation;
-  logic [5:0]             end_byte;
-  logic [LINES_W-1:0]     lines_left;
-  logic                   end_high;
 
   // next row's destination, added in the setup cycle
   logic [PITCH_W:0]          next_low;
   logic [ADDR_W-PITCH_W-1:0] next_high;
+  logic [5:0]             end_byte;
+  logic [LINES_W-1:0]     row_last_line;
+  logic                   end_high;
 
   // next write of the active copy
   logic [LINES_W-1:0]     line_offset;
@@ -154,12 +154,19 @@ module mov_wslot
   logic                   setup_high;
   logic                   setup_end_high;
 
-  always_ff @(posedge clk) begin
-    if (state == SLOT_SUM) begin
-      sum_rotation <= src_offset - row_dst[5:0];
-      sum_end      <= {{(ROW_LEN_W-5){1'b0}}, row_dst[5:0]} + {1'b0, row_end};
-      sum_low      <= src_offset >= row_dst[5:0];
-    end
+  logic sum_clock;
+
+  clk_gate u_sum_gate (
+    .clk     (clk),
+    .en      (state == SLOT_SUM),
+    .test_en (scan_mode),
+    .gclk    (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    sum_rotation <= src_offset - row_dst[5:0];
+    sum_end      <= {{(ROW_LEN_W-5){1'b0}}, row_dst[5:0]} + {1'b0, row_end};
+    sum_low      <= src_offset >= row_dst[5:0];
   end
 
   assign setup_lines_left = sum_end[ROW_LEN_W:6];
@@ -173,14 +180,18 @@ module mov_wslot
   logic                   follow_row_last;
   logic                   follow_high;
 
-  assign follow_row_last = lines_left == LINES_W'(1);
+  assign follow_row_last = line_offset == row_last_line;
   assign follow_high     = follow_row_last ? end_high : (rotation != 6'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= SLOT_IDLE;
     end else if (promote) begin
-      state <= queue_empty ? SLOT_EMPTY : SLOT_SUM;
+      state <= queue_empty ? SLOT_EMPTY : SLOT_FETCH;
+    end else if ((state == SLOT_FETCH) & copy_grant) begin
+      state <= SLOT_LOAD;
+    end else if (state == SLOT_LOAD) begin
+      state <= SLOT_SUM;
     end else if (state == SLOT_SUM) begin
       state <= SLOT_SETUP;
     end else if (state == SLOT_SETUP) begin
@@ -192,30 +203,66 @@ module mov_wslot
     end
   end
 
+  // The record leaves the memory straight into the copy registers.
+  logic copy_clock;
+
+  assign copy_request = state == SLOT_FETCH;
+
+  clk_gate u_copy_gate (
+    .clk     (clk),
+    .en      (state == SLOT_LOAD),
+    .test_en (scan_mode),
+    .gclk    (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
+    row_end   <= record_shape.row_len - 1'b1;
+    src_pitch <= record_shape.src_pitch_low;
+    dst_pitch <= record_shape.dst_pitch;
+    stream    <= record_shape.stream;
+    last_row  <= record_shape.row_count - 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (promote) begin
-      row_dst    <= queue_dst;
-      src_offset <= queue_src_offset;
-      row_end    <= queue_row_len - 1'b1;
-      rows_left  <= queue_row_count - 1'b1;
-      src_pitch  <= queue_src_pitch;
-      dst_pitch  <= queue_dst_pitch;
-      rec        <= queue_rec;
+      rec <= queue_rec;
+    end
+  end
+
+  logic [ROW_COUNT_W-1:0] row_index;
+
+  always_ff @(posedge clk) begin
+    if (state == SLOT_LOAD) begin
+      row_dst    <= record_shape.dst_addr;
+      src_offset <= record_shape.src_low;
+      row_index  <= '0;
     end else if (next_row) begin
+      row_index  <= row_index + 1'b1;
       row_dst    <= {next_low[PITCH_W] ? next_high : row_dst[ADDR_W-1:PITCH_W], next_low[PITCH_W-1:0]};
       src_offset <= src_offset + src_pitch;
-      rows_left  <= rows_left - 1'b1;
     end
+  end
+
+  logic setup_clock;
+
+  clk_gate u_setup_gate (
+    .clk     (clk),
+    .en      (state == SLOT_SETUP),
+    .test_en (scan_mode),
+    .gclk    (setup_clock)
+  );
+
+  always_ff @(posedge setup_clock) begin
+    next_low      <= {1'b0, row_dst[PITCH_W-1:0]} + {1'b0, dst_pitch};
+    next_high     <= row_dst[ADDR_W-1:PITCH_W] + 1'b1;
+    rotation      <= sum_rotation;
+    end_byte      <= setup_end_byte;
+    end_high      <= setup_end_high;
+    row_last_line <= setup_lines_left - 1'b1;
   end
 
   always_ff @(posedge clk) begin
     if (state == SLOT_SETUP) begin
-      next_low     <= {1'b0, row_dst[PITCH_W-1:0]} + {1'b0, dst_pitch};
-      next_high    <= row_dst[ADDR_W-1:PITCH_W] + 1'b1;
-      rotation     <= sum_rotation;
-      end_byte     <= setup_end_byte;
-      end_high     <= setup_end_high;
-      lines_left   <= setup_lines_left;
       line_offset  <= '0;
       first_byte   <= row_dst[5:0];
       last_byte    <= setup_last_byte;
@@ -223,9 +270,8 @@ module mov_wslot
       pass_a       <= setup_row_last | sum_low;
       pass_b       <= setup_row_last & sum_low & setup_high;
       row_last     <= setup_row_last;
-      copy_last    <= setup_row_last & (rows_left == '0);
+      copy_last    <= setup_row_last & (row_index == last_row);
     end else if (run_grant & ~row_last) begin
-      lines_left   <= lines_left - 1'b1;
       line_offset  <= line_offset + 1'b1;
       first_byte   <= 6'd0;
       last_byte    <= follow_row_last ? end_byte : 6'd63;
@@ -233,7 +279,7 @@ module mov_wslot
       pass_a       <= 1'b1;
       pass_b       <= follow_row_last & follow_high;
       row_last     <= follow_row_last;
-      copy_last    <= follow_row_last & (rows_left == '0);
+      copy_last    <= follow_row_last & (row_index == last_row);
     end
   end
 
@@ -327,7 +373,7 @@ module mov_wslot
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (!reset_n) load_reserve |-> room);
+  assert property (@(posedge clk) disable iff (!reset_n) load_valid |-> room);
   assert property (@(posedge clk) disable iff (!reset_n) load_valid |-> (~queue_valid | promote));
   assert property (@(posedge clk) disable iff (!reset_n) fetch_valid |-> (window_count < 3'(WINDOW)));
 
@@ -351,7 +397,7 @@ module mov_wslot
 
   always_comb begin
     if (queue_valid & (state == SLOT_IDLE)) begin
-      kept_state = queue_empty ? SLOT_EMPTY : SLOT_SUM;
+      kept_state = queue_empty ? SLOT_EMPTY : SLOT_FETCH;
     end else if (state == SLOT_SUM) begin
       kept_state = SLOT_SETUP;
     end else if (state == SLOT_SETUP) begin
@@ -393,19 +439,27 @@ module mov_wslot
     end
   end
 
-  assign write_row_line     = row_dst[ADDR_W-1:6];
-  assign write_line_offset  = line_offset;
-  assign write_first_byte   = first_byte;
-  assign write_last_byte    = last_byte;
-  assign write_rotation     = rotation;
-  assign write_two          = two;
+  // The write's fields leave inverted, straight from the flops' inverted
+  // outputs; the pick inverts them once.
+  always_comb begin
+    write_entry_n.rec          = ~rec;
+    write_entry_n.stream       = ~stream;
+    write_entry_n.line_a       = ~window_line[0];
+    write_entry_n.line_b       = ~window_line[1];
+    write_entry_n.two          = ~two;
+    write_entry_n.row          = ~row_index;
+    write_entry_n.line         = ~line_offset;
+    write_entry_n.row_last     = ~row_last;
+    write_shape_n.line_address = ~row_dst[ADDR_W-1:6];
+    write_shape_n.rotation     = ~rotation;
+    write_shape_n.first_byte   = ~first_byte;
+    write_shape_n.last_byte    = ~last_byte;
+  end
+
   assign write_phantom      = state == SLOT_EMPTY;
-  assign write_line_a       = window_line[0];
-  assign write_line_b       = window_line[1];
   assign write_pass_a       = pass_a & ~write_phantom;
   assign write_pass_b       = pass_b & ~write_phantom;
   assign write_error        = ~write_phantom & (window_error[0] | (two & window_error[1]));
-  assign write_rec          = rec;
   assign write_copy_last    = copy_last | write_phantom;
 
 endmodule

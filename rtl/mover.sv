@@ -123,8 +123,13 @@ module mover
   // data returns
   logic                   return_valid;
   logic [LINE_W-1:0]      return_line;
-  logic [511:0]           return_data;
+  logic [511:0]           return_data_n;
   logic                   return_error;
+
+  // line completions, registered once after the port register
+  logic                   done_valid;
+  logic [LINE_W-1:0]      done_line;
+  logic                   done_error;
 
   // writes to the port
   logic                   write_valid;
@@ -133,7 +138,7 @@ module mover
   logic [ADDR_W-1:0]      write_address;
   logic [AXI_ID_W-1:0]    write_id;
   logic [2:0]             write_size;
-  logic [511:0]           write_data;
+  logic [511:0]           write_data_n;
   logic [63:0]            write_strobe;
 
   // write responses
@@ -180,6 +185,7 @@ module mover
   logic [LINE_W-1:0]      ack_line_b;
   logic                   ack_two;
   logic [REC_W-1:0]       ack_rec;
+  logic [STREAM_W-1:0]    ack_stream;
 
   // write table
   logic                   entry_available;
@@ -194,9 +200,18 @@ module mover
   logic [WTAB_W-1:0]      read_index_next;
   write_entry_t           read_entry;
   write_entry_t           replay_entry;
-  logic [N_WTAB-1:0][STREAM_W-1:0] entry_stream;
+  write_shape_t           replay_shape;
+  logic                   shape_request;
+  logic [REC_W-1:0]       shape_rec;
+  logic                   shape_grant;
+  copy_shape_t            record_shape;
+  logic                   copy_request;
+  logic [REC_W-1:0]       copy_rec;
+  logic                   copy_grant;
+  logic [N_WTAB-1:0][STREAM_W-1:0] entry_stream_n;
   logic                   fault_valid;
   logic [WTAB_W-1:0]      fault_index;
+  logic                   fault_room;
 
   // replays
   logic                   replay_pending;
@@ -273,7 +288,7 @@ module mover
     .poll_err       (poll_err),
     .return_valid   (return_valid),
     .return_line    (return_line),
-    .return_data    (return_data),
+    .return_data_n  (return_data_n),
     .return_error   (return_error),
     .ev_line_rd     (ev_line_rd),
     .write_valid    (write_valid),
@@ -282,7 +297,7 @@ module mover
     .write_address  (write_address),
     .write_id       (write_id),
     .write_size     (write_size),
-    .write_data     (write_data),
+    .write_data_n   (write_data_n),
     .write_strobe   (write_strobe),
     .response_valid (response_valid),
     .response_ready (response_ready),
@@ -300,6 +315,24 @@ module mover
   // Read-return buffer
   // ---------------------------------------------------------------------------
 
+  // A return is written into the buffer from the port register. Its
+  // completion reaches the line table and the slots a cycle later, from a
+  // register placed beside them, because the port lies at the far edge.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= return_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_valid) begin
+      done_line  <= return_line;
+      done_error <= return_error;
+    end
+  end
+
   rrb u_rrb (
     .clk              (clk),
     .reset_n          (reset_n),
@@ -311,8 +344,10 @@ module mover
     .bank_free_line   (bank_free_line),
     .return_valid     (return_valid),
     .return_line      (return_line),
-    .return_data      (return_data),
-    .return_error     (return_error),
+    .return_data_n    (return_data_n),
+    .done_valid       (done_valid),
+    .done_line        (done_line),
+    .done_error       (done_error),
     .list_ready       (list_ready),
     .list_more        (list_more),
     .fetch_grant      (fetch_grant),
@@ -353,6 +388,10 @@ module mover
     .slot_load_desc    (slot_load_desc),
     .slot_done_valid   (slot_done_valid),
     .slot_done_slot    (slot_done_slot),
+    .copy_request      (copy_request),
+    .copy_rec          (copy_rec),
+    .copy_grant        (copy_grant),
+    .record_shape      (record_shape),
     .list_ready        (list_ready),
     .list_more         (list_more),
     .fetch_grant       (fetch_grant),
@@ -362,9 +401,9 @@ module mover
     .fetch_line        (fetch_line),
     .fetch_done        (fetch_done),
     .fetch_error       (fetch_error),
-    .return_valid      (return_valid),
-    .return_line       (return_line),
-    .return_error      (return_error),
+    .return_valid      (done_valid),
+    .return_line       (done_line),
+    .return_error      (done_error),
     .read_enable       (read_enable),
     .read_address      (read_address),
     .read_capture      (read_capture),
@@ -385,6 +424,7 @@ module mover
     .replay_pending    (replay_pending),
     .replay_index      (replay_index),
     .replay_entry      (replay_entry),
+    .replay_shape      (replay_shape),
     .replay_take       (replay_take),
     .issue_valid       (issue_valid),
     .issue_write       (issue_write),
@@ -403,7 +443,7 @@ module mover
     .write_address     (write_address),
     .write_id          (write_id),
     .write_size        (write_size),
-    .write_data        (write_data),
+    .write_data_n      (write_data_n),
     .write_strobe      (write_strobe),
     .ev_replay         (ev_replay)
   );
@@ -435,13 +475,15 @@ module mover
     .ack_line_b        (ack_line_b),
     .ack_two           (ack_two),
     .ack_rec           (ack_rec),
+    .ack_stream        (ack_stream),
     .fault_valid       (fault_valid),
     .fault_index       (fault_index),
+    .fault_room        (fault_room),
     .read_request      (read_request),
     .read_request_next (read_request_next),
     .read_index_next   (read_index_next),
     .read_entry        (read_entry),
-    .entry_stream      (entry_stream)
+    .entry_stream_n    (entry_stream_n)
   );
 
   assign response_take = response_valid & response_ready;
@@ -460,15 +502,22 @@ module mover
 
   fault_rpl u_fault_rpl (
     .clk            (clk),
+    .rst_n          (rst_n),
     .reset_n        (reset_n),
     .fault_valid    (fault_valid),
     .fault_index    (fault_index),
-    .entry_stream   (entry_stream),
+    .fault_room     (fault_room),
+    .entry_stream_n (entry_stream_n),
     .read_request   (read_request),
     .read_request_next (read_request_next),
     .read_index_next (read_index_next),
     .read_entry     (read_entry),
     .replay_entry   (replay_entry),
+    .replay_shape   (replay_shape),
+    .shape_request  (shape_request),
+    .shape_rec      (shape_rec),
+    .shape_grant    (shape_grant),
+    .record_shape   (record_shape),
     .record_valid   (record_valid),
     .record_ready   (record_ready),
     .record_data    (record_data),
@@ -487,6 +536,7 @@ module mover
   rel_list u_rel_list (
     .clk               (clk),
     .reset_n           (reset_n),
+    .scan_mode         (scan_mode),
     .rec_avail         (rec_avail),
     .rec_free_idx      (rec_free_idx),
     .rec_alloc_valid   (rec_alloc_valid),
@@ -503,6 +553,14 @@ module mover
     .ack_valid         (ack_valid),
     .ack_rec           (ack_rec),
     .ack_decode_error  (ack_decode_error),
+    .ack_stream        (ack_stream),
+    .copy_request      (copy_request),
+    .copy_rec          (copy_rec),
+    .copy_grant        (copy_grant),
+    .shape_request     (shape_request),
+    .shape_rec         (shape_rec),
+    .shape_grant       (shape_grant),
+    .record_shape      (record_shape),
     .response_valid    (response_take),
     .response_id       (response_id),
     .response_code     (response_code),

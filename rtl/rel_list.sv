@@ -5,9 +5,11 @@
 
 module rel_list
   import copy_seq_pkg::*;
+  import mov_pkg::*;
 (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   scan_mode,
 
   // record allocation at queue exit
   output logic [N_STREAMS-1:0]   rec_avail,
@@ -24,12 +26,22 @@ module rel_list
   input  logic [REC_W-1:0]       issue_rec,
   input  logic                   issue_copy_last,
   input  logic                   issue_error,
-  output logic [STREAM_W-1:0]    issue_stream,
+  input  logic [STREAM_W-1:0]    issue_stream,
 
   // data write answers, OKAY or DECERR
   input  logic                   ack_valid,
   input  logic [REC_W-1:0]       ack_rec,
   input  logic                   ack_decode_error,
+  input  logic [STREAM_W-1:0]    ack_stream,
+
+  // record reads for a slot's copy and for rebuilding a faulted write
+  input  logic                   copy_request,
+  input  logic [REC_W-1:0]       copy_rec,
+  output logic                   copy_grant,
+  input  logic                   shape_request,
+  input  logic [REC_W-1:0]       shape_rec,
+  output logic                   shape_grant,
+  output copy_shape_t            record_shape,
 
   // release answers
   input  logic                   response_valid,
@@ -63,6 +75,8 @@ module rel_list
   localparam int ADDRESS_LSB = 64;
   localparam int RELEASE_BIT = ADDRESS_LSB + SEM_ADDR_W;
   localparam int TAG_LSB     = RELEASE_BIT + 1;
+  localparam int SHAPE_LSB   = TAG_LSB + TAG_W;
+  localparam int SHAPE_W     = $bits(copy_shape_t);
 
   // ---------------------------------------------------------------------------
   // Actions of this cycle
@@ -110,16 +124,12 @@ module rel_list
   // Allocation register
   // ---------------------------------------------------------------------------
 
-  // The record offer and the free bits take the allocation at once; the
-  // lists, the record state and the memory take it from this register.
+  // The record offer, the free bits and the memory take the allocation at
+  // once; the lists and the record state take it from this register.
   logic                  alloc_valid;
   logic [STREAM_W-1:0]   alloc_stream;
   logic [REC_W-1:0]      alloc_rec;
   logic                  alloc_empty_copy;
-  logic [TAG_W-1:0]      alloc_tag;
-  logic                  alloc_release;
-  logic [SEM_ADDR_W-1:0] alloc_address;
-  logic [63:0]           alloc_payload;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -129,16 +139,19 @@ module rel_list
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rec_alloc_valid) begin
-      alloc_stream     <= rec_alloc_stream;
-      alloc_rec        <= rec_free_idx;
-      alloc_empty_copy <= rec_alloc_desc.empty;
-      alloc_tag        <= rec_alloc_desc.tag;
-      alloc_release    <= rec_alloc_desc.rel_en;
-      alloc_address    <= rec_alloc_desc.rel_addr;
-      alloc_payload    <= rec_alloc_desc.rel_payload;
-    end
+  logic alloc_clock;
+
+  clk_gate u_alloc_gate (
+    .clk     (clk),
+    .en      (rec_alloc_valid),
+    .test_en (scan_mode),
+    .gclk    (alloc_clock)
+  );
+
+  always_ff @(posedge alloc_clock) begin
+    alloc_stream     <= rec_alloc_stream;
+    alloc_rec        <= rec_free_idx;
+    alloc_empty_copy <= rec_alloc_desc.empty;
   end
 
   // ---------------------------------------------------------------------------
@@ -146,58 +159,100 @@ module rel_list
   // ---------------------------------------------------------------------------
 
   logic [N_RECORDS-1:0]                record_free;
+  logic [N_RECORDS-1:0]                current_offer;
   logic [N_RECORDS-1:0][COUNT_W-1:0]   record_count;
   logic [N_RECORDS-1:0]                record_zero;
   logic [N_RECORDS-1:0]                record_issued;
   logic [N_RECORDS-1:0]                record_error;
   logic [N_RECORDS-1:0]                record_withhold;
   logic [N_RECORDS-1:0][REC_W-1:0]     record_next;
-  logic [N_RECORDS-1:0][STREAM_W-1:0]  record_stream;
 
-  assign issue_stream = record_stream[issue_rec];
   assign pop_next     = record_next[pop_rec];
+
+  // record selects, decoded once
+  logic [N_RECORDS-1:0] issue_onehot;
+  logic [N_RECORDS-1:0] ack_onehot;
+  logic [N_RECORDS-1:0] alloc_onehot;
+  logic [N_RECORDS-1:0] pop_onehot;
+
+  assign issue_onehot = {N_RECORDS{issue_valid}} & (N_RECORDS'(1) << issue_rec);
+  assign ack_onehot   = {N_RECORDS{ack_valid}} & (N_RECORDS'(1) << ack_rec);
+  assign alloc_onehot = {N_RECORDS{alloc_valid}} & (N_RECORDS'(1) << alloc_rec);
+  assign pop_onehot   = {N_RECORDS{pop_valid}} & (N_RECORDS'(1) << pop_rec);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       record_free <= '1;
     end else begin
-      for (int index = 0; index < N_RECORDS; index++) begin
-        if (rec_alloc_valid & current_offer[index]) begin
-          record_free[index] <= 1'b0;
-        end else if (pop_valid & (pop_rec == REC_W'(index))) begin
-          record_free[index] <= 1'b1;
-        end
-      end
+      record_free <= (record_free & ~({N_RECORDS{rec_alloc_valid}} & current_offer)) | pop_onehot;
     end
   end
 
-  // The count holds the data writes not yet answered, replays included.
+  // The count holds the data writes not yet answered, replays included. It
+  // is updated through two shared ports, one for issues and one for
+  // answers; when both name one record in a cycle, its count is unchanged.
+  logic [COUNT_W-1:0] issue_count_next;
+  logic [COUNT_W-1:0] ack_count;
+  logic [COUNT_W-1:0] ack_count_next;
+
+  assign issue_count_next = record_count[issue_rec] + 1'b1;
+  assign ack_count        = record_count[ack_rec];
+  assign ack_count_next   = ack_count - 1'b1;
+
+  for (genvar index = 0; index < N_RECORDS; index++) begin : g_count
+    logic increment;
+    logic decrement;
+    logic count_clock;
+
+    assign increment = issue_onehot[index] & issue_write;
+    assign decrement = ack_onehot[index];
+
+    clk_gate u_count_gate (
+      .clk     (clk),
+      .en      (alloc_onehot[index] | (increment ^ decrement)),
+      .test_en (scan_mode),
+      .gclk    (count_clock)
+    );
+
+    logic [COUNT_W-1:0] count;
+    logic               zero;
+
+    always_ff @(posedge count_clock) begin
+      if (alloc_onehot[index]) begin
+        count <= '0;
+        zero  <= 1'b1;
+      end else if (increment) begin
+        count <= issue_count_next;
+        zero  <= 1'b0;
+      end else begin
+        count <= ack_count_next;
+        zero  <= ack_count == COUNT_W'(1);
+      end
+    end
+
+    assign record_count[index] = count;
+    assign record_zero[index]  = zero;
+  end
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < N_RECORDS; index++) begin
-      logic               increment;
-      logic               decrement;
-      logic [COUNT_W-1:0] count_next;
-      increment  = issue_valid & issue_write & (issue_rec == REC_W'(index));
-      decrement  = ack_valid & (ack_rec == REC_W'(index));
-      count_next = record_count[index] + COUNT_W'(increment) - COUNT_W'(decrement);
-      if (alloc_valid & (alloc_rec == REC_W'(index))) begin
-        record_count[index]    <= '0;
-        record_zero[index]     <= 1'b1;
+      logic increment;
+      logic decrement;
+      increment = issue_onehot[index] & issue_write;
+      decrement = ack_onehot[index];
+      if (alloc_onehot[index]) begin
         record_issued[index]   <= alloc_empty_copy;
         record_error[index]    <= 1'b0;
         record_withhold[index] <= 1'b0;
-        record_stream[index]   <= alloc_stream;
       end else begin
-        record_count[index] <= count_next;
-        record_zero[index]  <= count_next == '0;
-        if (issue_valid & (issue_rec == REC_W'(index)) & issue_copy_last) begin
+        if (issue_onehot[index] & issue_copy_last) begin
           record_issued[index] <= 1'b1;
         end
         if ((increment & issue_error) | (decrement & ack_decode_error)) begin
           record_error[index] <= 1'b1;
         end
         // A copy loaded into a slot as empty had its acquire fail.
-        if (issue_valid & ~issue_write & (issue_rec == REC_W'(index))) begin
+        if (issue_onehot[index] & ~issue_write) begin
           record_withhold[index] <= 1'b1;
         end
       end
@@ -208,8 +263,8 @@ module rel_list
     if (!reset_n) begin
       err_data_set <= '0;
     end else begin
-      err_data_set <= ({N_STREAMS{issue_valid & issue_error}} & (N_STREAMS'(1) << record_stream[issue_rec]))
-                    | ({N_STREAMS{ack_valid & ack_decode_error}} & (N_STREAMS'(1) << record_stream[ack_rec]));
+      err_data_set <= ({N_STREAMS{issue_valid & issue_error}} & (N_STREAMS'(1) << issue_stream))
+                    | ({N_STREAMS{ack_valid & ack_decode_error}} & (N_STREAMS'(1) << ack_stream));
     end
   end
 
@@ -217,8 +272,8 @@ module rel_list
   // Stream lists
   // ---------------------------------------------------------------------------
 
-  // A list refilled in the cycle its last record retires gets its new head
-  // from the memory, so that the head registers load only on an empty list.
+  // A list refilled in the cycle its last record retires takes the new
+  // record as its head.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_valid <= '0;
@@ -233,10 +288,28 @@ module rel_list
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc_valid & head_valid[alloc_stream]) begin
-      record_next[tail[alloc_stream]] <= alloc_rec;
+  // Each link field is clock-gated by its own write.
+  logic [N_RECORDS-1:0] link_write;
+
+  assign link_write = {N_RECORDS{alloc_valid & head_valid[alloc_stream]}} & (N_RECORDS'(1) << tail[alloc_stream]);
+
+  for (genvar index = 0; index < N_RECORDS; index++) begin : g_link
+    logic link_clock;
+
+    clk_gate u_link_gate (
+      .clk     (clk),
+      .en      (link_write[index]),
+      .test_en (scan_mode),
+      .gclk    (link_clock)
+    );
+
+    logic [REC_W-1:0] stored;
+
+    always_ff @(posedge link_clock) begin
+      stored <= alloc_rec;
     end
+
+    assign record_next[index] = stored;
   end
 
   // memory fetch of a new head
@@ -245,12 +318,7 @@ module rel_list
   logic                 fetch_issue;
   logic                 fetch_stage;
   logic [STREAM_W-1:0]  fetch_stage_stream;
-  logic                 fetch_wait;
-  logic [STREAM_W-1:0]  fetch_wait_stream;
   logic [255:0]         memory_read_data;
-  logic [TAG_LSB+TAG_W-1:0] memory_capture;
-  logic                 fetch_capture;
-  logic [STREAM_W-1:0]  fetch_capture_stream;
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < N_STREAMS; stream++) begin
@@ -269,6 +337,8 @@ module rel_list
     end
   end
 
+  // Every new head is read from the memory, in a cycle after its record
+  // was written there.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_loaded   <= '0;
@@ -276,19 +346,17 @@ module rel_list
     end else begin
       for (int stream = 0; stream < N_STREAMS; stream++) begin
         logic popped;
-        logic allocated;
-        popped    = pop_valid & pop_grant[stream];
-        allocated = alloc_valid & (alloc_stream == STREAM_W'(stream));
-        if (allocated & ~head_valid[stream]) begin
-          head_loaded[stream] <= 1'b1;
-        end else if (popped) begin
+        logic captured;
+        popped   = pop_valid & pop_grant[stream];
+        captured = fetch_stage & (fetch_stage_stream == STREAM_W'(stream));
+        if (popped) begin
           head_loaded[stream] <= 1'b0;
-        end else if (fetch_capture & (fetch_capture_stream == STREAM_W'(stream))) begin
+        end else if (captured) begin
           head_loaded[stream] <= 1'b1;
         end
         if (fetch_issue & (fetch_stream == STREAM_W'(stream))) begin
           head_fetching[stream] <= 1'b1;
-        end else if (fetch_capture & (fetch_capture_stream == STREAM_W'(stream))) begin
+        end else if (captured) begin
           head_fetching[stream] <= 1'b0;
         end
       end
@@ -296,27 +364,43 @@ module rel_list
   end
 
   // The head record sits in registers, so a retire needs no memory access.
-  always_ff @(posedge clk) begin
-    for (int stream = 0; stream < N_STREAMS; stream++) begin
-      if (alloc_valid & (alloc_stream == STREAM_W'(stream)) & ~head_valid[stream]) begin
-        head_tag[stream]     <= alloc_tag;
-        head_release[stream] <= alloc_release;
-        head_address[stream] <= alloc_address;
-        head_payload[stream] <= alloc_payload;
-      end else if (fetch_capture & (fetch_capture_stream == STREAM_W'(stream))) begin
-        head_tag[stream]     <= memory_capture[TAG_LSB +: TAG_W];
-        head_release[stream] <= memory_capture[RELEASE_BIT];
-        head_address[stream] <= memory_capture[ADDRESS_LSB +: SEM_ADDR_W];
-        head_payload[stream] <= memory_capture[PAYLOAD_LSB +: 64];
-      end
+  // The macro output goes straight into them.
+  for (genvar stream = 0; stream < N_STREAMS; stream++) begin : g_head
+    logic head_clock;
+
+    clk_gate u_head_gate (
+      .clk     (clk),
+      .en      (fetch_stage & (fetch_stage_stream == STREAM_W'(stream))),
+      .test_en (scan_mode),
+      .gclk    (head_clock)
+    );
+
+    logic [TAG_W-1:0]      tag;
+    logic                  release_flag;
+    logic [SEM_ADDR_W-1:0] address;
+    logic [63:0]           payload;
+
+    always_ff @(posedge head_clock) begin
+      tag          <= memory_read_data[TAG_LSB +: TAG_W];
+      release_flag <= memory_read_data[RELEASE_BIT];
+      address      <= memory_read_data[ADDRESS_LSB +: SEM_ADDR_W];
+      payload      <= memory_read_data[PAYLOAD_LSB +: 64];
     end
+
+    assign head_tag[stream]     = tag;
+    assign head_release[stream] = release_flag;
+    assign head_address[stream] = address;
+    assign head_payload[stream] = payload;
   end
 
   // ---------------------------------------------------------------------------
   // Record memory
   // ---------------------------------------------------------------------------
 
-  // Allocation writes have the port; a head fetch takes a free cycle.
+  // An allocation writes the memory in its own cycle and has the port. A
+  // head fetch takes a free cycle, then a slot's copy read, then a record
+  // read for a replay. A new head or copy is read at least a cycle after
+  // its record is written.
   logic                 memory_enable;
   logic                 memory_write;
   logic [REC_W-1:0]     memory_address;
@@ -328,40 +412,56 @@ module rel_list
     .index   (fetch_stream)
   );
 
-  assign fetch_issue = fetch_found & ~alloc_valid;
+  assign fetch_issue    = fetch_found & ~rec_alloc_valid;
+  assign copy_grant     = copy_request & ~rec_alloc_valid & ~fetch_found;
+  assign shape_grant    = shape_request & ~rec_alloc_valid & ~fetch_found & ~copy_request;
+  assign memory_enable  = rec_alloc_valid | fetch_issue | copy_request | shape_request;
+  assign memory_write   = rec_alloc_valid;
+  assign record_shape   = memory_read_data[SHAPE_LSB +: SHAPE_W];
+
+  always_comb begin
+    if (rec_alloc_valid) begin
+      memory_address = rec_free_idx;
+    end else if (fetch_found) begin
+      memory_address = head[fetch_stream];
+    end else if (copy_request) begin
+      memory_address = copy_rec;
+    end else begin
+      memory_address = shape_rec;
+    end
+  end
+
+  copy_shape_t alloc_shape;
+
+  always_comb begin
+    alloc_shape.dst_addr      = rec_alloc_desc.dst_addr;
+    alloc_shape.dst_pitch     = rec_alloc_desc.dst_pitch;
+    alloc_shape.src_low       = rec_alloc_desc.src_addr[5:0];
+    alloc_shape.src_pitch_low = rec_alloc_desc.src_pitch[5:0];
+    alloc_shape.row_len       = rec_alloc_desc.row_len;
+    alloc_shape.row_count     = rec_alloc_desc.row_count;
+    alloc_shape.stream        = rec_alloc_stream;
+  end
+
+  always_comb begin
+    memory_write_data                            = '0;
+    memory_write_data[PAYLOAD_LSB +: 64]         = rec_alloc_desc.rel_payload;
+    memory_write_data[ADDRESS_LSB +: SEM_ADDR_W] = rec_alloc_desc.rel_addr;
+    memory_write_data[RELEASE_BIT]               = rec_alloc_desc.rel_en;
+    memory_write_data[TAG_LSB +: TAG_W]          = rec_alloc_desc.tag;
+    memory_write_data[SHAPE_LSB +: SHAPE_W]      = alloc_shape;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      memory_enable <= 1'b0;
-      fetch_stage   <= 1'b0;
-      fetch_wait    <= 1'b0;
-      fetch_capture <= 1'b0;
+      fetch_stage <= 1'b0;
     end else begin
-      memory_enable <= alloc_valid | fetch_issue;
-      fetch_stage   <= fetch_issue;
-      fetch_wait    <= fetch_stage;
-      fetch_capture <= fetch_wait;
+      fetch_stage <= fetch_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    memory_write         <= alloc_valid;
-    memory_address       <= alloc_valid ? alloc_rec : head[fetch_stream];
-    fetch_stage_stream   <= fetch_stream;
-    fetch_wait_stream    <= fetch_stage_stream;
-    fetch_capture_stream <= fetch_wait_stream;
-    if (alloc_valid) begin
-      memory_write_data                            <= '0;
-      memory_write_data[PAYLOAD_LSB +: 64]         <= alloc_payload;
-      memory_write_data[ADDRESS_LSB +: SEM_ADDR_W] <= alloc_address;
-      memory_write_data[RELEASE_BIT]               <= alloc_release;
-      memory_write_data[TAG_LSB +: TAG_W]          <= alloc_tag;
-    end
-  end
-
-  // The macro output goes straight into a register, every cycle.
-  always_ff @(posedge clk) begin
-    memory_capture <= memory_read_data[TAG_LSB+TAG_W-1:0];
+    fetch_stage_stream <= fetch_stream;
   end
 
   sram_64x256 u_memory (
@@ -391,9 +491,6 @@ module rel_list
   logic                 any_free;
   logic                 two_free;
   logic                 allocating_unused;
-  logic [N_RECORDS-1:0] current_offer;
-  logic                 any_found;
-  logic [REC_W-1:0]     any_index;
   logic                 other_found;
   logic [REC_W-1:0]     other_index;
 
@@ -413,12 +510,6 @@ module rel_list
   assign two_free           = free_count > (REC_W+1)'(1);
   assign allocating_unused  = unused_stream[rec_alloc_stream];
 
-  mov_first #(.N(N_RECORDS), .W(REC_W)) u_any (
-    .request (record_free),
-    .found   (any_found),
-    .index   (any_index)
-  );
-
   mov_first #(.N(N_RECORDS), .W(REC_W)) u_other (
     .request (record_free & ~current_offer),
     .found   (other_found),
@@ -436,8 +527,8 @@ module rel_list
         if (other_found) begin
           rec_free_idx <= other_index;
         end
-      end else if (~record_free[rec_free_idx] & any_found) begin
-        rec_free_idx <= any_index;
+      end else if (~record_free[rec_free_idx] & other_found) begin
+        rec_free_idx <= other_index;
       end
       for (int stream = 0; stream < N_STREAMS; stream++) begin
         if (unused_stream[stream] & ~(rec_alloc_valid & (rec_alloc_stream == STREAM_W'(stream)))) begin
@@ -536,7 +627,7 @@ module rel_list
 
   assign release_answer        = response_valid & response_id[8];
   assign release_answer_stream = response_id[STREAM_W-1:0];
-  assign release_answer_error  = response_code[1];
+  assign release_answer_error  = response_code != RESP_OKAY;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -566,11 +657,14 @@ module rel_list
     end
   end
 
+  // The head registers of a stream hold while its release is outstanding,
+  // so the release is read from them.
+  assign release_address = head_address[release_stream];
+  assign release_payload = head_payload[release_stream];
+
   always_ff @(posedge clk) begin
     if (act_release) begin
-      release_address <= head_address[act_stream];
-      release_payload <= head_payload[act_stream];
-      release_stream  <= act_stream;
+      release_stream <= act_stream;
     end
     if (release_answer) begin
       release_status[release_answer_stream] <= release_answer_error ? CPL_REL_ERR : CPL_OK;

@@ -20,8 +20,10 @@ module rrb
   // data returns
   input  logic                          return_valid,
   input  logic [LINE_W-1:0]             return_line,
-  input  logic [511:0]                  return_data,
-  input  logic                          return_error,
+  input  logic [511:0]                  return_data_n,
+  input  logic                          done_valid,
+  input  logic [LINE_W-1:0]             done_line,
+  input  logic                          done_error,
 
   // slot line lists
   output logic [N_SLOTS-1:0]            list_ready,
@@ -58,7 +60,6 @@ module rrb
   // ---------------------------------------------------------------------------
 
   logic [N_LINES-1:0]              line_used;
-  logic [N_LINES-1:0]              line_passed;
   logic [N_LINES-1:0][1:0]         line_count;
   logic [N_LINES-1:0]              line_complete;
   logic [N_LINES-1:0]              line_error;
@@ -78,46 +79,40 @@ module rrb
                                                     & offer_onehot[bank];
   end
 
-  // A line is released once the write side has passed it and every write
-  // that used it has been answered with OKAY or DECERR.
+  // A line's count holds the writes that used it and are not yet answered,
+  // plus one until the write side has passed it, so a line is free exactly
+  // when its count is zero. The use that passes a line adds nothing.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      line_used <= '0;
-    end else begin
-      for (int line = 0; line < N_LINES; line++) begin
-        if (alloc_hit[line]) begin
-          line_used[line] <= 1'b1;
-        end else if (line_passed[line] & (line_count[line] == 2'd0)) begin
-          line_used[line] <= 1'b0;
-        end
+    for (int line = 0; line < N_LINES; line++) begin
+      logic increment;
+      logic decrement;
+      increment = use_valid & (((use_line_a == LINE_W'(line)) & ~use_pass_a)
+                             | (use_two & (use_line_b == LINE_W'(line)) & ~use_pass_b));
+      decrement = ack_valid & ((ack_line_a == LINE_W'(line)) | (ack_two & (ack_line_b == LINE_W'(line))));
+      if (!reset_n) begin
+        line_count[line] <= 2'd0;
+      end else if (alloc_hit[line]) begin
+        line_count[line] <= 2'd1;
+      end else begin
+        line_count[line] <= line_count[line] + 2'(increment) - 2'(decrement);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int line = 0; line < N_LINES; line++) begin
-      logic increment;
-      logic decrement;
-      logic pass;
-      increment = use_valid & ((use_line_a == LINE_W'(line)) | (use_two & (use_line_b == LINE_W'(line))));
-      decrement = ack_valid & ((ack_line_a == LINE_W'(line)) | (ack_two & (ack_line_b == LINE_W'(line))));
-      pass      = use_valid & ((use_pass_a & (use_line_a == LINE_W'(line))) | (use_pass_b & (use_line_b == LINE_W'(line))));
       if (alloc_hit[line]) begin
-        line_passed[line]   <= 1'b0;
-        line_count[line]    <= 2'd0;
         line_complete[line] <= 1'b0;
         line_error[line]    <= 1'b0;
-      end else begin
-        if (pass) begin
-          line_passed[line] <= 1'b1;
-        end
-        line_count[line] <= line_count[line] + 2'(increment) - 2'(decrement);
-        if (return_valid & (return_line == LINE_W'(line))) begin
-          line_complete[line] <= 1'b1;
-          line_error[line]    <= return_error;
-        end
+      end else if (done_valid & (done_line == LINE_W'(line))) begin
+        line_complete[line] <= 1'b1;
+        line_error[line]    <= done_error;
       end
     end
+  end
+
+  for (genvar line = 0; line < N_LINES; line++) begin : g_used
+    assign line_used[line] = line_count[line] != 2'd0;
   end
 
   // ---------------------------------------------------------------------------
@@ -125,45 +120,32 @@ module rrb
   // ---------------------------------------------------------------------------
 
   // An offer holds until it is taken, because the issue loop may register
-  // it a cycle before the allocation. The next offer is searched both with
-  // and without the current line, so an allocation only selects.
+  // it a cycle before the allocation. One search leaves out the line on
+  // offer, so it gives the next offer whether or not this one is taken.
   for (genvar bank = 0; bank < 2; bank++) begin : g_offer
     logic [BANK_LINES-1:0] free_vector;
-    logic [BANK_LINES-1:0] current_offer;
-    logic [BANK_LINES-1:0] other_vector;
-    logic                  any_found;
-    logic [6:0]            any_index;
-    logic                  other_found;
-    logic [6:0]            other_index;
+    logic [BANK_LINES-1:0] search_vector;
+    logic                  search_found;
+    logic [6:0]            search_index;
     logic                  taken;
 
     assign free_vector   = ~line_used[bank*BANK_LINES +: BANK_LINES];
-    assign current_offer = offer_onehot[bank];
-    assign other_vector  = free_vector & ~current_offer;
+    assign search_vector = free_vector & ~(offer_onehot[bank] & {BANK_LINES{bank_free[bank]}});
     assign taken         = line_alloc_valid & (line_alloc_bank == 1'(bank));
 
-    mov_first #(.N(BANK_LINES), .W(7)) u_any (
-      .request (free_vector),
-      .found   (any_found),
-      .index   (any_index)
-    );
-
-    mov_first #(.N(BANK_LINES), .W(7)) u_other (
-      .request (other_vector),
-      .found   (other_found),
-      .index   (other_index)
+    mov_first #(.N(BANK_LINES), .W(7)) u_search (
+      .request (search_vector),
+      .found   (search_found),
+      .index   (search_index)
     );
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         bank_free[bank]      <= 1'b0;
         bank_free_line[bank] <= '0;
-      end else if (taken) begin
-        bank_free[bank]      <= other_found;
-        bank_free_line[bank] <= other_index;
-      end else if (~bank_free[bank]) begin
-        bank_free[bank]      <= any_found;
-        bank_free_line[bank] <= any_index;
+      end else if (taken | ~bank_free[bank]) begin
+        bank_free[bank]      <= search_found;
+        bank_free_line[bank] <= search_index;
       end
     end
   end
@@ -190,10 +172,28 @@ module rrb
     assign list_more[slot] = list_ready[slot] & (list_head[slot] != list_tail[slot]);
   end
 
-  always_ff @(posedge clk) begin
-    if (line_alloc_valid & list_ready[alloc_slot]) begin
-      line_next[alloc_tail] <= alloc_line;
+  // Each successor field is clock-gated by its own write.
+  logic [N_LINES-1:0] next_write;
+
+  assign next_write = {N_LINES{line_alloc_valid & list_ready[alloc_slot]}} & (N_LINES'(1) << alloc_tail);
+
+  for (genvar line = 0; line < N_LINES; line++) begin : g_next
+    logic next_clock;
+
+    clk_gate u_next_gate (
+      .clk     (clk),
+      .en      (next_write[line]),
+      .test_en (scan_mode),
+      .gclk    (next_clock)
+    );
+
+    logic [LINE_W-1:0] stored;
+
+    always_ff @(posedge next_clock) begin
+      stored <= alloc_line;
     end
+
+    assign line_next[line] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -264,9 +264,9 @@ module rrb
   // Completion in the same cycle is passed straight to the window.
   logic fetch_returning;
 
-  assign fetch_returning = return_valid & (return_line == fetch_line);
+  assign fetch_returning = done_valid & (done_line == fetch_line);
   assign fetch_done      = line_complete[fetch_line] | fetch_returning;
-  assign fetch_error     = fetch_returning ? return_error : line_error[fetch_line];
+  assign fetch_error     = fetch_returning ? done_error : line_error[fetch_line];
 
   // ---------------------------------------------------------------------------
   // Checks
@@ -278,44 +278,14 @@ module rrb
   assert property (@(posedge clk) disable iff (!reset_n) return_valid |-> line_used[return_line]);
 
   // ---------------------------------------------------------------------------
-  // Return write stage
-  // ---------------------------------------------------------------------------
-
-  logic              row_valid;
-  logic [LINE_W-1:0] row_line;
-  logic [511:0]      row_data;
-  logic              row_clock;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      row_valid <= 1'b0;
-    end else begin
-      row_valid <= return_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (return_valid) begin
-      row_line <= return_line;
-    end
-  end
-
-  clk_gate u_row_gate (
-    .clk     (clk),
-    .en      (return_valid),
-    .test_en (scan_mode),
-    .gclk    (row_clock)
-  );
-
-  always_ff @(posedge row_clock) begin
-    row_data <= return_data;
-  end
-
-  // ---------------------------------------------------------------------------
   // Macros
   // ---------------------------------------------------------------------------
 
   // Bank b holds lines 128b to 128b+127, and slice i holds bytes 8i to 8i+7.
+  // A return is written straight from the port register. Lines are stored
+  // inverted, because the kit's flops have only an inverted output: the
+  // port register then writes the macros, and the macros load the output
+  // registers, without an inverter between them.
   logic [1:0][511:0] macro_data;
   logic [1:0]        capture_clock;
 
@@ -323,9 +293,9 @@ module rrb
     for (genvar slice = 0; slice < 8; slice++) begin : g_slice
       rf_128x64 u_rf (
         .clk           (clk),
-        .write_enable  (row_valid & (row_line[7] == 1'(bank))),
-        .write_address (row_line[6:0]),
-        .write_data    (row_data[64*slice +: 64]),
+        .write_enable  (return_valid & (return_line[7] == 1'(bank))),
+        .write_address (return_line[6:0]),
+        .write_data    (return_data_n[64*slice +: 64]),
         .read_enable   (read_enable[bank]),
         .read_address  (read_address[bank]),
         .read_data     (macro_data[bank][64*slice +: 64])
@@ -345,7 +315,7 @@ module rrb
       captured <= macro_data[bank];
     end
 
-    assign read_data[bank] = captured;
+    assign read_data[bank] = ~captured;
   end
 
 endmodule

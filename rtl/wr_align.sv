@@ -20,6 +20,12 @@ module wr_align
   output logic                   slot_done_valid,
   output logic [SLOT_W-1:0]      slot_done_slot,
 
+  // copy fields read from the release records
+  output logic                   copy_request,
+  output logic [REC_W-1:0]       copy_rec,
+  input  logic                   copy_grant,
+  input  copy_shape_t            record_shape,
+
   // slot line lists
   input  logic [N_SLOTS-1:0]     list_ready,
   input  logic [N_SLOTS-1:0]     list_more,
@@ -61,6 +67,7 @@ module wr_align
   input  logic                   replay_pending,
   input  logic [WTAB_W-1:0]      replay_index,
   input  write_entry_t           replay_entry,
+  input  write_shape_t           replay_shape,
   output logic                   replay_take,
 
   // records
@@ -69,7 +76,7 @@ module wr_align
   output logic [REC_W-1:0]       issue_rec,
   output logic                   issue_copy_last,
   output logic                   issue_error,
-  input  logic [STREAM_W-1:0]    issue_stream,
+  output logic [STREAM_W-1:0]    issue_stream,
 
   // releases
   input  logic                   release_valid,
@@ -85,7 +92,7 @@ module wr_align
   output logic [ADDR_W-1:0]      write_address,
   output logic [AXI_ID_W-1:0]    write_id,
   output logic [2:0]             write_size,
-  output logic [511:0]           write_data,
+  output logic [511:0]           write_data_n,
   output logic [63:0]            write_strobe,
 
   output logic                   ev_replay
@@ -100,53 +107,28 @@ module wr_align
   logic [N_SLOTS-1:0]                  slot_fetch_room;
   logic [N_SLOTS-1:0]                  slot_fetch_room_two;
   logic [N_SLOTS-1:0]                  slot_fetch;
-  logic [N_SLOTS-1:0][LINE_ADDR_W-1:0] slot_row_line;
-  logic [N_SLOTS-1:0][ROW_LEN_W-6:0]   slot_line_offset;
-  logic [N_SLOTS-1:0][5:0]             slot_first_byte;
-  logic [N_SLOTS-1:0][5:0]             slot_last_byte;
-  logic [N_SLOTS-1:0][5:0]             slot_rotation;
-  logic [N_SLOTS-1:0]                  slot_two;
+  write_entry_t [N_SLOTS-1:0]          slot_entry_n;
+  write_shape_t [N_SLOTS-1:0]          slot_shape_n;
   logic [N_SLOTS-1:0]                  slot_phantom;
-  logic [N_SLOTS-1:0][LINE_W-1:0]      slot_line_a;
-  logic [N_SLOTS-1:0][LINE_W-1:0]      slot_line_b;
   logic [N_SLOTS-1:0]                  slot_pass_a;
   logic [N_SLOTS-1:0]                  slot_pass_b;
   logic [N_SLOTS-1:0]                  slot_error;
-  logic [N_SLOTS-1:0][REC_W-1:0]       slot_rec;
   logic [N_SLOTS-1:0]                  slot_copy_last;
-
-  // Loads are registered here before they fan out to the slots; the
-  // slot's room drops at once.
-  logic              load_valid;
-  logic [SLOT_W-1:0] load_slot;
-  logic [REC_W-1:0]  load_rec;
-  desc_t             load_desc;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      load_valid <= 1'b0;
-    end else begin
-      load_valid <= slot_load_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (slot_load_valid) begin
-      load_slot <= slot_load_slot;
-      load_rec  <= slot_load_rec;
-      load_desc <= slot_load_desc;
-    end
-  end
+  logic [N_SLOTS-1:0]                  slot_copy_request;
+  logic [N_SLOTS-1:0]                  slot_copy_pick;
 
   for (genvar slot = 0; slot < N_SLOTS; slot++) begin : g_slot
     mov_wslot u_wslot (
       .clk                (clk),
       .reset_n            (reset_n),
-      .load_reserve       (slot_load_valid & (slot_load_slot == SLOT_W'(slot))),
-      .load_valid         (load_valid & (load_slot == SLOT_W'(slot))),
-      .load_rec           (load_rec),
-      .load_desc          (load_desc),
+      .scan_mode          (scan_mode),
+      .load_valid         (slot_load_valid & (slot_load_slot == SLOT_W'(slot))),
+      .load_rec           (slot_load_rec),
+      .load_desc          (slot_load_desc),
       .room               (slot_wr_room[slot]),
+      .copy_request       (slot_copy_request[slot]),
+      .copy_grant         (copy_grant & slot_copy_pick[slot]),
+      .record_shape       (record_shape),
       .fetch_room         (slot_fetch_room[slot]),
       .fetch_room_two     (slot_fetch_room_two[slot]),
       .fetch_valid        (slot_fetch[slot]),
@@ -158,22 +140,30 @@ module wr_align
       .return_error       (return_error),
       .ready              (slot_ready[slot]),
       .grant              (slot_grant[slot]),
-      .write_row_line     (slot_row_line[slot]),
-      .write_line_offset  (slot_line_offset[slot]),
-      .write_first_byte   (slot_first_byte[slot]),
-      .write_last_byte    (slot_last_byte[slot]),
-      .write_rotation     (slot_rotation[slot]),
-      .write_two          (slot_two[slot]),
+      .write_entry_n      (slot_entry_n[slot]),
+      .write_shape_n      (slot_shape_n[slot]),
       .write_phantom      (slot_phantom[slot]),
-      .write_line_a       (slot_line_a[slot]),
-      .write_line_b       (slot_line_b[slot]),
       .write_pass_a       (slot_pass_a[slot]),
       .write_pass_b       (slot_pass_b[slot]),
       .write_error        (slot_error[slot]),
-      .write_rec          (slot_rec[slot]),
       .write_copy_last    (slot_copy_last[slot])
     );
   end
+
+  // The lowest slot waiting for its copy's fields reads its record.
+  always_comb begin
+    slot_copy_pick = '0;
+    copy_rec       = '0;
+    for (int slot = N_SLOTS - 1; slot >= 0; slot--) begin
+      if (slot_copy_request[slot]) begin
+        slot_copy_pick       = '0;
+        slot_copy_pick[slot] = 1'b1;
+        copy_rec             = ~slot_entry_n[slot].rec;
+      end
+    end
+  end
+
+  assign copy_request = slot_copy_request != '0;
 
   // ---------------------------------------------------------------------------
   // Window fill
@@ -282,58 +272,65 @@ module wr_align
   assign entry_take = pick_found;
 
   // The granted slot's write is selected by the one-hot grant.
-  write_entry_t         pick_entry;
-  logic [ROW_LEN_W-6:0] pick_line_offset;
-  logic                 pick_pass_a;
-  logic                 pick_pass_b;
-  logic                 pick_error;
-  logic                 pick_copy_last;
-  logic                 pick_phantom;
+  write_entry_t pick_entry;
+  write_entry_t pick_entry_n;
+  write_shape_t pick_shape;
+  write_shape_t pick_shape_n;
+  logic         pick_pass_a;
+  logic         pick_pass_b;
+  logic         pick_error;
+  logic         pick_copy_last;
+  logic         pick_phantom;
 
   always_comb begin
-    pick_entry       = '0;
-    pick_line_offset = '0;
-    pick_pass_a      = 1'b0;
-    pick_pass_b      = 1'b0;
-    pick_error       = 1'b0;
-    pick_copy_last   = 1'b0;
-    pick_phantom     = 1'b0;
+    pick_entry_n   = '1;
+    pick_shape_n   = '1;
+    pick_pass_a    = 1'b0;
+    pick_pass_b    = 1'b0;
+    pick_error     = 1'b0;
+    pick_copy_last = 1'b0;
+    pick_phantom   = 1'b0;
     for (int slot = 0; slot < N_SLOTS; slot++) begin
       if (slot_grant[slot]) begin
-        pick_entry.line_address = pick_entry.line_address | slot_row_line[slot];
-        pick_entry.rec          = pick_entry.rec | slot_rec[slot];
-        pick_entry.line_a       = pick_entry.line_a | slot_line_a[slot];
-        pick_entry.line_b       = pick_entry.line_b | slot_line_b[slot];
-        pick_entry.two          = pick_entry.two | slot_two[slot];
-        pick_entry.rotation     = pick_entry.rotation | slot_rotation[slot];
-        pick_entry.first_byte   = pick_entry.first_byte | slot_first_byte[slot];
-        pick_entry.last_byte    = pick_entry.last_byte | slot_last_byte[slot];
-        pick_line_offset        = pick_line_offset | slot_line_offset[slot];
-        pick_pass_a             = pick_pass_a | slot_pass_a[slot];
-        pick_pass_b             = pick_pass_b | slot_pass_b[slot];
-        pick_error              = pick_error | slot_error[slot];
-        pick_copy_last          = pick_copy_last | slot_copy_last[slot];
-        pick_phantom            = pick_phantom | slot_phantom[slot];
+        pick_entry_n   = pick_entry_n & slot_entry_n[slot];
+        pick_shape_n   = pick_shape_n & slot_shape_n[slot];
+        pick_pass_a    = pick_pass_a | slot_pass_a[slot];
+        pick_pass_b    = pick_pass_b | slot_pass_b[slot];
+        pick_error     = pick_error | slot_error[slot];
+        pick_copy_last = pick_copy_last | slot_copy_last[slot];
+        pick_phantom   = pick_phantom | slot_phantom[slot];
       end
     end
   end
+
+  assign pick_entry = ~pick_entry_n;
+  assign pick_shape = ~pick_shape_n;
 
   // ---------------------------------------------------------------------------
   // Stage 1: buffer read, table and count updates
   // ---------------------------------------------------------------------------
 
-  logic                 s1_valid;
-  logic                 s1_replay;
-  logic                 s1_phantom;
-  logic [WTAB_W-1:0]    s1_id;
-  write_entry_t         s1_entry;
-  logic [ROW_LEN_W-6:0] s1_line_offset;
-  logic                 s1_pass_a;
-  logic                 s1_pass_b;
-  logic                 s1_error;
-  logic                 s1_copy_last;
-  logic [SLOT_W-1:0]    s1_slot;
-  logic                 s1_fire;
+  // A new write carries its row's first line and its place in the row; a
+  // replay carries its whole line address and place 0. The table entry is
+  // not written again for a replay.
+  logic              s1_valid;
+  logic              s1_replay;
+  logic              s1_phantom;
+  logic [WTAB_W-1:0] s1_id;
+  write_entry_t      s1_entry;
+  write_shape_t      s1_shape;
+  logic              s1_pass_a;
+  logic              s1_pass_b;
+  logic              s1_error;
+  logic              s1_copy_last;
+  logic [SLOT_W-1:0] s1_slot;
+  logic              s1_fire;
+  write_entry_t      replay_start;
+
+  always_comb begin
+    replay_start      = replay_entry;
+    replay_start.line = '0;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -345,35 +342,34 @@ module wr_align
 
   always_ff @(posedge clk) begin
     if (replay_take) begin
-      s1_replay      <= 1'b1;
-      s1_phantom     <= 1'b0;
-      s1_id          <= replay_index;
-      s1_entry       <= replay_entry;
-      s1_line_offset <= '0;
-      s1_pass_a      <= 1'b0;
-      s1_pass_b      <= 1'b0;
-      s1_error       <= 1'b0;
-      s1_copy_last   <= 1'b0;
+      s1_replay    <= 1'b1;
+      s1_phantom   <= 1'b0;
+      s1_id        <= replay_index;
+      s1_entry     <= replay_start;
+      s1_shape     <= replay_shape;
+      s1_pass_a    <= 1'b0;
+      s1_pass_b    <= 1'b0;
+      s1_error     <= 1'b0;
+      s1_copy_last <= 1'b0;
     end else if (pick_found) begin
-      s1_replay      <= 1'b0;
-      s1_phantom     <= pick_phantom;
-      s1_id          <= entry_index;
-      s1_entry       <= pick_entry;
-      s1_line_offset <= pick_line_offset;
-      s1_pass_a      <= pick_pass_a;
-      s1_pass_b      <= pick_pass_b;
-      s1_error       <= pick_error;
-      s1_copy_last   <= pick_copy_last;
-      s1_slot        <= SLOT_W'(pick_index);
+      s1_replay    <= 1'b0;
+      s1_phantom   <= pick_phantom;
+      s1_id        <= entry_index;
+      s1_entry     <= pick_entry;
+      s1_shape     <= pick_shape;
+      s1_pass_a    <= pick_pass_a;
+      s1_pass_b    <= pick_pass_b;
+      s1_error     <= pick_error;
+      s1_copy_last <= pick_copy_last;
+      s1_slot      <= SLOT_W'(pick_index);
     end
   end
 
   assign s1_fire = s1_valid & go;
 
-  // A new write's line is its row's first line plus its place in the row.
   logic [LINE_ADDR_W-1:0] s1_line_address;
 
-  assign s1_line_address = s1_entry.line_address + LINE_ADDR_W'(s1_line_offset);
+  assign s1_line_address = s1_shape.line_address + LINE_ADDR_W'(s1_entry.line);
 
   // bank use and address
   logic [1:0]      s1_used;
@@ -399,11 +395,8 @@ module wr_align
   assign issue_copy_last = s1_copy_last;
   assign issue_error     = s1_error;
 
-  always_comb begin
-    entry_write_data              = s1_entry;
-    entry_write_data.line_address = s1_line_address;
-    entry_write_data.stream       = issue_stream;
-  end
+  assign issue_stream     = s1_entry.stream;
+  assign entry_write_data = s1_entry;
 
   assign entry_write       = s1_fire & ~s1_replay & ~s1_phantom;
   assign entry_return      = s1_fire & s1_phantom;
@@ -425,33 +418,32 @@ module wr_align
     end
   end
 
-  // byte strobes and bank selects
-  logic [63:0] s1_strobe;
-  logic [63:0] s1_select;
-
-  always_comb begin
-    for (int byte_index = 0; byte_index < 64; byte_index++) begin
-      s1_strobe[byte_index] = (6'(byte_index) >= s1_entry.first_byte) & (6'(byte_index) <= s1_entry.last_byte);
-      if (s1_entry.two & (6'(byte_index) < s1_entry.rotation)) begin
-        s1_select[byte_index] = s1_entry.line_b[7];
-      end else begin
-        s1_select[byte_index] = s1_entry.line_a[7];
-      end
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Stage 2: macro access
   // ---------------------------------------------------------------------------
 
+  // The write's byte range and bank choice travel as their few fields, and
+  // the byte selects and strobes are formed where they are used. The stage
+  // registers are clock-gated by the advance.
   logic                   s2_valid;
   logic [WTAB_W-1:0]      s2_id;
   logic [LINE_ADDR_W-1:0] s2_line_address;
-  logic [63:0]            s2_strobe;
-  logic [63:0]            s2_select;
+  logic [5:0]             s2_first_byte;
+  logic [5:0]             s2_last_byte;
   logic [5:0]             s2_rotation;
+  logic                   s2_two;
+  logic                   s2_bank_a;
+  logic                   s2_bank_b;
   logic [1:0]             s2_used;
   logic [1:0][6:0]        s2_address;
+  logic                   stage_clock;
+
+  clk_gate u_stage_gate (
+    .clk     (clk),
+    .en      (go),
+    .test_en (scan_mode),
+    .gclk    (stage_clock)
+  );
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -461,16 +453,17 @@ module wr_align
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (go) begin
-      s2_id           <= s1_id;
-      s2_line_address <= s1_line_address;
-      s2_strobe       <= s1_strobe;
-      s2_select       <= s1_select;
-      s2_rotation     <= s1_entry.rotation;
-      s2_used         <= s1_used;
-      s2_address      <= s1_address;
-    end
+  always_ff @(posedge stage_clock) begin
+    s2_id           <= s1_id;
+    s2_line_address <= s1_line_address;
+    s2_first_byte   <= s1_shape.first_byte;
+    s2_last_byte    <= s1_shape.last_byte;
+    s2_rotation     <= s1_shape.rotation;
+    s2_two          <= s1_entry.two;
+    s2_bank_a       <= s1_entry.line_a[7];
+    s2_bank_b       <= s1_entry.line_b[7];
+    s2_used         <= s1_used;
+    s2_address      <= s1_address;
   end
 
   // While the pipeline holds, the macro reads the held line again, so its
@@ -487,9 +480,12 @@ module wr_align
 
   logic [WTAB_W-1:0]      s3_id;
   logic [LINE_ADDR_W-1:0] s3_line_address;
-  logic [63:0]            s3_strobe;
-  logic [63:0]            s3_select;
+  logic [5:0]             s3_first_byte;
+  logic [5:0]             s3_last_byte;
   logic [5:0]             s3_rotation;
+  logic                   s3_two;
+  logic                   s3_bank_a;
+  logic                   s3_bank_b;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -499,23 +495,26 @@ module wr_align
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (go) begin
-      s3_id           <= s2_id;
-      s3_line_address <= s2_line_address;
-      s3_strobe       <= s2_strobe;
-      s3_select       <= s2_select;
-      s3_rotation     <= s2_rotation;
-    end
+  always_ff @(posedge stage_clock) begin
+    s3_id           <= s2_id;
+    s3_line_address <= s2_line_address;
+    s3_first_byte   <= s2_first_byte;
+    s3_last_byte    <= s2_last_byte;
+    s3_rotation     <= s2_rotation;
+    s3_two          <= s2_two;
+    s3_bank_a       <= s2_bank_a;
+    s3_bank_b       <= s2_bank_b;
   end
 
   // ---------------------------------------------------------------------------
   // Stage 4: merge
   // ---------------------------------------------------------------------------
 
+  // A merged byte below the rotation comes from the second source line.
   logic [WTAB_W-1:0]      s4_id;
   logic [LINE_ADDR_W-1:0] s4_line_address;
-  logic [63:0]            s4_strobe;
+  logic [5:0]             s4_first_byte;
+  logic [5:0]             s4_last_byte;
   logic [5:0]             s4_rotation;
   logic [511:0]           s4_data;
   logic [511:0]           merged;
@@ -523,8 +522,10 @@ module wr_align
 
   always_comb begin
     for (int byte_index = 0; byte_index < 64; byte_index++) begin
-      merged[8*byte_index +: 8] = s3_select[byte_index] ? read_data[1][8*byte_index +: 8]
-                                                        : read_data[0][8*byte_index +: 8];
+      logic select;
+      select = (s3_two & (6'(byte_index) < s3_rotation)) ? s3_bank_b : s3_bank_a;
+      merged[8*byte_index +: 8] = select ? read_data[1][8*byte_index +: 8]
+                                         : read_data[0][8*byte_index +: 8];
     end
   end
 
@@ -536,54 +537,69 @@ module wr_align
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (go) begin
-      s4_id           <= s3_id;
-      s4_line_address <= s3_line_address;
-      s4_strobe       <= s3_strobe;
-      s4_rotation     <= s3_rotation;
-    end
+  always_ff @(posedge stage_clock) begin
+    s4_id           <= s3_id;
+    s4_line_address <= s3_line_address;
+    s4_first_byte   <= s3_first_byte;
+    s4_last_byte    <= s3_last_byte;
+    s4_rotation     <= s3_rotation;
   end
 
+  // The merged line is cleared when the stage empties, so that a release
+  // can pass through the rotator with zeros beside its payload.
   clk_gate u_merge_gate (
     .clk     (clk),
-    .en      (go & s3_valid),
+    .en      (go),
     .test_en (scan_mode),
     .gclk    (merge_clock)
   );
 
   always_ff @(posedge merge_clock) begin
-    s4_data <= merged;
+    s4_data <= merged & {512{s3_valid}};
+  end
+
+  logic [63:0] s4_strobe;
+
+  always_comb begin
+    for (int byte_index = 0; byte_index < 64; byte_index++) begin
+      s4_strobe[byte_index] = (6'(byte_index) >= s4_first_byte) & (6'(byte_index) <= s4_last_byte);
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Rotate and issue
   // ---------------------------------------------------------------------------
 
-  // Destination byte b takes merged byte (b + rotation) mod 64.
-  logic [1023:0] doubled;
-  logic [511:0]  rotated;
+  // Destination byte b takes merged byte (b + rotation) mod 64. The line
+  // is rotated and passed on inverted, as the flops' inverted outputs give
+  // it, and the port's skid buffer takes it so. A release enters the empty
+  // stage in its first lane and is rotated into its own lane.
+  logic [511:0]  rotate_input;
+  logic [5:0]    rotate_amount;
+  logic [1023:0] doubled_n;
+  logic [511:0]  rotated_n;
   logic [63:0]   release_strobe;
 
-  assign doubled        = {s4_data, s4_data};
-  assign rotated        = doubled[8*s4_rotation +: 512];
+  assign rotate_input   = {s4_data[511:64], s4_valid ? s4_data[63:0] : release_payload};
+  assign rotate_amount  = s4_valid ? s4_rotation : {3'd0 - release_address[2:0], 3'b000};
+  assign doubled_n      = ~{rotate_input, rotate_input};
+  assign rotated_n      = doubled_n[8*rotate_amount +: 512];
   assign release_strobe = 64'hff << {release_address[2:0], 3'b000};
 
   assign release_take = release_valid & ~s4_valid & write_ready;
   assign write_valid  = s4_valid | release_valid;
+  assign write_data_n = rotated_n;
 
   always_comb begin
     if (~s4_valid) begin
       write_address = {release_address, 3'b000};
       write_id      = ID_SEM_BASE | AXI_ID_W'(release_stream);
       write_size    = 3'd3;
-      write_data    = {8{release_payload}};
       write_strobe  = release_strobe;
     end else begin
       write_address = {s4_line_address, 6'b000000};
       write_id      = AXI_ID_W'(s4_id);
       write_size    = 3'd6;
-      write_data    = rotated;
       write_strobe  = s4_strobe;
     end
   end

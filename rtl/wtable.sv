@@ -22,7 +22,8 @@ module wtable
   input  logic [WTAB_W-1:0]               entry_write_index,
   input  write_entry_t                    entry_write_data,
 
-  // write responses, held while a fault or replay read has the port
+  // write responses, held while a fault or replay read has the port or
+  // the fault queue is nearly full
   input  logic                            response_valid,
   output logic                            response_ready,
   input  logic [AXI_ID_W-1:0]             response_id,
@@ -35,15 +36,17 @@ module wtable
   output logic [LINE_W-1:0]               ack_line_b,
   output logic                            ack_two,
   output logic [REC_W-1:0]                ack_rec,
+  output logic [STREAM_W-1:0]             ack_stream,
   output logic                            fault_valid,
   output logic [WTAB_W-1:0]               fault_index,
+  input  logic                            fault_room,
 
   // entry read for fault records and replays, one cycle after the request
   input  logic                            read_request,
   input  logic                            read_request_next,
   input  logic [WTAB_W-1:0]               read_index_next,
   output write_entry_t                    read_entry,
-  output logic [N_WTAB-1:0][STREAM_W-1:0] entry_stream
+  output logic [N_WTAB-1:0][STREAM_W-1:0] entry_stream_n
 );
 
   // ---------------------------------------------------------------------------
@@ -67,8 +70,8 @@ module wtable
       stored <= entry_write_data;
     end
 
-    assign entry[index]        = stored;
-    assign entry_stream[index] = stored.stream;
+    assign entry[index]          = stored;
+    assign entry_stream_n[index] = ~stored.stream;
   end
 
   // One read port serves the responses and, for a cycle at a time, the
@@ -76,7 +79,7 @@ module wtable
   // buffer's output, so the wide read starts from a register.
   logic [WTAB_W-1:0] port_index;
 
-  assign response_ready = ~read_request;
+  assign response_ready = ~read_request & fault_room;
 
   always_ff @(posedge clk) begin
     port_index <= read_request_next ? read_index_next : response_id_next;
@@ -117,15 +120,15 @@ module wtable
   assign ack_line_b = read_entry.line_b;
   assign ack_two    = read_entry.two;
   assign ack_rec    = read_entry.rec;
+  assign ack_stream = read_entry.stream;
 
-  // SLVERR keeps the entry and its lines for a replay.
+  // SLVERR keeps the entry and its lines for a replay. EXOKAY is never
+  // expected, because no access is exclusive, and is taken as DECERR.
   assign ack_valid        = response_stage & (response_stage_code != RESP_SLVERR);
-  assign ack_decode_error = response_stage_code == RESP_DECERR;
-  assign ack_okay         = ack_valid & ~response_stage_code[1];
+  assign ack_decode_error = response_stage_code[0];
+  assign ack_okay         = ack_valid & (response_stage_code == RESP_OKAY);
   assign fault_valid      = response_stage & (response_stage_code == RESP_SLVERR);
   assign fault_index      = response_stage_index;
-
-  assert property (@(posedge clk) disable iff (!reset_n) data_response |-> busy[response_id[WTAB_W-1:0]]);
 
   // ---------------------------------------------------------------------------
   // Entry offer
@@ -133,51 +136,41 @@ module wtable
 
   logic [N_WTAB-1:0] busy;
   logic [N_WTAB-1:0] current_offer;
-  logic              any_found;
-  logic [WTAB_W-1:0] any_index;
-  logic              other_found;
-  logic [WTAB_W-1:0] other_index;
+  logic [N_WTAB-1:0] ack_onehot;
+  logic [N_WTAB-1:0] return_onehot;
+  logic              search_found;
+  logic [WTAB_W-1:0] search_index;
 
   assign current_offer = N_WTAB'(1) << entry_index;
+  assign ack_onehot    = N_WTAB'(1) << response_stage_index;
+  assign return_onehot = N_WTAB'(1) << entry_write_index;
+
+  assert property (@(posedge clk) disable iff (!reset_n) data_response |-> busy[response_id[WTAB_W-1:0]]);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       busy <= '0;
     end else begin
-      for (int index = 0; index < N_WTAB; index++) begin
-        if (entry_take & (entry_index == WTAB_W'(index))) begin
-          busy[index] <= 1'b1;
-        end else if (ack_valid & (response_stage_index == WTAB_W'(index))) begin
-          busy[index] <= 1'b0;
-        end else if (entry_return & (entry_write_index == WTAB_W'(index))) begin
-          busy[index] <= 1'b0;
-        end
-      end
+      busy <= (busy & ~({N_WTAB{ack_valid}} & ack_onehot) & ~({N_WTAB{entry_return}} & return_onehot))
+            | ({N_WTAB{entry_take}} & current_offer);
     end
   end
 
-  mov_first #(.N(N_WTAB), .W(WTAB_W)) u_any (
-    .request (~busy),
-    .found   (any_found),
-    .index   (any_index)
-  );
-
-  mov_first #(.N(N_WTAB), .W(WTAB_W)) u_other (
-    .request (~busy & ~current_offer),
-    .found   (other_found),
-    .index   (other_index)
+  // An offer holds until it is taken. One search leaves out the entry on
+  // offer, so it gives the next offer whether or not this one is taken.
+  mov_first #(.N(N_WTAB), .W(WTAB_W)) u_search (
+    .request (~busy & ~(current_offer & {N_WTAB{entry_available}})),
+    .found   (search_found),
+    .index   (search_index)
   );
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       entry_available <= 1'b0;
       entry_index     <= '0;
-    end else if (entry_take) begin
-      entry_available <= other_found;
-      entry_index     <= other_index;
-    end else begin
-      entry_available <= any_found;
-      entry_index     <= any_index;
+    end else if (entry_take | ~entry_available) begin
+      entry_available <= search_found;
+      entry_index     <= search_index;
     end
   end
 
