@@ -146,6 +146,11 @@ def write_job(work, arguments, libraries, x_places, with_hints):
     (work / "job.yaml").write_text("\n".join(lines) + "\n")
 
 
+# A wrong netlist can end as exit 2 (no answer) as well as exit 1, so only
+# exit 0 passes. Two copies of the placed netlist with one cell changed, an
+# OAI22 made AOI22 (_201746_, before u_fault_skid.skid_data[20] of u_axi_if)
+# and the output buffer of mmu_flt_data[20] made an inverter, each ended with
+# exit 2 after about 12 minutes, where the true netlist passed in 6.
 def main():
     arguments = parse_arguments()
 
