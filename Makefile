@@ -42,6 +42,7 @@ model:
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/equiv.mk
 
 # -----------------------------------------------------------------------------
 # Tests and sign-off
