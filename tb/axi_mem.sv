@@ -53,6 +53,7 @@ module axi_mem
     logic [1:0] resp;
     bit         last;
     int         copy;
+    longint     line;
   } rsp_t;
 
   typedef struct {
@@ -87,6 +88,7 @@ module axi_mem
   bit         poll_busy[N_STREAMS];
   bit         rel_busy[N_STREAMS];
   int         aw_for_w[$];
+  longint     w_before_aw[$];
   longint     aw_count;
   longint     w_count;
   longint     id_due_r[512];
@@ -111,6 +113,15 @@ module axi_mem
       return 0;
     end
     return ($urandom % 100) < pct;
+  endfunction
+
+  function automatic bit poll_stop_open();
+    for (int s = 0; s < N_STREAMS; s++) begin
+      if (poll_err_cycle[s] >= 0) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   function automatic int first_one(strobe_t s);
@@ -166,6 +177,7 @@ module axi_mem
         rel_busy[i]  = 0;
       end
       aw_for_w.delete();
+      w_before_aw.delete();
       aw_count = 0;
       w_count  = 0;
       for (int i = 0; i < 512; i++) begin
@@ -211,6 +223,18 @@ module axi_mem
         bench_fail($sformatf("W offered ahead of its AW request (%0d AW and %0d W handshakes, awvalid %0b)", aw_count, w_count, awvalid));
       end
 
+      // A read error takes effect in the first cycle that offers the AW
+      // request of a write that uses the failed line.
+      if (awvalid && int'(awid) < N_WTAB) begin
+        for (int i = failed_line.size() - 1; i >= 0; i--) begin
+          if (write_uses(failed_copy[i], longint'(awaddr) >>> 6, failed_line[i])) begin
+            error_cycle(failed_copy[i]);
+            failed_line.delete(i);
+            failed_copy.delete(i);
+          end
+        end
+      end
+
       // read requests
       if (arvalid && arready) begin
         rsp_t   r;
@@ -223,6 +247,7 @@ module axi_mem
         r.resp = RESP_OKAY;
         r.last = 1;
         r.copy = -1;
+        r.line = line;
         r.due  = pick_due(core_cycle + lat_r - 1, jitter_r, id_due_r, id);
         if (arlen != 8'd0 || arburst != 2'd1) begin
           bench_fail($sformatf("AR with arlen %0d and arburst %0d", arlen, arburst));
@@ -277,7 +302,19 @@ module axi_mem
           bench_fail($sformatf("AW with awlen %0d and awburst %0d", awlen, awburst));
         end
         aw_q.push_back(a);
-        aw_for_w.push_back(a.id);
+        if (a.id < N_WTAB && aw_watch.exists(a.addr >>> 6)) begin
+          cp_aw_seen[aw_watch[a.addr >>> 6]]++;
+        end
+        if (w_before_aw.size() > 0) begin
+          longint w_cycle;
+          w_cycle = w_before_aw.pop_front();
+          if (a.id < N_WTAB && log_on) begin
+            aw_log.push_back(w_cycle);
+          end
+        end
+        else begin
+          aw_for_w.push_back(a.id);
+        end
         aw_count = aw_count + 1;
       end
       if (wvalid && wready) begin
@@ -293,6 +330,9 @@ module axi_mem
           if (aw_for_w.pop_front() < N_WTAB && log_on) begin
             aw_log.push_back(core_cycle);
           end
+        end
+        else begin
+          w_before_aw.push_back(core_cycle);
         end
       end
 
@@ -389,8 +429,16 @@ module axi_mem
           poll_busy[int'(rid) - int'(ID_SEM_BASE)] = 0;
         end
         if ((r_cur.resp != RESP_OKAY || !r_cur.last) && r_cur.copy >= 0) begin
-          cp_data_err[r_cur.copy] = cp_data_err[r_cur.copy] | (int'(rid) < N_LINES);
           stream_error(r_cur.copy);
+          if (int'(rid) < N_LINES) begin
+            cp_data_err[r_cur.copy] = 1;
+            failed_line.push_back(r_cur.line);
+            failed_copy.push_back(r_cur.copy);
+          end
+          else begin
+            error_cycle(r_cur.copy);
+            poll_err_cycle[copies[r_cur.copy].stream] = core_cycle;
+          end
         end
       end
       if (!rvalid || rready) begin
@@ -426,6 +474,13 @@ module axi_mem
         if (b_cur.id < N_WTAB) begin
           wr_busy[b_cur.id] = 0;
           last_data_b = core_cycle;
+          if (poll_stop_open()) begin
+            int k;
+            k = copy_of_dst_line(b_cur.line);
+            if (k >= 0) begin
+              cp_last_b[k] = core_cycle;
+            end
+          end
           if (b_cur.resp == RESP_OKAY) begin
             n_write_ok = n_write_ok + 1;
             hold_state[b_cur.id] = HOLD_NONE;
@@ -445,6 +500,7 @@ module axi_mem
             if (b_cur.copy >= 0) begin
               cp_data_err[b_cur.copy] = 1;
               stream_error(b_cur.copy);
+              error_cycle(b_cur.copy);
             end
           end
         end
@@ -454,6 +510,7 @@ module axi_mem
           if (b_cur.resp != RESP_OKAY && b_cur.copy >= 0) begin
             cp_rel_err[b_cur.copy] = 1;
             stream_error(b_cur.copy);
+            error_cycle(b_cur.copy);
           end
         end
       end
@@ -462,6 +519,9 @@ module axi_mem
         pick = -1;
         if (!chance(b_gap_pct)) begin
           for (int i = 0; i < writes.size(); i++) begin
+            if (writes[i].id < N_WTAB && b_hold_line.exists(writes[i].line)) begin
+              continue;
+            end
             if (writes[i].due <= core_cycle && (pick < 0 || writes[i].due < writes[pick].due)) begin
               pick = i;
             end

@@ -440,17 +440,18 @@ package copy_ref_pkg;
 
     // A copy with a data error writes no release and completes with a data
     // error. A release that gets an error response completes with a release
-    // error. A copy that retires while its stream is stopped has its release
-    // withheld. Otherwise the copy completes without error.
+    // error. Any other copy that retires while its stream is stopped reports
+    // its release withheld, whether or not it has one. Otherwise the copy
+    // completes without error.
     static function automatic logic [1:0] expected_status(int k, fate_t f);
       if (f.data_err) begin
         return CPL_DATA_ERR;
       end
-      if (f.stopped && copies[k].rel_en) begin
-        return CPL_WITHHELD;
-      end
       if (f.rel_err) begin
         return CPL_REL_ERR;
+      end
+      if (f.stopped) begin
+        return CPL_WITHHELD;
       end
       return CPL_OK;
     endfunction

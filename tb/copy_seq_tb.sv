@@ -103,7 +103,6 @@ module copy_seq_tb;
   logic                    rec_fire;
   logic [63:0]             rec_data;
   longint                  rec_stamp;
-  logic                    ntf_quiet;
   logic [15:0]             poll_gap_now = POLL_GAP_RESET;
 
   // ---------------------------------------------------------------------------
@@ -210,7 +209,6 @@ module copy_seq_tb;
   notify_monitor u_ntf (
     .clk       (clk_fe),
     .rst_n     (rst_fe_n),
-    .quiet     (ntf_quiet),
     .ntf_valid (ntf_valid),
     .ntf_ready (ntf_ready),
     .ntf_data  (ntf_data),
@@ -316,12 +314,25 @@ module copy_seq_tb;
     end
   end
 
+  // The ports are sampled just after each edge in reset, because a reset
+  // that falls at the edge itself clears them later in that time step.
+  always @(posedge clk_core) begin
+    #0.001;
+    if (core_edges_seen >= 3 && rst_core_n === 1'b0 && core_ports_live !== 1'b0) begin
+      bench_fail("a memory or MMU port valid or ready is high while rst_core_n is low");
+    end
+  end
+
+  always @(posedge clk_fe) begin
+    #0.001;
+    if (fe_edges_seen >= 3 && rst_fe_n === 1'b0 && fe_ports_live !== 1'b0) begin
+      bench_fail("cmd_ready or ntf_valid is high while rst_fe_n is low");
+    end
+  end
+
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_up_edges <= 0;
-      if (core_edges_seen >= 3 && core_ports_live !== 1'b0) begin
-        bench_fail("a memory or MMU port valid or ready is high while rst_core_n is low");
-      end
     end
     else begin
       if (core_up_edges < 100) begin
@@ -344,9 +355,6 @@ module copy_seq_tb;
       core_low_fe_edges <= 0;
     end
     ntf_valid_q <= ntf_valid;
-    if (fe_edges_seen >= 3 && !rst_fe_n && fe_ports_live !== 1'b0) begin
-      bench_fail("cmd_ready or ntf_valid is high while rst_fe_n is low");
-    end
     if (core_low_fe_edges >= 3 && cmd_ready !== 1'b0) begin
       bench_fail("cmd_ready is high three clk_fe edges into a core reset");
     end
@@ -371,8 +379,6 @@ module copy_seq_tb;
     ntf_valid_q       = 0;
     ntf_taken_q       = 0;
   end
-
-  assign ntf_quiet = 1'b0;
 
   // ---------------------------------------------------------------------------
   // Unknown control outputs
@@ -515,6 +521,33 @@ module copy_seq_tb;
     return k;
   endfunction
 
+  // Data write requests to the copy's destination lines are counted
+  function automatic void watch_writes(int k);
+    copy_t c;
+    c = copies[k];
+    for (int r = 0; r < c.rows && !is_empty(c); r++) begin
+      for (longint l = dst_byte(c, r, 0) >>> 6; l <= dst_byte(c, r, c.row_len - 1) >>> 6; l++) begin
+        aw_watch[l] = k;
+      end
+    end
+  endfunction
+
+  // The responses to the copy's data writes are held, or let go
+  function automatic void hold_responses(int k, bit hold);
+    copy_t c;
+    c = copies[k];
+    for (int r = 0; r < c.rows && !is_empty(c); r++) begin
+      for (longint l = dst_byte(c, r, 0) >>> 6; l <= dst_byte(c, r, c.row_len - 1) >>> 6; l++) begin
+        if (hold) begin
+          b_hold_line[l] = 1;
+        end
+        else begin
+          b_hold_line.delete(l);
+        end
+      end
+    end
+  endfunction
+
   // A semaphore set by the bench, in memory and in the reference image
   function automatic void set_sem(longint addr, bit [63:0] value);
     mem_set_word(addr, value);
@@ -576,6 +609,20 @@ module copy_seq_tb;
 
   task automatic wait_cycles(int n);
     repeat (n) @(posedge clk_core);
+  endtask
+
+  // Waits until every data write of the copy has been requested
+  task automatic wait_writes(int k, int limit, string what);
+    longint start;
+    start = core_cycle;
+    while (cp_aw_seen[k] < dst_line_count(copies[k])) begin
+      @(posedge clk_core);
+      if (core_cycle - start > limit) begin
+        bench_fail($sformatf("%s: stream %0d tag %0d issued %0d of %0d writes in %0d cycles",
+                             what, copies[k].stream, copies[k].tag, cp_aw_seen[k], dst_line_count(copies[k]), limit));
+        finish_run();
+      end
+    end
   endtask
 
   task automatic wait_host(int limit);
@@ -656,8 +703,22 @@ module copy_seq_tb;
         finish_run();
       end
     end
-    err_active[s] = 0;
     write_reg(REG_ERR_STATUS, (32'd1 << s) | (32'd1 << (8 + s)));
+  endtask
+
+  // Waits until the stream's error bits read as set
+  task automatic wait_error_bit(int s, int limit);
+    longint    start;
+    bit [31:0] status;
+    start = core_cycle;
+    status = 0;
+    while ((status & ((32'd1 << s) | (32'd1 << (8 + s)))) == 0) begin
+      read_reg(REG_ERR_STATUS, status);
+      if (core_cycle - start > limit) begin
+        bench_fail($sformatf("the error bits of stream %0d were not set", s));
+        finish_run();
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -700,7 +761,7 @@ module copy_seq_tb;
         end
       end
       for (int s = 0; s < N_STREAMS; s++) begin
-        err_active[s] = 0;
+        stream_clear(s);
       end
     end
   endtask
@@ -1095,7 +1156,7 @@ module copy_seq_tb;
     int     l2;
     int     fill;
     int     refill;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     lat_r = 40;
     lat_b = 20;
 
@@ -1230,6 +1291,122 @@ module copy_seq_tb;
       u_sb.gate_reads(k, k);
     end
     wait_done(20000, "pipeline over three streams");
+
+    // nothing leaves the queue past an empty copy that waits on its acquire
+    begin
+      int     wait_empty;
+      longint sem;
+      sem = sem_addr(3, 3);
+      set_sem(sem, 64'd0);
+      wait_empty = send(acquired(plain(3, source_base(3) + 64'h50_0000, dest_base(3) + 64'h50_0000, 0), sem, ACQ_NE, 64'd0));
+      for (int i = 0; i < 3; i++) begin
+        int k;
+        k = send(plain(3, source_base(3) + 64'h51_0000 + longint'(i) * 64'h1000, dest_base(3) + 64'h51_0000 + longint'(i) * 64'h1000, 512));
+        u_sb.gate_reads(k, wait_empty);
+      end
+      wait_cycles(500);
+      set_sem(sem, 64'd4);
+      wait_done(5000, "copies behind an empty copy with an acquire");
+    end
+
+    // The copy in the poller is not held up by the copies that passed it.
+    // O fills the first drain epoch, so that L1 and L2 drain together
+    // around P's destination while O waits for its write responses.
+    begin
+      int     o;
+      longint sem;
+      base = dest_base(2) + 64'h80_0000;
+      sem  = sem_addr(2, 4);
+      set_sem(sem, 64'd0);
+      o = add(plain(2, base + 64'h4_0000, base + 64'h2_0000, 256));
+      hold_responses(o, 1);
+      watch_writes(o);
+      u_host.push_copy(o);
+      p = send(acquired(plain(2, base + 64'h5_0000, base + 64'h5000, 4096), sem, ACQ_EQ, 64'd1));
+      u_sb.gate_reads(p, p);
+      wait_writes(o, 3000, "older copy of the drain epoch case");
+      l1 = send(plain(2, base + 64'h6_0000, base + 64'h1000, 4096));
+      l2 = send(plain(2, base + 64'h7_0000, base + 64'h9000, 4096));
+      watch_writes(l1);
+      watch_writes(l2);
+      wait_writes(l1, 4000, "a copy passing the copy in the poller");
+      wait_writes(l2, 4000, "a copy passing the copy in the poller");
+      if (cp_done[o] || cp_acq_passed[p]) begin
+        bench_fail("the drain epoch case lost its order: O completed or P passed too early");
+      end
+      hold_responses(o, 0);
+      wait_copy(o, 3000);
+      wait_cycles(100);
+      set_sem(sem, 64'd1);
+      wait_done(10000, "copy in the poller after copies that passed it");
+    end
+
+    // Stream 1 fills the record pool with copies that pass its waiting
+    // acquire and cannot retire, and stream 0 then sends the copy whose
+    // release that acquire waits for.
+    begin
+      int     ahead;
+      int     passed;
+      int     seen;
+      longint quiet;
+      longint sem;
+      int     run[$];
+      sem  = sem_addr(0, 9);
+      base = dest_base(1) + 64'h90_0000;
+      set_sem(sem, 64'd0);
+      ahead = send(acquired(plain(1, source_base(1) + 64'h90_0000, base, 4096), sem, ACQ_EQ, 64'd1));
+      u_sb.gate_reads(ahead, ahead);
+      for (int i = 0; i < 62; i++) begin
+        int k;
+        k = send(plain(1, base + 64'h20_0000 + longint'(i) * 64, base + 64'h10_0000 + longint'(i) * 64, 64));
+        watch_writes(k);
+        run.push_back(k);
+      end
+      seen = -1;
+      quiet = core_cycle;
+      while (core_cycle - quiet < 600) begin
+        passed = 0;
+        foreach (run[i]) begin
+          passed += (cp_aw_seen[run[i]] > 0);
+        end
+        if (passed != seen) begin
+          seen = passed;
+          quiet = core_cycle;
+        end
+        @(posedge clk_core);
+        if (core_cycle > watchdog_cycles - 2000) begin
+          break;
+        end
+      end
+      $display("record pool: %0d copies passed the waiting acquire before the releasing copy was sent", passed);
+      if (cp_acq_passed[ahead]) begin
+        bench_fail("the acquire on the other stream's release passed before that release");
+      end
+      begin
+        copy_t c;
+        c = released(plain(0, source_base(0) + 64'h90_0000, dest_base(0) + 64'h90_0000, 1024), sem);
+        c.rel_payload = 64'd1;
+        void'(send(c));
+      end
+      wait_done(20000, "record pool with an acquire on the other stream");
+    end
+
+    // The copies before and after the poller's copy finish their reads one
+    // line later in each trial, so that in some trial their bounds move in
+    // the cycle in which the poller's copy takes its slot. The last two
+    // copies read what those write.
+    set_sem(sem_addr(4, 5), 64'd1);
+    for (int d = 0; d < 64; d++) begin
+      longint area;
+      area = dest_base(4) + 64'h80_0000 + longint'(d) * 64'h2_0000;
+      void'(send(plain(4, area + 64'h1_4000, area + 64'hc000, 64 * (24 + d))));
+      p  = send(acquired(plain(4, area + 64'h1_0000, area, 256), sem_addr(4, 5), ACQ_EQ, 64'd1));
+      void'(send(plain(4, area + 64'h1_2000, area + 64'h4000, 64 * (16 + d))));
+      void'(send(plain(4, area + 64'h4000 + 64 * (8 + d), area + 64'h8000, 512)));
+      void'(send(plain(4, area + 64'hc000 + 64 * (8 + d), area + 64'h1_8000, 512)));
+      u_sb.gate_reads(p, p);
+      wait_done(5000, "copies around the poller's copy");
+    end
   endtask
 
   // ===========================================================================
@@ -1314,6 +1491,8 @@ module copy_seq_tb;
     expect_reg(REG_ERR_STATUS, 32'h0100_0000, "200 cycles after a beat of kind 3");
     write_reg(REG_ERR_STATUS, 32'h0100_0000);
     expect_reg(REG_ERR_STATUS, 32'd0, "after clearing BAD_PACKET");
+    write_reg(REG_ERR_STATUS, 32'hfe00_0000);
+    expect_reg(REG_ERR_STATUS, 32'd0, "after writing its unused bits");
 
     // a disabled stream fills its queue, and a ninth descriptor without a
     // credit is dropped and flagged while other streams go on
@@ -1361,16 +1540,52 @@ module copy_seq_tb;
     wait_cycles(1500);
     set_sem(sem, 64'd2);
     wait_done(10000, "poll gap");
+    write_reg(REG_POLL_GAP, 32'd0);
+    expect_reg(REG_POLL_GAP, 32'd0, "after a write");
+    poll_gap_now = 16'd0;
+    k = send(acquired(plain(2, source_base(2) + 64'h2000, dest_base(2) + 64'h2000, 256), sem, ACQ_EQ, 64'd3));
+    wait_cycles(300);
+    set_sem(sem, 64'd3);
+    wait_done(10000, "poll gap of zero");
     write_reg(REG_POLL_GAP, 32'(POLL_GAP_RESET));
     expect_reg(REG_POLL_GAP, 32'(POLL_GAP_RESET), "after a write");
     poll_gap_now = POLL_GAP_RESET;
+
+    // read-backs wait for the stalled notify link, so the command path
+    // fills up behind them
+    ntf_stall_pct = 100;
+    for (int i = 0; i < 12; i++) begin
+      u_host.push_read(REG_SLOTS);
+    end
+    for (int i = 0; i < 24; i++) begin
+      write_reg(REG_POLL_GAP, 32'(POLL_GAP_RESET + i % 2));
+    end
+    write_reg(REG_POLL_GAP, 32'(POLL_GAP_RESET));
+    wait_cycles(400);
+    ntf_stall_pct = 0;
+    wait_host(5000);
+    wait_cycles(200);
+    if (rb_index.size() != 12) begin
+      bench_fail($sformatf("%0d read-backs for 12 reads behind a stalled notify link", rb_index.size()));
+    end
+    while (rb_index.size() > 0) begin
+      if (rb_index[0] != int'(REG_SLOTS) || rb_data[0] != 32'(N_SLOTS)) begin
+        bench_fail($sformatf("read-back behind a stalled notify link: register %0d reads %0d", rb_index[0], rb_data[0]));
+      end
+      void'(rb_index.pop_front());
+      void'(rb_data.pop_front());
+    end
+    expect_reg(REG_POLL_GAP, 32'(POLL_GAP_RESET), "after writes behind a stalled notify link");
 
     // credits return at queue exit, so one stream runs many copies
     for (int i = 0; i < 48; i++) begin
       void'(send(plain(3, source_base(3) + longint'(i) * 64'h200, dest_base(3) + longint'(i) * 64'h200, 128)));
     end
     wait_done(20000, "credit loop");
-    check_counters("end of run");
+    for (int i = 0; i < 5; i++) begin
+      write_reg(REG_COPIES + i, 32'ha5a5_0000 + i);
+    end
+    check_counters("after writes to the counters");
   endtask
 
   // ===========================================================================
@@ -1446,6 +1661,19 @@ module copy_seq_tb;
     end
     rpl_delay = 40;
 
+    // faults in the later rows of pitched copies
+    k = add(released(pitched(7, source_base(7) + 64'h1_0000 + 5, dest_base(7) + 64'h1_0000 + 17, 300, 6, 512, 4096), sem_addr(7, 0)));
+    for (int r = 1; r < 6; r++) begin
+      fault_line(k, 64 * r + (r % 3), 1);
+    end
+    u_host.push_copy(k);
+    k = add(pitched(7, source_base(7) + 64'h3_0000, dest_base(7) + 64'h3_0000, 128, 9, 192, 256));
+    for (int r = 2; r < 9; r += 3) begin
+      fault_line(k, 4 * r + 1, 2);
+    end
+    u_host.push_copy(k);
+    wait_done(20000, "faults in pitched copies");
+
     // many faults at once, with the MMU slow to take records
     flt_stall_pct = 70;
     for (int i = 0; i < 4; i++) begin
@@ -1486,8 +1714,13 @@ module copy_seq_tb;
         c = released(c, sem_addr(s, 0));
       end
       void'(send(c));
+
+      // the last copies are written to the queue after the stop, and must
+      // stay there until the clear
+      if (i == 5) begin
+        wait_copy(e, 10000);
+      end
     end
-    wait_copy(e, 10000);
     expect_reg(REG_ERR_STATUS, 32'd1 << s, $sformatf("after data error %0d on stream %0d", kind, s));
     clear_error_when_drained(s, 20000);
     wait_done(20000, $sformatf("after data error %0d on stream %0d", kind, s));
@@ -1547,9 +1780,40 @@ module copy_seq_tb;
     end
     expect_reg(REG_ERR_STATUS, 32'h0000_0800, "after a poll error on stream 3");
     pollerr_addr.delete();
-    err_active[3] = 0;
     write_reg(REG_ERR_STATUS, 32'h0000_0800);
     wait_done(10000, "after the poll error");
+
+    // the host clears the error before the copy with the data error
+    // retires, and the copy must still not write its release
+    for (int kind = 0; kind < 2; kind++) begin
+      longint base;
+      base = 64'h20_0000 + longint'(kind) * 64'h10_0000;
+      e = add(released(plain(0, source_base(0) + base, dest_base(0) + base, 1024), sem_addr(0, 0)));
+      if (kind == 0) begin
+        rderr_line[(copies[e].src >>> 6) + 2] = e;
+        hold_responses(e, 1);
+      end
+      else begin
+        decerr_line[(copies[e].dst >>> 6) + 3] = e;
+        hold_responses(e, 1);
+        b_hold_line.delete((copies[e].dst >>> 6) + 3);
+      end
+      free_destination(e);
+      u_host.push_copy(e);
+      wait_error_bit(0, 5000);
+      write_reg(REG_ERR_STATUS, 32'h0000_0101);
+      expect_reg(REG_ERR_STATUS, 32'd0, "after clearing the error before the copy retires");
+      if (cp_done[e]) begin
+        bench_fail("the copy with the data error retired before the clear");
+      end
+      hold_responses(e, 0);
+      wait_copy(e, 5000);
+      k = send(released(plain(0, source_base(0) + base + 64'h8000, dest_base(0) + base + 64'h8000, 512), sem_addr(0, 0)));
+      wait_copy(k, 5000);
+      if (cp_rel_ok[k] == 0) begin
+        bench_fail("the release of the copy after the clear was not written");
+      end
+    end
 
     // more DECERR writes than the write table has entries
     e = add(released(plain(7, source_base(7), dest_base(7), 160 * 64), sem_addr(7, 0)));
@@ -1564,6 +1828,8 @@ module copy_seq_tb;
     wait_done(20000, "after 160 DECERR writes");
     expect_reg(REG_ERR_STATUS, 32'd0, "end of run");
     check_counters("end of run");
+    $display("stopped streams: %0d descriptors written during a stop, %0d completions while the stop was certain",
+             n_stopped_writes, n_certain_stops);
   endtask
 
   // ===========================================================================
@@ -1621,7 +1887,21 @@ module copy_seq_tb;
     ntf_stall_pct = 50;
     reset_traffic(12, 0, 4);
     fault_line(stream_list[2][1], 3, 1);
+
+    // an acquire with a reserved compare fails at every poll and stops its
+    // stream, until the reset removes it
+    for (int s = 6; s < 8; s++) begin
+      set_sem(sem_addr(s, 1), 64'd0);
+      k = send(acquired(plain(s, source_base(s), dest_base(s), 0), sem_addr(s, 1), s, 64'd0));
+    end
     wait_cycles(500);
+    for (int s = 6; s < 8; s++) begin
+      k = stream_list[s][stream_list[s].size() - 1];
+      if (cp_done[k] || !err_active[s]) begin
+        bench_fail($sformatf("the acquire with the reserved compare %0d did not stop its stream", s));
+      end
+      cp_dropped[k] = 1;
+    end
     begin
       longint commands;
       commands = n_replay_cmds;
@@ -1752,6 +2032,18 @@ module copy_seq_tb;
     wait_restarts(3000);
     wait_done(20000, "after the second front-end reset");
     expect_reg(REG_POLL_GAP, 32'd80, "after the front-end resets");
+
+    // a core reset during the flush that follows a link reset
+    reset_traffic(3, 80, 8);
+    wait_cycles(250);
+    fe_reset(6, 0.29, during);
+    repeat (2) @(posedge clk_fe);
+    core_reset(20, 0.11);
+    expect_readback_id(3000, "core reset during the link flush");
+    expect_readback_id(3000, "core reset during the link flush");
+    wait_restarts(3000);
+    wait_done(20000, "after a core reset during the link flush");
+    expect_reg(REG_POLL_GAP, 32'(POLL_GAP_RESET), "after a core reset during the link flush");
   endtask
 
   // ===========================================================================

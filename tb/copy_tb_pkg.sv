@@ -65,6 +65,17 @@ package copy_tb_pkg;
   int         relerr_addr[longint];
   int         pollerr_addr[longint];
 
+  // Data writes to these lines get no response while the entry is set
+  bit         b_hold_line[longint];
+
+  // Data write requests counted for the copy that owns the line
+  int         aw_watch[longint];
+  int         cp_aw_seen[MAX_COPIES];
+
+  // Failed source lines whose first write is still to come
+  longint     failed_line[$];
+  int         failed_copy[$];
+
   // ---------------------------------------------------------------------------
   // State of each copy
   // ---------------------------------------------------------------------------
@@ -82,6 +93,8 @@ package copy_tb_pkg;
   longint     cp_done_cycle[MAX_COPIES];
   int         cp_status[MAX_COPIES];
   bit         cp_check_reads[MAX_COPIES];
+  longint     cp_sent_cycle[MAX_COPIES];
+  longint     cp_last_b[MAX_COPIES];
 
   // Position of each copy in its stream
   int         cp_pos[MAX_COPIES];
@@ -90,14 +103,23 @@ package copy_tb_pkg;
   // State of each stream
   // ---------------------------------------------------------------------------
 
-  // An error seen at the port stops the stream until the host clears it.
-  // err_from is the stream position of the first copy concerned.
+  // An error seen at the port stops the stream until the host's clearing
+  // write. err_from is the stream position of the first copy concerned.
+  // err_cycle is the error cycle, from which the stop takes 16 cycles at
+  // most, and poll_err_cycle the R handshake of a failed poll.
   bit         err_active[N_STREAMS];
   int         err_from[N_STREAMS];
+  bit         err_timed[N_STREAMS];
   longint     err_cycle[N_STREAMS];
+  longint     poll_err_cycle[N_STREAMS];
   int         next_cpl[N_STREAMS];
   int         credits[N_STREAMS];
   int         restarts_seen[N_STREAMS];
+
+  // Descriptors written to each queue and not yet seen to leave it, by
+  // their credits. A reset of clk_fe hides which ones the flush lost.
+  int         exit_wait[N_STREAMS][$];
+  bit         exit_known[N_STREAMS];
 
   // Restart records are due once per stream after each reset
   bit         restart_due[N_STREAMS];
@@ -145,6 +167,8 @@ package copy_tb_pkg;
   longint     n_fault_records;
   longint     n_replay_cmds;
   longint     n_releases;
+  longint     n_stopped_writes;
+  longint     n_certain_stops;
 
   bit         log_on;
   longint     ar_log[$];
@@ -202,6 +226,10 @@ package copy_tb_pkg;
       slverr_copy.delete();
       relerr_addr.delete();
       pollerr_addr.delete();
+      b_hold_line.delete();
+      aw_watch.delete();
+      failed_line.delete();
+      failed_copy.delete();
       for (int k = 0; k < MAX_COPIES; k++) begin
         cp_sends[k]       = 0;
         cp_done[k]        = 0;
@@ -216,13 +244,20 @@ package copy_tb_pkg;
         cp_done_cycle[k]  = -1;
         cp_status[k]      = -1;
         cp_check_reads[k] = 1;
+        cp_sent_cycle[k]  = -1;
+        cp_last_b[k]      = -1;
+        cp_aw_seen[k]     = 0;
         cp_pos[k]         = 0;
         cp_dropped[k]     = 0;
       end
       for (int s = 0; s < N_STREAMS; s++) begin
         err_active[s]    = 0;
         err_from[s]      = 0;
+        err_timed[s]     = 0;
         err_cycle[s]     = 0;
+        poll_err_cycle[s] = -1;
+        exit_wait[s].delete();
+        exit_known[s]    = 1;
         next_cpl[s]      = 0;
         credits[s]       = QUEUE_DEPTH;
         restarts_seen[s] = 0;
@@ -251,6 +286,8 @@ package copy_tb_pkg;
       n_fault_records = 0;
       n_replay_cmds   = 0;
       n_releases      = 0;
+      n_stopped_writes = 0;
+      n_certain_stops = 0;
       log_on          = 0;
       ar_log.delete();
       aw_log.delete();
@@ -276,16 +313,68 @@ package copy_tb_pkg;
       return -1;
     endfunction
 
+    // The error is known at once. Its error cycle, which starts the stop,
+    // is given by error_cycle.
     static function automatic void stream_error(int k);
       int s;
       s = copies[k].stream;
       if (!err_active[s] || cp_pos[k] < err_from[s]) begin
         err_from[s] = cp_pos[k];
       end
-      if (!err_active[s]) begin
-        err_cycle[s] = core_cycle;
-      end
       err_active[s] = 1;
+    endfunction
+
+    static function automatic void error_cycle(int k);
+      int s;
+      s = copies[k].stream;
+      if (!err_timed[s]) begin
+        err_cycle[s] = core_cycle;
+        $display("error cycle of stream %0d: %0d", s, core_cycle);
+      end
+      err_timed[s] = 1;
+    endfunction
+
+    // The host's clearing write has been taken on the link
+    static function automatic void stream_clear(int s);
+      err_active[s]     = 0;
+      err_timed[s]      = 0;
+      poll_err_cycle[s] = -1;
+    endfunction
+
+    // A data write to a destination line uses a source line when every row
+    // of the copy that meets the destination line takes bytes from it. A
+    // line shared by rows that differ here is not counted, since its AW
+    // request alone does not tell which row it carries.
+    static function automatic bit write_uses(int k, longint dst_line, longint src_line);
+      copy_t  c;
+      int     meets;
+      int     uses;
+      c = copies[k];
+      meets = 0;
+      uses  = 0;
+      if (is_empty(c)) begin
+        return 0;
+      end
+      for (int r = 0; r < c.rows; r++) begin
+        longint d0;
+        longint d1;
+        longint lo;
+        longint hi;
+        d0 = dst_byte(c, r, 0);
+        d1 = dst_byte(c, r, c.row_len - 1);
+        lo = (d0 > dst_line * 64) ? d0 : dst_line * 64;
+        hi = (d1 < dst_line * 64 + 63) ? d1 : dst_line * 64 + 63;
+        if (lo > hi) begin
+          continue;
+        end
+        meets++;
+        lo = lo - d0 + src_byte(c, r, 0);
+        hi = hi - d0 + src_byte(c, r, 0);
+        if ((lo >>> 6) <= src_line && (hi >>> 6) >= src_line) begin
+          uses++;
+        end
+      end
+      return meets > 0 && uses == meets;
     endfunction
 
   endclass
@@ -320,6 +409,18 @@ package copy_tb_pkg;
 
   function automatic void stream_error(int k);
     tb_model::stream_error(k);
+  endfunction
+
+  function automatic void error_cycle(int k);
+    tb_model::error_cycle(k);
+  endfunction
+
+  function automatic void stream_clear(int s);
+    tb_model::stream_clear(s);
+  endfunction
+
+  function automatic bit write_uses(int k, longint dst_line, longint src_line);
+    return tb_model::write_uses(k, dst_line, src_line);
   endfunction
 
 endpackage

@@ -43,6 +43,7 @@ module host_link
   int        pause_at;
   int        sent_packets;
   longint    last_accept;
+  longint    packet_start;
 
   initial begin
     busy         = 0;
@@ -50,6 +51,7 @@ module host_link
     pause_at     = -1;
     sent_packets = 0;
     last_accept  = 0;
+    packet_start = 0;
   end
 
   function automatic packet_t desc_packet(int k, bit no_credit);
@@ -180,11 +182,15 @@ module host_link
         if (beat_index == 0 && restarts_since_reset < N_STREAMS) begin
           bench_fail($sformatf("the first beat of a packet was taken after %0d of the restart records", restarts_since_reset));
         end
+        if (beat_index == 0) begin
+          packet_start = fe_cycle;
+        end
         beat_index  = beat_index + 1;
         last_accept = fe_cycle;
         if (beat_index == current.beats) begin
           busy = 0;
           sent_packets = sent_packets + 1;
+          packet_taken(current);
         end
       end
 
@@ -219,6 +225,50 @@ module host_link
   end
 
   // ---------------------------------------------------------------------------
+  // Packets taken
+  // ---------------------------------------------------------------------------
+
+  // A clearing write ends its streams' stop at its handshake. A descriptor
+  // waits in its queue until its credit returns. The rest of a packet that
+  // a reset interrupted is dropped.
+  function automatic void packet_taken(packet_t p);
+    if (packet_start < reset_stamp) begin
+      return;
+    end
+    if (p.kind == PACKET_WRITE && p.beat[0][15:8] == REG_ERR_STATUS) begin
+      for (int s = 0; s < N_STREAMS; s++) begin
+        if (p.beat[0][32 + s] || p.beat[0][40 + s]) begin
+          stream_clear(s);
+        end
+      end
+    end
+    if (p.kind == PACKET_DESC && !p.no_credit) begin
+      int s;
+      s = copies[p.copy].stream;
+      if (err_timed[s] && core_cycle > err_cycle[s] + 16) begin
+        n_stopped_writes++;
+      end
+      cp_sent_cycle[p.copy] = core_cycle;
+      exit_wait[copies[p.copy].stream].push_back(p.copy);
+    end
+  endfunction
+
+  // No copy leaves its queue from 16 cycles after its stream's error cycle
+  // until the clearing write. Credits return in queue order, so a credit
+  // taken before the clear for a descriptor written after that point is a
+  // queue exit of a stopped stream.
+  function automatic void credits_returned(int s, int n);
+    for (int i = 0; i < n && exit_wait[s].size() > 0; i++) begin
+      int k;
+      k = exit_wait[s].pop_front();
+      if (exit_known[s] && err_timed[s] && cp_sent_cycle[k] > err_cycle[s] + 16) begin
+        bench_fail($sformatf("stream %0d tag %0d left its queue while the stream was stopped (error cycle %0d, descriptor written at %0d)",
+                             s, copies[k].tag, err_cycle[s], cp_sent_cycle[k]));
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Credits, read-backs and restart records
   // ---------------------------------------------------------------------------
 
@@ -234,6 +284,12 @@ module host_link
       bench_fail($sformatf("restart record for stream %0d after %0d restart records", s, restarts_since_reset));
     end
     restarts_since_reset = restarts_since_reset + 1;
+    if ((!retired_valid && retired != 0) || (!written_valid && written != 0)) begin
+      bench_fail($sformatf("restart record for stream %0d has a tag without its valid bit: retired %0d (valid %0b), written %0d (valid %0b)",
+                           s, retired, retired_valid, written, written_valid));
+    end
+    exit_wait[s].delete();
+    exit_known[s] = restart_kind == 1;
     if (restart_kind == 1 && (free != QUEUE_DEPTH || retired_valid || written_valid)) begin
       bench_fail($sformatf("restart record after a core reset for stream %0d gives %0d credits, tags valid %0b %0b", s, free, retired_valid, written_valid));
     end
@@ -307,6 +363,7 @@ module host_link
           bench_fail($sformatf("credit record for stream %0d returns %0d credits", s, n));
         end
         credits[s] = credits[s] + n;
+        credits_returned(s, n);
         if (credits[s] > QUEUE_DEPTH) begin
           bench_fail($sformatf("stream %0d holds %0d credits after a credit record", s, credits[s]));
         end

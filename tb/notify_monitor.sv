@@ -9,7 +9,6 @@ module notify_monitor
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         quiet,
   input  logic         ntf_valid,
   output logic         ntf_ready,
   input  logic [63:0]  ntf_data,
@@ -48,8 +47,9 @@ module notify_monitor
       ntf_wait   <= 1'b0;
     end
     else begin
-      // a transfer may only be dropped around a reset of the other domain
-      if (ntf_wait && !quiet && (!ntf_valid || ntf_data !== ntf_data_q)) begin
+      // an offered record is held until its handshake, also through a core
+      // reset, and only the link reset clears it
+      if (ntf_wait && (!ntf_valid || ntf_data !== ntf_data_q)) begin
         bench_fail("notify record changed before its handshake");
       end
       ntf_wait   <= ntf_valid && !ntf_ready;

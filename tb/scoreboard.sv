@@ -53,6 +53,10 @@ module scoreboard
   longint     last_poll[N_STREAMS];
   int         last_poll_copy[N_STREAMS];
 
+  // First cycle in which the current AR request was offered
+  logic       ar_wait_q;
+  longint     ar_offer_cycle;
+
   // Acquire copies whose source reads must wait for the acquire, by line
   int         gated_line[longint];
 
@@ -85,6 +89,22 @@ module scoreboard
     int s;
     s = copies[j].stream;
     return err_active[s] && err_from[s] <= cp_pos[j];
+  endfunction
+
+  // The stop is certain for a copy that retires after the copy with a data
+  // error or a failed release, or more than 8 cycles after the R handshake
+  // of a failed poll, until the clearing write. The last data write's
+  // response bounds the retire from below.
+  function automatic bit stop_certain(int k);
+    int s;
+    s = copies[k].stream;
+    if (!err_active[s]) begin
+      return 0;
+    end
+    if (err_from[s] < cp_pos[k]) begin
+      return 1;
+    end
+    return poll_err_cycle[s] >= 0 && cp_last_b[k] > poll_err_cycle[s] + 8;
   endfunction
 
   function automatic int first_open(int s);
@@ -178,6 +198,14 @@ module scoreboard
     end
     cp_rel_aw[k] = cp_rel_aw[k] + 1;
     rel_open[s].push_back(k);
+    if (cp_data_err[k]) begin
+      bench_fail($sformatf("release of stream %0d tag %0d written, but the copy has a data error", s, copies[k].tag));
+      return;
+    end
+    if (stop_certain(k)) begin
+      bench_fail($sformatf("release of stream %0d tag %0d written after its stream's stop became certain", s, copies[k].tag));
+      return;
+    end
     if (err_active[s] && err_from[s] <= cp_pos[k]) begin
       bench_fail($sformatf("release of stream %0d tag %0d written while the stream is stopped by tag %0d", s, copies[k].tag, copies[stream_list[s][err_from[s]]].tag));
       return;
@@ -189,6 +217,21 @@ module scoreboard
     bad = mismatch_count(k, 0, first_bad);
     if (bad > 0) begin
       bench_fail($sformatf("release of stream %0d tag %0d with %0d destination bytes not yet written (first %h)", s, copies[k].tag, bad, first_bad));
+    end
+
+    // Every older copy of the stream has retired, so its writes are done.
+    // Only bytes that no younger copy writes are compared, because a copy
+    // that depends on it may run once it has retired.
+    for (int i = 0; i < cp_pos[k]; i++) begin
+      j = stream_list[s][i];
+      if (cp_done[j] || cp_dropped[j] || cp_data_err[j]) begin
+        continue;
+      end
+      bad = mismatch_count(j, 1, first_bad);
+      if (bad > 0) begin
+        bench_fail($sformatf("release of stream %0d tag %0d before the writes of the older tag %0d were answered (%0d bytes, first %h)",
+                             s, copies[k].tag, copies[j].tag, bad, first_bad));
+      end
     end
   endfunction
 
@@ -223,8 +266,8 @@ module scoreboard
     if (last_poll[s] >= 0 && last_poll_copy[s] == k && core_cycle - last_poll[s] < poll_gap) begin
       bench_fail($sformatf("poll on stream %0d only %0d cycles after the last poll's return, poll gap %0d", s, core_cycle - last_poll[s], poll_gap));
     end
-    if (err_active[s] && core_cycle > err_cycle[s] + 16) begin
-      bench_fail($sformatf("poll on stream %0d while the stream is stopped", s));
+    if (err_timed[s] && ar_offer_cycle > err_cycle[s] + 16) begin
+      bench_fail($sformatf("poll on stream %0d issued %0d cycles after the error cycle %0d, before the clearing write", s, ar_offer_cycle - err_cycle[s], err_cycle[s]));
     end
   endfunction
 
@@ -245,8 +288,14 @@ module scoreboard
         last_poll[s] = -1;
         last_poll_copy[s] = -1;
       end
+      ar_wait_q <= 1'b0;
     end
     else begin
+      if (arvalid && !ar_wait_q) begin
+        ar_offer_cycle = core_cycle;
+      end
+      ar_wait_q <= arvalid && !arready;
+
       if (arvalid && arready) begin
         longint line;
         line = longint'(araddr) >>> 6;
@@ -281,6 +330,11 @@ module scoreboard
           if (k >= 0 && rresp == RESP_OKAY && acq_pass(copies[k].acq_op, value, copies[k].acq_value)) begin
             cp_acq_passed[k] = 1;
             cp_acq_cycle[k]  = core_cycle;
+          end
+          if (k >= 0 && copies[k].acq_op > ACQ_LT) begin
+            stream_error(k);
+            error_cycle(k);
+            poll_err_cycle[s] = core_cycle;
           end
         end
       end
@@ -366,19 +420,14 @@ module scoreboard
     cp_done_cycle[k] = core_cycle;
     cp_status[k]     = status;
 
-    // A copy older than the one with the error may see the stop or not, and
-    // a copy without a release may report either status while stopped.
+    // Between the error response and the point where the stop is certain,
+    // a copy may be withheld or not.
     f.data_err = cp_data_err[k];
     f.rel_err  = cp_rel_err[k];
-    f.stopped  = err_active[s] && err_from[s] < cp_pos[k];
+    f.stopped  = stop_certain(k);
+    n_certain_stops += f.stopped;
     expected   = expected_status(k, f);
-    if (err_active[s] && err_from[s] > cp_pos[k] && !f.data_err && !f.rel_err) begin
-      if (status != CPL_OK && status != CPL_WITHHELD) begin
-        bench_fail($sformatf("completion of stream %0d tag %0d with status %0d, expected %0d or %0d", s, tag, status, CPL_OK, CPL_WITHHELD));
-      end
-      expected = status;
-    end
-    else if (f.stopped && !copies[k].rel_en && !f.data_err) begin
+    if (!f.data_err && !f.rel_err && !f.stopped && err_active[s]) begin
       if (status != CPL_OK && status != CPL_WITHHELD) begin
         bench_fail($sformatf("completion of stream %0d tag %0d with status %0d, expected %0d or %0d", s, tag, status, CPL_OK, CPL_WITHHELD));
       end
