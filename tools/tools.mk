@@ -26,6 +26,8 @@ PNR_RUN        = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
 SIM_TOOL      := poppy
 SIM_RUN        = $(SIM_TOOL) sim
+XCHECK_RUN     = $(SIM_RUN) --threads 4 --seed 1 --top copy_seq_tb -f
+export XCHECK_RUN
 EQUIV_TOOL    := eqcheck
 EQUIV_RUN      = $(EQUIV_TOOL) --config
 
