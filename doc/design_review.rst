@@ -78,11 +78,10 @@ R14   The locked cell count admits a netlist of     medium  None. The value is a
 R15   A throughput goal of 0.99 eased one line      medium  The goals are a minimum of 1.0 over a         test=workload figures
       per cycle                                             steady-state window that the interface        against the goals
                                                             datasheet defines
-C1    A copy leaving the poller was checked         high    Drain bounds of copies that passed the        planned: test=order, the
-      against drain bounds that held younger                poller's copy are kept apart, left out of     model's four-copy case. The
-      copies that had passed it, so it waited for           its check, and merged once it has a slot      three-copy case in test=order
-      them while they waited for it                                                                       cannot fail under the epoch
-                                                                                                          rule
+C1    A copy leaving the poller was checked         high    Drain bounds of copies that passed the        test=order, the model's
+      against drain bounds that held younger                poller's copy are kept apart, left out of     four-copy case (O, P, L1,
+      copies that had passed it, so it waited for           its check, and merged once it has a slot      L2), which completes
+      them while they waited for it
 C2    An acquire polled before an older release     high    An acquire does not poll until every older    test=order, release then
       of its stream to the same semaphore, passed           copy of its stream with a release has         acquire, checked at every
       on the old value and overwrote a buffer               retired                                       poll
@@ -102,7 +101,7 @@ C6    A restart record with free credits and the    high    Each restart record 
       last retired tag could not tell which                 the stream's last descriptor written to its
       descriptors a clk_fe reset had lost, so the           queue, and the host resumes after it
       host ran a copy twice or lost one
-M2    A copy with a data error wrote its release    high    The record keeps the copy's own data-error    planned: test=error, with the
-      when the host cleared the error before the            flag, and a copy with it set never writes     clear written before the
-      copy retired                                          its release                                   copy's last write is answered
+M2    A copy with a data error wrote its release    high    The record keeps the copy's own data-error    test=error, with the clear
+      when the host cleared the error before the            flag, and a copy with it set never writes     written before the copy's
+      copy retired                                          its release                                   last write is answered
 ====  ============================================  ======  ============================================  ==============================

@@ -794,16 +794,16 @@ ID    Rule switched off             Failing trace                               
 ====  ============================  ===============================================  ==============================================
 M1    An acquire waits for older    Copy B polls semaphore S and passes while the    test=order, release then acquire on one
       releases (section 3.3)        release of the older copy A to S is unwritten    semaphore, checked at every poll
-M2    A copy keeps its own          A read of copy A fails, the host clears          planned: test=error, one copy with a release
+M2    A copy keeps its own          A read of copy A fails, the host clears          test=error, one copy with a release
       data-error flag (section 4)   REG_ERR_STATUS before A retires, and A writes    and a failed read, with the clear written
                                     its release for data from the failed line        before its last write is answered
 M3    DECERR frees the write-table  The entry of a DECERR write stays taken with     test=error, 160 DECERR writes on one copy
       entry (section 4)             no write in flight
-M4    One record is kept for each   With 2 records, a poller's copy P and a copy     planned: test=order, stream 1 sends P and
+M4    One record is kept for each   With 2 records, a poller's copy P and a copy     test=order, stream 1 sends P and
       stream that has none          that passed it take both, and the copy of        enough copies to fill the pool before stream
       (section 3.4)                 another stream that P waits on cannot leave      0 sends the copy that P acquires on
                                     its queue
-P1    Bypass bounds (section 3.2)   O drains, P waits in the poller, L1 and L2       planned: test=order, O, P, L1 and L2 with O
+P1    Bypass bounds (section 3.2)   O drains, P waits in the poller, L1 and L2       test=order, O, P, L1 and L2 with O
                                     pass P and drain into one epoch around P's       drained before L1 and its responses held
                                     destination, and P then waits for them           until L1 and L2 have issued their writes
 ====  ============================  ===============================================  ==============================================
