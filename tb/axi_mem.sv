@@ -390,6 +390,11 @@ module axi_mem
             e.resp = RESP_SLVERR;
             slverr_left[e.line] = slverr_left[e.line] - 1;
           end
+          else if (hold_state[a.id] == HOLD_NONE && slverr_id_left.exists(a.id) && slverr_id_left[a.id] > 0) begin
+            e.resp = RESP_SLVERR;
+            e.copy = copy_of_dst_line(e.line);
+            slverr_id_left[a.id] = slverr_id_left[a.id] - 1;
+          end
         end
         else if (a.id >= int'(ID_SEM_BASE) && a.id < int'(ID_SEM_BASE) + N_STREAMS) begin
           strobe_t expected;
@@ -493,7 +498,7 @@ module axi_mem
             hold_data[b_cur.id]     = b_cur.data;
             fault_order.push_back(b_cur.id);
             hold_reported[b_cur.id] = 0;
-            hold_copy[b_cur.id]     = slverr_copy.exists(b_cur.line) ? slverr_copy[b_cur.line] : -1;
+            hold_copy[b_cur.id]     = slverr_copy.exists(b_cur.line) ? slverr_copy[b_cur.line] : b_cur.copy;
           end
           else begin
             hold_state[b_cur.id] = HOLD_NONE;

@@ -1407,6 +1407,44 @@ module copy_seq_tb;
       u_sb.gate_reads(p, p);
       wait_done(5000, "copies around the poller's copy");
     end
+
+    // Drain bounds whose ends differ only in their upper address bits. O
+    // fills the first epoch, A ends above a 128 MB boundary and B below
+    // it, so the bound of their epoch must keep A's end. C reads what A
+    // writes, and waits for A to retire.
+    begin
+      int     o;
+      int     c;
+      longint above;
+      above = 64'h4800_0000;
+      o = add(plain(7, source_base(7) + 64'ha0_0000, dest_base(7) + 64'ha0_0000, 512));
+      a = add(plain(7, source_base(7) + 64'ha1_0000, above, 1024));
+      b = add(plain(7, source_base(7) + 64'ha2_0000, above - 64'h1000, 1024));
+      for (int i = 0; i < 3; i++) begin
+        int j;
+        j = (i == 0) ? o : (i == 1) ? a : b;
+        hold_responses(j, 1);
+        watch_writes(j);
+        u_host.push_copy(j);
+        wait_writes(j, 3000, "copies held in the drain epochs");
+      end
+      c = send(plain(7, above, dest_base(7) + 64'ha3_0000, 1024));
+      watch_writes(c);
+      u_sb.gate_reads(c, a);
+      wait_cycles(400);
+      if (cp_aw_seen[c] != 0) begin
+        bench_fail("a copy reading an older copy's destination wrote before that copy retired");
+      end
+      hold_responses(o, 0);
+      hold_responses(a, 0);
+      hold_responses(b, 0);
+      wait_done(5000, "drain bounds across a 128 MB boundary");
+
+      // once A and B have retired, an epoch that held them is empty, and a
+      // copy reading A's destination runs at once
+      c = send(plain(7, above, dest_base(7) + 64'ha4_0000, 1024));
+      wait_done(3000, "a copy over the ranges of retired copies");
+    end
   endtask
 
   // ===========================================================================
@@ -1552,9 +1590,10 @@ module copy_seq_tb;
     poll_gap_now = POLL_GAP_RESET;
 
     // read-backs wait for the stalled notify link, so the command path
-    // fills up behind them
+    // fills up behind them. The notify path holds about ten records, so 24
+    // reads are needed before the command link stalls.
     ntf_stall_pct = 100;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 24; i++) begin
       u_host.push_read(REG_SLOTS);
     end
     for (int i = 0; i < 24; i++) begin
@@ -1565,8 +1604,8 @@ module copy_seq_tb;
     ntf_stall_pct = 0;
     wait_host(5000);
     wait_cycles(200);
-    if (rb_index.size() != 12) begin
-      bench_fail($sformatf("%0d read-backs for 12 reads behind a stalled notify link", rb_index.size()));
+    if (rb_index.size() != 24) begin
+      bench_fail($sformatf("%0d read-backs for 24 reads behind a stalled notify link", rb_index.size()));
     end
     while (rb_index.size() > 0) begin
       if (rb_index[0] != int'(REG_SLOTS) || rb_data[0] != 32'(N_SLOTS)) begin
@@ -1674,6 +1713,29 @@ module copy_seq_tb;
     u_host.push_copy(k);
     wait_done(20000, "faults in pitched copies");
 
+    // every write ID faulted once, on a stream with all stream bits set and
+    // on one with none: the responses come late, so one copy fills the table
+    lat_b = 300;
+    for (int phase = 0; phase < 2; phase++) begin
+      int s;
+      int unused;
+      s = (phase == 0) ? 7 : 0;
+      rpl_mode = 1 - phase;
+      for (int id = 0; id < N_WTAB; id++) begin
+        slverr_id_left[id] = 1;
+      end
+      void'(send(plain(s, source_base(s) + 64'h20_0000, dest_base(s) + 64'h20_0000, 64 * N_WTAB)));
+      wait_done(20000, $sformatf("a fault on every write ID of stream %0d", s));
+      unused = 0;
+      foreach (slverr_id_left[id]) begin
+        unused += slverr_id_left[id];
+      end
+      $display("faults by write ID on stream %0d: %0d of %0d IDs faulted", s, N_WTAB - unused, N_WTAB);
+      slverr_id_left.delete();
+    end
+    lat_b = 24;
+    rpl_mode = 0;
+
     // many faults at once, with the MMU slow to take records
     flt_stall_pct = 70;
     for (int i = 0; i < 4; i++) begin
@@ -1756,32 +1818,43 @@ module copy_seq_tb;
     clear_error_when_drained(6, 20000);
     wait_done(20000, "after the release error");
 
-    // poll answered with an error: the copy stays in the poller and polls
-    // again after the clear
-    set_sem(sem_addr(3, 2), 64'd9);
-    k = add(acquired(plain(3, source_base(3), dest_base(3), 512), sem_addr(3, 2), ACQ_EQ, 64'd9));
-    pollerr_addr[sem_addr(3, 2)] = k;
-    u_host.push_copy(k);
-    void'(send(plain(3, source_base(3) + 64'h1000, dest_base(3) + 64'h1000, 256)));
+    // poll answered with an error on every stream: each copy stays in its
+    // poller and polls again after the clear
     begin
+      int     waiting[N_STREAMS];
       longint start;
+      bit     all_stopped;
+      for (int s = 0; s < N_STREAMS; s++) begin
+        set_sem(sem_addr(s, 2), 64'd9);
+        waiting[s] = add(acquired(plain(s, source_base(s) + 64'h70_0000, dest_base(s) + 64'h70_0000, 512), sem_addr(s, 2), ACQ_EQ, 64'd9));
+        pollerr_addr[sem_addr(s, 2)] = waiting[s];
+        u_host.push_copy(waiting[s]);
+        void'(send(plain(s, source_base(s) + 64'h71_0000, dest_base(s) + 64'h71_0000, 256)));
+      end
       start = core_cycle;
-      while (!err_active[3]) begin
+      all_stopped = 0;
+      while (!all_stopped) begin
+        all_stopped = 1;
+        for (int s = 0; s < N_STREAMS; s++) begin
+          all_stopped = all_stopped && err_active[s];
+        end
         @(posedge clk_core);
         if (core_cycle - start > 5000) begin
-          bench_fail("no poll of stream 3");
+          bench_fail("a stream did not poll its failing semaphore");
           finish_run();
         end
       end
+      wait_cycles(400);
+      for (int s = 0; s < N_STREAMS; s++) begin
+        if (cp_done[waiting[s]]) begin
+          bench_fail($sformatf("the copy whose poll failed completed while stream %0d was stopped", s));
+        end
+      end
+      expect_reg(REG_ERR_STATUS, 32'h0000_ff00, "after a poll error on every stream");
+      pollerr_addr.delete();
+      write_reg(REG_ERR_STATUS, 32'h0000_ff00);
+      wait_done(10000, "after the poll errors");
     end
-    wait_cycles(400);
-    if (cp_done[k]) begin
-      bench_fail("the copy whose poll failed completed while its stream was stopped");
-    end
-    expect_reg(REG_ERR_STATUS, 32'h0000_0800, "after a poll error on stream 3");
-    pollerr_addr.delete();
-    write_reg(REG_ERR_STATUS, 32'h0000_0800);
-    wait_done(10000, "after the poll error");
 
     // the host clears the error before the copy with the data error
     // retires, and the copy must still not write its release
@@ -1826,6 +1899,29 @@ module copy_seq_tb;
     clear_error_when_drained(7, 20000);
     void'(send(released(plain(7, source_base(7) + 64'h10_0000, dest_base(7) + 64'h10_0000, 8192), sem_addr(7, 0))));
     wait_done(20000, "after 160 DECERR writes");
+
+    // every read of one copy fails while a copy of another stream streams
+    // through the same buffer lines, and must see none of the errors. The
+    // AW channel stalls, so that lines wait in the buffer after their data
+    // has returned.
+    lat_r = 120;
+    lat_b = 120;
+    aw_stall_pct = 60;
+    e = add(plain(2, source_base(2) + 64'h80_0000, dest_base(2) + 64'h80_0000, 32768));
+    for (int i = 0; i < 512; i++) begin
+      rderr_line[(copies[e].src >>> 6) + i] = e;
+    end
+    free_destination(e);
+    k = add(plain(3, source_base(3) + 64'h80_0000, dest_base(3) + 64'h80_0000, 32768));
+    u_host.push_copy(e);
+    u_host.push_copy(k);
+    wait_copy(e, 20000);
+    wait_copy(k, 20000);
+    clear_error_when_drained(2, 20000);
+    wait_done(20000, "after a copy whose reads all failed");
+    aw_stall_pct = 0;
+    lat_r = 48;
+    lat_b = 24;
     expect_reg(REG_ERR_STATUS, 32'd0, "end of run");
     check_counters("end of run");
     $display("stopped streams: %0d descriptors written during a stop, %0d completions while the stop was certain",

@@ -62,6 +62,7 @@ package copy_tb_pkg;
   int         decerr_line[longint];
   int         slverr_left[longint];
   int         slverr_copy[longint];
+  int         slverr_id_left[int];
   int         relerr_addr[longint];
   int         pollerr_addr[longint];
 
@@ -224,6 +225,7 @@ package copy_tb_pkg;
       decerr_line.delete();
       slverr_left.delete();
       slverr_copy.delete();
+      slverr_id_left.delete();
       relerr_addr.delete();
       pollerr_addr.delete();
       b_hold_line.delete();
