@@ -21,7 +21,7 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # that shift paths get hold repair at the functional clocks. scan_mode stays
 # low there, because clock gates in test mode hide their registers from the
 # timer.
-set scan_free [info exists ::env(FLOW_SCAN_FREE)]
+set scan_free [expr {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)}]
 set_case_analysis 0 [get_ports scan_mode]
 if {!$scan_free} {
   set_case_analysis 0 [get_ports scan_en]
@@ -37,7 +37,11 @@ source [file join [file dirname [info script]] grade.tcl]
 # Port drive and load
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without the driver, which the model
+# would otherwise count into every arc.
+if {![info exists ::env(FLOW_VIEW_MODEL)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -106,6 +110,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set_output_delay {*}$chain_edge 0 [get_ports "scan_out\[$chain\]"]
 }
 
+# The layout leaves scan_en free, so that its buffer tree is built and no
+# scan enable pin stays untimed. scan_en settles in the dead cycles between
+# shift and capture, so its paths get four clk_core cycles, clk_fe flops too.
+if {$scan_free} {
+  set_input_delay {*}$core_edge 0 [get_ports scan_en]
+  set_max_delay [expr {4 * 869.56}] -from [get_ports scan_en]
+}
+
 # -----------------------------------------------------------------------------
 # Asynchronous resets
 # -----------------------------------------------------------------------------
@@ -113,6 +125,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Each reset is asserted asynchronously and released through its own
 # synchronizer, so only a bound on the wire to the first stages applies.
 set reset_inputs [get_ports {rst_core_n rst_fe_n}]
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_fe   [get_ports rst_fe_n]
 set_max_delay 800 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
