@@ -4,12 +4,13 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] metrics.tcl]
 
 set out_dir $::env(FLOW_OUT_DIR)
 
 read_verilog $::env(FLOW_NETLIST)
 link_design $design_top
-read_sdc $::env(FLOW_SDC)
+read_constraints $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
@@ -254,7 +255,10 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 # Results
 # -----------------------------------------------------------------------------
 
+# The scan enable pins are new, so the constraints are read again for them.
+read_constraints $::env(FLOW_SDC)
 report_design_area
+write_metrics $out_dir floorplan
 write_db  $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def
 write_verilog $out_dir/$design_top.v

@@ -1,6 +1,6 @@
 # =============================================================================
 # flow.mk
-# Layout stages from synthesis to placement
+# Layout stages from synthesis to GDS and views
 # =============================================================================
 
 FLOW_DIR       := $(BUILD)/flow
@@ -8,7 +8,7 @@ FLOW_TOP       := copy_seq
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 THREADS        ?= 4
 
-.PHONY: synth floorplan place flow-checks FORCE
+.PHONY: synth floorplan place cts route final gds views flow-checks routed-checks FORCE
 .DELETE_ON_ERROR:
 
 # -----------------------------------------------------------------------------
@@ -48,6 +48,13 @@ FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
            FLOW_TECH_LEF="$(FLOW_TECH_LEF)" FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(FLOW_LIBS_SLOW)" \
            FLOW_SDC=$(FLOW_SDC) FLOW_SCAN_FREE=1 FLOW_HOOK=$(PNR_HOOK) FLOW_DONT_USE="$(FLOW_DONT_USE_LAYOUT)"
 
+# From the clock tree on, both corners are timed.
+FLOW_ENV_CORNERS = $(FLOW_ENV) FLOW_LIBS_FAST="$(FLOW_LIBS_FAST)"
+
+FLOW_GDS       := $(FLOW_VTS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
+FLOW_LYT       := $(PLATFORM_DIR)/KLayout/asap7.lyt
+FLOW_GDS_EMPTY := fake.*
+
 # A stage runs again only when the content of its inputs changes: each stage
 # depends on a list of checksums that is rewritten only when it differs.
 define content_stamp
@@ -80,6 +87,7 @@ SYNTH_ENV = SYNTH_TOP=$(FLOW_TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC)
 $(SYNTH_OUT)/$(FLOW_TOP).v: $(SYNTH_OUT)/inputs.sha
 	rm -rf $(SYNTH_OUT)/stages
 	$(SYNTH_ENV) SYNTH_OUT_DIR=$(SYNTH_OUT) $(SYNTH_RUN) > $(SYNTH_OUT)/log.txt 2>&1
+	$(FLOW_ENV) FLOW_OUT_DIR=$(SYNTH_OUT) FLOW_NETLIST=$@ $(PNR_RUN) flow/synth_check.tcl > $(SYNTH_OUT)/check_log.txt 2>&1
 
 $(SYNTH_OUT)/cells_by_unit.txt: $(SYNTH_OUT)/inputs.sha
 	mkdir -p $(SYNTH_OUT)/by_unit
@@ -95,7 +103,7 @@ FLOORPLAN_OUT := $(FLOW_DIR)/floorplan
 floorplan: $(FLOORPLAN_OUT)/$(FLOW_TOP).odb
 
 $(FLOORPLAN_OUT)/inputs.sha: $(SYNTH_OUT)/$(FLOW_TOP).v FORCE
-	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
+	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
 
 $(FLOORPLAN_OUT)/$(FLOW_TOP).odb: $(FLOORPLAN_OUT)/inputs.sha
 	$(FLOW_ENV) FLOW_OUT_DIR=$(FLOORPLAN_OUT) FLOW_NETLIST=$(SYNTH_OUT)/$(FLOW_TOP).v \
@@ -111,12 +119,103 @@ PLACE_OUT := $(FLOW_DIR)/place
 place: $(PLACE_OUT)/$(FLOW_TOP).odb
 
 $(PLACE_OUT)/inputs.sha: $(FLOORPLAN_OUT)/$(FLOW_TOP).odb FORCE
-	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/slack_by_unit.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
+	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/place.tcl flow/scan_stitch.tcl flow/slack_by_unit.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
 
 $(PLACE_OUT)/$(FLOW_TOP).odb: $(PLACE_OUT)/inputs.sha
 	$(FLOW_ENV) FLOW_OUT_DIR=$(PLACE_OUT) FLOW_FLOORPLAN_DB=$(FLOORPLAN_OUT)/$(FLOW_TOP).odb \
 	  $(PNR_RUN) flow/place.tcl > $(PLACE_OUT)/log.txt 2>&1
 	$(call stage_image,$(PLACE_OUT)/$(FLOW_TOP).def,$(PLACE_OUT)/$(FLOW_TOP).png)
+
+# -----------------------------------------------------------------------------
+# Clock trees and hold repair
+# -----------------------------------------------------------------------------
+
+CTS_OUT := $(FLOW_DIR)/cts
+
+cts: $(CTS_OUT)/$(FLOW_TOP).odb
+
+$(CTS_OUT)/inputs.sha: $(PLACE_OUT)/$(FLOW_TOP).odb FORCE
+	$(call content_stamp,$< $(PLACE_OUT)/scan_chains.txt $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/cts.tcl flow/scan_reorder.tcl flow/slack_by_unit.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
+
+$(CTS_OUT)/$(FLOW_TOP).odb: $(CTS_OUT)/inputs.sha
+	$(FLOW_ENV_CORNERS) FLOW_OUT_DIR=$(CTS_OUT) FLOW_PLACE_DB=$(PLACE_OUT)/$(FLOW_TOP).odb FLOW_SCAN_CHAINS=$(PLACE_OUT)/scan_chains.txt \
+	  $(PNR_RUN) flow/cts.tcl > $(CTS_OUT)/log.txt 2>&1
+	$(call clock_report,$(CTS_OUT)/$(FLOW_TOP).def,,$(CTS_OUT)/clock_tree.txt)
+
+# Skew and insertion delay of each clock, from a stage's DEF
+define clock_report
+	FLOW_TECH_LEF="$(FLOW_TECH_LEF)" FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(FLOW_LIBS_SLOW)" FLOW_LIBS_FAST="$(FLOW_LIBS_FAST)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) scripts/clock_tree_report $(1) $(FLOW_SDC) $(3) $(2) > $(3:.txt=_log.txt) 2>&1
+endef
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+ROUTE_OUT := $(FLOW_DIR)/route
+
+route: $(ROUTE_OUT)/$(FLOW_TOP).odb
+
+$(ROUTE_OUT)/inputs.sha: $(CTS_OUT)/$(FLOW_TOP).odb FORCE
+	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/route.tcl flow/routed_checks.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
+
+$(ROUTE_OUT)/$(FLOW_TOP).odb: $(ROUTE_OUT)/inputs.sha
+	$(FLOW_ENV_CORNERS) FLOW_OUT_DIR=$(ROUTE_OUT) FLOW_CTS_DB=$(CTS_OUT)/$(FLOW_TOP).odb \
+	  $(PNR_RUN) flow/route.tcl > $(ROUTE_OUT)/log.txt 2>&1
+
+# -----------------------------------------------------------------------------
+# Final database, parasitics, GDS and pictures
+# -----------------------------------------------------------------------------
+
+FINAL_OUT := $(FLOW_DIR)/final
+
+final: $(FINAL_OUT)/$(FLOW_TOP).gds $(FINAL_OUT)/$(FLOW_TOP)_small.png
+
+$(FINAL_OUT)/inputs.sha: $(ROUTE_OUT)/$(FLOW_TOP).odb FORCE
+	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/final.tcl flow/routed_checks.tcl flow/slack_by_unit.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS))
+
+$(FINAL_OUT)/$(FLOW_TOP).odb: $(FINAL_OUT)/inputs.sha
+	$(FLOW_ENV_CORNERS) FLOW_OUT_DIR=$(FINAL_OUT) FLOW_ROUTE_DB=$(ROUTE_OUT)/$(FLOW_TOP).odb \
+	  $(PNR_RUN) flow/final.tcl > $(FINAL_OUT)/log.txt 2>&1
+	$(call clock_report,$(FINAL_OUT)/$(FLOW_TOP).def,$(FINAL_OUT)/$(FLOW_TOP)_slow.spef,$(FINAL_OUT)/clock_tree.txt)
+
+gds: $(FINAL_OUT)/$(FLOW_TOP).gds
+
+$(FINAL_OUT)/$(FLOW_TOP).gds: $(FINAL_OUT)/$(FLOW_TOP).odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $(FINAL_OUT)/$(FLOW_TOP).def --lyt $(FLOW_LYT) \
+	  --lef $(FLOW_TECH_LEF) $(FLOW_LEFS) --gds $(FLOW_GDS) --allow-empty '$(FLOW_GDS_EMPTY)' \
+	  --top $(FLOW_TOP) -o $@ > $(FINAL_OUT)/gds_log.txt 2>&1
+
+# The README picture, small enough to commit, drawn large and averaged
+# down so that the cells stay visible
+$(FINAL_OUT)/$(FLOW_TOP)_small.png: $(FINAL_OUT)/$(FLOW_TOP).odb flow/image.tcl flow/image_shrink.py
+	$(call stage_image,$(FINAL_OUT)/$(FLOW_TOP).def,$(FINAL_OUT)/$(FLOW_TOP).png)
+	$(PYTHON_EXE) flow/image_shrink.py $(FINAL_OUT)/$(FLOW_TOP).png $@ --factor 3
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+VIEWS_OUT := $(BUILD)/views
+
+views: $(VIEWS_OUT)/$(FLOW_TOP).lef $(VIEWS_OUT)/$(FLOW_TOP)_slow.lib $(VIEWS_OUT)/$(FLOW_TOP)_fast.lib
+
+$(VIEWS_OUT)/$(FLOW_TOP).lef: $(FINAL_OUT)/$(FLOW_TOP).gds
+	mkdir -p $(VIEWS_OUT)
+	cp $(FINAL_OUT)/$(FLOW_TOP).gds $(FINAL_OUT)/$(FLOW_TOP).v $(VIEWS_OUT)/
+	cp $(FINAL_OUT)/$(FLOW_TOP)_slow.spef $(FINAL_OUT)/$(FLOW_TOP)_fast.spef $(VIEWS_OUT)/
+	cp $(FLOW_SDC_FILES) $(VIEWS_OUT)/
+	$(FLOW_ENV) FLOW_OUT_DIR=$(VIEWS_OUT) FLOW_FINAL_DB=$(FINAL_OUT)/$(FLOW_TOP).odb FLOW_VIEW=abstract \
+	  $(PNR_RUN) flow/views.tcl > $(VIEWS_OUT)/lef_log.txt 2>&1
+
+# One session a corner, so that each model holds its own corner's delays
+$(VIEWS_OUT)/$(FLOW_TOP)_slow.lib: $(VIEWS_OUT)/$(FLOW_TOP).lef
+	$(FLOW_ENV) FLOW_OUT_DIR=$(VIEWS_OUT) FLOW_FINAL_DB=$(FINAL_OUT)/$(FLOW_TOP).odb FLOW_VIEW=slow \
+	  FLOW_SPEF=$(FINAL_OUT)/$(FLOW_TOP)_slow.spef FLOW_VIEW_MODEL=1 FLOW_SCAN_FREE=0 $(PNR_RUN) flow/views.tcl > $(VIEWS_OUT)/slow_log.txt 2>&1
+
+$(VIEWS_OUT)/$(FLOW_TOP)_fast.lib: $(VIEWS_OUT)/$(FLOW_TOP).lef
+	$(FLOW_ENV) FLOW_LIBS="$(FLOW_LIBS_FAST)" FLOW_OUT_DIR=$(VIEWS_OUT) FLOW_FINAL_DB=$(FINAL_OUT)/$(FLOW_TOP).odb FLOW_VIEW=fast \
+	  FLOW_SPEF=$(FINAL_OUT)/$(FLOW_TOP)_fast.spef FLOW_VIEW_MODEL=1 FLOW_SCAN_FREE=0 $(PNR_RUN) flow/views.tcl > $(VIEWS_OUT)/fast_log.txt 2>&1
 
 # -----------------------------------------------------------------------------
 # Checks of the placed design
@@ -125,5 +224,16 @@ $(PLACE_OUT)/$(FLOW_TOP).odb: $(PLACE_OUT)/inputs.sha
 flow-checks: $(PLACE_OUT)/$(FLOW_TOP).odb
 	PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_floorplan $(PLACE_OUT)/$(FLOW_TOP).def place $(FLOORPLAN_OUT)/scan_excluded.txt
 	scripts/slvt_share $(PLACE_OUT)/$(FLOW_TOP).def
+
+# -----------------------------------------------------------------------------
+# Checks of the routed design
+# -----------------------------------------------------------------------------
+
+routed-checks: $(FINAL_OUT)/$(FLOW_TOP).odb
+	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) scripts/clock_layers $(FINAL_OUT)/$(FLOW_TOP).def | tee $(FINAL_OUT)/clock_layers.txt
+	set -o pipefail; scripts/reserved_tracks $(FINAL_OUT)/$(FLOW_TOP).def | tee $(FINAL_OUT)/reserved_tracks.txt
+	set -o pipefail; SCAN_SIM="$(SIM_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift $(FINAL_OUT)/$(FLOW_TOP).v \
+	  $(CTS_OUT)/scan_chains.txt --out $(FLOW_DIR)/scan_shift | tee $(FINAL_OUT)/scan_shift.txt
+	set -o pipefail; scripts/slvt_share $(FINAL_OUT)/$(FLOW_TOP).v | tee $(FINAL_OUT)/slvt_share.txt
 
 FORCE:

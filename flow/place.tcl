@@ -4,11 +4,12 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] metrics.tcl]
 
 set out_dir $::env(FLOW_OUT_DIR)
 
 read_db $::env(FLOW_FLOORPLAN_DB)
-read_sdc $::env(FLOW_SDC)
+read_constraints $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -90,6 +91,7 @@ if {[info procs hook_after_place] ne ""} {
   hook_after_place $out_dir
 }
 
+write_metrics $out_dir place
 write_db  $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def
 write_verilog $out_dir/$design_top.v

@@ -58,7 +58,8 @@ set macro_halo             1.08
 # Floorplan: routing layers and the reserved M7 tracks
 # -----------------------------------------------------------------------------
 
-set signal_layers          M1-M7
+# Signals may use M1 to M7. M1 holds the cells' pins, so routing starts on M2.
+set signal_layers          M2-M7
 set clock_layers           M5-M7
 set pin_layer_horizontal   M4
 set pin_layer_vertical     M5
@@ -132,3 +133,39 @@ set place_pad_right        1
 set repair_slew_margin     10
 set repair_cap_margin      10
 set repair_setup_margin    0
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# clk_core runs from its west pin along a buffered trunk to the core centre,
+# then through a two-level H-tree to four quadrant taps. The south taps stand
+# just north of the buffer row, and the north taps mirror them.
+set clock_wire_layer       M5
+set clock_trunk_buffer     BUFx16f_ASAP7_75t_L
+set clock_macro_buffer     BUFx12f_ASAP7_75t_R
+set clock_trunk_step       40.0
+set clock_tap_clearance    4.32
+set clock_ndr              clock_double_spacing
+set clock_ndr_spacing      *2
+set clock_max_skew         30
+set clock_hold_margin      15
+set clock_gate_pattern     {^ICG}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set route_hold_margin      10
+set route_antenna_margin   10
+set diode_master           ""
+# Each flavour's implant needs decap and fill cells of its own.
+set cell_flavours          {R L SL}
+set decap_masters          {}
+set fill_masters           {}
+foreach flavour $cell_flavours {
+  foreach size {10 6 4 2 1} {
+    lappend decap_masters DECAPx${size}_ASAP7_75t_$flavour
+  }
+  lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

@@ -17,8 +17,21 @@ read_lef $::env(FLOW_TECH_LEF)
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+
+# From the clock tree on, the stages time the slow and the fast corner
+# together, so that hold is repaired where it is tightest.
+if {[info exists ::env(FLOW_LIBS_FAST)] && $::env(FLOW_LIBS_FAST) ne ""} {
+  define_corners slow fast
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FLOW_LIBS_FAST) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # -----------------------------------------------------------------------------

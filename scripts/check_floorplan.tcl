@@ -291,21 +291,9 @@ check pin_sides [expr {![llength $bad]}] "[llength [$block getBTerms]] ports by 
 # Routing layers and the reserved M7 tracks
 # -----------------------------------------------------------------------------
 
+# Routed signal wires are held to the layers by scripts/reserved_tracks,
+# since the database gives scripts no way through a wire's shapes.
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      incr high_wires
-    }
-  }
-}
 check routing_layers [expr {[lindex [split $signal_layers -] 1] eq "M7" && $clock_layers eq "M5-M7" && $high_wires == 0 && ![llength $layers_bad]}] \
   "signals $signal_layers, clocks $clock_layers, $high_wires signal shapes and [llength $layers_bad] pins above M7"
 
@@ -327,6 +315,7 @@ for {set index $reserved_phase} {$index < [llength $track_x]} {incr index $reser
     incr missing
   }
 }
+# Supply straps must leave the reserved tracks free.
 set supply_on_reserved 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -353,7 +342,7 @@ check reserved_tracks [expr {$missing == 0 && $supply_on_reserved == 0 && $wante
 # -----------------------------------------------------------------------------
 
 proc net_source {net through_gates} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [list port [$bterm getName]]

@@ -1,0 +1,152 @@
+# =============================================================================
+# scan_reorder.tcl
+# Scan chains reordered by clock leaf after the tree
+# =============================================================================
+
+# Each chain keeps its flops, its ports and its synchronizer pairs. Within a
+# chain, the flops of one leaf clock net follow each other, so that most
+# shift paths share their clock path and need no hold buffers.
+
+set block [ord::get_db_block]
+
+proc clock_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  expr {$net eq "NULL" ? "" : [$net getName]}
+}
+
+proc qn_net {inst} {
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $output connect $net
+  }
+  return $net
+}
+
+# Chains as the placement stage stitched them
+set chains [dict create]
+set chain_clock [dict create]
+set listing [open $::env(FLOW_SCAN_CHAINS)]
+while {[gets $listing line] >= 0} {
+  lassign [split $line] chain position clock name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "scan: $name of chain $chain is not in the design"
+  }
+  dict lappend chains $chain $inst
+  dict set chain_clock $chain $clock
+}
+close $listing
+
+# A synchronizer's first stage keeps the flop that the stitch put behind it,
+# so that no chain ends on a first stage.
+proc units_of {members} {
+  set units {}
+  set index 0
+  while {$index < [llength $members]} {
+    set inst [lindex $members $index]
+    set next [lindex $members [expr {$index + 1}]]
+    set unit [list $inst]
+    if {$next ne "" && [regexp {stage_first} [$inst getName]]} {
+      lappend unit $next
+      incr index
+    }
+    lappend units $unit
+    incr index
+  }
+  return $units
+}
+
+set moved 0
+set reordered [open $out_dir/scan_chains.txt w]
+set orphans {}
+dict for {chain members} $chains {
+  # Leaf groups in the order of their mean place along the old chain
+  set groups [dict create]
+  set index 0
+  foreach unit [units_of $members] {
+    dict lappend groups [clock_leaf [lindex $unit 0]] [list $index $unit]
+    incr index
+  }
+  set ranked {}
+  dict for {leaf entries} $groups {
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]] / double([llength $entries])}]
+    lappend ranked [list $mean $entries]
+  }
+  set order {}
+  foreach group [lsort -real -index 0 $ranked] {
+    foreach entry [lindex $group 1] {
+      lappend order {*}[lindex $entry 1]
+    }
+  }
+
+  # Rewire SI along the new order, from the net that fed the first flop, so
+  # that the port buffer stays
+  set previous [[[lindex $members 0] findITerm SI] getNet]
+  set position 0
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    set old [$si getNet]
+    if {$old ne $previous} {
+      if {$old ne "NULL"} {
+        $si disconnect
+        lappend orphans $old
+      }
+      $si connect $previous
+      incr moved
+    }
+    set previous [qn_net $inst]
+    puts $reordered "$chain $position [dict get $chain_clock $chain] [$inst getName]"
+    incr position
+  }
+
+  # The scan output follows the last flop, through the buffers that stand
+  # before its port.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set sink $scan_out
+  set net [$scan_out getNet]
+  set last_output [[[lindex $members end] findITerm QN] getNet]
+  for {set depth 0} {$depth < 16 && $net ne $last_output} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set sink [[$driver getInst] findITerm A]
+    set net [$sink getNet]
+  }
+  if {$net ne $previous} {
+    $sink disconnect
+    $sink connect $previous
+  }
+}
+close $reordered
+
+# Buffers left driving nothing go, with the nets behind them.
+set removed 0
+while {[llength $orphans]} {
+  set net [lindex $orphans 0]
+  set orphans [lrange $orphans 1 end]
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  if {![$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      lappend orphans [$input getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "scan: [dict size $chains] chains reordered by clock leaf, $moved scan inputs moved, $removed buffers removed"
