@@ -641,10 +641,17 @@ are filled at RTL freeze in the following table. The first estimate of
 =====================  ============  ============
 Quantity               Estimate      RTL freeze
 =====================  ============  ============
-A_cell (um2)           13,500        open
+A_cell (um2)           13,500        25,967
 A_macro (um2)          9,163         9,163
-Core W x H (um)        234 x 156     open
+Core W x H (um)        234 x 156     291.5 x 194.4
 =====================  ============  ============
+
+The RTL was frozen at commit d5dd88c. After it, an RTL change needs a reason
+from a report, a review or a failing test. The freeze figure of A_cell is the
+placed standard-cell area of run 004, after placement repair. That run was
+still laid out on a core of 275.5 x 182.3 um, sized from the synthesized area
+at 62%, and its placed cells and macros fill 70.3% of
+that core. The frozen outline above is the one that the next layout run takes.
 
 Signals use M1 to M7, and M8 and M9 carry power only. One M7 track in three
 (0.192 um pitch) is reserved across the whole block by routing obstructions for

@@ -18,7 +18,14 @@ Run  RTL         Slots    Stage      WNS ps    TNS ps    Hold ps    Overflow  DR
 002  tree 0937    6        place      +24.6     0         +21.3      0.098     n/a    71.2    44,944       157,128
 003  tree 1015     6        place      +19.7     0         +19.8      n/a       n/a    70.6    35,828       117,644
 003  tree 1015     6        cts        -12.0     -39       +13.6      n/a       n/a    77.6    39,392       117,644
+004  0cfc1c8     6        place      +48.6     0         +4.7       n/a       n/a    70.3    35,130       111,788
+004  0cfc1c8     6        cts        +0.3      0         +11.5      n/a       n/a    76.1    38,010       111,788
+004  0cfc1c8     6        route      +5.1      0         -13.9      0         1,896  76.8    38,345       111,788
+004  0cfc1c8     6        final      +14.7     0         -13.7      0         1,892  76.8    38,345       111,788
 ===  ==========  =======  =========  ========  ========  =========  ========  =====  ======  ===========  ======================
 
-Overflow at placement is the global placer's final density overflow. These runs were made on
+Overflow at placement is the global placer's final density overflow; from
+the route stage on it is the global router's. Final timing is extracted, with
+hold at FF. Run 004's RTL is that of commit d5dd88c, the frozen RTL; its flow
+scripts are those of the commit named. These runs were made on
 the working tree of the hour named, before its RTL was committed. Each run that decided something has a record in this folder.

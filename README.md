@@ -8,27 +8,43 @@ and returns completion records to the host front end. It is closed flat on
 ASAP7 at 1.15 GHz (SS, 0.63 V, 100 C) with the automotive end-of-life grade,
 with 19 SRAM macros.
 
-**Status: not signed off.** The RTL, testbench, constraints and flow through
-placement are in place; the clock tree, routing and the full sign-off run are
-open. The table below gives each target against its measured figure and the
-run that gave it.
+**Status: not signed off.** The RTL is frozen at commit d5dd88c. The design is
+routed and streamed to GDS at full size, and the whole sign-off run has been
+made on it once. The placed netlist is proved equal to the RTL, but the netlist
+after the clock-tree stage is not, so the routed database and GDS are not yet a
+correct implementation; router DRC markers, LVS shorts, a hold miss at FF,
+clock wire off the clock layers and the utilization at freeze are open too.
+Each open item stands in `signoff/pending` with its figure and cause, and
+`runs/` has the records.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
+
+The picture is drawn by `flow/image.tcl` and `flow/image_shrink.py` from the
+final DEF of run 004.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Large-copy read rate | >= 1.0 line/cycle | 1.00 | test=workload, bench at N_SLOTS 6 |
+| Large-copy read rate | >= 1.0 line/cycle | 1.00 | test=workload, commit 5850cca |
 | Large-copy write rate | >= 1.0 line/cycle | 1.00 | test=workload |
-| 256-byte copy rate | >= N_SLOTS/32 = 0.19 | 0.333 | test=workload |
+| 256-byte copy rate | >= N_SLOTS/32 = 0.1875 | 0.329 | test=workload |
 | Release latency | <= 7 cycles | 6 | test=release |
-| Setup, func, SS with grade | >= 0 | +24.6 ps at placement | flow run E |
-| Hold | >= 0 | open | |
-| SLVT share | <= 32% | 8.8% at placement | flow run E |
-| Transition | 90 ps data, 60 ps clock | open | |
-| Clock wire above leaf buffers on M5-M7 | all | open | |
-| Static IR drop per rail | <= 2% | open | |
+| Setup, func, SS with grade | >= 0 | +14.7 ps (extracted, flow) | run 004, final |
+| Hold, func, FF | >= 0 | -13.7 ps (extracted, flow) | run 004, final |
+| SLVT share | <= 32% of instances | 8.84% | run 004, scripts/slvt_share |
+| Transition | 90 ps data, 60 ps clock | 124 slew misses (scan_mode nets) | run 004, sign-off slack and electrical try |
+| Clock wire above leaf buffers on M5-M7 | 100% | 86.4% | run 004, scripts/clock_layers |
+| Static IR drop per rail | <= 2% | not yet measured (sign-off run 1 had not reached it) | |
+| Router DRC | 0 | 1,892 markers | run 004 |
+| Coverage, lines and branches | >= 90% | 99.5%, 98.7% | sign-off coverage check |
+| Mutants, general and control | >= 26 of 30, 14 of 20 | 27, 17 | sign-off mutant check |
+| Equivalence of the last netlist with the RTL | proved | placed netlist proved; routed netlist not equal | run 004 |
+| Utilization of placed cells and macros at freeze | 62% | 70.3% | run 004 |
+| Cells (synthesized) | about 82,000 (estimate) | 111,788 | run 004 |
+
+The die is 279.8 x 186.6 um (core 275.5 x 182.3 um, 50,201 um2); cell and macro
+utilization is 70.3% after placement and 76.8% after routing.
 
 ## Use
 
