@@ -51,10 +51,10 @@ include tools/equiv.mk
 # The landing test: function checks, the flow at full size, the early
 # constraint check on the placed design, equivalence and the floorplan check.
 test ci:
-	bash scripts/ci_checks
+	THREADS=$(THREADS) bash scripts/ci_checks
 
 signoff:
-	bash scripts/full_signoff
+	THREADS=$(THREADS) bash scripts/full_signoff
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/flow $(BUILD)/signoff
