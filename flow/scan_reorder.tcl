@@ -107,14 +107,20 @@ dict for {chain members} $chains {
   set sink $scan_out
   set net [$scan_out getNet]
   set last_output [[[lindex $members end] findITerm QN] getNet]
+  # The walk stops at a net with other loads: a buffer that also drives
+  # functional logic keeps its input, and only the pin that serves the scan
+  # output alone is moved.
   for {set depth 0} {$depth < 16 && $net ne $last_output} {incr depth} {
     set driver ""
+    set sinks [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } else {
+        incr sinks
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || $sinks != 1 || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set sink [[$driver getInst] findITerm A]

@@ -27,10 +27,18 @@ after the clock-tree stage is not: the equivalence check stops on a
 difference at a descriptor-store write pin in frame 84, and the sign-off run
 finds 13,619 of 37,050 register next states and 98 of 856 outputs different
 from the synthesized netlist. The clock roots of every flop, the scan-enable
-roots and the macro clock roots were traced in both netlists and match. The
-stage's timing repair, which restructures about 1,500 more gates than
-placement does, is the remaining suspect. The routed database and GDS are
-therefore not a correct implementation of the RTL until this is found.
+roots and the macro clock roots were traced in both netlists and match. A
+random evaluation of the data cones of the 1,310 flops and clock gates whose
+driving gate changed between the two netlists found one net wrong: the nine
+queue entries' bit 103 took the data of the scan predecessor of the flop that
+feeds it. The cause is the scan reorder after the tree. To move a chain's
+scan output onto its new last flop, it walked back from the port through
+buffers and moved the input of the first buffer it reached from the old last
+flop, even where that buffer also drove functional logic. The reorder now
+stops the walk at any net with a second load, so only a pin that serves the
+scan output alone is moved. The routed database and GDS of run 004 are
+therefore not a correct implementation; the fixed stage has not yet been
+taken through routing.
 
 The clock trees, extracted: clk_core has 401.5 ps of mean insertion with
 67.8 ps of spread at SS (243.5 ps and 71.0 ps at FF), clk_fe 126.6 ps with

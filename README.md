@@ -10,9 +10,11 @@ with 19 SRAM macros.
 
 **Status: not signed off.** The RTL is frozen at commit d5dd88c. The design is
 routed and streamed to GDS at full size, and the whole sign-off run has been
-made on it once. The placed netlist is proved equal to the RTL, but the netlist
-after the clock-tree stage is not, so the routed database and GDS are not yet a
-correct implementation; router DRC markers, LVS shorts, a hold miss at FF,
+made on it once. The placed netlist is proved equal to the RTL, but in that
+layout the scan reorder after the clock tree rewired a few functional nets, so
+its routed database and GDS are not a correct implementation. The reorder is
+fixed and the layout is to be rebuilt with it. Router DRC markers, LVS shorts,
+a hold miss at FF,
 clock wire off the clock layers and the utilization at freeze are open too.
 Each open item stands in `signoff/pending` with its figure and cause, and
 `runs/` has the records.
