@@ -14,8 +14,8 @@ made on it once. The placed netlist is proved equal to the RTL, but in that
 layout the scan reorder after the clock tree rewired a few functional nets, so
 its routed database and GDS are not a correct implementation. The reorder is
 fixed and the layout is to be rebuilt with it. Router DRC markers, LVS shorts,
-a hold miss at FF,
-clock wire off the clock layers and the utilization at freeze are open too.
+a hold miss at FF, static drop at one register file, clock wire off the clock
+layers and the utilization at freeze are open too.
 Each open item stands in `signoff/pending` with its figure and cause, and
 `runs/` has the records.
 
@@ -37,7 +37,7 @@ final DEF of run 004.
 | SLVT share | <= 32% of instances | 8.84% | run 004, scripts/slvt_share |
 | Transition | 90 ps data, 60 ps clock | 124 slew misses (scan_mode nets) | run 004, sign-off slack and electrical try |
 | Clock wire above leaf buffers on M5-M7 | 100% | 86.4% | run 004, scripts/clock_layers |
-| Static IR drop per rail | <= 2% | not yet measured (sign-off run 1 had not reached it) | |
+| Static IR drop per rail | <= 2% | VDD 2.29%, VSS 174% at the east register file | sign-off run 1 on run 004 |
 | Router DRC | 0 | 1,892 markers | run 004 |
 | Coverage, lines and branches | >= 90% | 99.5%, 98.7% | sign-off coverage check |
 | Mutants, general and control | >= 26 of 30, 14 of 20 | 27, 17 | sign-off mutant check |
@@ -55,14 +55,16 @@ The project's test command, which CI runs from a clean checkout:
     make test
 
 It runs the sign-off command's function checks (`signoff run signoff/copy_seq.toml
---only lock,design,bench`), the four-state check, the flow at full size, the
-flow stage gate, the floorplan and scan check, the early constraint check on
-the placed design, and equivalence of the last netlist with the RTL, and ends
-with one line counting passes and failures.
+--only lock,design,bench,coverage,mutants`), the four-state check, the flow at
+full size through detailed routing, the flow stage gate, the floorplan and
+scan check, the early constraint check on the placed design, and equivalence
+of the last netlist with the RTL, and ends with one line counting passes and
+failures. A step that fails counts as open when `signoff/pending` lists it.
 
 Other targets: `make sim TEST=name` runs one testbench run, `make model` runs
 the protocol models (outside CI), `make synth floorplan place` run the layout
-stages, and `make signoff` rebuilds everything and runs the whole sign-off.
+stages (then `cts`, `route`, `final` and `views`), and `make signoff` rebuilds
+everything and runs the whole sign-off and the project's own checks.
 
 ## Tools
 
