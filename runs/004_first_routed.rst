@@ -37,8 +37,17 @@ buffers and moved the input of the first buffer it reached from the old last
 flop, even where that buffer also drove functional logic. The reorder now
 stops the walk at any net with a second load, so only a pin that serves the
 scan output alone is moved. The routed database and GDS of run 004 are
-therefore not a correct implementation; the fixed stage has not yet been
-taken through routing.
+therefore not a correct implementation.
+
+A clean rebuild through placement (6 threads) was taken through the clock-tree
+stage with the fixed reorder. The same random evaluation then finds no
+difference in any of the 1,556 changed cones, and the equivalence check proves
+the stage's netlist equal to the RTL in 60 s. Setup after the tree is -0.7 ps
+and hold +12.7 ps in that rebuild. It has not yet been routed.
+
+The project's flow stage gate was seen to fail on a bad input: with this
+run's route figures and the setup slack set to -5 ps, it exits 1 on
+setup_wns_ps, for which the pending list then had no row.
 
 The clock trees, extracted: clk_core has 401.5 ps of mean insertion with
 67.8 ps of spread at SS (243.5 ps and 71.0 ps at FF), clk_fe 126.6 ps with
