@@ -101,13 +101,16 @@ set_output_delay {*}$fe_edge -min 0   $link_outputs
 # -----------------------------------------------------------------------------
 
 # Chains 0 to 2 hold the clk_fe flops, the others the clk_core flops. Chain
-# data moves only in shift, so the ports get no budget here.
+# data moves only in shift, so the ports get a nominal 100 ps here; the
+# budget check wants a maximum above zero on every clocked port.
 set fe_chain_count 3
 set chain_count [llength [get_ports {scan_in[*]}]]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set chain_edge [expr {$chain < $fe_chain_count ? $fe_edge : $core_edge}]
-  set_input_delay  {*}$chain_edge 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$chain_edge 0 [get_ports "scan_out\[$chain\]"]
+  set_input_delay  {*}$chain_edge -max 100 [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}$chain_edge -min 0   [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$chain_edge -max 100 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$chain_edge -min 0   [get_ports "scan_out\[$chain\]"]
 }
 
 # The layout leaves scan_en free, so that its buffer tree is built and no
