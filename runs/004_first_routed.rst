@@ -79,3 +79,8 @@ The constant outputs (single-beat burst fields, fixed size bits, reserved
 record bits) and unread inputs (reserved link and replay bits) are now listed
 with their reasons, and the crossings have entries by scheme; neither has
 been run again.
+
+The early constraint check on run 004's placed DEF passed lock, placement,
+exceptions and constrained, and failed sdc on the 160 scan ports, whose
+functional budget was written as zero: the check wants a maximum above zero
+on every clocked port. They now carry a nominal 100 ps.
