@@ -83,4 +83,6 @@ been run again.
 The early constraint check on run 004's placed DEF passed lock, placement,
 exceptions and constrained, and failed sdc on the 160 scan ports, whose
 functional budget was written as zero: the check wants a maximum above zero
-on every clocked port. They now carry a nominal 100 ps.
+on every clocked port. They now carry a nominal 100 ps, and the check run
+again on the same DEF passes all five of its checks (SIGNOFF PARTIAL, 10
+minutes at 8 cores).
