@@ -628,30 +628,35 @@ large copies need.
 -----------
 
 The outline is a 3:2 rectangle with its long edge south, fixed at RTL freeze so
-that standard cells and macros fill 62% of the core. With A_cell the placed
-standard-cell area and A_macro the macro area, the core is
+that standard cells and macros fill 62% of the core. The die is W x W / 1.5
+and the core lies a margin m = 2.16 um inside it on every side. With A_cell the
+placed standard-cell area and A_macro the macro area, W solves
 
-    W = sqrt(1.5 x (A_cell + A_macro) / 0.62),  H = W / 1.5,
+    (W - 2m) x (W / 1.5 - 2m) = (A_cell + A_macro) / 0.62,
 
-with W rounded to the 0.054 um site width and H to the 0.27 um row height. The
-macro area is 3 x 33.25 x 46.80 + 16 x 8.36 x 33.60 = 9,163 um2. The figures
-are filled at RTL freeze in the following table. The first estimate of
-13,500 um2 of cells gives a core of about 234 x 156 um.
+and the core's width W - 2m is rounded to the 0.054 um site width and its
+height W / 1.5 - 2m to the 0.27 um row height. The macro area is
+3 x 33.25 x 46.80 + 16 x 8.36 x 33.60 = 9,163 um2. The figures are filled at
+RTL freeze in the following table. The first estimate of 13,500 um2 of cells
+gives a core of about 234 x 156 um.
 
-=====================  ============  ============
+=====================  ============  ==============
 Quantity               Estimate      RTL freeze
-=====================  ============  ============
+=====================  ============  ==============
 A_cell (um2)           13,500        25,967
 A_macro (um2)          9,163         9,163
-Core W x H (um)        234 x 156     291.5 x 194.4
-=====================  ============  ============
+Core W x H (um)        234 x 156     292.626 x 193.590
+Die W x H (um)         238 x 160     296.946 x 197.910
+Cells and macros       62%           62.0%
+=====================  ============  ==============
 
 The RTL was frozen at commit d5dd88c. After it, an RTL change needs a reason
 from a report, a review or a failing test. The freeze figure of A_cell is the
 placed standard-cell area of run 004, after placement repair. That run was
 still laid out on a core of 275.5 x 182.3 um, sized from the synthesized area
-at 62%, and its placed cells and macros fill 70.3% of
-that core. The frozen outline above is the one that the next layout run takes.
+at 62%, and its placed cells and macros fill 70.3% of that core. From run 005
+on, the layout takes the frozen die width (the outline setting of the flow),
+and the floorplan check holds the die to it.
 
 Signals use M1 to M7, and M8 and M9 carry power only. One M7 track in three
 (0.192 um pitch) is reserved across the whole block by routing obstructions for

@@ -358,7 +358,7 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_limits
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $clock_hold_margin
 detailed_placement

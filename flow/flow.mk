@@ -8,7 +8,7 @@ FLOW_TOP       := copy_seq
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 THREADS        ?= 4
 
-.PHONY: synth floorplan place cts route final gds views flow-checks routed-checks FORCE
+.PHONY: synth floorplan place cts route eco final gds views flow-checks routed-checks FORCE
 .DELETE_ON_ERROR:
 
 # -----------------------------------------------------------------------------
@@ -157,11 +157,26 @@ ROUTE_OUT := $(FLOW_DIR)/route
 route: $(ROUTE_OUT)/$(FLOW_TOP).odb
 
 $(ROUTE_OUT)/inputs.sha: $(CTS_OUT)/$(FLOW_TOP).odb FORCE
-	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/route.tcl flow/routed_checks.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
+	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/route.tcl flow/clock_nets.tcl flow/routed_checks.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
 
 $(ROUTE_OUT)/$(FLOW_TOP).odb: $(ROUTE_OUT)/inputs.sha
 	$(FLOW_ENV_CORNERS) FLOW_OUT_DIR=$(ROUTE_OUT) FLOW_CTS_DB=$(CTS_OUT)/$(FLOW_TOP).odb \
 	  $(PNR_RUN) flow/route.tcl > $(ROUTE_OUT)/log.txt 2>&1
+
+# -----------------------------------------------------------------------------
+# Timing repair on the routed database
+# -----------------------------------------------------------------------------
+
+ECO_OUT := $(FLOW_DIR)/eco
+
+eco: $(ECO_OUT)/$(FLOW_TOP).odb
+
+$(ECO_OUT)/inputs.sha: $(ROUTE_OUT)/$(FLOW_TOP).odb FORCE
+	$(call content_stamp,$< $(ROUTE_OUT)/metrics.json $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/eco.tcl flow/clock_nets.tcl flow/routed_checks.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
+
+$(ECO_OUT)/$(FLOW_TOP).odb: $(ECO_OUT)/inputs.sha
+	$(FLOW_ENV_CORNERS) FLOW_OUT_DIR=$(ECO_OUT) FLOW_ROUTE_DB=$(ROUTE_OUT)/$(FLOW_TOP).odb \
+	  $(PNR_RUN) flow/eco.tcl > $(ECO_OUT)/log.txt 2>&1
 
 # -----------------------------------------------------------------------------
 # Final database, parasitics, GDS and pictures
@@ -171,11 +186,11 @@ FINAL_OUT := $(FLOW_DIR)/final
 
 final: $(FINAL_OUT)/$(FLOW_TOP).gds $(FINAL_OUT)/$(FLOW_TOP)_small.png
 
-$(FINAL_OUT)/inputs.sha: $(ROUTE_OUT)/$(FLOW_TOP).odb FORCE
+$(FINAL_OUT)/inputs.sha: $(ECO_OUT)/$(FLOW_TOP).odb FORCE
 	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/final.tcl flow/routed_checks.tcl flow/slack_by_unit.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS))
 
 $(FINAL_OUT)/$(FLOW_TOP).odb: $(FINAL_OUT)/inputs.sha
-	$(FLOW_ENV_CORNERS) FLOW_OUT_DIR=$(FINAL_OUT) FLOW_ROUTE_DB=$(ROUTE_OUT)/$(FLOW_TOP).odb \
+	$(FLOW_ENV_CORNERS) FLOW_OUT_DIR=$(FINAL_OUT) FLOW_ROUTE_DB=$(ECO_OUT)/$(FLOW_TOP).odb \
 	  $(PNR_RUN) flow/final.tcl > $(FINAL_OUT)/log.txt 2>&1
 	$(call clock_report,$(FINAL_OUT)/$(FLOW_TOP).def,$(FINAL_OUT)/$(FLOW_TOP)_slow.spef,$(FINAL_OUT)/clock_tree.txt)
 

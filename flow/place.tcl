@@ -62,12 +62,12 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_limits
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_limits
 detailed_placement
 optimize_mirroring
 set_channels soft

@@ -17,6 +17,15 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Clock nets above the leaf buffers keep to the clock layers in both routers
+# where the layout tool can hold them there, and are routed first.
+source [file join [file dirname [info script]] clock_nets.tcl]
+set clock_upper [clock_upper_nets {clk_core clk_fe}]
+puts "route: [llength $clock_upper] clock nets above the leaf buffers"
+if {[info procs hook_clock_nets] ne ""} {
+  hook_clock_nets $clock_upper $clock_layers
+}
+
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
@@ -44,7 +53,7 @@ global_route_overflow $out_dir first
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_limits
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
@@ -82,7 +91,11 @@ check_placement -verbose
 # Detailed route
 # -----------------------------------------------------------------------------
 
-detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+if {[info procs hook_detailed_route] ne ""} {
+  hook_detailed_route $out_dir/drc.rpt $clock_upper
+} else {
+  detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+}
 set router_drc [detailed_route_num_drvs]
 
 # The layout tool in use may mend what the router left, in its own hook.

@@ -10,12 +10,13 @@ set thread_count           [expr {[info exists ::env(THREADS)] ? $::env(THREADS)
 # Floorplan: outline
 # -----------------------------------------------------------------------------
 
-# Until RTL freeze the core is sized from the netlist, scan flops included,
-# so that cells and macros fill the target share of it. A fixed outline, in
-# um, replaces that once frozen.
+# Until RTL freeze the core was sized from the netlist, scan flops included,
+# so that cells and macros fill the target share of it. Since the freeze the
+# die width is fixed, in um: the specification derives it from the placed
+# cell area of the frozen RTL (Floorplan, Outline).
 set outline_aspect         1.5
 set outline_utilization    0.62
-set outline_width          ""
+set outline_width          296.946
 set core_margin            2.16
 
 set site_name              asap7sc7p5t
@@ -53,6 +54,14 @@ set buffer_slice_pattern   {g_slice\[(\d+)\]}
 
 # Keep-outs around macros: rows are cut this far from every macro edge
 set macro_halo             1.08
+
+# The register files' pins are 24 nm stubs on M4 at the macro edge, 24 nm
+# from the ends of the macro's own M4 supply stripes. Where an M5 track
+# falls at one phase of the pin edge, vias into the pins crowd those stripe
+# ends: in run 004 the four register files at these phases, (edge - first M5
+# track) mod M5 pitch in nm by orientation, held 1,570 of the 1,896 router
+# markers, and the other twelve none. Such a macro moves one grid step.
+set buffer_pin_m5_phase_bad {MY 8 R0 24}
 
 # -----------------------------------------------------------------------------
 # Floorplan: routing layers and the reserved M7 tracks
@@ -114,6 +123,8 @@ set scan_swap {
 set scan_max_length        700
 set scan_enable_port       scan_en
 set scan_async_ports       {rst_core_n rst_fe_n}
+# Held at 0 by case analysis in functional mode
+set test_mode_ports        {scan_mode}
 
 # Chains 0 to 2 hold the clk_fe flops, the others the clk_core flops, as the
 # constraints of both modes assume.
@@ -157,6 +168,9 @@ set clock_gate_pattern     {^ICG}
 # -----------------------------------------------------------------------------
 
 set route_hold_margin      10
+# Repair on the routed database, on extracted parasitics, in ps
+set eco_setup_margin       5
+set eco_hold_margin        3
 set route_antenna_margin   10
 set diode_master           ""
 # Each flavour's implant needs decap and fill cells of its own.

@@ -35,6 +35,21 @@ if {[info exists ::env(FLOW_LIBS_FAST)] && $::env(FLOW_LIBS_FAST) ne ""} {
 }
 
 # -----------------------------------------------------------------------------
+# Repair of slew and load limits
+# -----------------------------------------------------------------------------
+
+# The test-mode inputs stand under case analysis, which hides their nets
+# from slew and load repair, while sign-off checks those limits on them as
+# on every net. The repair lifts the case analysis for its own run.
+proc repair_limits {} {
+  global repair_slew_margin repair_cap_margin test_mode_ports
+  set ports [get_ports $test_mode_ports]
+  unset_case_analysis $ports
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  set_case_analysis 0 $ports
+}
+
+# -----------------------------------------------------------------------------
 # Tool settings
 # -----------------------------------------------------------------------------
 

@@ -1,0 +1,93 @@
+# =============================================================================
+# eco.tcl
+# Timing repair on the routed database, on extracted parasitics
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] metrics.tcl]
+source [file join [file dirname [info script]] routed_checks.tcl]
+
+set out_dir $::env(FLOW_OUT_DIR)
+
+read_db $::env(FLOW_ROUTE_DB)
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+source [file join [file dirname [info script]] clock_nets.tcl]
+set clock_upper [clock_upper_nets {clk_core clk_fe}]
+if {[info procs hook_clock_nets] ne ""} {
+  hook_clock_nets $clock_upper $clock_layers
+}
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# -----------------------------------------------------------------------------
+# Timing before repair
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rules -allow_connection_faults
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Decap and fill give up their sites to the repair and come back after it.
+remove_fillers
+if {[info procs hook_routed_repair] ne ""} {
+  hook_routed_repair $rules $eco_setup_margin $eco_hold_margin
+} else {
+  puts "eco: the layout tool in use has no routed repair; the database passes unchanged"
+}
+filler_placement -prefix DECAP_ [concat $decap_masters $fill_masters]
+global_connect
+check_placement -verbose
+
+# The fill cells' shapes are checked against the wires, and what they break
+# is mended.
+detailed_route -check_only -output_drc $out_dir/drc_fill.rpt
+set router_drc [detailed_route_num_drvs]
+if {$router_drc > 0 && [info procs hook_after_route] ne ""} {
+  set router_drc [hook_after_route]
+}
+detailed_route -check_only -output_drc $out_dir/drc.rpt
+set router_drc [detailed_route_num_drvs]
+puts "eco: $router_drc router violations left"
+set antennas [check_antennas -report_file $out_dir/antennas.rpt]
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rules -allow_connection_faults
+puts "eco: after repair"
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db  $out_dir/$design_top.odb
+write_def $out_dir/$design_top.def
+write_verilog $out_dir/$design_top.v
+
+set route_metrics [file join [file dirname $::env(FLOW_ROUTE_DB)] metrics.json]
+set overflow 999999
+if {[file exists $route_metrics]} {
+  set channel [open $route_metrics]
+  regexp {"overflow":\s*(\d+)} [read $channel] -> overflow
+  close $channel
+}
+write_metrics $out_dir eco [dict create \
+  overflow             $overflow \
+  unrouted_nets        [unrouted_net_count] \
+  router_drc           $router_drc \
+  antenna_violations   $antennas]
