@@ -20,7 +20,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source [file join [file dirname [info script]] clock_nets.tcl]
 set clock_upper [clock_upper_nets {clk_core clk_fe}]
-if {[info procs hook_clock_nets] ne ""} {
+if {$route_clock_keep_layers && [info procs hook_clock_nets] ne ""} {
   hook_clock_nets $clock_upper $clock_layers
 }
 

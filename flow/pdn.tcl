@@ -57,8 +57,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch_m8_m9 $cu
 
 # The macros' supplies are M4 stripes, reached only from the M5 straps that
 # cross them.
-define_pdn_grid -name macros -macro -cells [list $buffer_macro $store_macro] \
+define_pdn_grid -name macros -macro -cells [list $store_macro] \
   -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# The register files draw about 6 mW each on 281 um2, far above the logic
+# around them, so they take M5 straps of their own at a finer pitch, tied
+# to the core's M6 straps.
+define_pdn_grid -name buffers -macro -cells [list $buffer_macro] \
+  -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+add_pdn_stripe -grid buffers -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
+  -pitch $buffer_strap_m5_pitch -offset $buffer_strap_m5_offset
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
 
 pdngen

@@ -22,7 +22,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source [file join [file dirname [info script]] clock_nets.tcl]
 set clock_upper [clock_upper_nets {clk_core clk_fe}]
 puts "route: [llength $clock_upper] clock nets above the leaf buffers"
-if {[info procs hook_clock_nets] ne ""} {
+if {$route_clock_keep_layers && [info procs hook_clock_nets] ne ""} {
   hook_clock_nets $clock_upper $clock_layers
 }
 
@@ -91,7 +91,7 @@ check_placement -verbose
 # Detailed route
 # -----------------------------------------------------------------------------
 
-if {[info procs hook_detailed_route] ne ""} {
+if {$route_clock_first && [info procs hook_detailed_route] ne ""} {
   hook_detailed_route $out_dir/drc.rpt $clock_upper
 } else {
   detailed_route -output_drc $out_dir/drc.rpt -verbose 1

@@ -102,6 +102,11 @@ set strap_m8_pitch         10.8
 set strap_m9_width         1.6
 set strap_m9_spacing       1.0
 set strap_m9_pitch         10.8
+# M5 straps of the register files' own grid, from the macro's edge. In a
+# static drop analysis of run 005's placed design (default activity) the
+# worst VDD drop fell from 13.0 to 8.5 mV with them.
+set buffer_strap_m5_pitch  1.8
+set buffer_strap_m5_offset 0.5
 set cut_pitch_m6_m7        0.078
 set cut_pitch_m8_m9        0.114
 
@@ -168,6 +173,12 @@ set clock_gate_pattern     {^ICG}
 # -----------------------------------------------------------------------------
 
 set route_hold_margin      10
+# Clock nets above the leaf buffers: held to the clock layers in detailed
+# routing too, and routed first. Run 005 did both: 128 write-table entries,
+# each with three such nets in a dense cluster, left about 20,000 markers on
+# M5 and M6 there after five router iterations, against 1,896 in run 004.
+set route_clock_keep_layers 0
+set route_clock_first      0
 # Repair on the routed database, on extracted parasitics, in ps
 set eco_setup_margin       5
 set eco_hold_margin        3
