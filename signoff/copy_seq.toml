@@ -117,11 +117,12 @@ reason = "through the reset synchroniser's clear: port flops are cleared at once
 [[allow]]
 what   = "constant_output"
 names  = ["m_axi_arlen", "m_axi_arburst", "m_axi_awlen", "m_axi_awburst", "m_axi_wlast",
-          "m_axi_arsize", "m_axi_awsize",
+          "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]",
+          "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]",
           "mmu_flt_data[53]", "mmu_flt_data[54]", "mmu_flt_data[55]", "mmu_flt_data[56]", "mmu_flt_data[57]",
             "mmu_flt_data[58]", "mmu_flt_data[59]", "mmu_flt_data[60]", "mmu_flt_data[61]",
             "mmu_flt_data[62]", "mmu_flt_data[63]"]
-reason = "single-beat INCR bursts, sizes of 8 and 64 bytes only, and the fault record's reserved bits, as the interface datasheet gives them"
+reason = "single-beat INCR bursts, addresses aligned to 8 bytes at least (semaphores) or to the 64-byte line (data), and the fault record's reserved bits, as the interface datasheet gives them"
 
 [[allow]]
 what   = "unread_input"
