@@ -114,23 +114,6 @@ set slice_x  {}
 set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
 set m5_first  [lindex $m5_tracks 0]
 set m5_pitch  [expr {[lindex $m5_tracks 1] - $m5_first}]
-# The macro's M4 supply stripes end 48 nm inside its edges. An M5 strap of
-# the core grid across a stripe end gets no via there (PDN-0195), which
-# leaves the macro on fewer straps.
-proc strap_at_edge {x} {
-  global buffer_width core_llx strap_m5_offset strap_m5_pitch strap_m5_width strap_m5_spacing
-  foreach edge [list $x [expr {$x + $buffer_width}]] {
-    foreach net_offset [list 0 [expr {$strap_m5_width + $strap_m5_spacing}]] {
-      set first [expr {$core_llx + $strap_m5_offset + $net_offset}]
-      set k [expr {round(($edge - $first) / $strap_m5_pitch)}]
-      if {abs($first + $k * $strap_m5_pitch - $edge) < 0.25} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
 proc pin_edge_phase {x orientation} {
   global buffer_width dbu m5_first m5_pitch
   set edge [expr {round(($orientation eq "MY" ? $x + $buffer_width : $x) * $dbu)}]
@@ -152,8 +135,7 @@ foreach inst [macros_of $buffer_macro .*] {
   set snapped $x
   foreach steps {0 1 -1 2 -2 3 -3} {
     set x [expr {$snapped + $steps * $away}]
-    if {[pin_edge_phase $x $orientation] != [dict get $buffer_pin_m5_phase_bad $orientation] &&
-        ![strap_at_edge $x]} {
+    if {[pin_edge_phase $x $orientation] in [dict get $buffer_pin_m5_phase_good $orientation]} {
       break
     }
   }

@@ -48,6 +48,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 set_channels hard
 
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
+set dense_cells [get_cells -quiet $place_pad_dense_pattern]
+puts "place: [llength $dense_cells] cells with padding $place_pad_dense"
+if {[llength $dense_cells]} {
+  set_placement_padding -instances $dense_cells -left $place_pad_dense -right $place_pad_dense
+}
 global_placement -timing_driven -routability_driven -density $place_density
 
 # -----------------------------------------------------------------------------

@@ -56,12 +56,14 @@ set buffer_slice_pattern   {g_slice\[(\d+)\]}
 set macro_halo             1.08
 
 # The register files' pins are 24 nm stubs on M4 at the macro edge, 24 nm
-# from the ends of the macro's own M4 supply stripes. Where an M5 track
-# falls at one phase of the pin edge, vias into the pins crowd those stripe
-# ends: in run 004 the four register files at these phases, (edge - first M5
-# track) mod M5 pitch in nm by orientation, held 1,570 of the 1,896 router
-# markers, and the other twelve none. Such a macro moves one grid step.
-set buffer_pin_m5_phase_bad {MY 8 R0 24}
+# from the ends of the macro's own M4 supply stripes. Where the M5 tracks
+# fall at some phases of the pin edge, vias into the pins crowd those stripe
+# ends. By (edge - first M5 track) mod M5 pitch, in nm: mirrored macros at
+# 8 held 1,570 of run 004's 1,896 router markers and those at 20, 32 and 44
+# none in runs 004 and 006; unmirrored ones at 24 (run 004) and 36 (run 006)
+# held about 300 each, and those at 0 and 12 none in either run. A macro
+# steps by grid steps to a phase that stayed clean.
+set buffer_pin_m5_phase_good {MY {20 32 44} R0 {0 12}}
 
 # -----------------------------------------------------------------------------
 # Floorplan: routing layers and the reserved M7 tracks
@@ -146,6 +148,13 @@ set port_buffer            BUFx4_ASAP7_75t_R
 set place_utilization_max  0.75
 set place_pad_left         1
 set place_pad_right        1
+# The write table's 128 entries, each with its clock gate and a three-net
+# tree above its leaves, are the most crowded routing of the die in runs 004
+# to 006 (x 200 to 225 um, y 110 to 150 um in run 006; 122% of what detailed
+# routing can fill by the global router). Its cells take wider padding, in
+# sites on each side, to spread them.
+set place_pad_dense_pattern {u_mover.u_wtable.*}
+set place_pad_dense        2
 set repair_slew_margin     10
 set repair_cap_margin      10
 set repair_setup_margin    0
