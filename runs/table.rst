@@ -22,10 +22,24 @@ Run  RTL         Slots    Stage      WNS ps    TNS ps    Hold ps    Overflow  DR
 004  0cfc1c8     6        cts        +0.3      0         +11.5      n/a       n/a    76.1    38,010       111,788
 004  0cfc1c8     6        route      +5.1      0         -13.9      0         1,896  76.8    38,345       111,788
 004  0cfc1c8     6        final      +14.7     0         -13.7      0         1,892  76.8    38,345       111,788
+005  f63aacd     6        place      +28.5     0         +8.7       n/a       n/a    62.4    35,153       111,788
+005  f63aacd     6        cts        +0.4      0         +14.5      n/a       n/a    67.6    38,113       111,788
+006  c56f016     6        place      +18.2     0         +9.1       n/a       n/a    61.7    34,726       111,788
+006  c56f016     6        cts        +4.9      0         +14.7      n/a       n/a    66.6    37,538       111,788
+006  c56f016     6        route      +4.0      0         +4.3       0         2,469  67.1    37,827       111,788
+006  c56f016     6        eco        +6.3      0         -13.4      0         1,726  67.2    37,888       111,788
+007  4366d96     6        place      +34.1     0         +8.7       n/a       n/a    62.3    35,113       111,788
+007  4366d96     6        cts        +1.1      0         +15.0      n/a       n/a    67.8    38,198       111,788
+007  4366d96     6        route      +8.3      0         +11.5      0         3      68.4    38,563       111,788
+007  4366d96     6        eco        +10.6     0         +5.7       0         0      68.4    38,563       111,788
+007  4366d96     6        final      +10.6     0         +5.7       0         0      68.4    38,563       111,788
 ===  ==========  =======  =========  ========  ========  =========  ========  =====  ======  ===========  ======================
 
 Overflow at placement is the global placer's final density overflow; from
-the route stage on it is the global router's. Final timing is extracted, with
-hold at FF. Run 004's RTL is that of commit d5dd88c, the frozen RTL; its flow
+the route stage on it is the global router's. Route-stage timing is on
+global-route estimates; eco and final timing is extracted, with hold at FF.
+From run 005 on the RTL is the frozen one (d5dd88c) and the commit named is
+that of the flow; runs 005 to 007 ran on 4 threads. Run 005 was stopped in
+detailed routing. Run 004's RTL is that of commit d5dd88c, the frozen RTL; its flow
 scripts are those of the commit named. These runs were made on
 the working tree of the hour named, before its RTL was committed. Each run that decided something has a record in this folder.

@@ -8,21 +8,21 @@ and returns completion records to the host front end. It is closed flat on
 ASAP7 at 1.15 GHz (SS, 0.63 V, 100 C) with the automotive end-of-life grade,
 with 19 SRAM macros.
 
-**Status: not signed off.** The RTL is frozen at commit d5dd88c. The design is
-routed and streamed to GDS at full size, and the whole sign-off run has been
-made on it once. The placed netlist is proved equal to the RTL, but in that
-layout the scan reorder after the clock tree rewired a few functional nets, so
-its routed database and GDS are not a correct implementation. The reorder is
-fixed and the layout is to be rebuilt with it. Router DRC markers, LVS shorts,
-a hold miss at FF, static drop at one register file, clock wire off the clock
-layers and the utilization at freeze are open too.
-Each open item stands in `signoff/pending` with its figure and cause, and
-`runs/` has the records.
+**Status: not signed off.** The RTL is frozen at commit d5dd88c, and the
+outline is the one derived from it (specification, Floorplan, Outline). Run
+007 is the layout of record: routed with no router marker, streamed to GDS,
+and proved equal to the RTL. The whole sign-off run on it (sign-off run 2,
+runs/007_clean_route.rst) passes every check but two: one input port path
+misses setup at SS by 2.0 ps, and the VSS grid is nearly cut off from its
+M9 pins (179.5% static drop) because the power grid lost its VSS straps on
+M7. Clock wire above the leaf buffers is 91.2% on M5 to M7 where all of it
+should be. Each open item stands in `signoff/pending` with its figure and
+cause, and `runs/` has the records.
 
 ![Routed layout](doc/layout.png)
 
 The picture is drawn by `flow/image.tcl` and `flow/image_shrink.py` from the
-final DEF of run 004.
+final DEF of run 007.
 
 ## Targets and results
 
@@ -32,21 +32,24 @@ final DEF of run 004.
 | Large-copy write rate | >= 1.0 line/cycle | 1.00 | test=workload |
 | 256-byte copy rate | >= N_SLOTS/32 = 0.1875 | 0.329 | test=workload |
 | Release latency | <= 7 cycles | 6 | test=release |
-| Setup, func, SS with grade | >= 0 | +14.7 ps (extracted, flow) | run 004, final |
-| Hold, func, FF | >= 0 | -13.7 ps (extracted, flow) | run 004, final |
-| SLVT share | <= 32% of instances | 8.84% | run 004, scripts/slvt_share |
-| Transition | 90 ps data, 60 ps clock | 124 slew misses (scan_mode nets) | run 004, sign-off slack and electrical try |
-| Clock wire above leaf buffers on M5-M7 | 100% | 86.4% | run 004, scripts/clock_layers |
-| Static IR drop per rail | <= 2% | VDD 2.29%, VSS 174% at the east register file | sign-off run 1 on run 004 |
-| Router DRC | 0 | 1,892 markers | run 004 |
+| Setup, func, SS with grade | >= 0 | -2.0 ps on 1 of 79,027 endpoints (m_axi_rdata[37]); +10.6 ps in the flow | sign-off run 2 on run 007 |
+| Hold, func, FF | >= 0 | +5.6 ps | sign-off run 2 on run 007 |
+| Setup and hold, shift | >= 0 | +393.8 ps (SS), +5.6 ps (FF) | sign-off run 2 on run 007 |
+| Transition, capacitance, fanout | Liberty and SDC limits (60 ps clock) | all met | sign-off run 2, electrical |
+| SLVT share | <= 32% of instances | 8.99% | run 007, scripts/slvt_share |
+| Clock wire above leaf buffers on M5-M7 | 100% | 91.2% | run 007, scripts/clock_layers |
+| Static IR drop per rail | <= 2% | VDD 1.7%, VSS 179.5% | sign-off run 2, ir |
+| Router markers | 0 | 0 | run 007, eco and final stages |
+| LVS (pins and ports on their nets) | clean | clean | sign-off run 2, lvs |
+| Equivalence of the final netlist with the RTL | proved | proved (125 s) | run 007 |
 | Coverage, lines and branches | >= 90% | 99.5%, 98.7% | sign-off coverage check |
 | Mutants, general and control | >= 26 of 30, 14 of 20 | 27, 17 | sign-off mutant check |
-| Equivalence of the last netlist with the RTL | proved | placed netlist proved; routed netlist not equal | run 004 |
-| Utilization of placed cells and macros at freeze | 62% | 70.3% | run 004 |
-| Cells (synthesized) | about 82,000 (estimate) | 111,788 | run 004 |
+| Utilization of placed cells and macros at freeze | 62% | 62.3% placed, 68.4% routed | run 007 |
+| Cells (synthesized) | about 82,000 (estimate) | 111,788 | run 007 |
 
-The die is 279.8 x 186.6 um (core 275.5 x 182.3 um, 50,201 um2); cell and macro
-utilization is 70.3% after placement and 76.8% after routing.
+The die is 296.946 x 197.910 um (core 292.626 x 193.590 um, 56,649 um2),
+fixed at RTL freeze; placed cells and macros fill 62.3% of the core after
+placement and 68.4% after routing.
 
 ## Use
 
@@ -56,14 +59,15 @@ The project's test command, which CI runs from a clean checkout:
 
 It runs the sign-off command's function checks (`signoff run signoff/copy_seq.toml
 --only lock,design,bench,coverage,mutants`), the four-state check, the flow at
-full size through detailed routing, the flow stage gate, the floorplan and
+full size through detailed routing and the routed timing repair (the eco
+stage), the flow stage gate, the floorplan and
 scan check, the early constraint check on the placed design, and equivalence
 of the last netlist with the RTL, and ends with one line counting passes and
 failures. A step that fails counts as open when `signoff/pending` lists it.
 
 Other targets: `make sim TEST=name` runs one testbench run, `make model` runs
 the protocol models (outside CI), `make synth floorplan place` run the layout
-stages (then `cts`, `route`, `final` and `views`), and `make signoff` rebuilds
+stages (then `cts`, `route`, `eco`, `final` and `views`), and `make signoff` rebuilds
 everything and runs the whole sign-off and the project's own checks.
 
 ## Tools
