@@ -49,3 +49,70 @@ The flow reads 77 clock pins over the 60 ps clock transition at SS (the
 macro clock buffers' outputs at about 75 ps, and level-two buffers of gated
 trees in the write table up to 89 ps) on its one extraction; sign-off's
 electrical check, with its own extraction per corner, passes them.
+
+Sign-off run 2
+--------------
+
+The whole sign-off run (`signoff run signoff/copy_seq.toml -j 4 --record`,
+started on commit 0a7c793 with run 007's database in build/flow) was still
+running when this record was written: the timing audits that the clocks,
+sdc, constrained and exceptions checks wait on had run for two hours at SS
+in each mode, about half through by the size of their output, and goals,
+record and levels come after them. It therefore has no report.json and no
+verdict, and runs/signoff.csv was not written. The verdict lines that had
+come in stand in runs/signoff_run2_excerpt.txt; a second run on the same
+layout with --only drc,routing gave the same two results sooner.
+
+=============  =========  ===========================================================
+Check          Verdict    Figure or finding
+=============  =========  ===========================================================
+lock           PASS
+size           PASS
+design         PASS
+structure      PASS       the allow list's constant address bits and unread inputs
+grid           PASS
+placement      PASS
+coverage       PASS
+bench          PASS       16 of 16 items
+crossings      PASS
+equiv          PASS       final netlist equal to the synthesized one
+lvs            PASS       traced metal and vias; the kit has no LVS deck
+macros         PASS
+electrical     PASS       every slew, load and fanout limit, 60 ps on clocks
+parasitics     PASS
+slack          FAIL       setup at SS -2.0 ps on 1 of 79,027 endpoints
+                          (m_axi_rdata[37] to u_mover.u_axi_if.r_data[49]); hold at
+                          FF +5.6 ps; shift setup +393.8 ps, hold +5.6 ps
+corners        PASS
+rtl            PASS       27 of 118,584 compare points on random cycles only
+power          PASS       about 157 mW, 111 mW of it in the macros (sum of the run's
+                          power/instances.tsv, TT)
+ir             FAIL       VSS 179.5%, VDD 1.7% (limit 2%)
+gatesim        PASS       24 of 24 items
+routing        PASS       no marker, no open or short
+drc            PASS       the kit's deck finds nothing in the GDS
+mutants        PASS
+antenna        N/A        the kit has no antenna rules
+rebuilt        N/A        no [[rebuilt]] view
+frozen         N/A        nothing frozen
+clocks         not in     still running
+sdc            not in     still running; passed in the early check on run 007's
+                          placed design (25 min at -j 2)
+constrained    not in     still running; passed in the same early check
+exceptions     not in     still running; passed in the same early check
+goals          not in     after the audits
+record         not in     after the audits
+levels         not in     after the audits
+=============  =========  ===========================================================
+
+The setup miss is an input port path: hold repair put nine BUFx2 hold
+buffers (270 ps) into it, and the flow's one extraction read +10.6 ps where
+sign-off's maximum-RC corner reads -2.0 ps. The static drop on VSS comes
+from the power grid, not from the register files: the grid has one VSS
+strap on M7 against 55 VDD ones (36 V6 and 18 V7 vias on VSS against 1,980
+and 990 on VDD). The floorplan makes the reserved M7 tracks' obstructions
+before the grid, and the grid builder drops every VSS strap, which lies one
+track from a reserved one. A floorplan-only try with the obstructions made
+after the grid gave 55 straps on each net, with every reserved track still
+free (scripts/reserved_tracks); that order has not been through a routed
+layout.

@@ -11,11 +11,14 @@ with 19 SRAM macros.
 **Status: not signed off.** The RTL is frozen at commit d5dd88c, and the
 outline is the one derived from it (specification, Floorplan, Outline). Run
 007 is the layout of record: routed with no router marker, streamed to GDS,
-and proved equal to the RTL. The whole sign-off run on it (sign-off run 2,
-runs/007_clean_route.rst) passes every check but two: one input port path
-misses setup at SS by 2.0 ps, and the VSS grid is nearly cut off from its
-M9 pins (179.5% static drop) because the power grid lost its VSS straps on
-M7. Clock wire above the leaf buffers is 91.2% on M5 to M7 where all of it
+and proved equal to the RTL. Of the whole sign-off run on it (sign-off run
+2, runs/007_clean_route.rst and runs/signoff_run2_excerpt.txt), every check
+that had finished passes but two: one input port path misses setup at SS by
+2.0 ps, and the VSS grid is nearly cut off from its M9 pins (179.5% static
+drop) because the power grid lost its VSS straps on M7. The run's timing
+audits (clocks, sdc, constrained, exceptions) and the checks after them were
+still running when these files were written, so the run has no verdict yet.
+Clock wire above the leaf buffers is 91.2% on M5 to M7 where all of it
 should be. Each open item stands in `signoff/pending` with its figure and
 cause, and `runs/` has the records.
 
@@ -36,10 +39,12 @@ final DEF of run 007.
 | Hold, func, FF | >= 0 | +5.6 ps | sign-off run 2 on run 007 |
 | Setup and hold, shift | >= 0 | +393.8 ps (SS), +5.6 ps (FF) | sign-off run 2 on run 007 |
 | Transition, capacitance, fanout | Liberty and SDC limits (60 ps clock) | all met | sign-off run 2, electrical |
+| Power at TT on the workload | none | about 157 mW (111 mW in the macros) | sign-off run 2, power |
 | SLVT share | <= 32% of instances | 8.99% | run 007, scripts/slvt_share |
 | Clock wire above leaf buffers on M5-M7 | 100% | 91.2% | run 007, scripts/clock_layers |
 | Static IR drop per rail | <= 2% | VDD 1.7%, VSS 179.5% | sign-off run 2, ir |
-| Router markers | 0 | 0 | run 007, eco and final stages |
+| Router markers | 0 | 0 | run 007, eco and final stages; sign-off run 2, routing |
+| DRC deck on the GDS | clean | clean | sign-off run 2, drc |
 | LVS (pins and ports on their nets) | clean | clean | sign-off run 2, lvs |
 | Equivalence of the final netlist with the RTL | proved | proved (125 s) | run 007 |
 | Coverage, lines and branches | >= 90% | 99.5%, 98.7% | sign-off coverage check |
