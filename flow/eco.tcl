@@ -3,6 +3,15 @@
 # Timing repair on the routed database, on extracted parasitics
 # =============================================================================
 
+# The stage times the slow corner alone, as sign-off does. With both corners
+# in one session the port budgets' reference pin is one register for both,
+# picked to be near each corner's mean arrival at once; sign-off picks it at
+# each corner's own mean. On run 007 that read a port path 19 ps better at
+# SS than a session of the slow corner alone, and the hold repair before it
+# buffered the port paths for a hold miss that sign-off, at FF, put at 35 ps
+# or more of slack. Hold at FF is timed after the stage, in a session of its
+# own (corner_timing.tcl).
+set ::env(FLOW_LIBS_FAST) ""
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] metrics.tcl]
 source [file join [file dirname [info script]] routed_checks.tcl]
@@ -30,7 +39,7 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # Timing before repair
 # -----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rules -allow_connection_faults
+extract_routed $rules $out_dir/before.spef
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -67,7 +76,7 @@ set antennas [check_antennas -report_file $out_dir/antennas.rpt]
 # Results
 # -----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rules -allow_connection_faults
+extract_routed $rules $out_dir/after.spef
 puts "eco: after repair"
 report_design_area
 report_worst_slack -max

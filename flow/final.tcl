@@ -3,6 +3,9 @@
 # Fill, last checks, final database and parasitics
 # =============================================================================
 
+# The slow corner alone, as in the eco stage; hold at FF is timed in a
+# session of its own (corner_timing.tcl).
+set ::env(FLOW_LIBS_FAST) ""
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] metrics.tcl]
 source [file join [file dirname [info script]] routed_checks.tcl]
@@ -61,9 +64,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allo
 foreach corner {slow fast} {
   write_spef $out_dir/${design_top}_$corner.spef
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/${design_top}_$corner.spef
-}
+read_spef $out_dir/${design_top}_slow.spef
 
 report_design_area
 report_clock_skew

@@ -193,22 +193,6 @@ foreach {x1 x2} $row_edges {
 }
 
 # -----------------------------------------------------------------------------
-# Reserved M7 tracks
-# -----------------------------------------------------------------------------
-
-set reserved [$tech findLayer $reserved_layer]
-set reserved_grid [$block findTrackGrid $reserved]
-set track_x [$reserved_grid getGridX]
-set track_half [expr {[$reserved getWidth] / 2}]
-set reserved_count 0
-for {set index $reserved_phase} {$index < [llength $track_x]} {incr index $reserved_every} {
-  set x [lindex $track_x $index]
-  odb::dbObstruction_create $block $reserved [expr {$x - $track_half}] 0 [expr {$x + $track_half}] [um $die_height]
-  incr reserved_count
-}
-puts "reserved tracks: $reserved_count on $reserved_layer"
-
-# -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
 
@@ -265,6 +249,22 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] pdn.tcl]
+
+# -----------------------------------------------------------------------------
+# Reserved M7 tracks
+# -----------------------------------------------------------------------------
+
+set reserved [$tech findLayer $reserved_layer]
+set reserved_grid [$block findTrackGrid $reserved]
+set track_x [$reserved_grid getGridX]
+set track_half [expr {[$reserved getWidth] / 2}]
+set reserved_count 0
+for {set index $reserved_phase} {$index < [llength $track_x]} {incr index $reserved_every} {
+  set x [lindex $track_x $index]
+  odb::dbObstruction_create $block $reserved [expr {$x - $track_half}] 0 [expr {$x + $track_half}] [um $die_height]
+  incr reserved_count
+}
+puts "reserved tracks: $reserved_count on $reserved_layer"
 
 # -----------------------------------------------------------------------------
 # Scan flops

@@ -169,14 +169,24 @@ $(ROUTE_OUT)/$(FLOW_TOP).odb: $(ROUTE_OUT)/inputs.sha
 
 ECO_OUT := $(FLOW_DIR)/eco
 
-eco: $(ECO_OUT)/$(FLOW_TOP).odb
+eco: $(ECO_OUT)/$(FLOW_TOP).odb $(ECO_OUT)/fast/metrics.json
 
 $(ECO_OUT)/inputs.sha: $(ROUTE_OUT)/$(FLOW_TOP).odb FORCE
-	$(call content_stamp,$< $(ROUTE_OUT)/metrics.json $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/eco.tcl flow/clock_nets.tcl flow/routed_checks.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
+	$(call content_stamp,$< $(ROUTE_OUT)/metrics.json $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/eco.tcl flow/clock_nets.tcl flow/routed_checks.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
 
+# The stage times the slow corner alone (see flow/eco.tcl).
 $(ECO_OUT)/$(FLOW_TOP).odb: $(ECO_OUT)/inputs.sha
-	$(FLOW_ENV_CORNERS) FLOW_OUT_DIR=$(ECO_OUT) FLOW_ROUTE_DB=$(ROUTE_OUT)/$(FLOW_TOP).odb \
+	$(FLOW_ENV) FLOW_OUT_DIR=$(ECO_OUT) FLOW_ROUTE_DB=$(ROUTE_OUT)/$(FLOW_TOP).odb \
 	  $(PNR_RUN) flow/eco.tcl > $(ECO_OUT)/log.txt 2>&1
+
+# Timing at FF in a session of its own, on the stage's extraction
+$(ECO_OUT)/fast/inputs.sha: $(ECO_OUT)/$(FLOW_TOP).odb FORCE
+	$(call content_stamp,$< $(ECO_OUT)/after.spef $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/corner_timing.tcl $(PNR_HOOK),$(FLOW_LIBS_FAST) $(FLOW_LEFS))
+
+$(ECO_OUT)/fast/metrics.json: $(ECO_OUT)/fast/inputs.sha
+	$(FLOW_ENV) FLOW_LIBS="$(FLOW_LIBS_FAST)" FLOW_OUT_DIR=$(ECO_OUT)/fast FLOW_DB=$(ECO_OUT)/$(FLOW_TOP).odb \
+	  FLOW_SPEF=$(ECO_OUT)/after.spef FLOW_CORNER=fast FLOW_STAGE=eco/fast \
+	  $(PNR_RUN) flow/corner_timing.tcl > $(ECO_OUT)/fast/log.txt 2>&1
 
 # -----------------------------------------------------------------------------
 # Final database, parasitics, GDS and pictures
@@ -184,15 +194,24 @@ $(ECO_OUT)/$(FLOW_TOP).odb: $(ECO_OUT)/inputs.sha
 
 FINAL_OUT := $(FLOW_DIR)/final
 
-final: $(FINAL_OUT)/$(FLOW_TOP).gds $(FINAL_OUT)/$(FLOW_TOP)_small.png
+final: $(FINAL_OUT)/$(FLOW_TOP).gds $(FINAL_OUT)/$(FLOW_TOP)_small.png $(FINAL_OUT)/fast/metrics.json
 
 $(FINAL_OUT)/inputs.sha: $(ECO_OUT)/$(FLOW_TOP).odb FORCE
-	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/final.tcl flow/routed_checks.tcl flow/slack_by_unit.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS))
+	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/final.tcl flow/routed_checks.tcl flow/slack_by_unit.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LEFS))
 
+# The slow corner alone, as in the eco stage
 $(FINAL_OUT)/$(FLOW_TOP).odb: $(FINAL_OUT)/inputs.sha
-	$(FLOW_ENV_CORNERS) FLOW_OUT_DIR=$(FINAL_OUT) FLOW_ROUTE_DB=$(ECO_OUT)/$(FLOW_TOP).odb \
+	$(FLOW_ENV) FLOW_OUT_DIR=$(FINAL_OUT) FLOW_ROUTE_DB=$(ECO_OUT)/$(FLOW_TOP).odb \
 	  $(PNR_RUN) flow/final.tcl > $(FINAL_OUT)/log.txt 2>&1
 	$(call clock_report,$(FINAL_OUT)/$(FLOW_TOP).def,$(FINAL_OUT)/$(FLOW_TOP)_slow.spef,$(FINAL_OUT)/clock_tree.txt)
+
+$(FINAL_OUT)/fast/inputs.sha: $(FINAL_OUT)/$(FLOW_TOP).odb FORCE
+	$(call content_stamp,$< $(FINAL_OUT)/$(FLOW_TOP)_fast.spef $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/corner_timing.tcl $(PNR_HOOK),$(FLOW_LIBS_FAST) $(FLOW_LEFS))
+
+$(FINAL_OUT)/fast/metrics.json: $(FINAL_OUT)/fast/inputs.sha
+	$(FLOW_ENV) FLOW_LIBS="$(FLOW_LIBS_FAST)" FLOW_OUT_DIR=$(FINAL_OUT)/fast FLOW_DB=$(FINAL_OUT)/$(FLOW_TOP).odb \
+	  FLOW_SPEF=$(FINAL_OUT)/$(FLOW_TOP)_fast.spef FLOW_CORNER=fast FLOW_STAGE=final/fast \
+	  $(PNR_RUN) flow/corner_timing.tcl > $(FINAL_OUT)/fast/log.txt 2>&1
 
 gds: $(FINAL_OUT)/$(FLOW_TOP).gds
 

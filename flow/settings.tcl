@@ -188,8 +188,12 @@ set route_hold_margin      10
 # M5 and M6 there after five router iterations, against 1,896 in run 004.
 set route_clock_keep_layers 0
 set route_clock_first      0
-# Repair on the routed database, on extracted parasitics, in ps
-set eco_setup_margin       5
+# Repair on the routed database, on extracted parasitics, in ps. The stage
+# times the slow corner alone (see eco.tcl); the setup margin covers what is
+# left between the layout tool's extraction and sign-off's (on run 007 a
+# session of the slow corner alone read the worst port path 6.5 ps worse
+# than sign-off did).
+set eco_setup_margin       8
 set eco_hold_margin        3
 set route_antenna_margin   10
 set diode_master           ""

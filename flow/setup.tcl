@@ -50,6 +50,18 @@ proc repair_limits {} {
 }
 
 # -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+
+# Extracts the routed design and loads the result for timing by way of a
+# SPEF file, since the extraction alone does not annotate the timer.
+proc extract_routed {rules spef} {
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+  write_spef $spef
+  read_spef $spef
+}
+
+# -----------------------------------------------------------------------------
 # Tool settings
 # -----------------------------------------------------------------------------
 

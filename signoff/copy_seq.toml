@@ -5,7 +5,7 @@
 
 include  = "signoff/copy_seq.limits.toml"
 design   = "design.json"
-patience = 3
+patience = 8
 
 # A run may be pointed at a saved copy of the layout with -D layout=FOLDER.
 [vars]
