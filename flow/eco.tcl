@@ -15,6 +15,7 @@ set ::env(FLOW_LIBS_FAST) ""
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] metrics.tcl]
 source [file join [file dirname [info script]] routed_checks.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 
 set out_dir $::env(FLOW_OUT_DIR)
 
@@ -69,6 +70,12 @@ if {$router_drc > 0 && [info procs hook_after_route] ne ""} {
 }
 detailed_route -check_only -output_drc $out_dir/drc.rpt
 set router_drc [detailed_route_num_drvs]
+# What the clean-up leaves is routed again, net by net around each marker
+if {$router_drc > 0} {
+  reroute_markers $out_dir/drc.rpt $out_dir/drc_reroute $eco_reroute_rounds $eco_reroute_window
+  detailed_route -check_only -output_drc $out_dir/drc.rpt
+  set router_drc [detailed_route_num_drvs]
+}
 puts "eco: $router_drc router violations left"
 set antennas [check_antennas -report_file $out_dir/antennas.rpt]
 

@@ -172,7 +172,7 @@ ECO_OUT := $(FLOW_DIR)/eco
 eco: $(ECO_OUT)/$(FLOW_TOP).odb $(ECO_OUT)/fast/metrics.json
 
 $(ECO_OUT)/inputs.sha: $(ROUTE_OUT)/$(FLOW_TOP).odb FORCE
-	$(call content_stamp,$< $(ROUTE_OUT)/metrics.json $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/eco.tcl flow/clock_nets.tcl flow/routed_checks.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
+	$(call content_stamp,$< $(ROUTE_OUT)/metrics.json $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/eco.tcl flow/reroute.tcl flow/clock_nets.tcl flow/routed_checks.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
 
 # The stage times the slow corner alone (see flow/eco.tcl).
 $(ECO_OUT)/$(FLOW_TOP).odb: $(ECO_OUT)/inputs.sha

@@ -195,6 +195,11 @@ set route_clock_first      0
 # than sign-off did).
 set eco_setup_margin       8
 set eco_hold_margin        3
+# Markers left after the router's clean-up: rounds of routing again the nets
+# on a macro's pins within this many um of each marker (run 008: 6 markers
+# at two register files' pins, none left after 3 rounds)
+set eco_reroute_rounds     6
+set eco_reroute_window     1.0
 set route_antenna_margin   10
 set diode_master           ""
 # Each flavour's implant needs decap and fill cells of its own.
