@@ -3,14 +3,15 @@
 # Timing repair on the routed database, on extracted parasitics
 # =============================================================================
 
-# The stage times the slow corner alone, as sign-off does. With both corners
+# One corner a session, as sign-off times them: the stage runs twice, first
+# at the slow corner (FLOW_LIBS slow, setup repair), then at the fast one on
+# the first run's database (FLOW_LIBS fast, hold repair). With both corners
 # in one session the port budgets' reference pin is one register for both,
 # picked to be near each corner's mean arrival at once; sign-off picks it at
 # each corner's own mean. On run 007 that read a port path 19 ps better at
-# SS than a session of the slow corner alone, and the hold repair before it
-# buffered the port paths for a hold miss that sign-off, at FF, put at 35 ps
-# or more of slack. Hold at FF is timed after the stage, in a session of its
-# own (corner_timing.tcl).
+# SS than a session of the slow corner alone, and on run 008 a session of
+# the fast corner alone found hold misses of up to 9.7 ps on input ports
+# that the two-corner session had passed.
 set ::env(FLOW_LIBS_FAST) ""
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] metrics.tcl]

@@ -169,24 +169,28 @@ $(ROUTE_OUT)/$(FLOW_TOP).odb: $(ROUTE_OUT)/inputs.sha
 
 ECO_OUT := $(FLOW_DIR)/eco
 
-eco: $(ECO_OUT)/$(FLOW_TOP).odb $(ECO_OUT)/fast/metrics.json
+eco: $(ECO_OUT)/$(FLOW_TOP).odb $(ECO_OUT)/slow/metrics.json
 
 $(ECO_OUT)/inputs.sha: $(ROUTE_OUT)/$(FLOW_TOP).odb FORCE
-	$(call content_stamp,$< $(ROUTE_OUT)/metrics.json $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/eco.tcl flow/reroute.tcl flow/clock_nets.tcl flow/routed_checks.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
+	$(call content_stamp,$< $(ROUTE_OUT)/metrics.json $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/eco.tcl flow/reroute.tcl flow/clock_nets.tcl flow/routed_checks.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
 
-# The stage times the slow corner alone (see flow/eco.tcl).
+# One corner a session (see flow/eco.tcl): setup at the slow corner, then
+# hold at the fast one
 $(ECO_OUT)/$(FLOW_TOP).odb: $(ECO_OUT)/inputs.sha
-	$(FLOW_ENV) FLOW_OUT_DIR=$(ECO_OUT) FLOW_ROUTE_DB=$(ROUTE_OUT)/$(FLOW_TOP).odb \
+	mkdir -p $(ECO_OUT)/setup
+	$(FLOW_ENV) FLOW_OUT_DIR=$(ECO_OUT)/setup FLOW_ROUTE_DB=$(ROUTE_OUT)/$(FLOW_TOP).odb \
+	  $(PNR_RUN) flow/eco.tcl > $(ECO_OUT)/setup/log.txt 2>&1
+	$(FLOW_ENV) FLOW_LIBS="$(FLOW_LIBS_FAST)" FLOW_OUT_DIR=$(ECO_OUT) FLOW_ROUTE_DB=$(ECO_OUT)/setup/$(FLOW_TOP).odb \
 	  $(PNR_RUN) flow/eco.tcl > $(ECO_OUT)/log.txt 2>&1
 
-# Timing at FF in a session of its own, on the stage's extraction
-$(ECO_OUT)/fast/inputs.sha: $(ECO_OUT)/$(FLOW_TOP).odb FORCE
-	$(call content_stamp,$< $(ECO_OUT)/after.spef $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/corner_timing.tcl $(PNR_HOOK),$(FLOW_LIBS_FAST) $(FLOW_LEFS))
+# The slow corner again, in a session of its own, after the hold repair
+$(ECO_OUT)/slow/inputs.sha: $(ECO_OUT)/$(FLOW_TOP).odb FORCE
+	$(call content_stamp,$< $(ECO_OUT)/after.spef $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/corner_timing.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LEFS))
 
-$(ECO_OUT)/fast/metrics.json: $(ECO_OUT)/fast/inputs.sha
-	$(FLOW_ENV) FLOW_LIBS="$(FLOW_LIBS_FAST)" FLOW_OUT_DIR=$(ECO_OUT)/fast FLOW_DB=$(ECO_OUT)/$(FLOW_TOP).odb \
-	  FLOW_SPEF=$(ECO_OUT)/after.spef FLOW_CORNER=fast FLOW_STAGE=eco/fast \
-	  $(PNR_RUN) flow/corner_timing.tcl > $(ECO_OUT)/fast/log.txt 2>&1
+$(ECO_OUT)/slow/metrics.json: $(ECO_OUT)/slow/inputs.sha
+	$(FLOW_ENV) FLOW_OUT_DIR=$(ECO_OUT)/slow FLOW_DB=$(ECO_OUT)/$(FLOW_TOP).odb \
+	  FLOW_SPEF=$(ECO_OUT)/after.spef FLOW_CORNER=slow FLOW_STAGE=eco/slow \
+	  $(PNR_RUN) flow/corner_timing.tcl > $(ECO_OUT)/slow/log.txt 2>&1
 
 # -----------------------------------------------------------------------------
 # Final database, parasitics, GDS and pictures
