@@ -61,9 +61,11 @@ set macro_halo             1.08
 # ends. By (edge - first M5 track) mod M5 pitch, in nm: mirrored macros at
 # 8 held 1,570 of run 004's 1,896 router markers and those at 20, 32 and 44
 # none in runs 004 and 006; unmirrored ones at 24 (run 004) and 36 (run 006)
-# held about 300 each, and those at 0 and 12 none in either run. A macro
-# steps by grid steps to a phase that stayed clean.
-set buffer_pin_m5_phase_good {MY {20 32 44} R0 {0 12}}
+# held about 300 each, and those at 0 and 12 none in either run. In run 008
+# two unmirrored macros at 12 held all 6 markers left after detailed routing
+# (at the ends of their VDD stripes), and those at 0 none. A macro steps by
+# grid steps to a phase that stayed clean.
+set buffer_pin_m5_phase_good {MY {20 32 44} R0 {0}}
 
 # -----------------------------------------------------------------------------
 # Floorplan: routing layers and the reserved M7 tracks
