@@ -14,10 +14,12 @@ set out_dir $::env(FLOW_OUT_DIR)
 file mkdir $out_dir
 
 read_db $::env(FLOW_DB)
+read_spef $::env(FLOW_SPEF)
+# Read after the parasitics, so that the port budgets count from the mean
+# clock arrival of the extracted design
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_SPEF)
 
 puts "corner timing: $::env(FLOW_CORNER)"
 report_worst_slack -max

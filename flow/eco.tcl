@@ -21,9 +21,6 @@ source [file join [file dirname [info script]] reroute.tcl]
 set out_dir $::env(FLOW_OUT_DIR)
 
 read_db $::env(FLOW_ROUTE_DB)
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $::env(FLOW_DONT_USE)
@@ -41,7 +38,16 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # Timing before repair
 # -----------------------------------------------------------------------------
 
+# The constraints are read once the extraction is loaded: each port budget
+# counts from the register at the mean clock arrival, which the timer picks
+# as the constraints are read (sign-off reads its parasitics first too). On
+# run 009 constraints read ahead of the parasitics took a register about 14 ps
+# earlier than the mean, and the stage read as met two port paths that
+# sign-off run 3 found 2.3 ps short.
 extract_routed $rules $out_dir/before.spef
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min

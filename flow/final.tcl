@@ -13,9 +13,6 @@ source [file join [file dirname [info script]] routed_checks.tcl]
 set out_dir $::env(FLOW_OUT_DIR)
 
 read_db $::env(FLOW_ROUTE_DB)
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # -----------------------------------------------------------------------------
@@ -65,6 +62,11 @@ foreach corner {slow fast} {
   write_spef $out_dir/${design_top}_$corner.spef
 }
 read_spef $out_dir/${design_top}_slow.spef
+# Read after the parasitics, so that the port budgets count from the mean
+# clock arrival of the extracted design (see eco.tcl)
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 report_design_area
 report_clock_skew
