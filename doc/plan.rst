@@ -709,9 +709,13 @@ and the channels between them get soft placement blockages.
 
 Rails are on M1 and M2 at the row pitch. M5 and M6 straps at 5.4 um pitch cover
 the core and the macro bodies, because the supplies of fakeregfile_128x64 are
-M4 stripes that are reached only from M5 above them. M7 carries only via
-landings placed off the reserved tracks, and M8 and M9 form the supply mesh.
-The block's supply pins are the M9 straps, which feed the static drop analysis.
+M4 stripes that are reached only from M5 above them; the register files have
+M5 straps of their own every 1.8 um besides. M7 carries straps one track wide
+at 5.376 um pitch, on the free tracks between reserved ones, and M8 and M9 at
+10.8 um form the supply mesh. The grid is built before the reserved tracks are
+blocked, since the grid builder drops a strap that stands one track from such
+a blockage (in run 007 it kept 1 of the 55 VSS straps on M7). The block's
+supply pins are the M9 straps, which feed the static drop analysis.
 The macros are taken at 1.2 mW for each fakeregfile_128x64 and 1.8 mW for each
 fakeram7_64x256 at full rate, 24.6 mW in all, and the limit is a 2% drop on
 each rail.

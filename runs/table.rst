@@ -33,13 +33,31 @@ Run  RTL         Slots    Stage      WNS ps    TNS ps    Hold ps    Overflow  DR
 007  4366d96     6        route      +8.3      0         +11.5      0         3      68.4    38,563       111,788
 007  4366d96     6        eco        +10.6     0         +5.7       0         0      68.4    38,563       111,788
 007  4366d96     6        final      +10.6     0         +5.7       0         0      68.4    38,563       111,788
+008  4625b37     6        place      +32.4     0         +8.7       n/a       n/a    62.4    35,151       111,788
+008  4625b37     6        cts        +4.0      0         +15.0      n/a       n/a    67.9    38,279       111,788
+008  4625b37     6        route      +12.7     0         +9.7       0         6      68.5    38,608       111,788
+008  89c5ccd     6        eco        -39.9     -555      +3.7       0         0      68.9    38,839       111,788
+009  4410b1c     6        place      +22.8     0         +8.6       n/a       n/a    62.7    35,305       111,788
+009  4410b1c     6        cts        +3.8      0         +15.0      n/a       n/a    67.7    38,165       111,788
+009  4410b1c     6        route      -7.0      -7        +7.3       0         2      68.3    38,490       111,788
+009  4410b1c     6        eco        +11.8     0         +3.3       0         0      68.3    38,490       111,788
+009  4410b1c     6        final      +11.8     0         +3.3       0         0      68.3    38,490       111,788
+010  0f840f5     6        eco        +9.9      0         +3.3       0         0      68.3    38,490       111,788
+010  0f840f5     6        final      +9.9      0         +3.3       0         0      68.3    38,490       111,788
 ===  ==========  =======  =========  ========  ========  =========  ========  =====  ======  ===========  ======================
 
 Overflow at placement is the global placer's final density overflow; from
 the route stage on it is the global router's. Route-stage timing is on
 global-route estimates; eco and final timing is extracted, with hold at FF.
+Up to the route stage both corners are timed in one session; from run 008
+on, the eco and final stages time each corner in a session of its own, and
+run 008's eco row is taken after its fast-corner pass (setup at SS read
+again after it). Run 010 is run 009's route stage taken through the eco and
+final stages of commit 0f840f5, which read the constraints after the
+parasitics; runs 008 and 009 read them before, so their eco and final
+setup figures count from another reference register (runs/010).
 From run 005 on the RTL is the frozen one (d5dd88c) and the commit named is
-that of the flow; runs 005 to 007 ran on 4 threads. Run 005 was stopped in
+that of the flow; runs 005 to 009 ran on 4 threads. Run 005 was stopped in
 detailed routing. Run 004's RTL is that of commit d5dd88c, the frozen RTL; its flow
 scripts are those of the commit named. These runs were made on
 the working tree of the hour named, before its RTL was committed. Each run that decided something has a record in this folder.

@@ -10,22 +10,19 @@ with 19 SRAM macros.
 
 **Status: not signed off.** The RTL is frozen at commit d5dd88c, and the
 outline is the one derived from it (specification, Floorplan, Outline). Run
-007 is the layout of record: routed with no router marker, streamed to GDS,
-and proved equal to the RTL. Of the whole sign-off run on it (sign-off run
-2, runs/007_clean_route.rst and runs/signoff_run2_excerpt.txt), every check
-that had finished passes but two: one input port path misses setup at SS by
-2.0 ps, and the VSS grid is nearly cut off from its M9 pins (179.5% static
-drop) because the power grid lost its VSS straps on M7. The run's timing
-audits (clocks, sdc, constrained, exceptions) and the checks after them were
-still running when these files were written, so the run has no verdict yet.
-Clock wire above the leaf buffers is 91.2% on M5 to M7 where all of it
-should be. Each open item stands in `signoff/pending` with its figure and
-cause, and `runs/` has the records.
+009 is the layout of record: routed with no router marker, streamed to GDS,
+proved equal to the RTL, and timed at +11.75 ps setup (SS) and +3.27 ps hold
+(FF) by the flow, one corner a session. The whole sign-off run on it
+(sign-off run 3, runs/009_phase_zero.rst) was still running when these files
+were written. Clock wire above the leaf buffers is 87.9% on M5 to M7 where
+all of it should be, and 1,024 logic cells stand in the register files' pin
+channels on the final DEF. Each open item stands in `signoff/pending` with
+its figure and cause, and `runs/` has the records.
 
 ![Routed layout](doc/layout.png)
 
 The picture is drawn by `flow/image.tcl` and `flow/image_shrink.py` from the
-final DEF of run 007.
+final DEF of run 009.
 
 ## Targets and results
 
