@@ -57,5 +57,53 @@ Sign-off run 3
 --------------
 
 The whole sign-off run (`signoff run signoff/copy_seq.toml -j 4 --record`)
-started at 21:11 on commit f546a69 with run 009's database in build/flow.
-Its results stand below once it has ended.
+ran from 21:11 to 23:48 UTC (9,400 s) on commit f546a69 with run 009's
+database in build/flow, with patience 8. Its verdict is SIGNOFF FAIL: 26
+checks pass, slack and ir fail, and frozen, antenna, rebuilt, levels,
+faults and record have nothing to judge. The verdict lines stand in
+runs/signoff_run3_excerpt.txt, and runs/signoff.csv holds the figures that
+the run wrote with --record. The pending list at its start had no row for
+slack or ir; both are listed now.
+
+=============  =========  ===========================================================
+Check          Verdict    Figure or finding
+=============  =========  ===========================================================
+lock           PASS
+size           PASS
+structure      PASS       38 listed constant outputs, 62 listed unread inputs
+placement      PASS
+design         PASS
+grid           PASS
+coverage       PASS
+crossings      PASS
+equiv          PASS
+bench          PASS       16 of 16 items
+lvs            PASS
+macros         PASS
+rtl            PASS       30 of 118,584 compare points rest on 20,000 random cycles
+parasitics     PASS
+electrical     PASS       13 of 13 items
+slack          FAIL       setup at SS in func: -2.3 ps on 2 of 79,027 endpoints
+                          (m_axi_bvalid to u_mover.u_axi_if.u_b_skid.skid_data[1]);
+                          hold at FF +4.19 ps; shift setup +403 ps, hold +4.19 ps
+corners        PASS
+power          PASS       181.42 mW (power_mw)
+gatesim        PASS       24 of 24 items
+ir             FAIL       VSS 2.36% (16.5 mV at u_mover.u_rrb.g_bank[0].g_slice[2]
+                          .u_rf.u_macro), VDD 1.68%
+routing        PASS
+drc            PASS
+mutants        PASS
+exceptions     PASS
+clocks         PASS       port skew at SS 27.0 ps on clk_core (at most 43.5 ps)
+constrained    PASS
+sdc            PASS
+goals          PASS       4 of 4
+=============  =========  ===========================================================
+
+The setup miss is explained in runs/010_constraints_after_parasitics.rst:
+the flow's eco and final stages read the constraints before the parasitics,
+and counted the port budgets from a register about 14 ps earlier than the
+mean clock arrival. The VSS drop fell from 179.5% (run 007) to 2.36% with
+the M7 straps back; its remaining excess over VDD is not explained yet (the
+final DEF has the same strap and via counts on both nets).

@@ -10,14 +10,17 @@ with 19 SRAM macros.
 
 **Status: not signed off.** The RTL is frozen at commit d5dd88c, and the
 outline is the one derived from it (specification, Floorplan, Outline). Run
-009 is the layout of record: routed with no router marker, streamed to GDS,
-proved equal to the RTL, and timed at +11.75 ps setup (SS) and +3.27 ps hold
-(FF) by the flow, one corner a session. The whole sign-off run on it
-(sign-off run 3, runs/009_phase_zero.rst) was still running when these files
-were written. Clock wire above the leaf buffers is 87.9% on M5 to M7 where
-all of it should be, and 1,024 logic cells stand in the register files' pin
-channels on the final DEF. Each open item stands in `signoff/pending` with
-its figure and cause, and `runs/` has the records.
+009 is the layout of record: routed with no router marker, streamed to GDS
+and proved equal to the RTL. The whole sign-off run on it (sign-off run 3,
+runs/009_phase_zero.rst and runs/signoff_run3_excerpt.txt) ends in SIGNOFF
+FAIL with two checks failing and 26 passing: two input port paths miss setup
+at SS by 2.3 ps, and the static drop on VSS is 2.36% against 2%. The cause
+of the setup miss is found and mended in the flow (run 010, which has no
+whole sign-off run yet); that of the VSS excess is not. Clock wire above the
+leaf buffers is 87.9% on M5 to M7 where all of it should be, and 1,024
+logic cells stand in the register files' pin channels on the final DEF.
+Each open item stands in `signoff/pending` with its figure and cause, and
+`runs/` has the records.
 
 ![Routed layout](doc/layout.png)
 
@@ -28,30 +31,33 @@ final DEF of run 009.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Large-copy read rate | >= 1.0 line/cycle | 1.00 | test=workload, commit 5850cca |
-| Large-copy write rate | >= 1.0 line/cycle | 1.00 | test=workload |
-| 256-byte copy rate | >= N_SLOTS/32 = 0.1875 | 0.329 | test=workload |
-| Release latency | <= 7 cycles | 6 | test=release |
-| Setup, func, SS with grade | >= 0 | -2.0 ps on 1 of 79,027 endpoints (m_axi_rdata[37]); +10.6 ps in the flow | sign-off run 2 on run 007 |
-| Hold, func, FF | >= 0 | +5.6 ps | sign-off run 2 on run 007 |
-| Setup and hold, shift | >= 0 | +393.8 ps (SS), +5.6 ps (FF) | sign-off run 2 on run 007 |
-| Transition, capacitance, fanout | Liberty and SDC limits (60 ps clock) | all met | sign-off run 2, electrical |
-| Power at TT on the workload | none | about 157 mW (111 mW in the macros) | sign-off run 2, power |
-| SLVT share | <= 32% of instances | 8.99% | run 007, scripts/slvt_share |
-| Clock wire above leaf buffers on M5-M7 | 100% | 91.2% | run 007, scripts/clock_layers |
-| Static IR drop per rail | <= 2% | VDD 1.7%, VSS 179.5% | sign-off run 2, ir |
-| Router markers | 0 | 0 | run 007, eco and final stages; sign-off run 2, routing |
-| DRC deck on the GDS | clean | clean | sign-off run 2, drc |
-| LVS (pins and ports on their nets) | clean | clean | sign-off run 2, lvs |
-| Equivalence of the final netlist with the RTL | proved | proved (125 s) | run 007 |
-| Coverage, lines and branches | >= 90% | 99.5%, 98.7% | sign-off coverage check |
-| Mutants, general and control | >= 26 of 30, 14 of 20 | 27, 17 | sign-off mutant check |
-| Utilization of placed cells and macros at freeze | 62% | 62.3% placed, 68.4% routed | run 007 |
-| Cells (synthesized) | about 82,000 (estimate) | 111,788 | run 007 |
+| Large-copy read rate | >= 1.0 line/cycle | 1.00 | sign-off run 3, bench |
+| Large-copy write rate | >= 1.0 line/cycle | 1.00 | sign-off run 3, bench |
+| 256-byte copy rate | >= N_SLOTS/32 = 0.1875 | 0.329 | sign-off run 3, bench |
+| Release latency | <= 7 cycles | 6 | sign-off run 3, bench |
+| Setup, func, SS with grade | >= 0 | -2.3 ps on 2 of 79,027 endpoints (m_axi_bvalid); +9.9 ps in the flow on run 010 | sign-off run 3 on run 009; run 010 |
+| Hold, func, FF | >= 0 | +4.19 ps | sign-off run 3 on run 009 |
+| Setup and hold, shift | >= 0 | +403 ps (SS), +4.19 ps (FF) | sign-off run 3 on run 009 |
+| Port register skew to the mean arrival, clk_core | <= 43.5 ps | 27.0 ps (SS) | sign-off run 3, clocks |
+| Transition, capacitance, fanout | Liberty and SDC limits (60 ps clock) | all met | sign-off run 3, electrical |
+| Power on the workload | none | 181.4 mW | sign-off run 3, power |
+| SLVT share | <= 32% of instances | 8.67% | run 009, scripts/slvt_share |
+| Clock wire above leaf buffers on M5-M7 | 100% | 87.9% | run 009, scripts/clock_layers |
+| Static IR drop per rail | <= 2% | VDD 1.68%, VSS 2.36% | sign-off run 3, ir |
+| Router markers | 0 | 0 | run 009, eco and final stages; sign-off run 3, routing |
+| DRC deck on the GDS | clean | clean | sign-off run 3, drc |
+| LVS (pins and ports on their nets) | clean | clean | sign-off run 3, lvs |
+| Equivalence of the final netlist with the RTL | proved | proved (87 s; run 010: 113 s) | runs 009 and 010 |
+| Scan shift on the final netlist | every chain flushes | 80 of 80 | run 009, scripts/scan_shift |
+| Coverage, lines and branches | >= 90% | 99.5%, 98.7% | sign-off run 3, coverage |
+| Mutants, general and control | >= 85%, 70% | 27 of 30, 17 of 20 | sign-off run 3, mutants |
+| Utilization of placed cells and macros at freeze | 62% | 62.7% placed, 68.3% routed | run 009 |
+| Cells (synthesized) | about 82,000 (estimate) | 111,788 | run 009 |
 
 The die is 296.946 x 197.910 um (core 292.626 x 193.590 um, 56,649 um2),
-fixed at RTL freeze; placed cells and macros fill 62.3% of the core after
-placement and 68.4% after routing.
+fixed at RTL freeze; placed cells and macros fill 62.7% of the core after
+placement and 68.3% after routing (run 009). `runs/signoff.csv` holds the
+figures that sign-off run 3 wrote with `--record`.
 
 ## Use
 
