@@ -60,17 +60,19 @@ R9    Port valid and ready stayed high for up to    high    Port valid and ready
 R10   A release answered with SLVERR had no         medium  Semaphores must be resident. An error on a    test=error
       replay path, and a late replay could move             poll or a release stops the stream with an
       a semaphore backward                                  error, and is not replayed
-R11   The buffer macros had no supply straps,       high    M5 and M6 straps cover the macro bodies,      Sign-off run 2 on run 007,
-      because their M4 supplies are reached only            the register files have M5 straps of their    static drop: VDD 1.7%
-      from M5, and one strap per macro dropped              own every 1.8 um, and the buses keep to the   passes; VSS fails (179.5%,
-      about 3.9% against 2%                                 pin channels                                  its M7 straps lost; open)
+R11   The buffer macros had no supply straps,       high    M5 and M6 straps cover the macro bodies,      Sign-off run 3 on run 009,
+      because their M4 supplies are reached only            the register files have M5 straps of their    static drop: VDD 1.68%
+      from M5, and one strap per macro dropped              own every 1.8 um, and the buses keep to the   passes; VSS fails (2.36%,
+      about 3.9% against 2%                                 pin channels                                  worst at a register file;
+                                                                                                          open)
 R12   The stage budget was 60 to 100 ps short,      medium  The budget is derived again (about 670 ps),   The flow through placement,
       and the issue loop's ready came from south            the AR credit counter sits beside the         setup slack at SS
       of the buffer row                                     arbiter, and the grant is registered
 R13   The south band could not hold its contents,   medium  One rotate after the merge, the write table   The flow through routing:
       and a 32-byte rotate put 1,024 wires                  moves to the middle band, and band heights    placement density, global
       across its centre                                     follow the trial netlist                      route overflow (0 in run
-                                                                                                          007) and router markers
+                                                                                                          009) and router markers
+                                                                                                          (0 in run 009)
 R14   The locked cell count admits a netlist of     medium  None. The value is a ceiling at twice the     The flow, cell count at each
       three times the estimate                              estimate. N_SLOTS is 6, the least of its      synthesis
                                                             range, and the units with the most
