@@ -61,8 +61,9 @@ ran from 21:11 to 23:48 UTC (9,400 s) on commit f546a69 with run 009's
 database in build/flow, with patience 8. Its verdict is SIGNOFF FAIL: 26
 checks pass, slack and ir fail, and frozen, antenna, rebuilt, levels,
 faults and record have nothing to judge. The verdict lines stand in
-runs/signoff_run3_excerpt.txt, and runs/signoff.csv holds the figures that
-the run wrote with --record. The pending list at its start had no row for
+runs/signoff_run3_excerpt.txt, the command's own report.json of the run is
+copied unchanged to runs/signoff_run3_report.json, and runs/signoff.csv
+holds the figures that the run wrote with --record. The pending list at its start had no row for
 slack or ir; both are listed now.
 
 =============  =========  ===========================================================
