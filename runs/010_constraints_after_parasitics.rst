@@ -11,7 +11,12 @@ through the eco and final stages of commit 0f840f5, which read the
 constraints after the extraction is loaded. It is what a clean checkout of
 that commit builds, if the stages up to routing repeat run 009's (4 threads).
 It has no whole sign-off run: sign-off run 3 was already running on run 009
-when the cause was found.
+when the cause was found, and a whole run takes about 2.6 hours. The
+sign-off command's slack check alone (`--only slack`, with run 010's final
+folder as the layout; runs/signoff_run010_slack_excerpt.txt) passes all 42
+timing items on it: setup +11.79 ps and hold +4.19 ps, in both modes at
+every corner. Its one failing item is the pending row for run 009's setup
+miss, under which nothing fails on run 010.
 
 Cause
 -----
@@ -38,6 +43,9 @@ Eco, slow corner alone                 setup -4.01 ps on 38 endpoints before rep
 Eco, fast corner alone                 hold +3.27 ps, nothing to repair
 Router markers                         0 after the eco stage
 Setup at SS, hold at FF, final         +9.91 ps, +3.27 ps (one corner a session)
+Sign-off slack check                   setup +11.79 ps, hold +4.19 ps, 42 of 42
+                                       timing items pass
+Equivalence with the RTL               final netlist proved equal, 113 s
 clk_core insertion, spread             as run 009 (the tree is unchanged)
 =====================================  ==============================================
 

@@ -15,8 +15,10 @@ and proved equal to the RTL. The whole sign-off run on it (sign-off run 3,
 runs/009_phase_zero.rst and runs/signoff_run3_excerpt.txt) ends in SIGNOFF
 FAIL with two checks failing and 26 passing: two input port paths miss setup
 at SS by 2.3 ps, and the static drop on VSS is 2.36% against 2%. The cause
-of the setup miss is found and mended in the flow (run 010, which has no
-whole sign-off run yet); that of the VSS excess is not. Clock wire above the
+of the setup miss is found and mended in the flow: on run 010, which the
+flow as committed builds, the sign-off command's slack check alone passes
+every timing item (setup +11.79 ps, hold +4.19 ps), but run 010 has no
+whole sign-off run yet. The cause of the VSS excess is not found. Clock wire above the
 leaf buffers is 87.9% on M5 to M7 where all of it should be, and 1,024
 logic cells stand in the register files' pin channels on the final DEF.
 Each open item stands in `signoff/pending` with its figure and cause, and
@@ -35,7 +37,7 @@ final DEF of run 009.
 | Large-copy write rate | >= 1.0 line/cycle | 1.00 | sign-off run 3, bench |
 | 256-byte copy rate | >= N_SLOTS/32 = 0.1875 | 0.329 | sign-off run 3, bench |
 | Release latency | <= 7 cycles | 6 | sign-off run 3, bench |
-| Setup, func, SS with grade | >= 0 | -2.3 ps on 2 of 79,027 endpoints (m_axi_bvalid); +9.9 ps in the flow on run 010 | sign-off run 3 on run 009; run 010 |
+| Setup, func, SS with grade | >= 0 | -2.3 ps on 2 of 79,027 endpoints (m_axi_bvalid) on run 009; +11.79 ps on run 010 | sign-off run 3 on run 009; slack check alone on run 010 |
 | Hold, func, FF | >= 0 | +4.19 ps | sign-off run 3 on run 009 |
 | Setup and hold, shift | >= 0 | +403 ps (SS), +4.19 ps (FF) | sign-off run 3 on run 009 |
 | Port register skew to the mean arrival, clk_core | <= 43.5 ps | 27.0 ps (SS) | sign-off run 3, clocks |
