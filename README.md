@@ -15,8 +15,8 @@ and proved equal to the RTL. The whole sign-off run on it (sign-off run 3,
 runs/009_phase_zero.rst and runs/signoff_run3_excerpt.txt) ends in SIGNOFF
 FAIL with two checks failing and 26 passing: two input port paths miss setup
 at SS by 2.3 ps, and the static drop on VSS is 2.36% against 2%. The cause
-of the setup miss is found and mended in the flow: on run 010, which the
-flow as committed builds, the sign-off command's slack check alone passes
+of the setup miss is found and mended in the flow: on run 010 (run 009's routing taken through the eco
+and final stages as committed), the sign-off command's slack check alone passes
 every timing item (setup +11.79 ps, hold +4.19 ps), but run 010 has no
 whole sign-off run yet. The cause of the VSS excess is not found. Clock wire above the
 leaf buffers is 87.9% on M5 to M7 where all of it should be, and 1,024
