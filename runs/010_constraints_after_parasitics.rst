@@ -8,8 +8,11 @@ Run 010: constraints read after the parasitics
 
 Run 010 is run 009's routed database (its route stage, unchanged) taken
 through the eco and final stages of commit 0f840f5, which read the
-constraints after the extraction is loaded. It is what a clean checkout of
-that commit builds, if the stages up to routing repeat run 009's (4 threads).
+constraints after the extraction is loaded. A clean checkout of commit 1a9095b, run
+through the landing test (`.ci/run` with an empty HOME, 4 threads, 00:36 to
+01:22 UTC), repeated it: the placement, clock-tree, route, eco and
+eco/slow figures equal those of runs 009 and 010 to the hundredth of a
+picosecond, and the test ended with 8 steps passed and none failed.
 It has no whole sign-off run: sign-off run 3 was already running on run 009
 when the cause was found, and a whole run takes about 2.6 hours. The
 sign-off command's slack check alone (`--only slack`, with run 010's final
