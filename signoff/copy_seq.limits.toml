@@ -108,3 +108,14 @@ min    = 1.0
 [[goal]]
 figure = "bench_release_latency"
 max    = 7
+
+# ==============================================================================
+# Outline, fixed at RTL freeze
+# ==============================================================================
+
+# Die 296.946 x 197.910 um (3:2, long edge south), placed cells and macros at
+# 62% of the core on the frozen RTL.
+[[goal]]
+figure = "die_area_um2"
+min    = 58760
+max    = 58780
