@@ -28,6 +28,23 @@ proc center {object} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# -----------------------------------------------------------------------------
+# Tie cells held
+# -----------------------------------------------------------------------------
+
+# The legalizer of the layout tool in use moves tie cells towards the macro
+# pins that they drive, which takes the register files' 1,024 ties into the
+# pin channels (run 009). The placement stage left them just outside, with
+# the channels closed, and there they stay.
+set tie_count 0
+foreach inst [$block getInsts] {
+  if {[regexp $tie_pattern [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+    incr tie_count
+  }
+}
+puts "clock: $tie_count tie cells held in place"
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -348,7 +365,9 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 # Constraints after the tree
 # -----------------------------------------------------------------------------
 
-# Port budgets now count from the mean clock arrival at the registers.
+# Port budgets now count from the mean clock arrival at the registers, which
+# the timer finds as the constraints are read, so the parasitics come first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -357,7 +376,6 @@ set_propagated_clock [all_clocks]
 # Repair
 # -----------------------------------------------------------------------------
 
-estimate_parasitics -placement
 repair_limits
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $clock_hold_margin

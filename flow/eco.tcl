@@ -3,16 +3,18 @@
 # Timing repair on the routed database, on extracted parasitics
 # =============================================================================
 
-# One corner a session, as sign-off times them: the stage runs twice, first
-# at the slow corner (FLOW_LIBS slow, setup repair), then at the fast one on
-# the first run's database (FLOW_LIBS fast, hold repair). With both corners
-# in one session the port budgets' reference pin is one register for both,
-# picked to be near each corner's mean arrival at once; sign-off picks it at
-# each corner's own mean. On run 007 that read a port path 19 ps better at
-# SS than a session of the slow corner alone, and on run 008 a session of
-# the fast corner alone found hold misses of up to 9.7 ps on input ports
-# that the two-corner session had passed.
-set ::env(FLOW_LIBS_FAST) ""
+# The stage runs twice. The setup pass times the slow corner alone
+# (FLOW_ECO_PASS setup) and repairs setup. The hold pass, on the first
+# pass's database, times both corners (FLOW_LIBS_FAST given), so that the
+# hold repair at FF adds a cell only where the path's setup slack at SS
+# allows it. In run 008 a hold pass at the fast corner alone added 2,989
+# hold buffers and broke setup at SS by 39.9 ps. With the constraints read
+# after the parasitics, the port budgets' reference register of a two-corner
+# session lies within 0.01 ps of each corner's mean clock arrival (run 010's
+# final database), as in sign-off, which times one corner at a time.
+if {![info exists ::env(FLOW_ECO_PASS)] || $::env(FLOW_ECO_PASS) ne "hold"} {
+  set ::env(FLOW_LIBS_FAST) ""
+}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] metrics.tcl]
 source [file join [file dirname [info script]] routed_checks.tcl]

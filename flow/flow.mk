@@ -174,13 +174,13 @@ eco: $(ECO_OUT)/$(FLOW_TOP).odb $(ECO_OUT)/slow/metrics.json
 $(ECO_OUT)/inputs.sha: $(ROUTE_OUT)/$(FLOW_TOP).odb FORCE
 	$(call content_stamp,$< $(ROUTE_OUT)/metrics.json $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/eco.tcl flow/reroute.tcl flow/clock_nets.tcl flow/routed_checks.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
 
-# One corner a session (see flow/eco.tcl): setup at the slow corner, then
-# hold at the fast one
+# Two passes (see flow/eco.tcl): setup at the slow corner alone, then hold
+# at the fast corner with the slow one timed beside it
 $(ECO_OUT)/$(FLOW_TOP).odb: $(ECO_OUT)/inputs.sha
 	mkdir -p $(ECO_OUT)/setup
-	$(FLOW_ENV) FLOW_OUT_DIR=$(ECO_OUT)/setup FLOW_ROUTE_DB=$(ROUTE_OUT)/$(FLOW_TOP).odb \
+	$(FLOW_ENV) FLOW_ECO_PASS=setup FLOW_OUT_DIR=$(ECO_OUT)/setup FLOW_ROUTE_DB=$(ROUTE_OUT)/$(FLOW_TOP).odb \
 	  $(PNR_RUN) flow/eco.tcl > $(ECO_OUT)/setup/log.txt 2>&1
-	$(FLOW_ENV) FLOW_LIBS="$(FLOW_LIBS_FAST)" FLOW_OUT_DIR=$(ECO_OUT) FLOW_ROUTE_DB=$(ECO_OUT)/setup/$(FLOW_TOP).odb \
+	$(FLOW_ENV_CORNERS) FLOW_ECO_PASS=hold FLOW_OUT_DIR=$(ECO_OUT) FLOW_ROUTE_DB=$(ECO_OUT)/setup/$(FLOW_TOP).odb \
 	  $(PNR_RUN) flow/eco.tcl > $(ECO_OUT)/log.txt 2>&1
 
 # The slow corner again, in a session of its own, after the hold repair

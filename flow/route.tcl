@@ -9,9 +9,6 @@ source [file join [file dirname [info script]] metrics.tcl]
 set out_dir $::env(FLOW_OUT_DIR)
 
 read_db $::env(FLOW_CTS_DB)
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $::env(FLOW_DONT_USE)
@@ -49,10 +46,24 @@ proc global_route_overflow {out_dir pass} {
 global_route_overflow $out_dir first
 
 # -----------------------------------------------------------------------------
+# Constraints on the global routes
+# -----------------------------------------------------------------------------
+
+# The constraints are read once the timer has the global routes' parasitics:
+# each port budget counts from the register at the mean clock arrival, which
+# the timer picks as the constraints are read. Read ahead of the parasitics,
+# as up to run 010, they counted from a register picked on the placement's
+# estimate, and the stage's hold repair put about 150 ps of hold buffers on
+# input paths (m_axi_bvalid, sign-off run 3) that then missed setup at SS.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
 # Repair on global routes
 # -----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
 repair_limits
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin

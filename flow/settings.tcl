@@ -178,6 +178,7 @@ set clock_ndr_spacing      *2
 set clock_max_skew         30
 set clock_hold_margin      15
 set clock_gate_pattern     {^ICG}
+set tie_pattern            {^TIE(HI|LO)}
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -20,8 +20,10 @@ foreach lef $::env(FLOW_LEFS) {
 
 # From the clock tree on, the stages time the slow and the fast corner
 # together, so that hold is repaired where it is tightest.
+set flow_corners {}
 if {[info exists ::env(FLOW_LIBS_FAST)] && $::env(FLOW_LIBS_FAST) ne ""} {
-  define_corners slow fast
+  set flow_corners {slow fast}
+  define_corners {*}$flow_corners
   foreach lib $::env(FLOW_LIBS) {
     read_liberty -corner slow $lib
   }
@@ -54,11 +56,18 @@ proc repair_limits {} {
 # -----------------------------------------------------------------------------
 
 # Extracts the routed design and loads the result for timing by way of a
-# SPEF file, since the extraction alone does not annotate the timer.
+# SPEF file, since the extraction alone does not annotate the timer. With two
+# corners each reads it, as a read without a corner leaves the fast one off.
 proc extract_routed {rules spef} {
   extract_parasitics -ext_model_file $rules -allow_connection_faults
   write_spef $spef
-  read_spef $spef
+  if {[llength $::flow_corners]} {
+    foreach corner $::flow_corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
 }
 
 # -----------------------------------------------------------------------------
