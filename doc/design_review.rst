@@ -13,10 +13,13 @@ Copy sequencer design review
 The plan of the copy sequencer was reviewed against the requirement before any
 design work, and findings R1 to R15 came from that review. Cases C1 to C6 came
 from a second review of the same plan, and M2 from the message model of the
-Copy sequencer specification, section 10.1. Each finding was shown by a failing
-case. A high finding loses or corrupts data, hangs the block or misses a
-target, and a medium one breaks a budget or a margin. Every fix below is part
-of the Copy sequencer specification.
+Copy sequencer specification, section 10.1. Findings whose ID starts with F
+were found in the frozen RTL and its equivalence proof, and each of them
+changed the RTL after the freeze. Each finding was shown by a failing case. A
+high finding loses or corrupts data, hangs the block or misses a target, a
+medium one breaks a budget or a margin, and a low one costs cells or weakens a
+proof without a wrong result. Every fix below is part of the Copy sequencer
+specification.
 
 A finding is covered when the named run checks its case, and planned when no
 run checks it yet. Runs named test=NAME are testbench runs, and the flow is the
@@ -107,4 +110,10 @@ C6    A restart record with free credits and the    high    Each restart record 
 M2    A copy with a data error wrote its release    high    The record keeps the copy's own data-error    test=error, with the clear
       when the host cleared the error before the            flag, and a copy with it set never writes     written before the copy's
       copy retired                                          its release                                   last write is answered
+F2    The 6-entry AR buffer was read with its       low     Each such read compares its index with every  Equivalence of the synthesized
+      3-bit read pointer, and the 6 slot line               entry, and an unused code reads 0. The proof  netlist with the RTL, with no
+      lists of the buffer with a 3-bit slot index,          keeps every unknown value of the RTL unknown  unknown taken as any value
+      so the reads could pass the end of their
+      arrays and the equivalence proof took the
+      unknown value there as any value
 ====  ============================================  ======  ============================================  ==============================

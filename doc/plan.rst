@@ -69,6 +69,13 @@ reset synchronizers are instantiated only through the wrappers ``sram_64x256``,
 write table and the 512-bit pipeline registers are clock-gated by their update
 enables.
 
+No array is read with an index that can pass its end. Where an index has more
+codes than its array has entries, as the 3-bit read pointer of the 6-entry AR
+buffer and the slot index of the buffer's 6 slot line lists, the read compares
+the index with each entry and an unused code reads 0. No unknown value of the
+RTL then reaches a register or an output, and the netlists are proved equal to
+the RTL with every unknown value kept unknown rather than taken as any value.
+
 2.1 Command intake and queues
 -----------------------------
 

@@ -169,11 +169,21 @@ module axi_if
   assert property (@(posedge clk) disable iff (!reset_n) ar_valid |-> (ar_count != (AR_PTR_W+1)'(AR_DEPTH)) | ar_pop);
   assert property (@(posedge clk) disable iff (!reset_n) ar_valid |-> (ar_size == (ar_id[8] ? 3'd3 : 3'd6)));
 
-  // A read's size follows from its ID: polls use the IDs from 256 on.
   logic [AR_W-4:0] ar_head;
   logic [2:0]      ar_head_size;
 
-  assign ar_head      = ar_entry[ar_read_pointer];
+  // The pointer has more codes than the buffer has entries, so the head is
+  // selected by compare and an unused code reads 0.
+  always_comb begin
+    ar_head = '0;
+    for (int entry = 0; entry < AR_DEPTH; entry++) begin
+      if (ar_read_pointer == AR_PTR_W'(entry)) begin
+        ar_head = ar_entry[entry];
+      end
+    end
+  end
+
+  // A read's size follows from its ID: polls use the IDs from 256 on.
   assign ar_head_size = ar_head[8] ? 3'd3 : 3'd6;
 
   mov_skid #(.WIDTH(AR_W)) u_ar_skid (

@@ -162,10 +162,23 @@ module rrb
   logic [SLOT_INDEX_W-1:0]        alloc_slot;
   logic [SLOT_INDEX_W-1:0]        take_slot;
   logic [LINE_W-1:0]              alloc_tail;
+  logic                           alloc_ready;
 
   assign alloc_slot = line_alloc_slot[SLOT_INDEX_W-1:0];
   assign take_slot  = fetch_slot[SLOT_INDEX_W-1:0];
-  assign alloc_tail = list_tail[alloc_slot];
+
+  // The slot index has more codes than there are slots, so the allocating
+  // slot's list is selected by compare and an unused code reads 0.
+  always_comb begin
+    alloc_tail  = '0;
+    alloc_ready = 1'b0;
+    for (int slot = 0; slot < N_SLOTS; slot++) begin
+      if (alloc_slot == SLOT_INDEX_W'(slot)) begin
+        alloc_tail  = list_tail[slot];
+        alloc_ready = list_ready[slot];
+      end
+    end
+  end
 
   // A list with a fetch in flight can give another line only if it has two.
   for (genvar slot = 0; slot < N_SLOTS; slot++) begin : g_more
@@ -175,7 +188,7 @@ module rrb
   // Each successor field is clock-gated by its own write.
   logic [N_LINES-1:0] next_write;
 
-  assign next_write = {N_LINES{line_alloc_valid & list_ready[alloc_slot]}} & (N_LINES'(1) << alloc_tail);
+  assign next_write = {N_LINES{line_alloc_valid & alloc_ready}} & (N_LINES'(1) << alloc_tail);
 
   for (genvar line = 0; line < N_LINES; line++) begin : g_next
     logic next_clock;
@@ -273,7 +286,7 @@ module rrb
   // ---------------------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (!reset_n) line_alloc_valid |-> bank_free[line_alloc_bank]);
-  assert property (@(posedge clk) disable iff (!reset_n) fetch_valid |-> list_ready[take_slot]);
+  assert property (@(posedge clk) disable iff (!reset_n) fetch_valid |-> ((take_slot < SLOT_INDEX_W'(N_SLOTS)) && list_ready[take_slot]));
   assert property (@(posedge clk) disable iff (!reset_n) (use_valid & use_two) |-> (use_line_a[7] != use_line_b[7]));
   assert property (@(posedge clk) disable iff (!reset_n) return_valid |-> line_used[return_line]);
 
