@@ -12,7 +12,9 @@ import subprocess
 import sys
 from pathlib import Path
 
-# Findings of the reference for which an x of the RTL may take any value
+# Findings that put an x into the reference. The job keeps golden_x: free,
+# so the proof fails unless each such x is masked in the RTL, and they are
+# only listed here.
 X_FINDINGS = ("x", "undriven", "full_case", "parallel_case")
 
 EMPTY_INSTANCE = re.compile(r"^\s*[A-Za-z_][\w$]*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\)\s*;\s*$")
@@ -102,7 +104,6 @@ def write_reference(work, arguments, inputs):
     x_places = [f"{kind} {place}" for kind in X_FINDINGS for place in kinds.get(kind, [])]
     for place in x_places:
         print(f"equiv: x in the RTL: {place}")
-    return x_places
 
 
 # -----------------------------------------------------------------------------
@@ -113,7 +114,7 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def write_job(work, arguments, libraries, x_places, with_hints):
+def write_job(work, arguments, libraries, with_hints):
     constants = ", ".join(f"{name}: {value}" for name, _, value in
                           (item.partition("=") for item in arguments.constant))
     lines = [
@@ -124,7 +125,7 @@ def write_job(work, arguments, libraries, x_places, with_hints):
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: {quoted(libraries)}",
         "mode: replace",
-        f"golden_x: {'dont_care' if x_places else 'free'}",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(arguments.clock)}",
     ]
@@ -173,7 +174,7 @@ def main():
         "lib": [os.path.realpath(path) for path in arguments.lib],
         "rtl": [os.path.realpath(path) for path in arguments.rtl],
     }
-    x_places = write_reference(work, arguments, inputs)
+    write_reference(work, arguments, inputs)
 
     # The stages only guide the search, so a missing folder costs time and
     # not soundness. Hard links keep the copy cheap.
@@ -187,7 +188,7 @@ def main():
     else:
         print("equiv: no synthesis stages, the search runs without hints")
 
-    write_job(work, arguments, inputs["lib"], x_places, with_hints)
+    write_job(work, arguments, inputs["lib"], with_hints)
     print(f"equiv: job written to {work / 'job.yaml'}")
 
 
