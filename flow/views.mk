@@ -10,6 +10,7 @@ VIEWS_WRITTEN := $(FLOW_TOP).lef $(FLOW_TOP).v $(FLOW_TOP)_supply.v \
                  $(FLOW_TOP)_slow.lib $(FLOW_TOP)_fast.lib $(FLOW_TOP)_shift.sdc
 VIEWS_COPIED  := $(FLOW_TOP).gds $(FLOW_TOP).odb $(FLOW_TOP).def \
                  $(FLOW_TOP)_slow.spef $(FLOW_TOP)_fast.spef $(FLOW_TOP)_func.sdc
+VIEWS_CHAINS  := scan_chains.txt
 VIEWS_SOURCES := $(FLOW_SDC_FILES)
 VIEWS_SCRIPTS := flow/views.tcl flow/view_abstract.tcl $(FLOW_SCRIPTS) flow/metrics.tcl
 
@@ -32,6 +33,11 @@ $(VIEWS_COPIED:%=$(VIEWS_OUT)/%):
 # The final stage writes the functional constraints as it timed them, scan
 # enable left free, after the parasitics.
 $(VIEWS_OUT)/$(FLOW_TOP)_func.sdc: $(FINAL_OUT)/$(FLOW_TOP).odb
+
+# The chain order, as the clock-tree stage left it, holds to the end.
+$(VIEWS_OUT)/$(VIEWS_CHAINS): $(FINAL_OUT)/$(FLOW_TOP).odb
+	mkdir -p $(@D)
+	cp -L $(CTS_OUT)/$(VIEWS_CHAINS) $@
 
 $(VIEWS_SOURCES:constraints/%=$(VIEWS_OUT)/%): $(VIEWS_OUT)/%: constraints/%
 	mkdir -p $(@D)
@@ -81,7 +87,7 @@ $(VIEWS_OUT)/$(FLOW_TOP)_shift.sdc: $(FINAL_OUT)/$(FLOW_TOP).odb $(VIEWS_SCRIPTS
 # Manifest
 # -----------------------------------------------------------------------------
 
-VIEWS_FILES := $(VIEWS_WRITTEN) $(VIEWS_COPIED) $(VIEWS_SOURCES:constraints/%=%)
+VIEWS_FILES := $(VIEWS_WRITTEN) $(VIEWS_COPIED) $(VIEWS_CHAINS) $(VIEWS_SOURCES:constraints/%=%)
 VIEWS_CHANGED = $(shell git status --porcelain -- $(VIEWS_SCRIPTS) $(FLOW_SDC_FILES) scripts/reserved_tracks flow/views.mk)
 
 $(VIEWS_OUT)/MANIFEST.txt: $(VIEWS_FILES:%=$(VIEWS_OUT)/%)
@@ -92,13 +98,10 @@ $(VIEWS_OUT)/MANIFEST.txt: $(VIEWS_FILES:%=$(VIEWS_OUT)/%)
 	  echo; \
 	  printf '%-24s %14s  %-16s  %s\n' view bytes sha256 "made from"; \
 	  for file in $(VIEWS_FILES); do \
-	    case " $(VIEWS_COPIED) " in \
-	      *" $$file "*) from="copy of $$(realpath $(FINAL_OUT)/$${file/_func.sdc/.sdc})" ;; \
-	      *) case " $(VIEWS_WRITTEN) " in \
-	           *" $$file "*) from="flow/views.tcl on $$(realpath $(FINAL_OUT)/$(FLOW_TOP).odb)" ;; \
-	           *) from="constraints/$$file" ;; \
-	         esac ;; \
-	    esac; \
+	    from="constraints/$$file"; \
+	    case " $(VIEWS_WRITTEN) " in *" $$file "*) from="flow/views.tcl on $$(realpath $(FINAL_OUT)/$(FLOW_TOP).odb)" ;; esac; \
+	    case " $(VIEWS_COPIED) " in *" $$file "*) from="copy of $$(realpath $(FINAL_OUT)/$${file/_func.sdc/.sdc})" ;; esac; \
+	    case "$$file" in $(VIEWS_CHAINS)) from="copy of $$(realpath $(CTS_OUT)/$$file)" ;; esac; \
 	    printf '%-24s %14s  %-16s  %s\n' $$file $$(stat -c %s $(VIEWS_OUT)/$$file) \
 	      $$(sha256sum $(VIEWS_OUT)/$$file | cut -c1-16) "$$from"; \
 	  done; } > $@.new

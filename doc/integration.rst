@@ -1,0 +1,406 @@
+.. =============================================================================
+.. integration.rst
+.. Integration notes for the team that places copy_seq
+.. =============================================================================
+
+====================================
+Copy sequencer integration notes
+====================================
+
+1 Block
+=======
+
+``copy_seq`` is the sequencer and data mover of one GPU copy engine, and the
+SoC places four copies of it. It is a flat hard block on ASAP7, closed at
+1.15 GHz in the SS corner (0.63 V, 100 C) with the automotive end-of-life
+grade. Its function, ports and registers are given in the Copy sequencer
+interface datasheet, and its floorplan and clocking in the Copy sequencer
+specification. This document gives what the top level needs in order to
+place, supply, clock, time and test the block.
+
+Every figure below names the run that gave it. The views and most figures
+come from run 010, which is run 009's routing taken through the eco and final
+stages. Figures of the power grid come from sign-off run 3 on run 009, whose
+grid and routing run 010 keeps. The block is not signed off (section 10).
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The block is a rectangle of 296.946 x 197.910 um with its long edge south,
+fixed at RTL freeze. The core lies 2.16 um inside the die on every side
+(292.626 x 193.590 um). The origin is the lower left corner. The abstract
+declares no symmetry, so the block is placed unrotated and unmirrored, which
+keeps the pin edges and the reserved tracks of section 7 where they are
+given.
+
+Signals use M1 to M7, and M8 and M9 carry the supplies. The abstract
+obstructs M1 to M8 over the whole block, apart from the openings at the
+signal pins and over the reserved M7 tracks. M9 holds only the supply pins.
+
+2.2 Pin map
+-----------
+
+Every signal pin is a 0.024 x 0.084 um shape that touches the die edge, on
+M5 at the south and north edges and on M4 at the east and west edges. The
+pins of each edge and layer are given in the following table, from run 010's
+abstract. Positions are the pin centres along the edge, in um from the
+origin.
+
+======  =====  ==============================  =====  ===================
+Edge    Layer  Ports                           Pins   Along the edge (um)
+======  =====  ==============================  =====  ===================
+south   M5     ``m_axi_*``                     1,264  17.484 to 279.468
+east    M4     ``mmu_*``                       132    69.036 to 138.924
+north   M5     ``cmd_*``                       130    35.436 to 67.692
+north   M5     clk_fe                          1      49.740
+north   M5     ``ntf_*``                       66     101.004 to 107.244
+west    M4     clk_core                        1      99.468
+west    M4     rst_core_n, rst_fe_n            2      126.828, 126.924
+west    M4     scan_en, scan_mode              2      138.924, 83.340
+west    M4     ``scan_in[79:0]``               80     58.956 to 138.828
+west    M4     ``scan_out[79:0]``              80     95.148 to 103.308
+======  =====  ==============================  =====  ===================
+
+The south pins stand mostly at 0.096 um, two M5 tracks, and the R and W data
+of each 64-bit slice stand under that slice's register files. The exact shape
+of every pin is in the abstract.
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other and are
+listed in the following table. All registers use the rising edge, and no port
+uses a divided clock.
+
+==========  =====  ============  =============  ==========================================
+Clock       Pin    Period, func  Period, shift  Ports timed by it
+==========  =====  ============  =============  ==========================================
+clk_core    west   869.56 ps     10 ns          ``m_axi_*``, ``mmu_*``, chains 3 to 79
+clk_fe      north  1250 ps       10 ns          ``cmd_*``, ``ntf_*``, chains 0 to 2
+==========  =====  ============  =============  ==========================================
+
+Paths between the domains pass only through the two crossing FIFOs and the
+synchronizers. They are bounded by a maximum delay of 0.8 ns without a hold
+check, so the top level needs no relation between the two clocks.
+
+3.2 Insertion delay
+-------------------
+
+The clock report of run 010's final stage gives the arrival at the register
+clock pins, with the grade derates and the extracted parasitics, in the
+following table. First, last and mean are taken over a sample of up to 2,000
+registers of each clock, and the spread is last less first.
+
+==========  ======  =========  ========  ========  ========  =========
+Clock       Corner  Registers  First ps  Last ps   Mean ps   Spread ps
+==========  ======  =========  ========  ========  ========  =========
+clk_core    SS      36,742     371.1     448.4     394.2     77.3
+clk_core    FF      36,742     225.5     270.5     240.8     45.0
+clk_fe      SS      1,476      119.1     124.0     121.5     4.9
+clk_fe      FF      1,476      73.1      77.8      75.3      4.7
+==========  ======  =========  ========  ========  ========  =========
+
+The macro clock pins are balanced against the registers that drive and
+capture them. They stand from +6.2 to +63.6 ps off the clk_core mean at SS
+and from -3.9 to +29.1 ps at FF, the release list's macro being the latest
+(run 010). The timing models of section 9
+carry these delays in their arcs.
+
+3.3 Resets
+----------
+
+Each reset port is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, so its release needs its clock running. What
+a reset of one domain alone does at each port group is given in the
+following table, which condenses the interface datasheet, section 11.
+
+=============  ==========================================  ==========================================
+Ports          rst_core_n alone                            rst_fe_n alone
+=============  ==========================================  ==========================================
+``m_axi_*``    Valid and ready outputs low until the       No change, copies keep running
+               reset ends. Outstanding transfers are
+               abandoned on both sides
+``mmu_*``      Valid and ready outputs low until the       No change
+               reset ends. Faulted writes are lost
+``cmd_*``      ``cmd_ready`` low from the third clk_fe     ``cmd_ready`` low from the assertion until
+               edge after the assertion at the latest,     the eighth restart record. A partly
+               until the eighth restart record             received packet is dropped
+``ntf_*``      Only a record already offered may finish    ``ntf_valid`` low from the assertion.
+               ahead of the restart records                Completions and credits are dropped
+=============  ==========================================  ==========================================
+
+The AXI and MMU ready outputs rise from the third to the 16th clk_core edge
+after ``rst_core_n`` rises. After any reset the block sends one restart
+record per stream and takes no new packet until the eighth has been taken.
+Both resets together act as a reset of clk_core.
+
+The SoC may release the two resets in either order and at any distance
+apart. The flush handshake of the crossing FIFOs completes once both domains
+are out of reset and both clocks run, and the restart records follow it. The
+memory system and the MMU must be reset by ``rst_core_n`` with the block,
+because transfers outstanding at a core reset are abandoned on both sides.
+Each reset alone, in mid-traffic, with an access in the first cycle after it
+ends, is covered by the testbench runs test=reset_core and test=reset_fe.
+
+4 Port timing
+=============
+
+4.1 Reference
+-------------
+
+Each port budget counts from the mean clock arrival at the block's own
+registers of that clock, with 25 ps of setup and 8 ps of hold uncertainty.
+The constraints name the register whose arrival lies nearest the mean as the
+reference of every port delay. In run 010 these are
+``u_mover.u_axi_if.u_write_skid.skid_w_data_n[138]`` for clk_core and
+``u_host_if.u_cmd_fifo.storage[0][77]`` for clk_fe, in both modes.
+
+The top level therefore balances the clock of its own port registers to the
+block's mean arrival (394.2 ps at SS and 240.8 ps at FF after the clk_core
+pin, run 010). The block's port registers spread about that mean by up to
+27.0 ps at SS (sign-off run 3, clocks), within the limit of 43.5 ps.
+
+4.2 Budgets
+-----------
+
+The external share of each port path, which the top level may use, is given
+for each mode in the following table. Each input is driven by
+BUFx2_ASAP7_75t_R in the constraints and each output loaded with 5 fF. The
+minimum port delay is 0 in both modes.
+
+==============================  ========  =====  ================  ==============
+Ports                           Clock     Edge   func              shift
+==============================  ========  =====  ================  ==============
+``m_axi_*``                     clk_core  south  435 ps            4,000 ps
+``mmu_*``                       clk_core  east   390 ps            4,000 ps
+``cmd_*``, ``ntf_*``            clk_fe    north  500 ps            4,000 ps
+``scan_in``, ``scan_out``       both      west   100 ps            4,000 ps
+scan_en                         clk_core  west   0 ps, paths of    held at 1
+                                                 4 cycles
+scan_mode                       none      west   held at 0         held at 1
+rst_core_n, rst_fe_n            none      west   800 ps, no hold   held at 1
+                                                 check
+==============================  ========  =====  ================  ==============
+
+The scan ports carry no data in functional mode, and their 100 ps is a
+nominal budget. In the layout's functional constraints scan_en is left free,
+with a maximum delay of four clk_core cycles (3,478.24 ps), so that the
+shift paths get hold repair at the functional clocks. The timing models hold
+it at 0.
+
+The worst slack of the block's own paths under these budgets is given in the
+following table. The view sessions time run 010's final database, one corner
+a session, with the constraints read after the parasitics.
+
+=======================================  ===========  ==========
+Session                                  Setup ps     Hold ps
+=======================================  ===========  ==========
+func, SS, scan_en at 0 (slow model)      +11.95       +28.67
+func, FF, scan_en at 0 (fast model)      +187.10      +3.27
+shift, SS                                +387.22      +31.24
+Sign-off slack check, every mode         +11.79       +4.19
+and corner (run 010)
+=======================================  ===========  ==========
+
+5 Scan
+======
+
+The block holds 80 scan chains, which never mix the two domains, so shift
+needs no lockup latch between them. Shift runs both clocks at 100 MHz with
+scan_en and scan_mode at 1 and both resets held at 1. scan_mode routes each
+reset around its synchronizer and enables every clock gate. The chains are
+given in the following table, from the clock-tree stage of run 009, which run
+010 keeps.
+
+===========  ========  ===============  ======  ===============
+Chains       Clock     Ports            Flops   Flops a chain
+===========  ========  ===============  ======  ===============
+0 to 2       clk_fe    ``scan_in[k]``,  1,472   490 to 491
+                       ``scan_out[k]``
+3 to 79      clk_core  ``scan_in[k]``,  36,705  454 to 477
+                       ``scan_out[k]``
+===========  ========  ===============  ======  ===============
+
+The scan flops pass their inverted output to the next scan input, so a bit
+leaves a chain of odd length inverted. The order of every chain is given in
+the view scan_chains.txt, one flop a line with its chain and position, and
+the project's scan shift simulation flushes all 80 chains of the final
+netlist (run 009).
+
+The 22 flops with an asynchronous clear stay off the chains (run 010, final
+netlist). They are the 18 valid and ready flops of the AXI, MMU, command and
+notify ports and the 4 stages of the two reset synchronizers.
+
+6 Supplies
+==========
+
+6.1 Supply pins and grid
+------------------------
+
+The block has one supply, VDD, with ground VSS. Its supply pins are its own
+M9 straps, listed in the following table from run 010's abstract. The top
+level connects to them from above, and no M8 pin is needed.
+
+=====  =====  ======  ========  =========  ====================  ================
+Net    Layer  Straps  Width um  Pitch um   First and last x um   y um
+=====  =====  ======  ========  =========  ====================  ================
+VDD    M9     27      1.6       10.8       6.66 to 287.46        2.151 to 195.759
+VSS    M9     27      1.6       10.8       4.06 to 284.86        2.151 to 195.759
+=====  =====  ======  ========  =========  ====================  ================
+
+Inside the block, rails on M1 and M2 follow the rows, M5 and M6 straps at
+5.4 um cover the core and the macros, and the register files have M5 straps
+of their own every 1.8 um. M7 straps one track wide at 5.376 um stand between
+the reserved tracks, and M8 and M9 at 10.8 um form the mesh.
+
+6.2 Power and static drop
+-------------------------
+
+The drop analysis takes 1.2 mW for each of the 16 fakeregfile_128x64 and
+1.8 mW for each of the 3 fakeram7_64x256, 24.6 mW of macro power in all. The
+block draws 181.4 mW on the test=workload activity (sign-off run 3 on run
+009). The static drop of each rail is given in the following table, with
+ideal supplies on the 27 M9 pin shapes of each net (sign-off run 3 on run
+009).
+
+=====  ======  =======  ==========================================  ================
+Rail   Drop %  Drop mV  Worst node                                  Left for the top
+=====  ======  =======  ==========================================  ================
+VDD    1.675   11.7     clock_macro_16 (206.55, 63.99)              0.325%
+VSS    2.363   16.5     u_mover.u_rrb.g_bank[0].g_slice[2]          none
+                        .u_rf.u_macro (83.236, 48.96)
+=====  ======  =======  ==========================================  ================
+
+The block's drop and the top level's drop to the M9 straps add, so the limit
+of 2% per rail is shared between them. VDD leaves 0.325% to the top level.
+VSS is 0.363% over the limit on its own, so it leaves none, and its cause is
+not found (section 10).
+
+7 Reserved M7 tracks
+====================
+
+One M7 track in three is kept free across the whole block for the GPU's
+crossing buses. The tracks are given in the following table, in um from the
+block's origin (run 010).
+
+==============================  ==========================
+Quantity                        Value
+==============================  ==========================
+M7 track pitch                  0.064
+Reserved pitch                  0.192
+First reserved track            x = 0.016
+Last reserved track             x = 296.848
+Count                           1,547
+Extent                          y = 0 to 197.910
+Opening in the abstract         0.096 wide, centred
+==============================  ==========================
+
+In the routed block each reserved track lies under a full-height routing
+blockage one wire wide (0.032 um). The abstract leaves an opening of one
+wire and its spacing on both sides around each, which holds that track and
+no other. The obstructions between the openings carry a design rule width of
+0.032 um, so a top-level wire on a reserved track needs only the minimum
+spacing to them. The top level's M7 tracks must fall on the reserved tracks,
+so the block's x position plus 0.016 um must equal the top level's M7 track
+offset modulo 0.064 um.
+
+The project's reserved-track check reads the routed DEF and the abstract. On
+run 010 it gives the following lines. The stock abstract writer, which
+obstructs every layer in use, fails the same check with 0 of 1,547 tracks
+open.
+
+::
+
+    reserved_tracks: 1547 of 1547 M7 tracks reserved (one in 3 of 4640), 0 signal and 0 supply segments on them, 0 signal segments above M7: pass
+    reserved_tracks: abstract, 1547 of 1547 M7 tracks open (one in 3 of 4640), 0 other M7 tracks open, 7 of 7 other layers closed, 1758 signal pins, 0 off the edge or above M7, supply pins VDD on M9 VSS on M9: pass
+
+8 Grade
+=======
+
+The block is timed to the automotive end-of-life grade, which one script
+(grade.tcl, among the views) applies from the installed kit's values and
+which can only tighten them. Its values are given in the following table.
+
+===================================  ========================
+Item                                 Value
+===================================  ========================
+Late cell derate (OCV and aging)     1.092
+Late net derate                      1.05
+Early cell and net derate            0.95
+SRAM macros, late and early          1.144 and 0.90
+Data transition limit                90 ps
+Clock transition limit               60 ps
+Clock nets above the leaf buffers    M5 to M7 only
+===================================  ========================
+
+The SRAM macros have typical views only, so they take 10% of OCV in place
+of 5%, and figures that rest on them are estimates.
+
+9 Views
+=======
+
+``make views`` writes the views into build/views from the final stage's
+database, and build/views/MANIFEST.txt names the commit, the run and the run
+folder that made each, with its size and checksum. None of them is committed.
+The views are given in the following table, and those of run 010 were made by
+``make views VIEWS_RUN=010`` on run 010's final folder.
+
+==============================  ================================================================
+View                            Content
+==============================  ================================================================
+copy_seq.lef                    Abstract: signal pins on their edges, supply pins on M9, the
+                                reserved M7 tracks open
+copy_seq_slow.lib               Timing model at SS, functional mode, with the grade
+copy_seq_fast.lib               Timing model at FF, functional mode, with the grade
+copy_seq.v                      Final netlist without supply pins
+copy_seq_supply.v               Final netlist with supply pins
+copy_seq_slow.spef              Parasitics of the final database for SS (maximum RC)
+copy_seq_fast.spef              Parasitics of the final database for FF (minimum RC)
+copy_seq_func.sdc               Functional constraints as the final stage timed them
+copy_seq_shift.sdc              Shift constraints, written the same way on the final database
+func.sdc, shift.sdc, grade.tcl  Constraint sources and the grade script
+scan_chains.txt                 Order of every scan chain
+copy_seq.gds                    Merged GDS
+copy_seq.odb, copy_seq.def      Routed database, and the same as DEF
+==============================  ================================================================
+
+Each timing model is written in a session of its own corner, so that each
+holds its own corner's delays. Its constraints have no port driver, which the
+model would otherwise count into every arc, and hold scan_en at 0. The
+written SDC files resolve every port delay to its reference register and
+hold the grade's derates and limits, while the sources need the sign-off
+command's constraint helper.
+
+The kit has one set of extraction rules, so both SPEF files hold the same
+parasitics, and the FF view is not a true minimum. The model writer leaves
+out path exceptions with -through or -to, which makes the models tighter
+than the block on the paths between the two clocks.
+
+10 Not signed off
+=================
+
+The block is not signed off. The open items that concern the top level are
+given in the following table, each with its figure and run.
+
+============================  ===============================================  =========================
+Item                          Figure                                           Run
+============================  ===============================================  =========================
+Whole sign-off run            none on run 010. Sign-off run 3 on run 009       run 009
+                              ended in SIGNOFF FAIL (26 checks passed, slack
+                              and ir failed)
+Setup at SS                   -2.3 ps on 2 endpoints on run 009, +11.79 ps     runs 009 and 010
+                              on run 010 with the slack check alone
+Static drop on VSS            2.363% against 2%, cause not found               sign-off run 3 on run 009
+Clock wire on M5 to M7        87.88% of the wire above the leaf buffers        run 009
+Pin-channel keep-outs         1,024 logic cells in the register files' pin     run 009
+                              channels
+Minimum-RC parasitics         same as maximum (one set of rules)               run 010
+Top-level use of the views    no top level has read the abstract or the        none
+                              models, and no antenna data is in the abstract
+============================  ===============================================  =========================
