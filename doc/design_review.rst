@@ -116,4 +116,12 @@ F2    The 6-entry AR buffer was read with its       low     Each such read compa
       so the reads could pass the end of their
       arrays and the equivalence proof took the
       unknown value there as any value
+F3    The write side of each slot kept a path for   low     The path is removed as dead logic. An         The load assertion of the
+      an empty copy (a slot state, a write-less             assertion at the load of each slot's write    write side, in every testbench
+      pick through the aligner that gave its                side checks that the copy moves data (Copy    run
+      write-table entry back, and a withheld                sequencer specification, section 3.1)
+      record), left from the rule under which a
+      copy whose poll failed was loaded as empty.
+      No copy can enter it, because only copies
+      that move data are loaded
 ====  ============================================  ======  ============================================  ==============================

@@ -205,6 +205,17 @@ It takes a record but no slot and skips the check. An empty copy with an
 acquire polls from its queue head, and nothing behind it leaves the queue until
 its acquire passes.
 
+No empty copy is ever loaded into a slot, so the write side has no state for
+one. A slot is loaded only from a queue head whose copy has no acquire and
+moves data, or from the poller. A copy enters the poller only when it has an
+acquire and moves data, because an empty copy with an acquire polls from its
+queue head and leaves the queue, without a slot, once its poll passes. A copy
+whose poll fails stays in the poller until a later poll passes (section 4).
+Decode marks a copy as empty when its row length or row count is 0, and the
+queue heads sort copies by that mark, so no loaded copy has either field at 0.
+An assertion at the load of each slot's write side checks this in every
+testbench run.
+
 3.2 Drain epochs
 ----------------
 

@@ -38,7 +38,6 @@ module mov_wslot
   input  logic                   grant,
   output write_entry_t           write_entry_n,
   output write_shape_t           write_shape_n,
-  output logic                   write_phantom,
   output logic                   write_pass_a,
   output logic                   write_pass_b,
   output logic                   write_error,
@@ -56,7 +55,6 @@ module mov_wslot
   // record when it becomes the active copy.
   logic                   queue_valid;
   logic [REC_W-1:0]       queue_rec;
-  logic                   queue_empty;
   logic                   promote;
   logic                   queue_valid_next;
 
@@ -83,8 +81,7 @@ module mov_wslot
   );
 
   always_ff @(posedge queue_clock) begin
-    queue_rec   <= load_rec;
-    queue_empty <= load_desc.empty | (load_desc.row_len == '0) | (load_desc.row_count == '0);
+    queue_rec <= load_rec;
   end
 
   // ---------------------------------------------------------------------------
@@ -97,8 +94,7 @@ module mov_wslot
     SLOT_LOAD,
     SLOT_SUM,
     SLOT_SETUP,
-    SLOT_RUN,
-    SLOT_EMPTY
+    SLOT_RUN
   } slot_state_t;
 
   slot_state_t            state;
@@ -134,10 +130,9 @@ module mov_wslot
   logic                   next_row;
   logic                   finish;
 
-  // An empty copy in a slot completes its record with one write-less pick.
   assign run_grant = grant & (state == SLOT_RUN);
   assign next_row  = run_grant & row_last & ~copy_last;
-  assign finish    = (run_grant & copy_last) | (grant & (state == SLOT_EMPTY));
+  assign finish    = run_grant & copy_last;
   assign promote   = queue_valid & ((state == SLOT_IDLE) | finish);
 
   // Row setup over two cycles: the sums, then the first write. A byte at
@@ -187,7 +182,7 @@ module mov_wslot
     if (!reset_n) begin
       state <= SLOT_IDLE;
     end else if (promote) begin
-      state <= queue_empty ? SLOT_EMPTY : SLOT_FETCH;
+      state <= SLOT_FETCH;
     end else if ((state == SLOT_FETCH) & copy_grant) begin
       state <= SLOT_LOAD;
     end else if (state == SLOT_LOAD) begin
@@ -377,6 +372,11 @@ module mov_wslot
   assert property (@(posedge clk) disable iff (!reset_n) load_valid |-> (~queue_valid | promote));
   assert property (@(posedge clk) disable iff (!reset_n) fetch_valid |-> (window_count < 3'(WINDOW)));
 
+  // The sequencer loads only copies that move data, so an empty copy never
+  // reaches a slot and the write side has no path for one.
+  assert property (@(posedge clk) disable iff (!reset_n)
+    load_valid |-> ~(load_desc.empty | (load_desc.row_len == '0) | (load_desc.row_count == '0)));
+
   // ---------------------------------------------------------------------------
   // Next write
   // ---------------------------------------------------------------------------
@@ -390,15 +390,12 @@ module mov_wslot
   logic        kept_two;
   logic        kept_ready;
   logic        moved_ready;
-  logic        finished_ready;
 
   assign kept_count  = window_count + 3'(fetch_valid);
   assign moved_count = moved_position + 3'(fetch_valid);
 
   always_comb begin
-    if (queue_valid & (state == SLOT_IDLE)) begin
-      kept_state = queue_empty ? SLOT_EMPTY : SLOT_FETCH;
-    end else if (state == SLOT_SUM) begin
+    if (state == SLOT_SUM) begin
       kept_state = SLOT_SETUP;
     end else if (state == SLOT_SETUP) begin
       kept_state = SLOT_RUN;
@@ -409,25 +406,12 @@ module mov_wslot
 
   assign kept_two = (state == SLOT_SETUP) ? (sum_low & setup_high) : two;
 
-  assign kept_ready = (kept_state == SLOT_EMPTY)
-                    | ((kept_state == SLOT_RUN)
-                       & (kept_count != 3'd0) & kept_done[0]
-                       & (~kept_two | ((kept_count > 3'd1) & kept_done[1])));
+  assign kept_ready = (kept_state == SLOT_RUN)
+                    & (kept_count != 3'd0) & kept_done[0]
+                    & (~kept_two | ((kept_count > 3'd1) & kept_done[1]));
 
-  assign finished_ready = queue_valid & queue_empty;
-
-  always_comb begin
-    if (state == SLOT_EMPTY) begin
-      moved_ready = finished_ready;
-    end else if (~row_last) begin
-      moved_ready = (moved_count != 3'd0) & moved_done[0]
-                  & (~follow_high | ((moved_count > 3'd1) & moved_done[1]));
-    end else if (copy_last) begin
-      moved_ready = finished_ready;
-    end else begin
-      moved_ready = 1'b0;
-    end
-  end
+  assign moved_ready = ~row_last & (moved_count != 3'd0) & moved_done[0]
+                     & (~follow_high | ((moved_count > 3'd1) & moved_done[1]));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -456,10 +440,9 @@ module mov_wslot
     write_shape_n.last_byte    = ~last_byte;
   end
 
-  assign write_phantom      = state == SLOT_EMPTY;
-  assign write_pass_a       = pass_a & ~write_phantom;
-  assign write_pass_b       = pass_b & ~write_phantom;
-  assign write_error        = ~write_phantom & (window_error[0] | (two & window_error[1]));
-  assign write_copy_last    = copy_last | write_phantom;
+  assign write_pass_a    = pass_a;
+  assign write_pass_b    = pass_b;
+  assign write_error     = window_error[0] | (two & window_error[1]);
+  assign write_copy_last = copy_last;
 
 endmodule

@@ -191,7 +191,6 @@ module mover
   logic                   entry_available;
   logic [WTAB_W-1:0]      entry_index;
   logic                   entry_take;
-  logic                   entry_return;
   logic                   entry_write;
   logic [WTAB_W-1:0]      entry_write_index;
   write_entry_t           entry_write_data;
@@ -220,7 +219,6 @@ module mover
 
   // records
   logic                   issue_valid;
-  logic                   issue_write;
   logic [REC_W-1:0]       issue_rec;
   logic                   issue_copy_last;
   logic                   issue_error;
@@ -417,7 +415,6 @@ module mover
     .entry_available   (entry_available),
     .entry_index       (entry_index),
     .entry_take        (entry_take),
-    .entry_return      (entry_return),
     .entry_write       (entry_write),
     .entry_write_index (entry_write_index),
     .entry_write_data  (entry_write_data),
@@ -427,7 +424,6 @@ module mover
     .replay_shape      (replay_shape),
     .replay_take       (replay_take),
     .issue_valid       (issue_valid),
-    .issue_write       (issue_write),
     .issue_rec         (issue_rec),
     .issue_copy_last   (issue_copy_last),
     .issue_error       (issue_error),
@@ -459,7 +455,6 @@ module mover
     .entry_available   (entry_available),
     .entry_index       (entry_index),
     .entry_take        (entry_take),
-    .entry_return      (entry_return),
     .entry_write       (entry_write),
     .entry_write_index (entry_write_index),
     .entry_write_data  (entry_write_data),
@@ -545,7 +540,6 @@ module mover
     .rec_retire_valid  (rec_retire_valid),
     .rec_retire_stream (rec_retire_stream),
     .issue_valid       (issue_valid),
-    .issue_write       (issue_write),
     .issue_rec         (issue_rec),
     .issue_copy_last   (issue_copy_last),
     .issue_error       (issue_error),

@@ -22,7 +22,6 @@ module rel_list
 
   // data writes issued by the aligner
   input  logic                   issue_valid,
-  input  logic                   issue_write,
   input  logic [REC_W-1:0]       issue_rec,
   input  logic                   issue_copy_last,
   input  logic                   issue_error,
@@ -164,7 +163,6 @@ module rel_list
   logic [N_RECORDS-1:0]                record_zero;
   logic [N_RECORDS-1:0]                record_issued;
   logic [N_RECORDS-1:0]                record_error;
-  logic [N_RECORDS-1:0]                record_withhold;
   logic [N_RECORDS-1:0][REC_W-1:0]     record_next;
 
   assign pop_next     = record_next[pop_rec];
@@ -204,7 +202,7 @@ module rel_list
     logic decrement;
     logic count_clock;
 
-    assign increment = issue_onehot[index] & issue_write;
+    assign increment = issue_onehot[index];
     assign decrement = ack_onehot[index];
 
     clk_gate u_count_gate (
@@ -238,22 +236,17 @@ module rel_list
     for (int index = 0; index < N_RECORDS; index++) begin
       logic increment;
       logic decrement;
-      increment = issue_onehot[index] & issue_write;
+      increment = issue_onehot[index];
       decrement = ack_onehot[index];
       if (alloc_onehot[index]) begin
-        record_issued[index]   <= alloc_empty_copy;
-        record_error[index]    <= 1'b0;
-        record_withhold[index] <= 1'b0;
+        record_issued[index] <= alloc_empty_copy;
+        record_error[index]  <= 1'b0;
       end else begin
         if (issue_onehot[index] & issue_copy_last) begin
           record_issued[index] <= 1'b1;
         end
         if ((increment & issue_error) | (decrement & ack_decode_error)) begin
           record_error[index] <= 1'b1;
-        end
-        // A copy loaded into a slot as empty had its acquire fail.
-        if (issue_onehot[index] & ~issue_write) begin
-          record_withhold[index] <= 1'b1;
         end
       end
     end
@@ -579,7 +572,7 @@ module rel_list
       logic data_error;
       logic withhold;
       data_error = record_error[head[stream]];
-      withhold   = stream_stop[stream] | record_withhold[head[stream]];
+      withhold   = stream_stop[stream];
       ready_release[stream] <= ~data_error & ~withhold & head_release[stream];
       if (data_error) begin
         ready_status[stream] <= CPL_DATA_ERR;

@@ -58,7 +58,6 @@ module wr_align
   input  logic                   entry_available,
   input  logic [WTAB_W-1:0]      entry_index,
   output logic                   entry_take,
-  output logic                   entry_return,
   output logic                   entry_write,
   output logic [WTAB_W-1:0]      entry_write_index,
   output write_entry_t           entry_write_data,
@@ -72,7 +71,6 @@ module wr_align
 
   // records
   output logic                   issue_valid,
-  output logic                   issue_write,
   output logic [REC_W-1:0]       issue_rec,
   output logic                   issue_copy_last,
   output logic                   issue_error,
@@ -109,7 +107,6 @@ module wr_align
   logic [N_SLOTS-1:0]                  slot_fetch;
   write_entry_t [N_SLOTS-1:0]          slot_entry_n;
   write_shape_t [N_SLOTS-1:0]          slot_shape_n;
-  logic [N_SLOTS-1:0]                  slot_phantom;
   logic [N_SLOTS-1:0]                  slot_pass_a;
   logic [N_SLOTS-1:0]                  slot_pass_b;
   logic [N_SLOTS-1:0]                  slot_error;
@@ -142,7 +139,6 @@ module wr_align
       .grant              (slot_grant[slot]),
       .write_entry_n      (slot_entry_n[slot]),
       .write_shape_n      (slot_shape_n[slot]),
-      .write_phantom      (slot_phantom[slot]),
       .write_pass_a       (slot_pass_a[slot]),
       .write_pass_b       (slot_pass_b[slot]),
       .write_error        (slot_error[slot]),
@@ -268,7 +264,7 @@ module wr_align
   );
 
   // Every pick takes the offered entry, so the take does not wait for the
-  // grant; a write-less pick gives its entry back from stage 1.
+  // grant.
   assign entry_take = pick_found;
 
   // The granted slot's write is selected by the one-hot grant.
@@ -280,7 +276,6 @@ module wr_align
   logic         pick_pass_b;
   logic         pick_error;
   logic         pick_copy_last;
-  logic         pick_phantom;
 
   always_comb begin
     pick_entry_n   = '1;
@@ -289,7 +284,6 @@ module wr_align
     pick_pass_b    = 1'b0;
     pick_error     = 1'b0;
     pick_copy_last = 1'b0;
-    pick_phantom   = 1'b0;
     for (int slot = 0; slot < N_SLOTS; slot++) begin
       if (slot_grant[slot]) begin
         pick_entry_n   = pick_entry_n & slot_entry_n[slot];
@@ -298,7 +292,6 @@ module wr_align
         pick_pass_b    = pick_pass_b | slot_pass_b[slot];
         pick_error     = pick_error | slot_error[slot];
         pick_copy_last = pick_copy_last | slot_copy_last[slot];
-        pick_phantom   = pick_phantom | slot_phantom[slot];
       end
     end
   end
@@ -315,7 +308,6 @@ module wr_align
   // not written again for a replay.
   logic              s1_valid;
   logic              s1_replay;
-  logic              s1_phantom;
   logic [WTAB_W-1:0] s1_id;
   write_entry_t      s1_entry;
   write_shape_t      s1_shape;
@@ -343,7 +335,6 @@ module wr_align
   always_ff @(posedge clk) begin
     if (replay_take) begin
       s1_replay    <= 1'b1;
-      s1_phantom   <= 1'b0;
       s1_id        <= replay_index;
       s1_entry     <= replay_start;
       s1_shape     <= replay_shape;
@@ -353,7 +344,6 @@ module wr_align
       s1_copy_last <= 1'b0;
     end else if (pick_found) begin
       s1_replay    <= 1'b0;
-      s1_phantom   <= pick_phantom;
       s1_id        <= entry_index;
       s1_entry     <= pick_entry;
       s1_shape     <= pick_shape;
@@ -378,11 +368,11 @@ module wr_align
   for (genvar bank = 0; bank < 2; bank++) begin : g_s1_bank
     logic a_here;
     assign a_here           = s1_entry.line_a[7] == 1'(bank);
-    assign s1_used[bank]    = ~s1_phantom & (a_here | (s1_entry.two & (s1_entry.line_b[7] == 1'(bank))));
+    assign s1_used[bank]    = a_here | (s1_entry.two & (s1_entry.line_b[7] == 1'(bank)));
     assign s1_address[bank] = a_here ? s1_entry.line_a[6:0] : s1_entry.line_b[6:0];
   end
 
-  assign use_valid  = s1_fire & ~s1_replay & ~s1_phantom;
+  assign use_valid  = s1_fire & ~s1_replay;
   assign use_line_a = s1_entry.line_a;
   assign use_line_b = s1_entry.line_b;
   assign use_two    = s1_entry.two;
@@ -390,7 +380,6 @@ module wr_align
   assign use_pass_b = s1_pass_b;
 
   assign issue_valid     = s1_fire & ~s1_replay;
-  assign issue_write     = ~s1_phantom;
   assign issue_rec       = s1_entry.rec;
   assign issue_copy_last = s1_copy_last;
   assign issue_error     = s1_error;
@@ -398,8 +387,7 @@ module wr_align
   assign issue_stream     = s1_entry.stream;
   assign entry_write_data = s1_entry;
 
-  assign entry_write       = s1_fire & ~s1_replay & ~s1_phantom;
-  assign entry_return      = s1_fire & s1_phantom;
+  assign entry_write       = s1_fire & ~s1_replay;
   assign entry_write_index = s1_id;
 
   always_ff @(posedge clk) begin
@@ -449,7 +437,7 @@ module wr_align
     if (!reset_n) begin
       s2_valid <= 1'b0;
     end else if (go) begin
-      s2_valid <= s1_valid & ~s1_phantom;
+      s2_valid <= s1_valid;
     end
   end
 

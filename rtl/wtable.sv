@@ -15,7 +15,6 @@ module wtable
   output logic                            entry_available,
   output logic [WTAB_W-1:0]               entry_index,
   input  logic                            entry_take,
-  input  logic                            entry_return,
 
   // entry write from the aligner
   input  logic                            entry_write,
@@ -137,13 +136,11 @@ module wtable
   logic [N_WTAB-1:0] busy;
   logic [N_WTAB-1:0] current_offer;
   logic [N_WTAB-1:0] ack_onehot;
-  logic [N_WTAB-1:0] return_onehot;
   logic              search_found;
   logic [WTAB_W-1:0] search_index;
 
   assign current_offer = N_WTAB'(1) << entry_index;
   assign ack_onehot    = N_WTAB'(1) << response_stage_index;
-  assign return_onehot = N_WTAB'(1) << entry_write_index;
 
   assert property (@(posedge clk) disable iff (!reset_n) data_response |-> busy[response_id[WTAB_W-1:0]]);
 
@@ -151,8 +148,7 @@ module wtable
     if (!reset_n) begin
       busy <= '0;
     end else begin
-      busy <= (busy & ~({N_WTAB{ack_valid}} & ack_onehot) & ~({N_WTAB{entry_return}} & return_onehot))
-            | ({N_WTAB{entry_take}} & current_offer);
+      busy <= (busy & ~({N_WTAB{ack_valid}} & ack_onehot)) | ({N_WTAB{entry_take}} & current_offer);
     end
   end
 
