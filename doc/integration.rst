@@ -308,17 +308,24 @@ no other. The obstructions between the openings carry a design rule width of
 0.032 um, so a top-level wire on a reserved track needs only the minimum
 spacing to them. The top level's M7 tracks must fall on the reserved tracks,
 so the block's x position plus 0.016 um must equal the top level's M7 track
-offset modulo 0.064 um.
+offset modulo 0.064 um. With the kit's own track offsets at both levels, a
+position on a multiple of 0.192 um in x and y keeps every reserved track and
+every M4 and M5 pin on a top-level track.
 
-The project's reserved-track check reads the routed DEF and the abstract. On
-run 010 it gives the following lines. The stock abstract writer, which
-obstructs every layer in use, fails the same check with 0 of 1,547 tracks
-open.
+Two checks of the project cover the tracks. The reserved-track check reads
+the routed DEF and the abstract. The crossing check places the abstract in a
+small top level on such a position, draws a straight M7 wire across it on
+every reserved track and one on an unreserved track, and runs the router's
+rule check, which must find nothing on the first and a short on the second.
+On run 010 they give the following lines. The stock abstract writer, which
+obstructs every layer in use, fails both, with 0 of 1,547 tracks open and
+1,547 shorts.
 
 ::
 
     reserved_tracks: 1547 of 1547 M7 tracks reserved (one in 3 of 4640), 0 signal and 0 supply segments on them, 0 signal segments above M7: pass
     reserved_tracks: abstract, 1547 of 1547 M7 tracks open (one in 3 of 4640), 0 other M7 tracks open, 7 of 7 other layers closed, 1758 signal pins, 0 off the edge or above M7, supply pins VDD on M9 VSS on M9: pass
+    abstract_crossing: 1547 wires on reserved M7 tracks with 0 markers, control wire on an unreserved track with 1: pass
 
 8 Grade
 =======
@@ -401,6 +408,7 @@ Clock wire on M5 to M7        87.88% of the wire above the leaf buffers        r
 Pin-channel keep-outs         1,024 logic cells in the register files' pin     run 009
                               channels
 Minimum-RC parasitics         same as maximum (one set of rules)               run 010
-Top-level use of the views    no top level has read the abstract or the        none
-                              models, and no antenna data is in the abstract
+Top-level use of the views    beyond the crossing check, no top level has      run 010
+                              placed, routed or timed the block from its
+                              views, and the abstract has no antenna data
 ============================  ===============================================  =========================

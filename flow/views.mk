@@ -47,15 +47,21 @@ $(VIEWS_SOURCES:constraints/%=$(VIEWS_OUT)/%): $(VIEWS_OUT)/%: constraints/%
 # Abstract and netlists
 # -----------------------------------------------------------------------------
 
-# The reserved-track check runs on the abstract too, and a failure removes it.
+# The reserved-track check runs on the abstract too, and so does a rule
+# check of top-level wires on those tracks. A failure of either removes the
+# abstract.
 VIEWS_ABSTRACT := $(VIEWS_OUT)/$(FLOW_TOP).lef $(VIEWS_OUT)/$(FLOW_TOP).v $(VIEWS_OUT)/$(FLOW_TOP)_supply.v
 
-$(VIEWS_ABSTRACT) &: $(FINAL_OUT)/$(FLOW_TOP).odb $(VIEWS_SCRIPTS) scripts/reserved_tracks
+$(VIEWS_ABSTRACT) &: $(FINAL_OUT)/$(FLOW_TOP).odb $(VIEWS_SCRIPTS) scripts/reserved_tracks scripts/abstract_crossing.tcl
 	mkdir -p $(VIEWS_OUT)
 	$(FLOW_ENV) FLOW_OUT_DIR=$(VIEWS_OUT) FLOW_FINAL_DB=$(FINAL_OUT)/$(FLOW_TOP).odb FLOW_VIEW=abstract \
 	  $(PNR_RUN) flow/views.tcl > $(VIEWS_OUT)/abstract_log.txt 2>&1
 	set -o pipefail; scripts/reserved_tracks $(VIEWS_OUT)/$(FLOW_TOP).lef --grid $(FINAL_OUT)/$(FLOW_TOP).def \
 	  | tee $(VIEWS_OUT)/reserved_tracks.txt
+	$(FLOW_ENV) ABSTRACT=$(VIEWS_OUT)/$(FLOW_TOP).lef REPORT=$(VIEWS_OUT)/abstract_crossing.rpt \
+	  $(PNR_RUN) scripts/abstract_crossing.tcl > $(VIEWS_OUT)/abstract_crossing_log.txt 2>&1; \
+	  status=$$?; grep '^abstract_crossing:' $(VIEWS_OUT)/abstract_crossing_log.txt | tee -a $(VIEWS_OUT)/reserved_tracks.txt; \
+	  exit $$status
 
 # -----------------------------------------------------------------------------
 # Timing models and shift constraints
