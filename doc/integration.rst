@@ -109,8 +109,7 @@ clk_fe      FF      1,476      73.1      77.8      75.3      4.7
 The macro clock pins are balanced against the registers that drive and
 capture them. They stand from +6.2 to +63.6 ps off the clk_core mean at SS
 and from -3.9 to +29.1 ps at FF, the release list's macro being the latest
-(run 010). The timing models of section 9
-carry these delays in their arcs.
+(run 010). The timing models of section 9 carry these delays in their arcs.
 
 3.3 Resets
 ----------
@@ -163,7 +162,7 @@ reference of every port delay. In run 010 these are
 
 The top level therefore balances the clock of its own port registers to the
 block's mean arrival (394.2 ps at SS and 240.8 ps at FF after the clk_core
-pin, run 010). The block's port registers spread about that mean by up to
+pin, run 010). The clk_core port registers spread about that mean by up to
 27.0 ps at SS (sign-off run 3, clocks), within the limit of 43.5 ps.
 
 4.2 Budgets
@@ -198,15 +197,14 @@ The worst slack of the block's own paths under these budgets is given in the
 following table. The view sessions time run 010's final database, one corner
 a session, with the constraints read after the parasitics.
 
-=======================================  ===========  ==========
-Session                                  Setup ps     Hold ps
-=======================================  ===========  ==========
-func, SS, scan_en at 0 (slow model)      +11.95       +28.67
-func, FF, scan_en at 0 (fast model)      +187.10      +3.27
-shift, SS                                +387.22      +31.24
-Sign-off slack check, every mode         +11.79       +4.19
-and corner (run 010)
-=======================================  ===========  ==========
+=====================================================  ========  =======
+Session                                                Setup ps  Hold ps
+=====================================================  ========  =======
+func, SS, scan_en at 0 (slow model)                    +11.95    +28.67
+func, FF, scan_en at 0 (fast model)                    +187.10   +3.27
+shift, SS                                              +387.22   +31.24
+Sign-off slack check, every mode and corner (run 010)  +11.79    +4.19
+=====================================================  ========  =======
 
 5 Scan
 ======
@@ -361,8 +359,8 @@ The views are given in the following table, and those of run 010 were made by
 ==============================  ================================================================
 View                            Content
 ==============================  ================================================================
-copy_seq.lef                    Abstract: signal pins on their edges, supply pins on M9, the
-                                reserved M7 tracks open
+copy_seq.lef                    Abstract with the signal pins on their edges, the supply pins
+                                on M9 and the reserved M7 tracks open
 copy_seq_slow.lib               Timing model at SS, functional mode, with the grade
 copy_seq_fast.lib               Timing model at FF, functional mode, with the grade
 copy_seq.v                      Final netlist without supply pins
@@ -386,8 +384,9 @@ command's constraint helper.
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 parasitics, and the FF view is not a true minimum. The model writer leaves
-out path exceptions with -through or -to, which makes the models tighter
-than the block on the paths between the two clocks.
+out path exceptions with -through or -to, which are the bounds between the
+two clocks, so a model may be tighter than the block where a port path meets
+one of them.
 
 10 Not signed off
 =================

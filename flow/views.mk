@@ -94,7 +94,8 @@ $(VIEWS_OUT)/$(FLOW_TOP)_shift.sdc: $(FINAL_OUT)/$(FLOW_TOP).odb $(VIEWS_SCRIPTS
 # -----------------------------------------------------------------------------
 
 VIEWS_FILES := $(VIEWS_WRITTEN) $(VIEWS_COPIED) $(VIEWS_CHAINS) $(VIEWS_SOURCES:constraints/%=%)
-VIEWS_CHANGED = $(shell git status --porcelain -- $(VIEWS_SCRIPTS) $(FLOW_SDC_FILES) scripts/reserved_tracks flow/views.mk)
+VIEWS_CHANGED = $(shell git status --porcelain -- $(VIEWS_SCRIPTS) $(FLOW_SDC_FILES) scripts/reserved_tracks \
+                  scripts/abstract_crossing.tcl flow/views.mk)
 
 $(VIEWS_OUT)/MANIFEST.txt: $(VIEWS_FILES:%=$(VIEWS_OUT)/%)
 	{ echo "views of $(FLOW_TOP)"; \
@@ -110,5 +111,7 @@ $(VIEWS_OUT)/MANIFEST.txt: $(VIEWS_FILES:%=$(VIEWS_OUT)/%)
 	    case "$$file" in $(VIEWS_CHAINS)) from="copy of $$(realpath $(CTS_OUT)/$$file)" ;; esac; \
 	    printf '%-24s %14s  %-16s  %s\n' $$file $$(stat -c %s $(VIEWS_OUT)/$$file) \
 	      $$(sha256sum $(VIEWS_OUT)/$$file | cut -c1-16) "$$from"; \
-	  done; } > $@.new
+	  done; \
+	  echo; \
+	  cat $(VIEWS_OUT)/reserved_tracks.txt; } > $@.new
 	mv $@.new $@
