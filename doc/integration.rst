@@ -380,7 +380,7 @@ holds its own corner's delays. Its constraints have no port driver, which the
 model would otherwise count into every arc, and hold scan_en at 0. The
 written SDC files resolve every port delay to its reference register and
 hold the grade's derates and limits, while the sources need the sign-off
-command's constraint helper.
+command's SDC procedures (at_mean_arrival).
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 parasitics, and the FF view is not a true minimum. The model writer leaves

@@ -4,10 +4,8 @@
 # =============================================================================
 
 # The stock abstract writer obstructs every layer in use over the whole die,
-# which closes the reserved M7 tracks to the top level. This abstract is
-# written from the database instead: M1 to M8 are obstructed, M7 apart from
-# an opening around each reserved-track blockage, and M9 holds only the
-# supply pins.
+# which would close the reserved M7 tracks to the top level, so the abstract
+# is written from the database here.
 
 set abstract_block  [ord::get_db_block]
 set abstract_tech   [ord::get_db_tech]
@@ -29,8 +27,7 @@ proc abstract_rect {channel x1 y1 x2 y2} {
 # -----------------------------------------------------------------------------
 
 set obstructed_layers {M1 M2 M3 M4 M5 M6 M7 M8}
-set reserved_layer_name $reserved_layer
-set reserved_spacing [[$abstract_tech findLayer $reserved_layer_name] getSpacing]
+set reserved_spacing [[$abstract_tech findLayer $reserved_layer] getSpacing]
 
 # Pin shapes stand this far into the die, plus room for the top level's
 # wire to end on them at the layer's spacing.
@@ -147,7 +144,7 @@ proc pin_layer_rects {layer shapes} {
 set reserved_openings {}
 foreach obstruction [$abstract_block getObstructions] {
   set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] ne $reserved_layer_name} {
+  if {[[$box getTechLayer] getName] ne $reserved_layer} {
     continue
   }
   if {[$box yMin] > 0 || [$box yMax] < $abstract_height} {
@@ -156,7 +153,7 @@ foreach obstruction [$abstract_block getObstructions] {
   lappend reserved_openings [list [expr {[$box xMin] - $reserved_spacing}] [expr {[$box xMax] + $reserved_spacing}]]
 }
 if {![llength $reserved_openings]} {
-  error "view_abstract: no full-height $reserved_layer_name blockages in the database"
+  error "view_abstract: no full-height $reserved_layer blockages in the database"
 }
 set reserved_rects [lmap span [strip_spans 0 $abstract_width $reserved_openings] {
   list [lindex $span 0] 0 [lindex $span 1] $abstract_height
@@ -181,7 +178,7 @@ puts -nonewline $channel $pin_text
 puts $channel "  OBS"
 foreach layer $obstructed_layers {
   set width [[$abstract_tech findLayer $layer] getWidth]
-  if {$layer eq $reserved_layer_name} {
+  if {$layer eq $reserved_layer} {
     puts $channel "    LAYER $layer DESIGNRULEWIDTH [abstract_um $width] ;"
     set rects $reserved_rects
   } elseif {[dict exists $signal_shapes $layer]} {
@@ -201,5 +198,5 @@ puts $channel ""
 puts $channel "END LIBRARY"
 close $channel
 
-puts "view_abstract: [llength $reserved_openings] $reserved_layer_name tracks open,\
+puts "view_abstract: [llength $reserved_openings] $reserved_layer tracks open,\
   [dict size $signal_shapes] pin layers, [llength [$abstract_block getBTerms]] pins"
