@@ -237,7 +237,8 @@ Row r of a copy moves ``row_len`` bytes from ``src_addr + r*src_pitch`` to
 has one row, and its pitches are ignored. A copy with ``row_len`` or
 ``row_count`` equal to 0 is empty. An empty copy moves no data, but it still
 acquires, releases and completes. Acquire fields are ignored when ``acq_en``
-is 0, and release fields when ``rel_en`` is 0.
+is 0, and release fields when ``rel_en`` is 0. A descriptor with ``acq_en`` = 1
+and ``acq_op`` 6 or 7 is malformed (section 4.4).
 
 The range of a copy's source (or destination) is the bounding byte range from
 its address to its address plus ``(row_count - 1)*pitch + row_len - 1``. The
@@ -285,7 +286,7 @@ acq_op  Name    Passes when
 3       ACQ_GT  M > V
 4       ACQ_LE  M <= V
 5       ACQ_LT  M < V
-6, 7    none    Reserved. Every poll's return is taken as an error response
+6, 7    none    Reserved. The descriptor is malformed and never polls (section 4.4)
 ======  ======  ============
 
 A copy with an acquire sits in its stream's poller, which reads the semaphore
@@ -301,6 +302,25 @@ An empty copy with an acquire stays at the head of its queue while it polls.
 It leaves the queue, and returns its credit, once its acquire passes, and no
 younger copy of its stream leaves the queue before it.
 
+4.4 Malformed descriptor
+------------------------
+
+A descriptor with ``acq_en`` = 1 and ``acq_op`` 6 or 7 is malformed, and it is
+rejected at intake. It is still written to its stream's queue and takes a
+credit as any descriptor does, and a malformed descriptor that finds its queue
+full is dropped as in section 8. In the queue it is marked, and from then on it
+behaves as an empty copy with neither acquire nor release, whatever its other
+fields hold. It issues no poll, no data read or write and no release, and it
+takes part in no dependency check. It leaves its queue, and returns its credit,
+as an empty copy without an acquire does (section 8). It retires in its
+stream's descriptor order and sends one NTF_COMPLETE record with status
+CPL_BAD_DESC, also when its stream is stopped.
+
+A malformed descriptor written to its queue sets BAD_DESC in REG_ERR_STATUS
+(section 7), and a read packet sent after it on the link reads the bit as 1.
+BAD_DESC does not stop the stream, and every other copy of the stream runs as
+it would without the malformed descriptor.
+
 5 Notify link
 =============
 
@@ -311,7 +331,7 @@ and their fields are given in the following table. Bits not listed are 0.
 Record        Kind  Bits    Field
 ============  ====  ======  =========================================================
 NTF_COMPLETE  1     6:4     Stream
-NTF_COMPLETE  1     9:8     Status (next table)
+NTF_COMPLETE  1     10:8    Status (next table)
 NTF_COMPLETE  1     31:16   Tag of the copy
 NTF_CREDIT    2     6:4     Stream
 NTF_CREDIT    2     11:8    Credits returned, 1 to 8
@@ -331,7 +351,8 @@ are 8 minus the stream's queue occupancy (section 8).
 A completion record reports one copy. Its status codes are given in the
 following table. A copy with a data error reports CPL_DATA_ERR even when its
 stream was stopped, and a copy without a release reports CPL_WITHHELD when it
-retires while its stream is stopped (section 10).
+retires while its stream is stopped (section 10). A malformed descriptor always
+reports CPL_BAD_DESC (section 4.4).
 
 ======  ============  ====================================================================
 Status  Name          Meaning
@@ -340,6 +361,7 @@ Status  Name          Meaning
 1       CPL_DATA_ERR  A data error. The release was not written (section 10)
 2       CPL_REL_ERR   Data written, and the release got an error response
 3       CPL_WITHHELD  Data written, but the copy retired while its stream was stopped and the release (if any) was not written
+4       CPL_BAD_DESC  A malformed descriptor. No data moved and no semaphore read or written (section 4.4)
 ======  ============  ====================================================================
 
 Completion records of one stream are sent in the stream's descriptor order.
@@ -418,7 +440,7 @@ finishes the copies that have left its queue.
 
 The bits of REG_ERR_STATUS are given in the following table. Writing 1 to a bit
 clears it, and writing 0 leaves it. A bit that an error sets in the cycle of a
-clearing write stays set. Bits 31:25 read 0.
+clearing write stays set. Bits 31:26 read 0.
 
 ======  ===============  ========================================================================
 Bits    Name             Set by
@@ -427,6 +449,7 @@ Bits    Name             Set by
 15:8    SEM_ERR[s]       An error response to a poll or a release of stream s. Stops stream s
 23:16   OVERFLOW[s]      A descriptor of stream s dropped because its queue was full
 24      BAD_PACKET       A command beat of kind 3
+25      BAD_DESC         A malformed descriptor written to its queue (section 4.4). Stops no stream
 ======  ===============  ========================================================================
 
 8 Credits and queues
@@ -644,8 +667,8 @@ Host    The destination pitch is at least ``row_len`` when a    Not specified
 Host    No range passes the top of the 49-bit address space     Not specified
 Host    Semaphore addresses are 8-byte aligned with bits 63:49  Not specified
         at 0, and semaphores are resident
-Host    ``acq_op`` is 0 to 5                                    Every poll of the copy is an error, so its stream
-                                                                stays stopped (section 10)
+Host    ``acq_op`` is 0 to 5 when ``acq_en`` is 1               The descriptor is malformed. It moves no data and
+                                                                completes with CPL_BAD_DESC (section 4.4)
 Host    A descriptor is sent only with a credit                 The descriptor is dropped (section 8)
 Host    Reserved and zero fields are 0, and no beat of kind 3   Kind 3 is dropped with BAD_PACKET. Other fields
         is sent                                                 are ignored

@@ -92,6 +92,17 @@ full queue is dropped without stalling the link, so one stream can never block
 another. The credit returns when the descriptor leaves its queue, not when it
 completes, which keeps the credit loop short (section 8.6).
 
+A descriptor whose acquire has a reserved compare code (``acq_en`` = 1 and
+``acq_op`` 6 or 7) is malformed. ``cmd_decode`` marks it in the second beat,
+and it is stored with its acquire and release enables cleared, as an empty
+copy, and with a malformed flag. It therefore takes a credit and a queue entry,
+leaves its queue at the head as any empty copy without an acquire does, takes
+a record but no slot, skips the dependency check and retires in stream order.
+Its record keeps the flag, and the completion reports CPL_BAD_DESC. The store
+write of a malformed descriptor sets BAD_DESC in the error register, which
+stops no stream. Every copy that reaches a poller thus has a compare code of 0
+to 5, which an assertion checks at each poll return.
+
 2.2 Slots, issue and the read-return buffer
 -------------------------------------------
 
@@ -145,8 +156,8 @@ ID. The entry is freed by OKAY or DECERR.
 ----------------------------------
 
 ``rel_list`` keeps one record per copy from a pool of 64 in one
-fakeram7_64x256, linked per stream in stream order. A record holds the release
-and the tag. The count of unanswered writes of each record, a flag set when the
+fakeram7_64x256, linked per stream in stream order. A record holds the release,
+the tag and the malformed flag. The count of unanswered writes of each record, a flag set when the
 copy's last write has been issued, and the copy's own data-error flag are kept
 in flops. The error flag is set by a read error or a DECERR of that copy. Each
 stream's oldest record is prefetched into a register, so retiring it needs no
@@ -256,7 +267,9 @@ need it.
 A failing poll is repeated no earlier than REG_POLL_GAP + 4 cycles after its
 return. The poller issues no poll while its stream is stopped, but it goes on
 polling while the stream is disabled in REG_STREAM_EN, because its copy has
-left the queue. A compare operation of 6 or 7 is taken as a poll error.
+left the queue. A copy with a compare operation of 6 or 7 never reaches the
+poller, because decode stores it as an empty copy without an acquire (section
+2.1).
 
 3.4 Record pool
 ---------------

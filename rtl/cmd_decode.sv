@@ -134,13 +134,16 @@ module cmd_decode
   logic [PITCH_W-1:0]     src_pitch;
   logic [PITCH_W-1:0]     dst_pitch;
   logic                   empty;
+  logic                   malformed;
 
+  // An acquire with a reserved compare code makes the descriptor malformed
   always_ff @(posedge group_clk[1]) begin
     dst_addr  <= packet.dst_addr;
     row_count <= packet.row_count;
     src_pitch <= packet.src_pitch;
     dst_pitch <= packet.dst_pitch;
     empty     <= row_len == '0 || packet.row_count == '0;
+    malformed <= acq_en && acq_op > ACQ_LT;
   end
 
   // beat 2
@@ -240,12 +243,15 @@ module cmd_decode
     desc_valid <= desc_valid_next;
   end
 
+  // A malformed descriptor is stored as an empty copy without acquire or
+  // release, so that it only takes its place in the stream's order.
   always_comb begin
     desc.tag         = tag;
-    desc.acq_en      = acq_en;
-    desc.rel_en      = rel_en;
+    desc.acq_en      = acq_en && !malformed;
+    desc.rel_en      = rel_en && !malformed;
     desc.acq_op      = acq_op;
-    desc.empty       = empty;
+    desc.empty       = empty || malformed;
+    desc.malformed   = malformed;
     desc.src_addr    = src_addr;
     desc.dst_addr    = dst_addr;
     desc.row_len     = row_len;

@@ -141,7 +141,7 @@ module copy_seq
   logic                  cpl_ready;
   logic [STREAM_W-1:0]   cpl_stream;
   logic [TAG_W-1:0]      cpl_tag;
-  logic [1:0]            cpl_status;
+  logic [2:0]            cpl_status;
 
   // records
   logic [N_STREAMS-1:0]  rec_avail;

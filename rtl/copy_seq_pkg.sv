@@ -104,13 +104,15 @@ package copy_seq_pkg;
 
   // Descriptor as stored, with the extents that intake adds.
   // A span is the offset of the last byte of the range from its first byte.
-  // An empty copy (row length or row count zero) moves no data.
+  // An empty copy (row length or row count zero) moves no data. A malformed
+  // descriptor is stored as an empty copy without acquire or release.
   typedef struct packed {
     logic [TAG_W-1:0]       tag;
     logic                   acq_en;
     logic                   rel_en;
     logic [2:0]             acq_op;
     logic                   empty;
+    logic                   malformed;
     logic [ADDR_W-1:0]      src_addr;
     logic [ADDR_W-1:0]      dst_addr;
     logic [ROW_LEN_W-1:0]   row_len;
@@ -137,10 +139,11 @@ package copy_seq_pkg;
   localparam logic [3:0] NTF_RESTART  = 4'd4;
 
   // Completion status
-  localparam logic [1:0] CPL_OK       = 2'd0;
-  localparam logic [1:0] CPL_DATA_ERR = 2'd1;
-  localparam logic [1:0] CPL_REL_ERR  = 2'd2;
-  localparam logic [1:0] CPL_WITHHELD = 2'd3;
+  localparam logic [2:0] CPL_OK       = 3'd0;
+  localparam logic [2:0] CPL_DATA_ERR = 3'd1;
+  localparam logic [2:0] CPL_REL_ERR  = 3'd2;
+  localparam logic [2:0] CPL_WITHHELD = 3'd3;
+  localparam logic [2:0] CPL_BAD_DESC = 3'd4;
 
   // ---------------------------------------------------------------------------
   // Configuration registers, 32 bits, by index

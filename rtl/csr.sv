@@ -13,7 +13,7 @@ module csr
   input  logic                 cfg_write_valid,
   input  logic                 cfg_read_valid,
   input  logic [7:0]           cfg_index,
-  // Bits 31:25 reach no register, because the counters are read-only
+  // Bits 31:26 reach no register, because the counters are read-only
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]          cfg_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -31,6 +31,7 @@ module csr
   input  logic                 drop,
   input  logic [STREAM_W-1:0]  drop_stream,
   input  logic                 bad_packet,
+  input  logic                 bad_desc,
   input  logic                 ev_copy_done,
   input  logic                 ev_line_rd,
   input  logic                 ev_line_wr,
@@ -82,30 +83,35 @@ module csr
   logic [N_STREAMS-1:0] err_drop_next;
   logic                 err_bad;
   logic                 err_bad_next;
-  logic [24:0]          clear;
+  logic                 err_bad_desc;
+  logic                 err_bad_desc_next;
+  logic [25:0]          clear;
   logic [N_STREAMS-1:0] drop_set;
 
-  assign clear = cfg_write_valid && cfg_index == REG_ERR_STATUS ? cfg_data[24:0] : '0;
+  assign clear = cfg_write_valid && cfg_index == REG_ERR_STATUS ? cfg_data[25:0] : '0;
   assign drop_set = drop ? N_STREAMS'(1) << drop_stream : '0;
 
   assign err_data_next = (err_data & ~clear[7:0]) | err_data_set;
   assign err_sem_next = (err_sem & ~clear[15:8]) | err_sem_set;
   assign err_drop_next = (err_drop & ~clear[23:16]) | drop_set;
   assign err_bad_next = (err_bad && !clear[24]) || bad_packet;
+  assign err_bad_desc_next = (err_bad_desc && !clear[25]) || bad_desc;
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
-      err_data    <= '0;
-      err_sem     <= '0;
-      err_drop    <= '0;
-      err_bad     <= 1'b0;
-      stream_stop <= '0;
+      err_data     <= '0;
+      err_sem      <= '0;
+      err_drop     <= '0;
+      err_bad      <= 1'b0;
+      err_bad_desc <= 1'b0;
+      stream_stop  <= '0;
     end else begin
-      err_data    <= err_data_next;
-      err_sem     <= err_sem_next;
-      err_drop    <= err_drop_next;
-      err_bad     <= err_bad_next;
-      stream_stop <= err_data_next | err_sem_next;
+      err_data     <= err_data_next;
+      err_sem      <= err_sem_next;
+      err_drop     <= err_drop_next;
+      err_bad      <= err_bad_next;
+      err_bad_desc <= err_bad_desc_next;
+      stream_stop  <= err_data_next | err_sem_next;
     end
   end
 
@@ -139,7 +145,7 @@ module csr
       REG_ID:         read_value = BLOCK_ID;
       REG_STREAM_EN:  read_value = 32'(stream_en);
       REG_POLL_GAP:   read_value = 32'(poll_gap);
-      REG_ERR_STATUS: read_value = {7'd0, err_bad, err_drop, err_sem, err_data};
+      REG_ERR_STATUS: read_value = {6'd0, err_bad_desc, err_bad, err_drop, err_sem, err_data};
       REG_SLOTS:      read_value = 32'(N_SLOTS);
       REG_COPIES:     read_value = counter[0];
       REG_LINES_RD:   read_value = counter[1];

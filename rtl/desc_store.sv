@@ -18,6 +18,7 @@ module desc_store
 
   // outcome of each write
   output logic                                drop,
+  output logic                                malformed_stored,
   output logic                                stored_valid,
   output logic [STREAM_W-1:0]                 stored_stream,
   output logic [TAG_W-1:0]                    stored_tag,
@@ -106,6 +107,7 @@ module desc_store
   // The drop reaches the error register in its own cycle, so that a read
   // packet right behind the descriptor sees it
   assign drop = write_valid && !store;
+  assign malformed_stored = store && write_desc.malformed;
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin

@@ -41,7 +41,7 @@ module host_if
   output logic                  cpl_ready,
   input  logic [STREAM_W-1:0]   cpl_stream,
   input  logic [TAG_W-1:0]      cpl_tag,
-  input  logic [1:0]            cpl_status,
+  input  logic [2:0]            cpl_status,
 
   // configuration, status and events
   output logic [N_STREAMS-1:0]  stream_en,
@@ -148,6 +148,7 @@ module host_if
   // ---------------------------------------------------------------------------
 
   logic                      drop;
+  logic                      malformed_stored;
   logic                      stored_valid;
   logic [STREAM_W-1:0]       stored_stream;
   logic [TAG_W-1:0]          stored_tag;
@@ -162,6 +163,7 @@ module host_if
     .write_stream     (desc_stream),
     .write_desc       (desc),
     .drop             (drop),
+    .malformed_stored (malformed_stored),
     .stored_valid     (stored_valid),
     .stored_stream    (stored_stream),
     .stored_tag       (stored_tag),
@@ -203,6 +205,7 @@ module host_if
     .drop            (drop),
     .drop_stream     (desc_stream),
     .bad_packet      (bad_packet),
+    .bad_desc        (malformed_stored),
     .ev_copy_done    (ev_copy_done),
     .ev_line_rd      (ev_line_rd),
     .ev_line_wr      (ev_line_wr),

@@ -91,7 +91,7 @@ module mover
   input  logic                    cpl_ready,
   output logic [STREAM_W-1:0]     cpl_stream,
   output logic [TAG_W-1:0]        cpl_tag,
-  output logic [1:0]              cpl_status,
+  output logic [2:0]              cpl_status,
 
   // status and events
   input  logic [N_STREAMS-1:0]    stream_stop,

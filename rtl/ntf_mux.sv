@@ -27,7 +27,7 @@ module ntf_mux
   output logic                       cpl_ready,
   input  logic [STREAM_W-1:0]        cpl_stream,
   input  logic [TAG_W-1:0]           cpl_tag,
-  input  logic [1:0]                 cpl_status,
+  input  logic [2:0]                 cpl_status,
 
   // read-backs
   input  logic                       readback_valid,
@@ -118,7 +118,7 @@ module ntf_mux
 
   logic [STREAM_W-1:0]               held_stream;
   logic [TAG_W-1:0]                  held_tag;
-  logic [1:0]                        held_status;
+  logic [2:0]                        held_status;
   logic                              complete_held_next;
   logic                              cpl_take;
   logic [N_STREAMS-1:0][TAG_W-1:0]   retired_tag;
@@ -273,7 +273,7 @@ module ntf_mux
     complete_record        = '0;
     complete_record[3:0]   = NTF_COMPLETE;
     complete_record[6:4]   = held_stream;
-    complete_record[9:8]   = held_status;
+    complete_record[10:8]  = held_status;
     complete_record[31:16] = held_tag;
   end
 

@@ -59,7 +59,7 @@ module rel_list
   input  logic                   cpl_ready,
   output logic [STREAM_W-1:0]    cpl_stream,
   output logic [TAG_W-1:0]       cpl_tag,
-  output logic [1:0]             cpl_status,
+  output logic [2:0]             cpl_status,
 
   input  logic [N_STREAMS-1:0]   stream_stop,
   output logic [N_STREAMS-1:0]   err_data_set,
@@ -76,6 +76,7 @@ module rel_list
   localparam int TAG_LSB     = RELEASE_BIT + 1;
   localparam int SHAPE_LSB   = TAG_LSB + TAG_W;
   localparam int SHAPE_W     = $bits(copy_shape_t);
+  localparam int BAD_BIT     = SHAPE_LSB + SHAPE_W;
 
   // ---------------------------------------------------------------------------
   // Actions of this cycle
@@ -98,6 +99,7 @@ module rel_list
   logic [N_STREAMS-1:0]                 head_fetching;
   logic [N_STREAMS-1:0][TAG_W-1:0]      head_tag;
   logic [N_STREAMS-1:0]                 head_release;
+  logic [N_STREAMS-1:0]                 head_malformed;
   logic [N_STREAMS-1:0][SEM_ADDR_W-1:0] head_address;
   logic [N_STREAMS-1:0][63:0]           head_payload;
   logic [REC_W-1:0]                     pop_next;
@@ -370,18 +372,21 @@ module rel_list
 
     logic [TAG_W-1:0]      tag;
     logic                  release_flag;
+    logic                  malformed;
     logic [SEM_ADDR_W-1:0] address;
     logic [63:0]           payload;
 
     always_ff @(posedge head_clock) begin
       tag          <= memory_read_data[TAG_LSB +: TAG_W];
       release_flag <= memory_read_data[RELEASE_BIT];
+      malformed    <= memory_read_data[BAD_BIT];
       address      <= memory_read_data[ADDRESS_LSB +: SEM_ADDR_W];
       payload      <= memory_read_data[PAYLOAD_LSB +: 64];
     end
 
-    assign head_tag[stream]     = tag;
-    assign head_release[stream] = release_flag;
+    assign head_tag[stream]       = tag;
+    assign head_release[stream]   = release_flag;
+    assign head_malformed[stream] = malformed;
     assign head_address[stream] = address;
     assign head_payload[stream] = payload;
   end
@@ -443,6 +448,7 @@ module rel_list
     memory_write_data[RELEASE_BIT]               = rec_alloc_desc.rel_en;
     memory_write_data[TAG_LSB +: TAG_W]          = rec_alloc_desc.tag;
     memory_write_data[SHAPE_LSB +: SHAPE_W]      = alloc_shape;
+    memory_write_data[BAD_BIT]                   = rec_alloc_desc.malformed;
   end
 
   always_ff @(posedge clk) begin
@@ -544,10 +550,10 @@ module rel_list
   // cycle late, so a stream that acts is masked for the next two checks.
   logic [N_STREAMS-1:0]      ready;
   logic [N_STREAMS-1:0]      ready_release;
-  logic [N_STREAMS-1:0][1:0] ready_status;
+  logic [N_STREAMS-1:0][2:0] ready_status;
   logic [N_STREAMS-1:0]      release_wait;
   logic [N_STREAMS-1:0]      release_done;
-  logic [N_STREAMS-1:0][1:0] release_status;
+  logic [N_STREAMS-1:0][2:0] release_status;
 
   logic [N_RECORDS-1:0] record_finished;
 
@@ -574,7 +580,9 @@ module rel_list
       data_error = record_error[head[stream]];
       withhold   = stream_stop[stream];
       ready_release[stream] <= ~data_error & ~withhold & head_release[stream];
-      if (data_error) begin
+      if (head_malformed[stream]) begin
+        ready_status[stream] <= CPL_BAD_DESC;
+      end else if (data_error) begin
         ready_status[stream] <= CPL_DATA_ERR;
       end else if (withhold) begin
         ready_status[stream] <= CPL_WITHHELD;

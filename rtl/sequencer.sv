@@ -283,7 +283,6 @@ module sequencer
   logic                            value_equal;
   logic                            value_greater;
   logic                            compare_true;
-  logic                            compare_reserved;
   logic                            poll_result_valid;
   logic [STREAM_W-1:0]             poll_result_stream;
   logic                            poll_result_pass;
@@ -333,11 +332,9 @@ module sequencer
     end
   end
 
-  // Unsigned compare. A reserved operation fails like an error response, so
-  // the stream stops with a semaphore error.
+  // Unsigned compare. Decode turns a descriptor with a reserved operation
+  // into an empty copy without an acquire, so none reaches a poller.
   always_comb begin
-    compare_true     = 1'b0;
-    compare_reserved = 1'b0;
     case (compare_op)
       ACQ_EQ:  compare_true = value_equal;
       ACQ_NE:  compare_true = ~value_equal;
@@ -345,7 +342,7 @@ module sequencer
       ACQ_GT:  compare_true = value_greater;
       ACQ_LE:  compare_true = ~value_greater;
       ACQ_LT:  compare_true = ~value_greater & ~value_equal;
-      default: compare_reserved = 1'b1;
+      default: compare_true = 1'b0;
     endcase
   end
 
@@ -353,7 +350,7 @@ module sequencer
     if (poll_return_valid) begin
       poll_result_stream <= poll_return_stream;
       poll_result_pass   <= compare_true;
-      poll_result_error  <= poll_return_error | compare_reserved;
+      poll_result_error  <= poll_return_error;
     end
   end
 
@@ -924,5 +921,6 @@ module sequencer
 
   assert property (@(posedge clk) disable iff (!reset_n) !exit_alloc_q || ~(exit_any & ~exit_from_poller));
   assert property (@(posedge clk) disable iff (!reset_n) !exit_phase || !pick_valid);
+  assert property (@(posedge clk) disable iff (!reset_n) !poll_return_valid || (compare_op <= ACQ_LT));
 
 endmodule
