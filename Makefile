@@ -11,7 +11,7 @@ TEST       ?= workload
 
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-SIM_MODELS  := rtl/models/icg_cells.sv
+SIM_MODELS  := rtl/models/icg_cells.sv rtl/models/fakeram7_64x256.sv rtl/models/fakeregfile_128x64.sv
 
 .PHONY: all test ci sim lint model signoff signoff-early views clean
 
