@@ -41,6 +41,10 @@ package copy_ref_pkg;
 
   localparam int MAX_COPIES = 4096;
 
+  // Completion status and error bit of a malformed descriptor
+  localparam logic [2:0] STATUS_BAD_DESC  = 3'd4;
+  localparam int         ERR_BIT_BAD_DESC = 25;
+
   // ---------------------------------------------------------------------------
   // Copy list
   // ---------------------------------------------------------------------------
@@ -67,6 +71,11 @@ package copy_ref_pkg;
   line_t      result_data[$];
   int         result_first[MAX_COPIES];
   int         result_count[MAX_COPIES];
+
+  // Lines in the ranges of malformed descriptors, which must never be
+  // requested for them
+  int         malformed_src[longint];
+  int         malformed_dst[longint];
 
   // ---------------------------------------------------------------------------
   // Model
@@ -121,6 +130,8 @@ package copy_ref_pkg;
       result_line.delete();
       result_strobe.delete();
       result_data.delete();
+      malformed_src.delete();
+      malformed_dst.delete();
     endfunction
 
     // ---------------------------------------------------------------------------
@@ -192,6 +203,13 @@ package copy_ref_pkg;
 
     static function automatic bit is_empty(copy_t c);
       return (c.row_len == 0) || (c.rows == 0);
+    endfunction
+
+    // An acquire with a reserved compare makes the descriptor malformed. It
+    // completes in order and moves no data, polls nothing and releases
+    // nothing.
+    static function automatic bit is_malformed(copy_t c);
+      return c.acq_en && c.acq_op > int'(ACQ_LT);
     endfunction
 
     static function automatic longint src_span(copy_t c);
@@ -337,7 +355,8 @@ package copy_ref_pkg;
     // Copies are applied in the order they are added, which is stream order
     // within a stream. Copies of different streams must touch disjoint bytes
     // unless a semaphore orders them, since their order is free. A copy that
-    // the engine is expected to drop is listed but not applied.
+    // the engine is expected to drop, and a malformed one, are listed but not
+    // applied.
     static function automatic int add_copy(copy_t c, bit dropped);
       int            k;
       int            first;
@@ -350,6 +369,21 @@ package copy_ref_pkg;
       c.tag = stream_tag[c.stream];
       copies.push_back(c);
       stream_list[c.stream].push_back(k);
+
+      // the lines of a malformed descriptor are noted, and nothing else
+      if (is_malformed(c)) begin
+        for (int r = 0; r < c.rows && !is_empty(c); r++) begin
+          for (longint l = src_byte(c, r, 0) >>> 6; l <= src_byte(c, r, c.row_len - 1) >>> 6; l++) begin
+            malformed_src[l] = k;
+          end
+          for (longint l = dst_byte(c, r, 0) >>> 6; l <= dst_byte(c, r, c.row_len - 1) >>> 6; l++) begin
+            malformed_dst[l] = k;
+          end
+        end
+        result_first[k] = result_line.size();
+        result_count[k] = 0;
+        return k;
+      end
 
       // rows are read before any is written, as one copy
       if (!is_empty(c) && !dropped) begin
@@ -438,12 +472,15 @@ package copy_ref_pkg;
     // Completion status
     // ---------------------------------------------------------------------------
 
-    // A copy with a data error writes no release and completes with a data
-    // error. A release that gets an error response completes with a release
+    // A malformed descriptor always completes as such. A copy with a data
+    // error writes no release and completes with a data error. A release that gets an error response completes with a release
     // error. Any other copy that retires while its stream is stopped reports
     // its release withheld, whether or not it has one. Otherwise the copy
     // completes without error.
-    static function automatic logic [1:0] expected_status(int k, fate_t f);
+    static function automatic logic [2:0] expected_status(int k, fate_t f);
+      if (is_malformed(copies[k])) begin
+        return STATUS_BAD_DESC;
+      end
       if (f.data_err) begin
         return CPL_DATA_ERR;
       end
@@ -457,7 +494,7 @@ package copy_ref_pkg;
     endfunction
 
     static function automatic bit release_expected(int k, fate_t f);
-      return copies[k].rel_en && !f.data_err && !f.stopped;
+      return copies[k].rel_en && !is_malformed(copies[k]) && !f.data_err && !f.stopped;
     endfunction
 
   endclass
@@ -512,6 +549,10 @@ package copy_ref_pkg;
 
   function automatic bit is_empty(copy_t c);
     return ref_model::is_empty(c);
+  endfunction
+
+  function automatic bit is_malformed(copy_t c);
+    return ref_model::is_malformed(c);
   endfunction
 
   function automatic longint src_span(copy_t c);
@@ -578,7 +619,7 @@ package copy_ref_pkg;
     ref_model::set_word(addr, value);
   endfunction
 
-  function automatic logic [1:0] expected_status(int k, fate_t f);
+  function automatic logic [2:0] expected_status(int k, fate_t f);
     return ref_model::expected_status(k, f);
   endfunction
 

@@ -1922,10 +1922,176 @@ module copy_seq_tb;
     aw_stall_pct = 0;
     lat_r = 48;
     lat_b = 24;
+
+    // malformed descriptors complete at once and stop nothing
+    malformed_descriptors();
     expect_reg(REG_ERR_STATUS, 32'd0, "end of run");
     check_counters("end of run");
     $display("stopped streams: %0d descriptors written during a stop, %0d completions while the stop was certain",
              n_stopped_writes, n_certain_stops);
+  endtask
+
+  // ===========================================================================
+  // Malformed descriptors
+  // ===========================================================================
+
+  // Waits until every watched copy has requested all its data writes, and
+  // reports the first that has not
+  task automatic expect_writes(int watched[$], int limit, string what);
+    longint start;
+    bit     all_issued;
+    start = core_cycle;
+    all_issued = 0;
+    while (!all_issued && core_cycle - start <= limit) begin
+      @(posedge clk_core);
+      all_issued = 1;
+      foreach (watched[i]) begin
+        all_issued = all_issued && cp_aw_seen[watched[i]] >= dst_line_count(copies[watched[i]]);
+      end
+    end
+    foreach (watched[i]) begin
+      int k;
+      k = watched[i];
+      if (cp_aw_seen[k] < dst_line_count(copies[k])) begin
+        bench_fail($sformatf("%s: stream %0d tag %0d issued %0d of %0d writes in %0d cycles",
+                             what, copies[k].stream, copies[k].tag, cp_aw_seen[k], dst_line_count(copies[k]), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_credits(int s, string what);
+    wait_cycles(100);
+    if (credits[s] != QUEUE_DEPTH) begin
+      bench_fail($sformatf("%s: stream %0d holds %0d credits, expected %0d", what, s, credits[s], QUEUE_DEPTH));
+    end
+  endtask
+
+  task automatic malformed_descriptors();
+    int        malformed_copies[$];
+    int        younger[$];
+    int        older;
+    int        waiting;
+    int        k;
+    int        count;
+    longint    area;
+    longint    sem;
+    bit [31:0] bad_bit;
+    longint    region;
+    bad_bit = 32'd1 << ERR_BIT_BAD_DESC;
+
+    // above the lines that the error cases of this run leave set
+    region = 64'ha0_0000;
+
+    // Both reserved codes, with and without a release, between good copies
+    // of streams 0 to 3 while streams 4 to 7 run beside them. Each malformed
+    // descriptor reads what the copy before it writes and writes what the
+    // copy after it reads, so that any data it moved would show.
+    for (int i = 0; i < 6; i++) begin
+      for (int s = 0; s < N_STREAMS; s++) begin
+        longint offset;
+        copy_t  c;
+        offset = longint'(i) * 64'h1000;
+        if (s < 4 && (i == 2 || i == 4)) begin
+          c = plain(s, region + dest_base(s) + offset - 64'h1000 + 100, region + source_base(s) + offset + 64'h1000 + 200, 700);
+          c = acquired(c, sem_addr(s, 10 + i), (i == 2) ? 6 : 7, 64'd0);
+          if (s % 2 == 1) begin
+            c = released(c, (i == 2) ? sem_addr(s, 0) : sem_addr(s, 20 + i));
+          end
+          malformed_copies.push_back(send(c));
+        end
+        else begin
+          c = plain(s, region + source_base(s) + offset, region + dest_base(s) + offset + 8 * s, 1024 + 64 * i);
+          if (i % 2 == 1) begin
+            c = released(c, sem_addr(s, 0));
+          end
+          void'(send(c));
+        end
+      end
+    end
+    wait_done(20000, "malformed descriptors in mid-traffic");
+
+    // BAD_DESC stays set, ignores writes of 0 and of the other bits, and
+    // clears on a write of 1
+    expect_reg(REG_ERR_STATUS, bad_bit, "after malformed descriptors");
+    wait_cycles(200);
+    expect_reg(REG_ERR_STATUS, bad_bit, "200 cycles after malformed descriptors");
+    write_reg(REG_ERR_STATUS, 32'h01ff_ffff);
+    expect_reg(REG_ERR_STATUS, bad_bit, "after a write of 1 to every other used bit");
+    write_reg(REG_ERR_STATUS, 32'hfc00_0000);
+    expect_reg(REG_ERR_STATUS, bad_bit, "after a write to the unused bits");
+    write_reg(REG_ERR_STATUS, bad_bit);
+    expect_reg(REG_ERR_STATUS, 32'd0, "after clearing BAD_DESC");
+
+    // The older copy is held by its write responses. The malformed
+    // descriptor reads what the older copy writes, and each younger copy
+    // meets only the malformed descriptor's ranges (write after write,
+    // write after read, read after write), so it must not wait for the
+    // older copy.
+    area  = region + dest_base(5) + 64'h20_0000;
+    older = add(plain(5, region + source_base(5) + 64'h20_0000, area, 1024));
+    hold_responses(older, 1);
+    watch_writes(older);
+    u_host.push_copy(older);
+    wait_writes(older, 3000, "older copy held by its write responses");
+    k = send(released(acquired(plain(5, area + 512, area + 64'h1_0000, 2048), sem_addr(5, 11), 7, 64'd0), sem_addr(5, 0)));
+    malformed_copies.push_back(k);
+    younger.push_back(send(plain(5, region + source_base(5) + 64'h21_0000, area + 64'h1_0000 + 256, 512)));
+    younger.push_back(send(plain(5, region + source_base(5) + 64'h22_0000, area + 1536, 256)));
+    younger.push_back(send(plain(5, area + 64'h1_0000 + 1024, region + dest_base(5) + 64'h30_0000, 512)));
+    foreach (younger[i]) begin
+      watch_writes(younger[i]);
+    end
+    expect_writes(younger, 3000, "copy meeting only a malformed descriptor's ranges");
+    if (cp_done[k]) begin
+      bench_fail("the malformed descriptor completed before the older copy of its stream");
+    end
+    expect_credits(5, "malformed descriptor behind a held copy");
+    hold_responses(older, 0);
+    wait_done(10000, "malformed descriptor behind a held copy");
+
+    // A malformed descriptor with the same semaphore as the copy waiting in
+    // the poller leaves the queue as an empty copy, and the copy behind it
+    // passes the poller.
+    sem = sem_addr(6, 1);
+    set_sem(sem, 64'd0);
+    waiting = send(acquired(plain(6, region + source_base(6) + 64'h20_0000, region + dest_base(6) + 64'h20_0000, 1024), sem, ACQ_EQ, 64'd1));
+    u_sb.gate_reads(waiting, waiting);
+    k = send(released(acquired(plain(6, region + source_base(6) + 64'h21_0000, region + dest_base(6) + 64'h20_0000 + 256, 512), sem, 6, 64'd1), sem));
+    malformed_copies.push_back(k);
+    younger.delete();
+    younger.push_back(send(plain(6, region + source_base(6) + 64'h22_0000, region + dest_base(6) + 64'h22_0000, 1024)));
+    watch_writes(younger[0]);
+    expect_writes(younger, 3000, "copy behind a malformed descriptor and a waiting acquire");
+    if (cp_done[k] || cp_acq_passed[waiting]) begin
+      bench_fail("the malformed descriptor completed before the copy waiting in the poller");
+    end
+    expect_credits(6, "malformed descriptor behind a waiting acquire");
+    set_sem(sem, 64'd1);
+    wait_done(10000, "malformed descriptor behind a waiting acquire");
+
+    // More malformed descriptors in a row than the queue holds, one of them
+    // empty, between good copies with releases
+    void'(send(released(plain(7, region + source_base(7) + 64'h20_0000, region + dest_base(7) + 64'h20_0000, 2048), sem_addr(7, 0))));
+    for (int i = 0; i < 12; i++) begin
+      copy_t c;
+      c = plain(7, region + source_base(7) + 64'h30_0000 + longint'(i) * 64'h100, region + dest_base(7) + 64'h30_0000 + longint'(i) * 64'h100, (i == 5) ? 0 : 192);
+      c = acquired(c, sem_addr(7, 10 + i % 4), 6 + i % 2, 64'(i));
+      if (i % 3 == 0) begin
+        c = released(c, sem_addr(7, 0));
+      end
+      malformed_copies.push_back(send(c));
+    end
+    void'(send(released(plain(7, region + source_base(7) + 64'h21_0000, region + dest_base(7) + 64'h21_0000, 2048), sem_addr(7, 0))));
+    wait_done(10000, "malformed descriptors in a row");
+    expect_reg(REG_ERR_STATUS, bad_bit, "after the later malformed descriptors");
+    write_reg(REG_ERR_STATUS, bad_bit);
+
+    count = 0;
+    foreach (malformed_copies[i]) begin
+      count += (cp_status[malformed_copies[i]] == int'(STATUS_BAD_DESC));
+    end
+    $display("malformed descriptors: %0d sent, %0d completed with status %0d", malformed_copies.size(), count, STATUS_BAD_DESC);
   endtask
 
   // ===========================================================================
@@ -1984,17 +2150,19 @@ module copy_seq_tb;
     reset_traffic(12, 0, 4);
     fault_line(stream_list[2][1], 3, 1);
 
-    // an acquire with a reserved compare fails at every poll and stops its
-    // stream, until the reset removes it
+    // an acquire whose every poll gets an error response stops its stream,
+    // until the reset removes it
     for (int s = 6; s < 8; s++) begin
       set_sem(sem_addr(s, 1), 64'd0);
-      k = send(acquired(plain(s, source_base(s), dest_base(s), 0), sem_addr(s, 1), s, 64'd0));
+      k = add(acquired(plain(s, source_base(s), dest_base(s), 0), sem_addr(s, 1), ACQ_EQ, 64'd0));
+      pollerr_addr[sem_addr(s, 1)] = k;
+      u_host.push_copy(k);
     end
     wait_cycles(500);
     for (int s = 6; s < 8; s++) begin
       k = stream_list[s][stream_list[s].size() - 1];
       if (cp_done[k] || !err_active[s]) begin
-        bench_fail($sformatf("the acquire with the reserved compare %0d did not stop its stream", s));
+        bench_fail($sformatf("the acquire whose polls fail did not stop stream %0d", s));
       end
       cp_dropped[k] = 1;
     end
@@ -2002,6 +2170,7 @@ module copy_seq_tb;
       longint commands;
       commands = n_replay_cmds;
       core_reset(24, 0.21);
+      pollerr_addr.delete();
       ntf_stall_pct = 0;
       expect_readback_id(3000, "core reset");
       wait_restarts(3000);

@@ -299,7 +299,7 @@ package copy_tb_pkg;
 
     static function automatic int copy_of_dst_line(longint line);
       for (int k = 0; k < copies.size(); k++) begin
-        if (!cp_done[k] && line_in_dst(copies[k], line)) begin
+        if (!cp_done[k] && !is_malformed(copies[k]) && line_in_dst(copies[k], line)) begin
           return k;
         end
       end
@@ -308,7 +308,7 @@ package copy_tb_pkg;
 
     static function automatic int copy_of_src_line(longint line);
       for (int k = 0; k < copies.size(); k++) begin
-        if (!cp_done[k] && line_in_src(copies[k], line)) begin
+        if (!cp_done[k] && !is_malformed(copies[k]) && line_in_src(copies[k], line)) begin
           return k;
         end
       end

@@ -30,7 +30,7 @@ module notify_monitor
   // Unused bits of each record kind must be zero
   function automatic logic [63:0] used_bits(logic [3:0] kind);
     case (kind)
-      NTF_COMPLETE: return 64'h0000_0000_ffff_037f;
+      NTF_COMPLETE: return 64'h0000_0000_ffff_077f;
       NTF_CREDIT:   return 64'h0000_0000_0000_0f7f;
       NTF_READBACK: return 64'hffff_ffff_0000_ff0f;
       NTF_RESTART:  return 64'h0003_ffff_ffff_0f7f;

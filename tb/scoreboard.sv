@@ -127,7 +127,7 @@ module scoreboard
     for (int i = 0; i < cp_pos[k]; i++) begin
       int j;
       j = stream_list[s][i];
-      if (cp_done[j] || cp_dropped[j] || !copies[j].rel_en) begin
+      if (cp_done[j] || cp_dropped[j] || !copies[j].rel_en || is_malformed(copies[j])) begin
         continue;
       end
       if (sem >= 0 && copies[j].rel_addr != sem) begin
@@ -138,6 +138,28 @@ module scoreboard
       end
     end
     return -1;
+  endfunction
+
+  // The open malformed descriptor of the stream whose acquire names the
+  // semaphore, if any
+  function automatic int malformed_acquire(int s, longint addr);
+    for (int i = 0; i < stream_list[s].size(); i++) begin
+      int k;
+      k = stream_list[s][i];
+      if (!cp_done[k] && !cp_dropped[k] && is_malformed(copies[k]) && copies[k].acq_addr == addr) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit good_source(longint line);
+    for (int k = 0; k < copies.size(); k++) begin
+      if (!cp_dropped[k] && !is_malformed(copies[k]) && line_in_src(copies[k], line)) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   function automatic int mismatch_count(int k, bit owned_only, output longint first_bad);
@@ -198,6 +220,10 @@ module scoreboard
     end
     cp_rel_aw[k] = cp_rel_aw[k] + 1;
     rel_open[s].push_back(k);
+    if (is_malformed(copies[k])) begin
+      bench_fail($sformatf("release on stream %0d to %h written for the malformed descriptor tag %0d", s, addr, copies[k].tag));
+      return;
+    end
     if (cp_data_err[k]) begin
       bench_fail($sformatf("release of stream %0d tag %0d written, but the copy has a data error", s, copies[k].tag));
       return;
@@ -224,7 +250,7 @@ module scoreboard
     // that depends on it may run once it has retired.
     for (int i = 0; i < cp_pos[k]; i++) begin
       j = stream_list[s][i];
-      if (cp_done[j] || cp_dropped[j] || cp_data_err[j]) begin
+      if (cp_done[j] || cp_dropped[j] || cp_data_err[j] || is_malformed(copies[j])) begin
         continue;
       end
       bad = mismatch_count(j, 1, first_bad);
@@ -246,8 +272,16 @@ module scoreboard
     for (int i = 0; i < stream_list[s].size(); i++) begin
       int c;
       c = stream_list[s][i];
-      if (k < 0 && !cp_done[c] && !cp_dropped[c] && copies[c].acq_en && !cp_acq_passed[c] && cp_sends[c] > 0) begin
+      if (k < 0 && !cp_done[c] && !cp_dropped[c] && copies[c].acq_en && !is_malformed(copies[c]) && !cp_acq_passed[c] && cp_sends[c] > 0) begin
         k = c;
+      end
+    end
+    if (k < 0 || copies[k].acq_addr != addr) begin
+      j = malformed_acquire(s, addr);
+      if (j >= 0) begin
+        bench_fail($sformatf("poll on stream %0d at %h for the malformed descriptor tag %0d", s, addr, copies[j].tag));
+        poll_copy_open[s].push_back(-1);
+        return;
       end
     end
     if (k < 0) begin
@@ -303,6 +337,10 @@ module scoreboard
           if (gated_line.exists(line) && !cp_acq_passed[gated_line[line]] && !cp_done[gated_line[line]]) begin
             bench_fail($sformatf("line %h of tag %0d read before its acquire passed", line, copies[gated_line[line]].tag));
           end
+          if (malformed_src.exists(line) && !good_source(line)) begin
+            bench_fail($sformatf("line %h read, which only the malformed descriptor of stream %0d tag %0d has as its source",
+                                 line, copies[malformed_src[line]].stream, copies[malformed_src[line]].tag));
+          end
         end
         else if (int'(arid) >= int'(ID_SEM_BASE) && int'(arid) < int'(ID_SEM_BASE) + N_STREAMS) begin
           int s;
@@ -331,11 +369,6 @@ module scoreboard
             cp_acq_passed[k] = 1;
             cp_acq_cycle[k]  = core_cycle;
           end
-          if (k >= 0 && copies[k].acq_op > ACQ_LT) begin
-            stream_error(k);
-            error_cycle(k);
-            poll_err_cycle[s] = core_cycle;
-          end
         end
       end
 
@@ -362,7 +395,11 @@ module scoreboard
         if (id < N_WTAB) begin
           strobe_t allowed;
           allowed = dst_mask.exists(addr >>> 6) ? dst_mask[addr >>> 6] : '0;
-          if ((strobe & ~allowed) != '0) begin
+          if ((strobe & ~allowed) != '0 && malformed_dst.exists(addr >>> 6)) begin
+            bench_fail($sformatf("data write to line %h has strobes %h outside every destination (%h), in the range of the malformed descriptor of stream %0d tag %0d",
+                                 addr >>> 6, strobe, allowed, copies[malformed_dst[addr >>> 6]].stream, copies[malformed_dst[addr >>> 6]].tag));
+          end
+          else if ((strobe & ~allowed) != '0) begin
             bench_fail($sformatf("data write to line %h has strobes %h outside every destination (%h)", addr >>> 6, strobe, allowed));
           end
         end
@@ -393,10 +430,10 @@ module scoreboard
   // Completions
   // ---------------------------------------------------------------------------
 
-  function automatic void check_completion(int s, int tag, logic [1:0] status);
+  function automatic void check_completion(int s, int tag, logic [2:0] status);
     int          k;
     fate_t       f;
-    logic [1:0]  expected;
+    logic [2:0]  expected;
     int          bad;
     longint      first_bad;
     k = first_open(s);
@@ -427,7 +464,12 @@ module scoreboard
     f.stopped  = stop_certain(k);
     n_certain_stops += f.stopped;
     expected   = expected_status(k, f);
-    if (!f.data_err && !f.rel_err && !f.stopped && err_active[s]) begin
+    if (is_malformed(copies[k])) begin
+      if (status != expected) begin
+        bench_fail($sformatf("completion of the malformed descriptor of stream %0d tag %0d with status %0d, expected %0d", s, tag, status, expected));
+      end
+    end
+    else if (!f.data_err && !f.rel_err && !f.stopped && err_active[s]) begin
       if (status != CPL_OK && status != CPL_WITHHELD) begin
         bench_fail($sformatf("completion of stream %0d tag %0d with status %0d, expected %0d or %0d", s, tag, status, CPL_OK, CPL_WITHHELD));
       end
@@ -455,7 +497,7 @@ module scoreboard
 
   always @(posedge fe_clk) begin
     if (rec_fire && rec_data[3:0] == NTF_COMPLETE) begin
-      check_completion(int'(rec_data[6:4]), int'(rec_data[31:16]), rec_data[9:8]);
+      check_completion(int'(rec_data[6:4]), int'(rec_data[31:16]), rec_data[10:8]);
     end
   end
 
