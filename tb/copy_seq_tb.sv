@@ -2009,6 +2009,7 @@ module copy_seq_tb;
         end
       end
     end
+    expect_reg(REG_ERR_STATUS, bad_bit, "read right after malformed descriptors on the link");
     wait_done(20000, "malformed descriptors in mid-traffic");
 
     // BAD_DESC stays set, ignores writes of 0 and of the other bits, and
@@ -2086,6 +2087,23 @@ module copy_seq_tb;
     wait_done(10000, "malformed descriptors in a row");
     expect_reg(REG_ERR_STATUS, bad_bit, "after the later malformed descriptors");
     write_reg(REG_ERR_STATUS, bad_bit);
+
+    // A malformed descriptor that finds its queue full is dropped like any
+    // other. It sets OVERFLOW but not BAD_DESC, and never completes.
+    write_reg(REG_STREAM_EN, 32'hef);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      void'(send(plain(4, region + source_base(4) + 64'h40_0000 + longint'(i) * 64'h1000, region + dest_base(4) + 64'h40_0000 + longint'(i) * 64'h1000, 256)));
+    end
+    wait_host(5000);
+    k = add_copy(acquired(plain(4, region + source_base(4) + 64'h50_0000, region + dest_base(4) + 64'h50_0000, 256), sem_addr(4, 12), 7, 64'd0), 1);
+    cp_pos[k] = stream_list[4].size() - 1;
+    cp_dropped[k] = 1;
+    u_host.push_copy(k, 1);
+    wait_host(5000);
+    expect_reg(REG_ERR_STATUS, 32'd1 << 20, "after a malformed descriptor without a credit");
+    write_reg(REG_ERR_STATUS, 32'd1 << 20);
+    write_reg(REG_STREAM_EN, 32'hff);
+    wait_done(10000, "after a dropped malformed descriptor");
 
     count = 0;
     foreach (malformed_copies[i]) begin
