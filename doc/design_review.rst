@@ -110,8 +110,8 @@ C6    A restart record with free credits and the    high    Each restart record 
 M2    A copy with a data error wrote its release    high    The record keeps the copy's own data-error    test=error, with the clear
       when the host cleared the error before the            flag, and a copy with it set never writes     written before the copy's
       copy retired                                          its release                                   last write is answered
-F1    A descriptor with acq_en = 1 and acq_op 6 or  high    The descriptor is malformed. It is stored     test=bad_desc
-      7 failed every poll as a semaphore error, so          and takes a credit, but runs as an empty
+F1    A descriptor with acq_en = 1 and acq_op 6 or  high    The descriptor is malformed. It is stored     test=error, malformed-
+      7 failed every poll as a semaphore error, so          and takes a credit, but runs as an empty      descriptor phase
       its stream stayed stopped, and every later            copy with neither acquire nor release,
       copy of the stream waited, until a reset of           completes in order with CPL_BAD_DESC and
       clk_core                                              sets BAD_DESC, which stops no stream

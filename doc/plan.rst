@@ -972,10 +972,21 @@ test=fault          SLVERR with replays of all streams and by stream mask, repea
                     a younger copy over a faulted write, a command that covers nothing,
                     and many faults with a slow MMU
 test=error          Each kind of data error with later copies withheld until the clear, a
-                    release error, a poll error with its retry after the clear, and 160
-                    DECERR writes on one copy
+                    release error, a poll error with its retry after the clear, 160
+                    DECERR writes on one copy, and malformed descriptors (acquire with
+                    compare code 6 or 7) of both codes, with and without a release:
+                    between good copies of four streams while the other four run,
+                    behind a copy held by its write responses whose younger copies
+                    meet only the malformed one's ranges, behind a copy waiting in the
+                    poller on the same semaphore, twelve in a row, and once without a
+                    credit to a full queue. Each completes in stream order with
+                    CPL_BAD_DESC, issues no poll, data read, data write or release,
+                    returns its credit and lets younger copies run. BAD_DESC reads 1
+                    after it and clears on a write of 1. The dropped one sets OVERFLOW
+                    only
 test=fenced         Fenced 256-byte copies on eight streams, whose rate is recorded
-test=reset_core     Core reset alone in mid-traffic with faults waiting, in the middle of
+test=reset_core     Core reset alone in mid-traffic with faults waiting and two streams
+                    stopped by failing polls, in the middle of
                     a descriptor, and together with the link reset, each followed by an
                     access in the first cycle after
 test=reset_fe       Link reset alone in mid-traffic and in the middle of a descriptor,
@@ -985,7 +996,8 @@ test=random         400 copies of random shape over eight streams, with random
                     latencies, stalls, faults, acquires and releases
 ==================  ====================================================================
 
-The runs fault, reset_core and reset_fe also run in the four-state simulator.
+Every run also runs in the four-state simulator, up to four at a time. The twelve
+runs take about 15 s.
 The project's own scripts cover a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset,
 utilization, the SLVT share, clock wire above the leaf buffers on M5 to M7, the
