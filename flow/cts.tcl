@@ -35,11 +35,17 @@ proc center {object} {
 # The legalizer of the layout tool in use moves tie cells towards the macro
 # pins that they drive, which takes the register files' 1,024 ties into the
 # pin channels (run 009). The placement stage left them just outside, with
-# the channels closed, and there they stay.
+# the channels closed, and there they stay. Their nets are held too, or the
+# repair adds a second tie at each pin, inside the channel (run 011 trial).
 set tie_count 0
 foreach inst [$block getInsts] {
   if {[regexp $tie_pattern [[$inst getMaster] getName]]} {
     $inst setPlacementStatus FIRM
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+      }
+    }
     incr tie_count
   }
 }
