@@ -23,25 +23,39 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
   -pitch $strap_m5_pitch -offset $strap_m5_offset
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
-  -pitch $strap_m6_pitch -offset $strap_m6_offset
+  -pitch $strap_m6_pitch -offset $strap_m6_offset -starts_with GROUND
 
 # M7 straps lie on the two free tracks between reserved ones, one track wide,
-# which is all that the layer's width table allows there.
+# which is all that the layer's width table allows there. The grid builder
+# puts a strap's centre at the offset, so the offset is a track centre.
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_grid [[ord::get_db_block] findTrackGrid $m7]
 set m7_x [lindex [$m7_grid getGridX] [expr {$reserved_phase + 1}]]
 set m7_track [expr {[$m7 getPitch] / double($dbu)}]
-set m7_first [expr {$m7_x / double($dbu) - [$m7 getWidth] / (2.0 * $dbu)}]
+set m7_first [expr {$m7_x / double($dbu)}]
 set m7_period [expr {$reserved_every * $m7_track}]
 set m7_offset [expr {$m7_first + $m7_period * ceil(($core_llx - $m7_first) / $m7_period) - $core_llx}]
 add_pdn_stripe -grid core -layer M7 -width [expr {[$m7 getWidth] / double($dbu)}] \
-  -spacing [expr {$m7_track - [$m7 getWidth] / double($dbu)}] -pitch $strap_m7_pitch -offset $m7_offset
+  -spacing [expr {$m7_track - [$m7 getWidth] / double($dbu)}] -pitch $strap_m7_pitch -offset $m7_offset \
+  -starts_with GROUND
 
 # M8 and M9 mesh
-add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -spacing $strap_m8_spacing \
-  -pitch $strap_m8_pitch -offset [expr {$strap_m8_pitch / 4.0}]
-add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -spacing $strap_m9_spacing \
-  -pitch $strap_m9_pitch -offset [expr {$strap_m9_pitch / 4.0}]
+# Every M8 strap lies over an M6 strap of its own net, and every M9 strap
+# over an M7 strap of its own net, so that no current runs along the
+# one-track M7 straps (about 12 ohm/um) between the layers.
+set m6_pair [expr {$strap_m6_width + $strap_m6_spacing}]
+add_pdn_stripe -grid core -layer M8 -width $strap_m8_width \
+  -spacing [expr {$strap_m6_pitch - $m6_pair - $strap_m8_width}] \
+  -pitch $strap_m8_pitch -offset [expr {$strap_m6_offset + $m6_pair}] -starts_with POWER
+
+# The M9 pitch is 48 nm longer than two M7 pitches, so the straps are
+# aligned at the core centre and drift by less than half their width
+# towards the edges.
+set m7_power [expr {$core_llx + $m7_offset + $m7_track}]
+set m7_centre [expr {$m7_power + $strap_m7_pitch * round((($core_llx + $core_urx) / 2.0 - $m7_power) / $strap_m7_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $strap_m9_width \
+  -spacing [expr {$strap_m7_pitch - $m7_track - $strap_m9_width}] \
+  -pitch $strap_m9_pitch -offset [expr {fmod($m7_centre - $core_llx, $strap_m9_pitch)}] -starts_with POWER
 
 # V6 and V8 arrays at the default pitch break the cut spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
