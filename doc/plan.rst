@@ -13,16 +13,14 @@ Copy sequencer specification
 ``copy_seq`` is the sequencer and data mover of one GPU copy engine in an
 automotive central-compute SoC that has four such engines. It takes copy
 descriptors for 8 streams from the host front end, runs up to N_SLOTS copies at
-once (6, the least of the accepted range of 6 to 20), moves 64-byte lines over a
-512-bit AXI4 port, fences copies with 64-bit semaphores, and replays writes that
-fault in the MMU. It is closed flat, as one level, on ASAP7 at 1.15 GHz in the
-SS corner (0.63 V, 100 C) with the automotive end-of-life grade. The estimate
-is about 82,000 instances and 19 SRAM macros.
+once (6, the least of the accepted range of 6 to 20), moves 64-byte lines over
+a 512-bit AXI4 port, fences copies with 64-bit semaphores, and replays writes
+that fault in the MMU. It is closed flat, as one level, on ASAP7 at 1.15 GHz in
+the SS corner (0.63 V, 100 C) with the automotive end-of-life grade. The
+estimate is about 82,000 instances and 19 SRAM macros.
 
 The ports, packet and record formats, registers and every number that
-verification needs are given in the Copy sequencer interface datasheet. This
-document gives the function behind them, the derivation of the sizes, and the
-floorplan and clocking.
+verification needs are given in the Copy sequencer interface datasheet.
 
 2 Units and data flow
 =====================
@@ -31,10 +29,10 @@ A descriptor enters on the command link in clk_fe, crosses to clk_core and is
 stored in its stream's queue. It leaves the queue to a slot, or first to its
 stream's poller when it has an acquire. In the slot its reads are issued, the
 returned lines are written into the read-return buffer in any order, and the
-write side turns them into aligned destination writes. The copy's release record
-counts the writes until each is acknowledged, and then the release is written
-and a completion record returns to the host front end. The units are listed in
-the following table.
+write side turns them into aligned destination writes. The copy's release
+record counts the writes until each is acknowledged, and then the release is
+written and a completion record returns to the host front end. The units are
+listed in the following table.
 
 ============  ========  ==============================================================  =======================
 Unit          Domain    Contents                                                        Macros
@@ -130,8 +128,8 @@ The read-return buffer holds 256 lines in two banks of 128. A line is made of
 eight fakeregfile_128x64 macros side by side, one per 64-bit slice. The read ID
 is the line index, so a return is written straight into its line whatever its
 order. The line table holds, for each line, a complete bit, a use count and the
-next line of the same slot. Each bank has its own free list, and a line is freed
-when all writes that used it have been answered with OKAY or DECERR.
+next line of the same slot. Each bank has its own free list, and a line is
+freed when all writes that used it have been answered with OKAY or DECERR.
 
 2.3 Write side and write table
 ------------------------------
@@ -149,19 +147,19 @@ and in the line use counts.
 Each data write takes one of the 128 write-table entries, whose index is its
 AXI ID. The entry holds what a replay needs, which is its destination line
 address, its one or two source lines, its rotation and byte range, its stream
-and its record index. A replay re-issues the write from the entry under the same
-ID. The entry is freed by OKAY or DECERR.
+and its record index. A replay re-issues the write from the entry under the
+same ID. The entry is freed by OKAY or DECERR.
 
 2.4 Release records and completion
 ----------------------------------
 
 ``rel_list`` keeps one record per copy from a pool of 64 in one
 fakeram7_64x256, linked per stream in stream order. A record holds the release,
-the tag and the malformed flag. The count of unanswered writes of each record, a flag set when the
-copy's last write has been issued, and the copy's own data-error flag are kept
-in flops. The error flag is set by a read error or a DECERR of that copy. Each
-stream's oldest record is prefetched into a register, so retiring it needs no
-SRAM read.
+the tag and the malformed flag. The count of unanswered writes of each record,
+a flag set when the copy's last write has been issued, and the copy's own
+data-error flag are kept in flops. The error flag is set by a read error or a
+DECERR of that copy. Each stream's oldest record is prefetched into a register,
+so retiring it needs no SRAM read.
 
 A stream's oldest record retires when its flag is set and its count is zero.
 Its release is then written with the stream's release ID, and once the release
@@ -192,9 +190,9 @@ Semaphore addresses, acquire and release alike, are compared only between a
 copy and the copy in its stream's poller. Slot entries and drain bounds are
 compared by data range only, and data ranges are never compared with semaphore
 addresses, so the host must keep each semaphore out of the data ranges of its
-own stream (interface datasheet, section 12). Releases stay in order through the
-record list, not through this compare, which is kept because the requirement
-names it.
+own stream (interface datasheet, section 12). Releases stay in order through
+the record list, not through this compare, which is kept because the
+requirement names it.
 
 The check runs over three pipeline stages (broadcast, compare and reduce), and
 the broadcast copy is registered once for each group of four slots to keep the
@@ -247,10 +245,10 @@ A copy that joins while an older copy of its stream is in the poller joins the
 stream's bypass bounds instead. The copy in the poller is not checked against
 them, because each belongs to a younger copy that was checked against it
 already, and every other copy of the stream is. Once the copy in the poller has
-a slot, the bypass bounds join the open epoch, and the next copy with an acquire
-enters the poller only after that merge. Without bypass bounds the copy in the
-poller would wait for younger copies that wait for it to retire, and the stream
-would hang (the pipeline model's counterexample P1, section 10.1).
+a slot, the bypass bounds join the open epoch, and the next copy with an
+acquire enters the poller only after that merge. Without bypass bounds the copy
+in the poller would wait for younger copies that wait for it to retire, and the
+stream would hang (the pipeline model's counterexample P1, section 10.1).
 
 3.3 Acquire rule
 ----------------
@@ -260,9 +258,9 @@ a release has retired, whatever its semaphore. Each stream counts its copies
 with a release that have left the queue and not retired, and the poller starts
 once the count taken when its copy left the queue has drained to zero. A poll
 taken earlier could pass on a value from before an older release of the same
-stream and let the copy overwrite a buffer that the release hands to a consumer.
-Comparing semaphore addresses would allow earlier polls, but the rule does not
-need it.
+stream and let the copy overwrite a buffer that the release hands to a
+consumer. Comparing semaphore addresses would allow earlier polls, but the rule
+does not need it.
 
 A failing poll is repeated no earlier than REG_POLL_GAP + 4 cycles after its
 return. The poller issues no poll while its stream is stopped, but it goes on
@@ -276,9 +274,9 @@ poller, because decode stores it as an empty copy without an acquire (section
 
 A copy takes its release record when it leaves its queue. Queue exit is in
 stream order, so records are linked in stream order even when a copy that
-passed the copy in the poller loads first. The pool keeps one free record for each
-stream that has none in use. A stream with records in use may take one only
-while the free count exceeds the number of streams without a record, and a
+passed the copy in the poller loads first. The pool keeps one free record for
+each stream that has none in use. A stream with records in use may take one
+only while the free count exceeds the number of streams without a record, and a
 stream without a record can always take one. No stream can therefore be starved
 of records by another.
 
@@ -314,25 +312,25 @@ then reported again. Fault records and replays use the write table's port one
 at a time, about five cycles each, so the B channel may be held for a cycle
 while they read it, and for longer while fault records wait for the MMU.
 
-A data write answered with DECERR, or any error on a data read, is not replayed.
-A DECERR write frees its entry and source lines as OKAY does, so errors never
-leak entries and the record's count still reaches zero. The copy's other reads
-and writes are still issued, and a write that uses a failed line carries
-whatever the read returned. The record's own data-error flag is set, and the
-stream's DATA_ERR bit with it, by DECERR at its response and by a read error
-when the first write that uses the line is issued. The copy completes with a
-data error and never writes its release, even when the host clears the bit
-before the copy retires (the message model's counterexample M2, section 10.1).
-The stream stops taking copies until the host clears the error, and every copy
-that retires while it is stopped has its release withheld. Withholding only the
-failing copy's release would not protect the consumer, because a later copy's
-higher payload would satisfy a greater-or-equal compare.
+A data write answered with DECERR, or any error on a data read, is not
+replayed. A DECERR write frees its entry and source lines as OKAY does, so
+errors never leak entries and the record's count still reaches zero. The copy's
+other reads and writes are still issued, and a write that uses a failed line
+carries whatever the read returned. The record's own data-error flag is set,
+and the stream's DATA_ERR bit with it, by DECERR at its response and by a read
+error when the first write that uses the line is issued. The copy completes
+with a data error and never writes its release, even when the host clears the
+bit before the copy retires (the message model's counterexample M2, section
+10.1). The stream stops taking copies until the host clears the error, and
+every copy that retires while it is stopped has its release withheld.
+Withholding only the failing copy's release would not protect the consumer,
+because a later copy's higher payload would satisfy a greater-or-equal compare.
 
 Semaphores must be resident, so an error on a poll or a release is not replayed
 either. It stops the stream with a semaphore error. A copy whose poll failed
-stays in the poller, polls again after the clear, and then runs and completes as
-if the poll had not failed. A failed release is reported in its completion, and
-later releases of the stream are withheld until the clear.
+stays in the poller, polls again after the clear, and then runs and completes
+as if the poll had not failed. A failed release is reported in its completion,
+and later releases of the stream are withheld until the clear.
 
 A stopped stream stops only its queue exit and its poller. Records keep
 retiring, with their releases withheld and their completions sent, because the
@@ -363,17 +361,18 @@ writer to request as well. In request the writer stops writing and keeps its
 pointer. On seeing request the reader stops reading, clears its pointer and
 raises ack. On seeing ack the writer clears its pointer, and once its copy of
 the read pointer reads zero it drops request. The reader then drops ack and
-runs again, and the writer follows. A pointer jumps only to zero, and only while
-the other side has stopped and ignores its copy of it, so no pointer jump is
-ever sampled across the crossing. While a side runs, the two pointers that it
-sees are never more than 8 apart, which an assertion checks.
+runs again, and the writer follows. A pointer jumps only to zero, and only
+while the other side has stopped and ignores its copy of it, so no pointer jump
+is ever sampled across the crossing. While a side runs, the two pointers that
+it sees are never more than 8 apart, which an assertion checks.
 
 A reset of clk_core clears all copies, slots, records, buffer lines, faulted
 writes and registers. The memory system and the MMU share ``rst_core_n``, so
-transfers outstanding at that moment are abandoned on both sides. ``cmd_rx`` keeps the
-beat position of the current packet through a core reset, and after it accepts
-and drops the rest of a packet that the reset interrupted. The link has no
-packet marker, so without this a payload beat would be decoded as a new packet.
+transfers outstanding at that moment are abandoned on both sides. ``cmd_rx``
+keeps the beat position of the current packet through a core reset, and after
+it accepts and drops the rest of a packet that the reset interrupted. The link
+has no packet marker, so without this a payload beat would be decoded as a new
+packet.
 
 A reset of clk_fe alone leaves the core running. Copies keep moving data and
 retiring, and their completion and credit records are dropped while the link is
@@ -405,12 +404,14 @@ shift   Both 10 ns (100 MHz)         1        1          Held inactive at the po
 ======  ===========================  =======  =========  ===========================
 
 Clock uncertainty is 25 ps for setup and 8 ps for hold in both modes. On-chip
-variation is 5% early and late on cells and nets, and the end-of-life grade adds
-4% on every late cell delay, clock and data, for a late cell derate of 1.092 at
-every corner. Data nets are held to 90 ps of transition and clock nets to 60 ps.
-One grade script, sourced by each mode's constraints, applies the derates and
-limits from the installed kit's values and can only tighten them. Macros that
-have only a typical view carry a 10% derate.
+variation is 5% early and late on cells and nets, and the end-of-life grade
+adds 4% on every late cell delay, clock and data, for a late cell derate of
+1.092 at every corner. Data nets are held to 90 ps of transition and clock nets
+to 60 ps. One grade script, sourced by each mode's constraints, applies the
+derates and limits from the installed kit's values and can only tighten them.
+The SRAM macros have only a typical view, so they carry 10% of variation in
+place of 5%, for a late cell derate of 1.10 x 1.04 = 1.144 and an early one of
+0.90.
 
 Paths between the domains pass only through the two FIFOs and the reset
 synchronizers. They are bounded by a maximum delay of 0.8 ns without a hold
@@ -431,8 +432,8 @@ Interface       Clock     Port delay  Input to register    Register to output
 ==============  ========  ==========  ===================  ===================
 
 Each input is driven by BUFx2_ASAP7_75t_R and each output loaded with 5 fF.
-Functional ports are registered at the boundary, and each valid/ready
-channel has a two-entry skid buffer there, so no ready input enters a loop and no
+Functional ports are registered at the boundary, and each valid/ready channel
+has a two-entry skid buffer there, so no ready input enters a loop and no
 output is driven by logic.
 
 7 Scan
@@ -443,19 +444,22 @@ enables every clock gate through its test input. Chains never mix the two
 domains, so shift needs no lockup latch between them. Scan is added in the
 layout. The flops are swapped to scan flops after the floorplan, and the chains
 are stitched by location after a first global placement. No chain holds more
-than 700 flops. The placed netlist at 6 slots holds 52,352 scan flops, which
-need 76 chains once the domains are kept apart. SCAN_CHAINS is therefore 80,
-an average of about 650 flops a chain. Chains 0 to 2 take the clk_fe flops and
-chains 3 to 79 the clk_core flops. The port flops with an asynchronous clear
-stay off the chains. Until the chains are stitched the RTL holds ``scan_out``
-at 0, so the port list never changes.
+than 700 flops. SCAN_CHAINS was set to 80 on the first netlist at 6 slots,
+whose 52,352 scan flops needed 76 chains once the domains were kept apart
+(run 002). It was kept after the area reduction, because it fixes the port
+list. Chains 0 to 2 take the clk_fe flops and chains 3 to 79 the clk_core
+flops. In run 009 they hold 1,472 and 36,705 flops, 490 to 491 and 454 to 477
+a chain. The port flops with an asynchronous clear stay off the chains. Until
+the chains are stitched the RTL holds ``scan_out`` at 0, so the port list
+never changes.
 
 8 Sizes and margins
 ===================
 
 The figures of this section are derived from the SS libraries of the kit and
-from the pipeline of section 2. Figures that rest on the SRAM models, which have
-a typical view only, are estimates.
+from the pipeline of section 2. Figures that rest on the SRAM models, which
+have a typical view only, are estimates. The measured rates and latencies are
+those of the testbench in sign-off run 3, on the frozen RTL (d5dd88c).
 
 8.1 Stage budget
 ----------------
@@ -486,13 +490,14 @@ make up at most 32% of the instances.
 A BUFx4_ASAP7_75t_R at SS reaches the 90 ps transition limit at about 23 fF.
 At 0.173 fF/um for signal wire that is about 125 um of wire with one load, so
 about 120 um is used. A net that crosses the buffer row is therefore
-registered on at least one side of it. The SRAM models give 218 ps from clock to
-output at typical. With the 10% derate for a typical-only view and the grade,
-the access is about 240 to 250 ps (estimate). Each SRAM output goes straight
-into a register, which leaves over 500 ps of margin against a slower true SS
-access. Long paths are fixed in the RTL at the trial netlist until placed slack
-at SS, with scan flops, clock gates, derates and uncertainty, is within 5% of
-the period (43 ps).
+registered on at least one side of it.
+
+The SRAM models give 218 ps from clock to output at typical. With the macro
+derate of 1.144 (section 6) the access is 249 ps (estimate). Each SRAM output
+goes straight into a register, which leaves 869.6 - 25 - 249 - 40 - 21 = 535 ps
+(estimate) against a slower true SS access. Long paths are fixed in the RTL at
+the trial netlist until placed slack at SS, with scan flops, clock gates,
+derates and uncertainty, is within 5% of the period (43 ps).
 
 8.2 Line hold time and buffer size
 ----------------------------------
@@ -521,43 +526,42 @@ L_b = 64 that is 208 lines. In the large-copy workload a slot spends about 140
 of every 1,160 cycles reading ahead, so about two slots hold 8 lines each and
 the buffer holds 224 of its 256 lines, a margin of 32 lines. Even with all 6
 slots reading ahead, the buffer needs 208 + 48 = 256 lines, which still fits,
-with no margin left. The run
-test=workload measures 1.00 line read and 1.00 line written per cycle on large
-copies, on one stream and on eight.
+with no margin left. The run test=workload measured 1.00 line read and 1.00
+line written per cycle on large copies, on one stream and on eight (sign-off
+run 3).
 
 8.3 Write-table size
 --------------------
 
 A write-table entry is held from the write's pick to its answer, about L_b + 10
-cycles, which is taken as L_b + 16. At one write per cycle the 128 entries cover
-L_b up to 112 cycles. At L_b = 64 the table holds 80 entries, a margin of 48.
-The same entries also hold faulted writes until their replay.
+cycles, which is taken as L_b + 16. At one write per cycle the 128 entries
+cover L_b up to 112 cycles. At L_b = 64 the table holds 80 entries, a margin of
+48. The same entries also hold faulted writes until their replay.
 
 8.4 Small-copy rate with and without read-ahead
 -----------------------------------------------
 
-A 256-byte copy is 4 line-aligned lines. Without read-ahead, a slot holds it from
-load to its last write, which is about 2 cycles to the first read, 3 more to the
-last read, L_r to its return, 4 to the last write and 2 to load the next copy,
-or L_r + 12 = 140 cycles. That gives 6 x 4 / 140 = 0.171 line per cycle at 6
-slots, short of the target of N_SLOTS / 32 = 0.1875.
+A 256-byte copy is 4 line-aligned lines. Without read-ahead, a slot holds it
+from load to its last write, which is about 2 cycles to the first read, 3 more
+to the last read, L_r to its return, 4 to the last write and 2 to load the next
+copy, or L_r + 11 = 139 cycles. That gives 6 x 4 / 139 = 0.173 line per cycle
+at 6 slots, short of the target of N_SLOTS / 32 = 0.1875.
 
 With read-ahead, the next copy is loaded once the last read is issued, and its
-reads return while the first copy's lines are still on their way. When the first
-copy has issued its writes, the second writes at once, and the slot loads its
-third copy. Each slot thus carries two copies, 8 lines, per turn of about
-L_r + 12 cycles, or 6 x 8 / 140 = 0.343 line per cycle at 6 slots.
+reads return while the first copy's lines are still on their way. When the
+first copy has issued its writes, the second writes at once, and the slot loads
+its third copy. Each slot thus carries two copies, 8 lines, per turn of about
+L_r + 11 cycles, or 6 x 8 / 139 = 0.345 line per cycle at 6 slots.
 
-The run test=workload measures 0.333 line per cycle on 256-byte copies over
-eight streams, read and write alike, which is 1.78 times the target. This
-corresponds to a turn of 48 / 0.333 = 144 cycles, or L_r + 16. The read gaps
-show the bound: the 6 slots issue their 48 lines in a burst and then wait about
-78 cycles for the first returns. The rate is therefore bound by the slot count
-and the read latency, and not by the command link (section 8.5), the queue
-exit (one copy every 3 cycles, 1.33 lines per cycle) or the completions (one
-every 2 cycles). The same count gives N_SLOTS x 8 / (L_r + 16) = N_SLOTS / 18
-line per cycle, above the target over the whole range of N_SLOTS until the link
-takes over as the bound at about 13 slots.
+The run test=workload measured 0.329 line per cycle on 256-byte copies over
+eight streams, the lower of the read and write rates, which is 1.75 times the
+target (sign-off run 3). This corresponds to a turn of 48 / 0.329 = 146 cycles,
+or L_r + 18. The rate is bound by the slot count and the read latency, and not
+by the command link (section 8.5), the queue exit (one copy every 3 cycles,
+1.33 lines per cycle) or the completions (one every 2 cycles). The same count
+gives N_SLOTS x 8 / (L_r + 18), or about N_SLOTS / 18 line per cycle, which is
+above the target over the whole range of N_SLOTS. The link becomes the bound
+above about 13 slots (0.70 x 18).
 
 8.5 Link-bound rate
 -------------------
@@ -589,10 +593,11 @@ Pointer synchronizer, read and port (4 clk_fe)      5.8
 Total, in clk_core cycles                           about 23
 ==================================================  ==============
 
-Eight credits cover 8 x 5.75 = 46 cycles of link time, so a single stream keeps
-the link busy as long as the host front end turns a credit around within about
-20 clk_core cycles. With eight streams the 64 credits cover any practical
-turnaround.
+The credit of one descriptor is needed again for the eighth descriptor after
+it, whose first beat follows 7 x 5.75 = 40 cycles after the last beat of the
+first. A single stream therefore keeps the link busy as long as the host front
+end turns a credit around within 40 - 23 = 17 clk_core cycles. With eight
+streams the 64 credits cover any practical turnaround.
 
 8.7 Release path and release rate
 ---------------------------------
@@ -601,24 +606,26 @@ From the B handshake of a copy's last data write, the release passes through
 the B register, the record count, the retire decision, the AW arbitration and
 the AW register, and reaches the port skid buffer in the sixth cycle. The AW
 handshake then comes in cycle 6 or 7, within the limit of 7, and the run
-test=release measures 6 cycles. This path uses the prefetched head register,
-so no SRAM read lies on it.
+test=release measured 6 cycles (sign-off run 3). This path uses the prefetched
+head register, so no SRAM read lies on it.
 
 One release outstanding per stream bounds the releasing copies of a stream to
 one per L_b + 8 cycles, 72 cycles at L_b = 64. Eight streams of 256-byte copies
 that each release reach 8 x 4 / 72 = 0.44 line per cycle. Copies with an
 acquire are bounded in the same way, because each stream polls one acquire at a
 time and each acquire costs at least one read round trip of about L_r + 4
-cycles, so fenced 256-byte copies on eight streams reach about
-8 x 4 / 132 = 0.24 line per cycle. The throughput targets are therefore
-measured on copies with neither acquire nor release.
+cycles, so fenced 256-byte copies on eight streams reach at most about 8 x 4 /
+132 = 0.24 line per cycle. Where older copies of the stream also release, the
+acquire rule of section 3.3 adds their retire to each wait. The throughput
+targets are therefore measured on copies with neither acquire nor release.
 
 8.8 Record pool
 ---------------
 
 A record is held from queue exit to retire, about L_r + L_b + 20 = 212 cycles.
-At the slot-bound rate of 0.083 copies per cycle at 6 slots about 18 records
-are in use, and at the link-bound rate of 0.174 copies per cycle about 37. Both
+At the measured slot-bound rate of 0.329 / 4 = 0.082 copies per cycle about
+17 records are in use, and at the link-bound rate of 1 / 5.75 = 0.174 copies
+per cycle about 37. Both
 lie within the 56 that remain when 8 are reserved for idle streams.
 
 8.9 Cell count and N_SLOTS
@@ -626,31 +633,32 @@ lie within the 56 that remain when 8 are reserved for idle streams.
 
 The cells are counted at the first synthesis, and N_SLOTS is then set within 6
 to 20 to come nearest to 82,000 instances. The trial netlist at 16 slots had
-212,224 synthesized cells. The logic that grows with the slots (the read side,
-write side and dependency check of each slot) came to about 4,000 cells a slot,
-and the rest lies mostly in the write table, the line table, the queue heads
-and the drain bounds, which hold most of the registers. N_SLOTS is therefore 6,
-the least of the range and the nearest to the estimate, and every throughput
-target holds there (sections 8.2 and 8.4).
+212,224 synthesized cells (run 001). The logic that grows with the slots (the
+read side, write side and dependency check of each slot) came to about 4,000
+cells a slot, and the rest lay mostly in the write table, the line table, the
+queue heads and the drain bounds, which hold most of the registers. N_SLOTS is
+therefore 6, the least of the range and the nearest to the estimate, and every
+throughput target holds there (sections 8.2 and 8.4).
 
 At 6 slots the same figures give about 212,224 - 10 x 4,000 = 172,000 cells,
-still above the locked ceiling of 164,000 (twice the estimate) and above the
-about 110,000 synthesized cells that the sign-off run fits in one level on this
-machine. The units with the most registers are reduced without loss of
-function, and N_SLOTS goes below 6, as the requirement allows, only if that is
-not enough.
+above the locked ceiling of 164,000 (twice the estimate) and above the about
+110,000 synthesized cells that the sign-off run fits in one level on this
+machine. Synthesis gave 157,128 cells (run 002). The units with the most
+registers were then reduced without loss of function, to 117,644 cells
+(run 003) and 111,788 cells on the frozen RTL (runs 004 to 010). N_SLOTS stays
+at 6.
 
 8.10 Read-request credits
 -------------------------
 
-The AR credit counter holds AR_CREDITS credits, one for each entry of the AR
-buffer. A credit is taken at the grant of a data read or a poll and returns 5
-cycles later, once the request has left the buffer, so the issue loop grants at
-most AR_CREDITS / 5 reads per cycle. With 4 credits the
-bound was 0.80, and the trial netlist's workload measured 0.80 line per cycle
-on large copies. AR_CREDITS is therefore 8, a power of two to suit the buffer's
-pointers, which allows 1.6 reads per cycle against the one line per cycle that
-large copies need.
+The AR credit counter holds AR_CREDITS credits, one for each place that a
+granted request can wait in before its handshake, which are the 6 entries of
+the AR buffer (AR_CREDITS - 2) and the 2 of the port skid buffer. A credit is
+taken at the grant of a data read or a poll and returns 5 cycles later, once
+the request has left the buffer, so the issue loop grants at most
+AR_CREDITS / 5 reads per cycle. With 4 credits the bound would be 0.80 line per
+cycle, below the one line per cycle that large copies need. AR_CREDITS is
+therefore 8, which allows 1.6 reads per cycle.
 
 9 Floorplan
 ===========
@@ -667,19 +675,19 @@ placed standard-cell area and A_macro the macro area, W solves
 
 and the core's width W - 2m is rounded to the 0.054 um site width and its
 height W / 1.5 - 2m to the 0.27 um row height. The macro area is
-3 x 33.25 x 46.80 + 16 x 8.36 x 33.60 = 9,163 um2. The figures are filled at
-RTL freeze in the following table. The first estimate of 13,500 um2 of cells
-gives a core of about 234 x 156 um.
+3 x 33.25 x 46.80 + 16 x 8.36 x 33.60 = 9,163 um2. The figures of the first
+estimate and of RTL freeze are given in the following table.
 
-=====================  ============  ==============
-Quantity               Estimate      RTL freeze
-=====================  ============  ==============
-A_cell (um2)           13,500        25,967
-A_macro (um2)          9,163         9,163
-Core W x H (um)        234 x 156     292.626 x 193.590
-Die W x H (um)         238 x 160     296.946 x 197.910
-Cells and macros       62%           62.0%
-=====================  ============  ==============
+=====================  ===============  ==================
+Quantity               Estimate         RTL freeze
+=====================  ===============  ==================
+A_cell (um2)           13,500           25,967
+A_macro (um2)          9,163            9,163
+Core area goal (um2)   36,553           56,661
+Core W x H (um)        235.2 x 155.3    292.626 x 193.590
+Die W x H (um)         239.5 x 159.6    296.946 x 197.910
+Cells and macros       62.1%            62.0%
+=====================  ===============  ==================
 
 The RTL was frozen at commit d5dd88c. After it, an RTL change needs a reason
 from a report, a review or a failing test. Findings F1 to F3 of the Copy
@@ -687,84 +695,150 @@ sequencer design review changed it after the freeze, with the outline kept,
 and the RTL of record is commit aa2dfb6. The freeze figure of A_cell is the
 placed standard-cell area of run 004, after placement repair. That run was
 still laid out on a core of 275.5 x 182.3 um, sized from the synthesized area
-at 62%, and its placed cells and macros fill 70.3% of that core. From run 005
-on, the layout takes the frozen die width (the outline setting of the flow),
-and the floorplan check holds the die to it.
+at 62%, and the flow reported its placed cells and macros at 70.3% of that
+core. From run 005 on, the layout takes the frozen die width (the outline
+setting of the flow), and the floorplan check holds the die to it.
 
 Signals use M1 to M7, and M8 and M9 carry power only. One M7 track in three
-(0.192 um pitch) is reserved across the whole block by routing obstructions for
-the crossing buses of the top level.
+is reserved across the whole block by routing obstructions for the crossing
+buses of the top level. At the 0.064 um track pitch of M7 the reservation
+repeats every 0.192 um.
 
 9.2 Ports by edge
 -----------------
 
-The ports are placed by interface, as the following table gives. The pin count
-of the south edge fits at a 0.144 um pin pitch, three M5 tracks, in 182 um.
+The ports are placed by interface, as the following table gives. Pins of the
+south and north edges are on M5, those of the east and west edges on M4.
 
-============================  ======  ======  =====================================
+============================  ======  ======  ===========================================
 Interface                     Edge    Pins    Placement
-============================  ======  ======  =====================================
-``m_axi_*``                   south   1,264   R and W data of slice i under slice i
-``mmu_*``                     east    132     Middle of the edge
-``cmd_*``, ``ntf_*``          north   196     Above their FIFOs
-clk_fe                        north   1       Beside the link pins
-clk_core, resets, ``scan_*``  west    69      clk_core at the middle of the edge
-============================  ======  ======  =====================================
+============================  ======  ======  ===========================================
+``m_axi_*``                   south   1,264   R data, W data and strobes of slice i within
+                                              10 um of the pin channel of slice i, the
+                                              others anywhere on the edge
+``mmu_*``                     east    132     From 30 um below to 40 um above the middle
+``cmd_*``, clk_fe             north   131     Between the two descriptor-store macros
+``ntf_*``                     north   66      Between the east descriptor-store macro and
+                                              the release-list macro
+clk_core                      west    1       Middle of the edge
+Resets, ``scan_*``            west    164     Within 40 um of the middle
+============================  ======  ======  ===========================================
+
+Each slice has 64 R data, 64 W data and 8 strobe pins, 136 pins in 20 um. At a
+pin pitch of 0.144 um, three M5 tracks, they take 19.6 um. The whole south edge
+then takes 1,264 x 0.144 = 182 um of its 292.6 um.
 
 9.3 Zones
 ---------
 
 The floorplan follows the data flow from north to south, as the following table
-describes. Band heights are first guesses, set from the trial netlist's areas.
-Both macro types have all their signal pins on one long edge.
+describes in die coordinates. The floorplan places the macros and pins, and the
+placer puts the logic of each band near them by its connections. Band heights
+were first set from the trial netlist's areas. Both macro types have all their
+signal pins on one long edge.
 
-============  ===================  ===================================================================
-Zone          y range              Contents
-============  ===================  ===================================================================
-North band    above 105 um         desc_store macros (west half, under the cmd pins), rel_list macro
-                                   (east half, under the ntf pins), cmd_rx, ntf_tx, both FIFOs, csr
-Middle band   70 to 105 um         Slot table, issue arbiter, dependency check, pollers, write table,
-                                   release control, fault and replay toward the east edge
-Buffer row    30 to 65 um          16 fakeregfile_128x64 in one row, in mirrored pairs per 64-bit slice
-                                   (bank 0 and bank 1) with a 5 um pin channel between them
-South band    below 28 um          AXI port registers and skid buffers, buffer output registers,
-                                   merge and rotate
-============  ===================  ===================================================================
+============  ===============  ===============================================================
+Zone          y range (um)     Contents
+============  ===============  ===============================================================
+North band    146.9 to 195.8   desc_store macros at the west edge and 32.4 um east of it, with
+                               the link logic between them, rel_list macro at the east edge,
+                               cmd_rx, ntf_tx, both FIFOs, csr
+Middle band   66.0 to 146.9    Slot table, issue arbiter, dependency check, pollers, write
+                               table, release control, fault and replay toward the east edge
+Buffer row    32.4 to 66.0     16 fakeregfile_128x64, two per 64-bit slice (bank 0 mirrored,
+                               bank 1) facing each other across a pin channel
+South band    2.2 to 30.2      AXI port registers and skid buffers, buffer output registers,
+                               merge and rotate
+============  ===============  ===============================================================
 
-A pair is 8.36 + 5 + 8.36 = 21.7 um wide, so the eight pairs with 2 um gaps take
-188 um of the 234 um row. The R data of slice i enters under slice i and runs
-straight up its pin channel, and the write data runs from both banks down to
-the aligner and the W pins. Macros lie on the manufacturing grid with halos,
-and the channels between them get soft placement blockages.
+The buffer row is cut into eight slices of 292.626 / 8 = 36.58 um. A slice
+holds its two register files (2 x 8.36 um) with a pin channel of 12 um between
+them, and the 7.86 um left over lies behind them, between slices. A register
+file may move a few 0.108 um grid steps away from its channel, so that the M5
+tracks fall at a phase of its pin edge that routed clean (runs 004 to 008). The
+R data of slice i enters under slice i and runs straight up its pin channel,
+and the write data runs from both banks down to the aligner and the W pins.
+The pin channels take only repair buffers, through soft placement blockages,
+and rows are cut 1.08 um around every macro.
 
 9.4 Power grid
 --------------
 
-Rails are on M1 and M2 at the row pitch. M5 and M6 straps at 5.4 um pitch cover
-the core and the macro bodies, because the supplies of fakeregfile_128x64 are
-M4 stripes that are reached only from M5 above them; the register files have
-M5 straps of their own every 1.8 um besides. M7 carries straps one track wide
-at 5.376 um pitch, on the free tracks between reserved ones, and M8 and M9 at
-10.8 um form the supply mesh. The grid is built before the reserved tracks are
-blocked, since the grid builder drops a strap that stands one track from such
-a blockage (in run 007 it kept 1 of the 55 VSS straps on M7). The block's
-supply pins are the M9 straps, which feed the static drop analysis.
-The macros are taken at 1.2 mW for each fakeregfile_128x64 and 1.8 mW for each
-fakeram7_64x256 at full rate, 24.6 mW in all, and the limit is a 2% drop on
-each rail.
+Rails are on M1 and M2 at the row pitch. M5 and M6 straps at 5.4 um pitch (20
+rows) cover the core and the macro bodies, because the supplies of both macro
+types are M4 stripes that are reached only from M5 above them. The register
+files have M5 straps of their own every 1.8 um besides, which lowered the
+worst VDD drop of run 005's placed design from 13.0 to 8.5 mV in the flow's own
+analysis (run 006). M7 carries straps one track wide on the free tracks between
+reserved ones, at 5.376 um pitch (28 periods of the reservation). M8 and M9 at
+10.8 um form the supply mesh. Each M8 strap lies over an M6 strap of its own
+net and each M9 strap over an M7 strap of its own net, so that no current runs
+along the narrow M7 straps between the layers. The M9 pitch is 48 nm longer
+than two M7 pitches, so the M9 straps are aligned at the core centre and drift
+by at most 13 x 48 nm = 0.62 um, under half their 1.6 um width, towards the
+edges. The grid is built before the reserved tracks are blocked, since the
+grid builder drops a strap that stands one track from such a blockage (in run
+007 it kept 1 of the 55 VSS straps on M7). The block's supply pins are the M9
+straps, which feed the static drop analysis.
+
+The limit is a 2% static drop on each rail at the typical corner, 14 mV of
+0.7 V. The macros are taken at 1.2 mW for each fakeregfile_128x64 and 1.8 mW
+for each fakeram7_64x256 at full rate, 16 x 1.2 + 3 x 1.8 = 24.6 mW in all.
+With the logic on the test=workload activity the block draws 181.4 mW, or
+259 mA at 0.7 V (sign-off run 3). The drop of the top level's grid above the
+M9 pins adds to the block's, so the 2% is shared between the two levels, as the
+Copy sequencer integration notes give.
+
+Sign-off run 3 on run 009 read 1.68% on VDD and 2.36% on VSS, worst at a
+register file of the buffer row. These are estimates, because the macros are
+abstract views with a stated power. The grid of run 009 had M8 and M9 at the
+same pitches but not over the straps of their own net, and the grid described
+here has no sign-off run yet.
 
 9.5 Clock tree
 --------------
 
-clk_core enters at the middle of the west edge. A buffered trunk runs east over
-the middle band to the centre of the core, and an H-tree of two levels reaches
-four quadrant taps, from which the tree builder makes the leaf clusters. Every
-clock net above the leaf buffers is routed on M5 to M7 only, with double
-spacing. The trunk stays over the middle band, away from the 512-bit buses in
-the pin channels and the south band, which share M5 and M6 with it because M7 is
-thinned by the reservation. The macro clock pins are balanced against the
-registers that drive and capture them. clk_fe is a small tree in the north
-band.
+clk_core enters at the middle of the west edge. A trunk of BUFx16f_ASAP7_75t_L
+buffers, at most 40 um apart, runs east to the centre of the core, and an
+H-tree of two levels reaches four quadrant taps. The arms run a quarter of the
+core width east and west, and the south taps stand 4.32 um north of the buffer
+row with the north taps mirrored about the centre, so the trunk stays inside
+the middle band. Every register and clock gate is fed from the tap of its
+quadrant, and the tree builder makes the leaf trees below each tap and behind
+each clock gate. Each macro clock pin has its own BUFx12f_ASAP7_75t_R, fed from
+the net above the leaf buffer of the registers that drive and capture the
+macro, so the macro is clocked at their depth. clk_fe is a small tree in the
+north band.
+
+The trunk, the H-tree and every clock net above the leaf buffers are given M5
+to M7 with double spacing. They stay away from the 512-bit buses in the pin
+channels and the south band, which share M5 and M6 with them because M7 is
+thinned by the reservation. The detailed router is not held to those layers,
+because holding it there crowded the write table's gated trees on M5 and M6
+and did not converge (run 005). It then leaves jogs of 1 to 6 um on M3 and M4
+beside the tree buffers. In run 009, 87.9% of the 93.8 mm of clock wire above
+the leaf buffers lies on M5 to M7, which misses the target and is listed as
+open.
+
+The skew budgets follow from the timing budgets of sections 6 and 8.1. Port
+budgets count from the mean clock arrival at the port registers, so a port
+register that lies off the mean moves its port path by as much. The port
+registers of each clock are therefore held within 5% of the period of that
+mean at every corner, 43.5 ps on clk_core and 62.5 ps on clk_fe. Inside the
+block the tree builder bounds the skew of each tree at 30 ps and spends it on
+timing. The insertion delay costs nothing at the ports, but its part that a
+launching and a capturing register do not share costs 0.142 of its length in
+derate difference. The stage budget allows 150 ps of it (21 ps). The built
+tree gives the figures in the following table.
+
+===============================================  =========  ================  ===============
+Quantity                                         Limit      Measured          Run
+===============================================  =========  ================  ===============
+clk_core mean insertion, SS and FF               none       394.2, 240.8 ps   run 009
+clk_core spread over 2,000 registers, SS and FF  none       77.3, 45.0 ps     run 009
+clk_fe mean insertion, SS and FF                 none       121.5, 75.3 ps    run 010
+clk_core port registers from the mean, SS        43.5 ps    27.0 ps           sign-off run 3
+===============================================  =========  ================  ===============
 
 10 Protocol models
 ==================
@@ -996,10 +1070,9 @@ test=random         400 copies of random shape over eight streams, with random
                     latencies, stalls, faults, acquires and releases
 ==================  ====================================================================
 
-Every run also runs in the four-state simulator, up to four at a time. The twelve
-runs take about 15 s.
-The project's own scripts cover a scan shift simulation through every chain, a
-four-state simulation in which no control output is unknown after reset,
-utilization, the SLVT share, clock wire above the leaf buffers on M5 to M7, the
-reserved M7 tracks, skew and insertion delay. Everything else is judged by the
-sign-off command.
+Every run also runs in the four-state simulator, up to four at a time. The
+twelve runs take about 15 s. The project's own scripts cover a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, utilization, the SLVT share, clock wire above
+the leaf buffers on M5 to M7, the reserved M7 tracks, skew and insertion delay.
+Everything else is judged by the sign-off command.
