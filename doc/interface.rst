@@ -403,10 +403,10 @@ A command covers exactly the faulted writes of the streams that it names whose
 fault records completed their handshake in the cycle of the command's handshake
 or earlier. Faulted writes reported later wait for a later command, and a
 command that covers none is accepted and has no effect. Fault records and
-replays are handled one at a time, each in about 5 clk_core cycles.
-A replayed write has the same ID, address, strobes and data as the original, the
-data coming from the source lines read before the fault. ``mmu_rpl_ready`` may
-be low for any number of cycles while earlier replays are issued. A copy with a
+replays are handled one at a time, each in about 5 clk_core cycles. A replayed
+write has the same ID, address, strobes and data as the original, the data
+coming from the source lines read before the fault. ``mmu_rpl_ready`` may be
+low for any number of cycles while earlier replays are issued. A copy with a
 faulted write completes only after that write is answered with OKAY or DECERR,
 so the block makes progress only if each fault is followed by a command that
 covers it. Replays go on while the write's stream is stopped.
@@ -434,9 +434,9 @@ Index  Name             Access  Reset         Meaning
 =====  ===============  ======  ============  =====================================================
 
 The counters at indices 0x05 to 0x09 are 32 bits wide, wrap, and ignore writes
-like the other read-only registers. A stream whose
-enable bit is 0 takes no copy out of its queue, but it accepts descriptors and
-finishes the copies that have left its queue.
+like the other read-only registers. A stream whose enable bit is 0 takes no
+copy out of its queue, but it accepts descriptors and finishes the copies that
+have left its queue.
 
 The bits of REG_ERR_STATUS are given in the following table. Writing 1 to a bit
 clears it, and writing 0 leaves it. A bit that an error sets in the cycle of a
@@ -571,11 +571,11 @@ DATA_ERR before the copy retires, because the copy keeps its own error flag.
 Such a copy reports CPL_DATA_ERR, and a copy whose release got an error
 response reports CPL_REL_ERR. Any other copy that retires while its stream is
 stopped reports CPL_WITHHELD, whether or not it has a release, and its release
-is not written. The stop is
-certain for each copy of the stream that retires after the copy with a data
-error or a failed release, or more than 8 clk_core cycles after the R handshake
-of a failed poll, until the host's write that clears the bit. A copy that
-retires between the error response and that point may be withheld or not.
+is not written. The stop is certain for each copy of the stream that retires
+after the copy with a data error or a failed release, or more than 8 clk_core
+cycles after the R handshake of a failed poll, until the host's write that
+clears the bit. A copy that retires between the error response and that point
+may be withheld or not.
 
 A withheld release is never written later, and after the clear the stream
 resumes with its queue head. Clearing the bits tells the block that the host
@@ -594,14 +594,14 @@ command and notify links by ``rst_fe_n`` only. Each domain sees the other
 domain's reset through a two-flop synchronizer, and stops its transfers on a
 clock edge. No port accepts a transfer while the logic behind it is in reset.
 
-A reset of clk_core alone clears all copies, queues, slots, records, buffer lines,
-faulted writes and registers. The memory system and the MMU share ``rst_core_n``,
-so transfers outstanding at that moment are abandoned on both sides. A reset of
-clk_fe alone leaves the core running. Both crossing FIFOs are emptied by a
-flush handshake after a reset of either domain. At power-up and after each
-reset, once both FIFOs are flushed, the block sends one NTF_RESTART record for
-each stream, streams 0 to 7 in order, ahead of any other record formed after the
-reset. The host front end resumes from them.
+A reset of clk_core alone clears all copies, queues, slots, records, buffer
+lines, faulted writes and registers. The memory system and the MMU share
+``rst_core_n``, so transfers outstanding at that moment are abandoned on both
+sides. A reset of clk_fe alone leaves the core running. Both crossing FIFOs are
+emptied by a flush handshake after a reset of either domain. At power-up and
+after each reset, once both FIFOs are flushed, the block sends one NTF_RESTART
+record for each stream, streams 0 to 7 in order, ahead of any other record
+formed after the reset. The host front end resumes from them.
 
 The behaviour of each port group during and after a reset of each domain alone
 is given in the following table. Both resets together behave as a reset of
@@ -632,11 +632,11 @@ NTF_RESTART    Free credits 8, bits 48 and 49 clear                Free credits,
                                                                    of each stream
 =============  ==================================================  ==================================================
 
-After any reset, the block accepts the first beat of a new packet only after the
-handshake of the eighth restart record. The host front end takes its credits
-from the restart records. After a reset of clk_fe alone, a descriptor of a
-stream was stored exactly when it was sent no later than the one whose tag the
-restart record gives as last written. The host front end resends the
+After any reset, the block accepts the first beat of a new packet only after
+the handshake of the eighth restart record. The host front end takes its
+credits from the restart records. After a reset of clk_fe alone, a descriptor
+of a stream was stored exactly when it was sent no later than the one whose tag
+the restart record gives as last written. The host front end resends the
 descriptors that follow it, and takes the copies up to the last retired tag as
 complete. Configuration writes that were in flight at a reset of clk_fe may or
 may not have been applied, so the host writes them again, and read packets in
