@@ -623,10 +623,10 @@ targets are therefore measured on copies with neither acquire nor release.
 ---------------
 
 A record is held from queue exit to retire, about L_r + L_b + 20 = 212 cycles.
-At the measured slot-bound rate of 0.329 / 4 = 0.082 copies per cycle about
-17 records are in use, and at the link-bound rate of 1 / 5.75 = 0.174 copies
-per cycle about 37. Both
-lie within the 56 that remain when 8 are reserved for idle streams.
+At the measured slot-bound rate of 0.329 / 4 = 0.082 copies per cycle about 17
+records are in use, and at the link-bound rate of 1 / 5.75 = 0.174 copies per
+cycle about 37. Both lie within the 56 that remain when 8 are reserved for idle
+streams.
 
 8.9 Cell count and N_SLOTS
 --------------------------
@@ -1058,7 +1058,8 @@ test=error          Each kind of data error with later copies withheld until the
                     returns its credit and lets younger copies run. BAD_DESC reads 1
                     after it and clears on a write of 1. The dropped one sets OVERFLOW
                     only
-test=fenced         Fenced 256-byte copies on eight streams, whose rate is recorded
+test=fenced         Fenced 256-byte copies on eight streams, every second one with a
+                    release. Prints the rate, against no limit
 test=reset_core     Core reset alone in mid-traffic with faults waiting and two streams
                     stopped by failing polls, in the middle of
                     a descriptor, and together with the link reset, each followed by an
@@ -1070,9 +1071,8 @@ test=random         400 copies of random shape over eight streams, with random
                     latencies, stalls, faults, acquires and releases
 ==================  ====================================================================
 
-Every run also runs in the four-state simulator, up to four at a time. The
-twelve runs take about 15 s. The project's own scripts cover a scan shift
-simulation through every chain, a four-state simulation in which no control
-output is unknown after reset, utilization, the SLVT share, clock wire above
+The project's own scripts cover a scan shift simulation through every chain, a
+four-state simulation of every run above in which no control output is unknown
+after reset, utilization, the SLVT share, clock wire above
 the leaf buffers on M5 to M7, the reserved M7 tracks, skew and insertion delay.
 Everything else is judged by the sign-off command.
