@@ -1073,6 +1073,6 @@ test=random         400 copies of random shape over eight streams, with random
 
 The project's own scripts cover a scan shift simulation through every chain, a
 four-state simulation of every run above in which no control output is unknown
-after reset, utilization, the SLVT share, clock wire above
-the leaf buffers on M5 to M7, the reserved M7 tracks, skew and insertion delay.
-Everything else is judged by the sign-off command.
+after reset, utilization, the SLVT share, clock wire above the leaf buffers on
+M5 to M7, the reserved M7 tracks, skew and insertion delay. Everything else is
+judged by the sign-off command.
