@@ -58,3 +58,48 @@ proc clock_upper_nets {clock_ports} {
   }
   return $upper
 }
+
+# -----------------------------------------------------------------------------
+# Layers and a routing pass of their own
+# -----------------------------------------------------------------------------
+
+# Clock wire above the leaves keeps double spacing, which no free track of the
+# reserved layer offers: with one track in three blocked, each free track lies
+# half a spacing from a blockage. The routers get the clock layers less the
+# reserved one where it tops the range, so that the global router plans the
+# nets where detailed routing can put them.
+proc clock_route_layers {layers reserved} {
+  lassign [split $layers -] low high
+  if {$high ne $reserved} {
+    return $layers
+  }
+  set tech [ord::get_db_tech]
+  set level [expr {[[$tech findLayer $high] getRoutingLevel] - 1}]
+  return $low-[[$tech findRoutingLayer $level] getName]
+}
+
+# Routes the given nets alone on the given layers, with every other signal net
+# set aside as special for the call; ways into pins may still go below. Returns
+# the router's marker count. A later detailed route loads these wires as they
+# are.
+proc route_nets_alone {names layers drc_file} {
+  set keep [dict create]
+  foreach name $names {
+    dict set keep $name 1
+  }
+  set aside {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $keep [$net getName]]} {
+      continue
+    }
+    $net setSpecial
+    lappend aside $net
+  }
+  lassign [split $layers -] low high
+  detailed_route -output_drc $drc_file -verbose 1 -bottom_routing_layer $low -top_routing_layer $high
+  set markers [detailed_route_num_drvs]
+  foreach net $aside {
+    $net clearSpecial
+  }
+  return $markers
+}
