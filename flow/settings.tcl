@@ -101,10 +101,8 @@ set strap_m6_pitch         5.4
 set strap_m6_offset        0.513
 set strap_m7_pitch         5.376
 set strap_m8_width         1.6
-set strap_m8_spacing       1.0
 set strap_m8_pitch         10.8
 set strap_m9_width         1.6
-set strap_m9_spacing       1.0
 set strap_m9_pitch         10.8
 # M5 straps of the register files' own grid, from the macro's edge. In a
 # static drop analysis of run 005's placed design (default activity) the
