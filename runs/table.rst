@@ -44,6 +44,10 @@ Run  RTL         Slots    Stage      WNS ps    TNS ps    Hold ps    Overflow  DR
 009  4410b1c     6        final      +11.8     0         +3.3       0         0      68.3    38,490       111,788
 010  0f840f5     6        eco        +9.9      0         +3.3       0         0      68.3    38,490       111,788
 010  0f840f5     6        final      +9.9      0         +3.3       0         0      68.3    38,490       111,788
+011  d9f5fdc     6        cts        +2.3      0         +13.5      n/a       n/a    68.2    38,448       111,788
+011  d9f5fdc     6        route      +2.3      0         +6.8       0         1      69.0    38,914       111,788
+011  d9f5fdc     6        eco        +9.0      0         +10.4      0         0      69.4    39,143       111,788
+011  d9f5fdc     6        final      +9.0      0         +10.4      0         0      69.4    39,143       111,788
 ===  ==========  =======  =========  ========  ========  =========  ========  =====  ======  ===========  ======================
 
 Overflow at placement is the global placer's final density overflow; from
@@ -55,7 +59,10 @@ run 008's eco row is taken after its fast-corner pass (setup at SS read
 again after it). Run 010 is run 009's route stage taken through the eco and
 final stages of commit 0f840f5, which read the constraints after the
 parasitics; runs 008 and 009 read them before, so their eco and final
-setup figures count from another reference register (runs/010).
+setup figures count from another reference register (runs/010). Run 011
+is run 009's placement taken through the clock-tree, route, eco and final
+stages of commit d9f5fdc, which read the constraints after the parasitics in
+every stage; its eco hold pass times both corners (runs/011).
 From run 005 on the RTL is the frozen one (d5dd88c) and the commit named is
 that of the flow; runs 005 to 009 ran on 4 threads. Run 005 was stopped in
 detailed routing. Run 004's RTL is that of commit d5dd88c, the frozen RTL; its flow
