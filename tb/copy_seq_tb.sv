@@ -419,6 +419,22 @@ module copy_seq_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Data reads of one source range
+  // ---------------------------------------------------------------------------
+
+  longint fill_low   = 0;
+  longint fill_high  = 0;
+  longint fill_reads = 0;
+  bit     fill_seen[int];
+
+  always @(posedge clk_core) begin
+    if (m_axi_arvalid && m_axi_arready && longint'(m_axi_araddr) >= fill_low && longint'(m_axi_araddr) < fill_high) begin
+      fill_seen[int'(m_axi_arid)] = 1;
+      fill_reads <= fill_reads + 1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Watchdog and end of run
   // ---------------------------------------------------------------------------
 
@@ -1126,6 +1142,48 @@ module copy_seq_tb;
     log_on = 0;
     $display("256-byte copies on one stream: read rate %.4f, write rate %.4f lines per cycle",
              rate_window(ar_log, 64, ar_log.size() - 64), rate_window(aw_log, 64, aw_log.size() - 64));
+
+    // buffer filled with no write answered
+    buffer_fill();
+  endtask
+
+  // With the responses of its writes held, a copy reads until every buffer
+  // line holds one of its source lines, so it takes each read ID once and
+  // then stops.
+  task automatic buffer_fill();
+    int     k;
+    int     missing;
+    longint last_count;
+    longint quiet;
+    k = add(plain(1, source_base(1) + 64'hc0_0000, dest_base(1) + 64'hc0_0000, 2 * N_LINES * 64));
+    hold_responses(k, 1);
+    fill_seen.delete();
+    fill_reads = 0;
+    fill_low   = copies[k].src;
+    fill_high  = copies[k].src + 2 * N_LINES * 64;
+    u_host.push_copy(k);
+
+    last_count = -1;
+    quiet = 0;
+    while (quiet < 600) begin
+      @(posedge clk_core);
+      quiet = (fill_reads == last_count) ? quiet + 1 : 0;
+      last_count = fill_reads;
+    end
+    missing = 0;
+    for (int id = 0; id < N_LINES; id++) begin
+      if (!fill_seen.exists(id)) begin
+        missing++;
+      end
+    end
+    if (fill_reads != N_LINES || missing != 0) begin
+      bench_fail($sformatf("with no write answered a copy read %0d lines, and %0d of the %0d read IDs were not used",
+                           fill_reads, missing, N_LINES));
+    end
+
+    fill_high = fill_low;
+    hold_responses(k, 0);
+    wait_done(8000, "copy through a full buffer");
   endtask
 
   // ===========================================================================
@@ -1502,6 +1560,43 @@ module copy_seq_tb;
   // Credits and configuration
   // ===========================================================================
 
+  // Stream 4 holds records with a copy waiting in its poller, while empty
+  // copies pass it and take one each. At 56 records in use, 8 are free and
+  // stream 5, which holds none, must still get one. Stream 4 then takes
+  // exactly one more, which leaves one for each of the other 7 streams.
+  task automatic pool_reserve();
+    int     waiting;
+    int     other;
+    longint sem;
+    sem = sem_addr(4, 2);
+    set_sem(sem, 64'd0);
+    waiting = send(acquired(plain(4, source_base(4) + 64'h30_0000, dest_base(4) + 64'h30_0000, 256), sem, ACQ_EQ, 64'd1));
+    for (int i = 0; i < N_RECORDS - N_STREAMS - 1; i++) begin
+      void'(send(plain(4, 0, 0, 0)));
+    end
+    wait_host(5000);
+    expect_credits(4, "empty copies past a waiting acquire");
+
+    other = send(plain(5, source_base(5) + 64'h30_0000, dest_base(5) + 64'h30_0000, 256));
+    wait_copy(other, 3000);
+
+    for (int i = 0; i < 4; i++) begin
+      void'(send(plain(4, 0, 0, 0)));
+    end
+    wait_host(5000);
+    wait_cycles(300);
+    if (credits[4] != QUEUE_DEPTH - 3) begin
+      bench_fail($sformatf("stream 4 holds %0d credits with %0d records in use, expected %0d",
+                           credits[4], N_RECORDS - N_STREAMS + 1, QUEUE_DEPTH - 3));
+    end
+    if (cp_done[waiting]) begin
+      bench_fail("a copy completed before its acquire could pass");
+    end
+
+    set_sem(sem, 64'd1);
+    wait_done(10000, "records behind a waiting acquire");
+  endtask
+
   task automatic test_credit();
     int        dropped;
     int        k;
@@ -1621,6 +1716,10 @@ module copy_seq_tb;
       void'(send(plain(3, source_base(3) + longint'(i) * 64'h200, dest_base(3) + longint'(i) * 64'h200, 128)));
     end
     wait_done(20000, "credit loop");
+
+    // record pool at its reserve
+    pool_reserve();
+
     for (int i = 0; i < 5; i++) begin
       write_reg(REG_COPIES + i, 32'ha5a5_0000 + i);
     end
