@@ -1586,8 +1586,8 @@ module copy_seq_tb;
     wait_host(5000);
     wait_cycles(300);
     if (credits[4] != QUEUE_DEPTH - 3) begin
-      bench_fail($sformatf("stream 4 holds %0d credits with %0d records in use, expected %0d",
-                           credits[4], N_RECORDS - N_STREAMS + 1, QUEUE_DEPTH - 3));
+      bench_fail($sformatf("stream 4 holds %0d credits once the pool is at its reserve, expected %0d",
+                           credits[4], QUEUE_DEPTH - 3));
     end
     if (cp_done[waiting]) begin
       bench_fail("a copy completed before its acquire could pass");
