@@ -375,15 +375,20 @@ proc is_flop {inst} {
 }
 
 # Next flop on a chain: the scan flop whose SI the net reaches, through
-# buffers and inverter pairs that repair may have put in, else a scan output.
+# buffers and inverters that repair may have put in, else a scan output. A
+# chain may pass through a flop whose output feeds a large buffer tree (the
+# sequencer's reset register in the closing rebuild, with the next SI behind
+# more than 64 nets of it), so the whole tree is searched.
 proc chain_next {net} {
   set waiting [list $net]
   set ports {}
-  for {set seen 0} {[llength $waiting] && $seen < 64} {incr seen} {
+  set visited [dict create]
+  while {[llength $waiting]} {
     set waiting [lassign $waiting net]
-    if {$net eq "NULL" || $net eq ""} {
+    if {$net eq "NULL" || $net eq "" || [dict exists $visited $net]} {
       continue
     }
+    dict set visited $net 1
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
         return [list flop [$iterm getInst]]
