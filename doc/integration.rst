@@ -19,9 +19,13 @@ specification. This document gives what the top level needs in order to
 place, supply, clock, time and test the block.
 
 Every figure below names the run that gave it. The views and most figures
-come from run 010, which is run 009's routing taken through the eco and final
-stages. Figures of the power grid come from sign-off run 3 on run 009, whose
-grid and routing run 010 keeps. The block is not signed off (section 10).
+come from run 012, the closing rebuild of commit 732ec7f from a clean
+checkout. Its RTL is that of commit aa2dfb6, in which a malformed descriptor
+completes with CPL_BAD_DESC (interface datasheet, section 4.4). The static
+drop, the power, the port register skew and the sign-off slack check are
+given only by the whole sign-off run, and until the one on run 012 ends they
+are those of sign-off run 3 on run 009. The block is not signed off
+(section 10).
 
 2 Outline and pins
 ==================
@@ -40,12 +44,27 @@ Signals use M1 to M7, and M8 and M9 carry the supplies. The abstract
 obstructs M1 to M8 over the whole block, apart from the openings at the
 signal pins and over the reserved M7 tracks. M9 holds only the supply pins.
 
+The size of run 012 is given in the following table. Cell counts leave out
+tap, fill and decap cells, and utilization counts cells, tap cells and
+macros against the core area.
+
+==================================  ===========
+Quantity                            Run 012
+==================================  ===========
+SRAM macros                         19
+Cells from synthesis                110,848
+Cells and macros, final database    193,941
+Registers                           38,179
+Utilization after placement         62.38%
+Utilization, final database         68.61%
+==================================  ===========
+
 2.2 Pin map
 -----------
 
 Every signal pin is a 0.024 x 0.084 um shape that touches the die edge, on
 M5 at the south and north edges and on M4 at the east and west edges. The
-pins of each edge and layer are given in the following table, from run 010's
+pins of each edge and layer are given in the following table, from run 012's
 abstract. Positions are the pin centres along the edge, in um from the
 origin.
 
@@ -55,13 +74,13 @@ Edge    Layer  Ports                           Pins   Along the edge (um)
 south   M5     ``m_axi_*``                     1,264  17.484 to 279.468
 east    M4     ``mmu_*``                       132    69.036 to 138.924
 north   M5     ``cmd_*``                       130    35.436 to 67.692
-north   M5     clk_fe                          1      49.740
+north   M5     clk_fe                          1      46.572
 north   M5     ``ntf_*``                       66     101.004 to 107.244
-west    M4     clk_core                        1      99.468
-west    M4     rst_core_n, rst_fe_n            2      126.828, 126.924
+west    M4     clk_core                        1      99.948
+west    M4     rst_core_n, rst_fe_n            2      128.940, 129.420
 west    M4     scan_en, scan_mode              2      138.924, 83.340
 west    M4     ``scan_in[79:0]``               80     58.956 to 138.828
-west    M4     ``scan_out[79:0]``              80     95.148 to 103.308
+west    M4     ``scan_out[79:0]``              80     91.404 to 102.156
 ======  =====  ==============================  =====  ===================
 
 The south pins stand mostly at 0.096 um, two M5 tracks, and the R and W data
@@ -92,7 +111,7 @@ check, so the top level needs no relation between the two clocks.
 3.2 Insertion delay
 -------------------
 
-The clock report of run 010's final stage gives the arrival at the register
+The clock report of run 012's final stage gives the arrival at the register
 clock pins, with the grade derates and the extracted parasitics, in the
 following table. First, last and mean are taken over a sample of up to 2,000
 registers of each clock, and the spread is last less first.
@@ -100,16 +119,17 @@ registers of each clock, and the spread is last less first.
 ==========  ======  =========  ========  ========  ========  =========
 Clock       Corner  Registers  First ps  Last ps   Mean ps   Spread ps
 ==========  ======  =========  ========  ========  ========  =========
-clk_core    SS      36,742     371.1     448.4     394.2     77.3
-clk_core    FF      36,742     225.5     270.5     240.8     45.0
-clk_fe      SS      1,476      119.1     124.0     121.5     4.9
-clk_fe      FF      1,476      73.1      77.8      75.3      4.7
+clk_core    SS      36,712     383.7     490.5     420.6     106.9
+clk_core    FF      36,712     222.6     313.6     255.1     91.1
+clk_fe      SS      1,486      124.4     129.2     126.5     4.8
+clk_fe      FF      1,486      76.5      81.2      78.9      4.7
 ==========  ======  =========  ========  ========  ========  =========
 
 The macro clock pins are balanced against the registers that drive and
-capture them. They stand from +6.2 to +63.6 ps off the clk_core mean at SS
-and from -3.9 to +29.1 ps at FF, the release list's macro being the latest
-(run 010). The timing models of section 9 carry these delays in their arcs.
+capture them. They stand from -8.8 to +67.5 ps off the clk_core mean at SS
+and from -11.8 to +22.0 ps at FF (run 012). The two descriptor store SRAMs
+are the earliest, and the read buffer's register files of slices 6 and 7 the
+latest. The timing models of section 9 carry these delays in their arcs.
 
 3.3 Resets
 ----------
@@ -156,14 +176,15 @@ ends, is covered by the testbench runs test=reset_core and test=reset_fe.
 Each port budget counts from the mean clock arrival at the block's own
 registers of that clock, with 25 ps of setup and 8 ps of hold uncertainty.
 The constraints name the register whose arrival lies nearest the mean as the
-reference of every port delay. In run 010 these are
-``u_mover.u_axi_if.u_write_skid.skid_w_data_n[138]`` for clk_core and
-``u_host_if.u_cmd_fifo.storage[0][77]`` for clk_fe, in both modes.
+reference of every port delay. In run 012 these are
+``u_sequencer.u_drain.g_bypass[1].ranges[125]`` for clk_core and
+``u_host_if.u_cmd_fifo.storage[7][97]`` for clk_fe, in both modes.
 
 The top level therefore balances the clock of its own port registers to the
-block's mean arrival (394.2 ps at SS and 240.8 ps at FF after the clk_core
-pin, run 010). The clk_core port registers spread about that mean by up to
-27.0 ps at SS (sign-off run 3, clocks), within the limit of 43.5 ps.
+block's mean arrival (420.6 ps at SS and 255.1 ps at FF after the clk_core
+pin, run 012). The clk_core port registers spread about that mean by up to
+27.0 ps at SS (sign-off run 3 on run 009, clocks check), within the limit of
+43.5 ps.
 
 4.2 Budgets
 -----------
@@ -194,16 +215,21 @@ shift paths get hold repair at the functional clocks. The timing models hold
 it at 0.
 
 The worst slack of the block's own paths under these budgets is given in the
-following table. The view sessions time run 010's final database, one corner
-a session, with the constraints read after the parasitics.
+following table. The view sessions time run 012's final database, one corner
+a session, with the constraints read after the parasitics. The last row is
+the sign-off command's slack check, which is still that of sign-off run 3 on
+run 009, in every mode and corner. Its setup miss lay on two input port paths
+(``m_axi_bvalid`` the worst) and came from run 009's eco stage, which read
+the constraints before the parasitics and so counted from another reference
+register. Run 012 reads them after the parasitics in every stage.
 
 =====================================================  ========  =======
 Session                                                Setup ps  Hold ps
 =====================================================  ========  =======
-func, SS, scan_en at 0 (slow model)                    +11.95    +28.67
-func, FF, scan_en at 0 (fast model)                    +187.10   +3.27
-shift, SS                                              +387.22   +31.24
-Sign-off slack check, every mode and corner (run 010)  +11.79    +4.19
+func, SS, scan_en at 0 (slow model), run 012           +14.19    +15.95
+func, FF, scan_en at 0 (fast model), run 012           +189.75   +3.09
+shift, SS, run 012                                     +386.47   +15.95
+Sign-off slack check, sign-off run 3 on run 009        -2.34     +4.19
 =====================================================  ========  =======
 
 5 Scan
@@ -213,15 +239,14 @@ The block holds 80 scan chains, which never mix the two domains, so shift
 needs no lockup latch between them. Shift runs both clocks at 100 MHz with
 scan_en and scan_mode at 1 and both resets held at 1. scan_mode routes each
 reset around its synchronizer and enables every clock gate. The chains are
-given in the following table, from the clock-tree stage of run 009, which run
-010 keeps.
+given in the following table, from the clock-tree stage of run 012.
 
 ===========  ========  ===============  ======  ===============
 Chains       Clock     Ports            Flops   Flops a chain
 ===========  ========  ===============  ======  ===============
-0 to 2       clk_fe    ``scan_in[k]``,  1,472   490 to 491
+0 to 2       clk_fe    ``scan_in[k]``,  1,482   494
                        ``scan_out[k]``
-3 to 79      clk_core  ``scan_in[k]``,  36,705  454 to 477
+3 to 79      clk_core  ``scan_in[k]``,  36,675  423 to 477
                        ``scan_out[k]``
 ===========  ========  ===============  ======  ===============
 
@@ -229,9 +254,9 @@ The scan flops pass their inverted output to the next scan input, so a bit
 leaves a chain of odd length inverted. The order of every chain is given in
 the view scan_chains.txt, one flop a line with its chain and position, and
 the project's scan shift simulation flushes all 80 chains of the final
-netlist (run 009).
+netlist (run 009, not yet run on run 012).
 
-The 22 flops with an asynchronous clear stay off the chains (run 010, final
+The 22 flops with an asynchronous clear stay off the chains (run 012, final
 netlist). They are the 18 valid and ready flops of the AXI, MMU, command and
 notify ports and the 4 stages of the two reset synchronizers.
 
@@ -242,20 +267,22 @@ notify ports and the 4 stages of the two reset synchronizers.
 ------------------------
 
 The block has one supply, VDD, with ground VSS. Its supply pins are its own
-M9 straps, listed in the following table from run 010's abstract. The top
+M9 straps, listed in the following table from run 012's abstract. The top
 level connects to them from above, and no M8 pin is needed.
 
-=====  =====  ======  ========  =========  ====================  ================
-Net    Layer  Straps  Width um  Pitch um   First and last x um   y um
-=====  =====  ======  ========  =========  ====================  ================
-VDD    M9     27      1.6       10.8       6.66 to 287.46        2.151 to 195.759
-VSS    M9     27      1.6       10.8       4.06 to 284.86        2.151 to 195.759
-=====  =====  ======  ========  =========  ====================  ================
+=====  =====  ======  ========  =========  =======================  ================
+Net    Layer  Straps  Width um  Pitch um   First and last centre x  y um
+=====  =====  ======  ========  =========  =======================  ================
+VDD    M9     27      1.6       10.8       7.008 to 287.808         2.151 to 195.759
+VSS    M9     27      1.6       10.8       12.320 to 293.120        2.151 to 195.759
+=====  =====  ======  ========  =========  =======================  ================
 
 Inside the block, rails on M1 and M2 follow the rows, M5 and M6 straps at
 5.4 um cover the core and the macros, and the register files have M5 straps
-of their own every 1.8 um. M7 straps one track wide at 5.376 um stand between
-the reserved tracks, and M8 and M9 at 10.8 um form the mesh.
+of their own every 1.8 um. M7 straps one track wide at 5.376 um stand on the
+free track centres between the reserved tracks. M8 and M9 straps at 10.8 um
+form the mesh, each M8 strap over an M6 strap of its own net and each M9
+strap over an M7 strap of its own net.
 
 6.2 Power and static drop
 -------------------------
@@ -263,29 +290,33 @@ the reserved tracks, and M8 and M9 at 10.8 um form the mesh.
 The drop analysis takes 1.2 mW for each of the 16 fakeregfile_128x64 and
 1.8 mW for each of the 3 fakeram7_64x256, 24.6 mW of macro power in all. The
 block draws 181.4 mW on the test=workload activity (sign-off run 3 on run
-009). The static drop of each rail is given in the following table, with
-ideal supplies on the 27 M9 pin shapes of each net (sign-off run 3 on run
 009).
 
-=====  ======  =======  ==========================================  ================
-Rail   Drop %  Drop mV  Worst node                                  Left for the top
-=====  ======  =======  ==========================================  ================
-VDD    1.675   11.7     clock_macro_16 (206.55, 63.99)              0.325%
-VSS    2.363   16.5     u_mover.u_rrb.g_bank[0].g_slice[2]          none
-                        .u_rf.u_macro (83.236, 48.96)
-=====  ======  =======  ==========================================  ================
+The static drop of each rail is given in the following table, with ideal
+supplies on the 27 M9 pin shapes of each net. Sign-off run 3 analysed run 009
+with its first grid, in which the M8 and M9 straps did not lie over straps of
+their own net, and VSS failed the limit there. The regrid is run 009's
+routing with the grid of section 6.1, which run 012 builds, analysed by the
+sign-off command's drop check alone.
+
+=====  =========================  =========================  ================================
+Rail   Sign-off run 3, run 009    Regrid of run 009          Worst node on the regrid
+=====  =========================  =========================  ================================
+VDD    1.675%, 11.7 mV            1.679%, 11.8 mV            clock_macro_12 (60.534, 63.99)
+VSS    2.363%, 16.5 mV            1.415%, 9.9 mV             clock_macro_12 (60.534, 64.26)
+=====  =========================  =========================  ================================
 
 The block's drop and the top level's drop to the M9 straps add, so the limit
-of 2% per rail is shared between them. VDD leaves 0.325% to the top level.
-VSS is 0.363% over the limit on its own, so it leaves none, and its cause is
-not found (section 10).
+of 2% per rail is shared between them. On the regrid VDD leaves 0.321% to
+the top level and VSS 0.585%. The worst nodes of both rails lie in the
+buffer row of the register files' pin channels.
 
 7 Reserved M7 tracks
 ====================
 
 One M7 track in three is kept free across the whole block for the GPU's
 crossing buses. The tracks are given in the following table, in um from the
-block's origin (run 010).
+block's origin (run 012).
 
 ==============================  ==========================
 Quantity                        Value
@@ -315,9 +346,9 @@ the routed DEF and the abstract. The crossing check places the abstract in a
 small top level on such a position, draws a straight M7 wire across it on
 every reserved track and one on an unreserved track, and runs the router's
 rule check, which must find nothing on the first and a short on the second.
-On run 010 they give the following lines. The stock abstract writer, which
-obstructs every layer in use, fails both, with 0 of 1,547 tracks open and
-1,547 shorts.
+On run 012's final DEF and abstract they give the following lines. The stock
+abstract writer, which obstructs every layer in use, fails both, with 0 of
+1,547 tracks open and 1,547 shorts (run 010).
 
 ::
 
@@ -353,8 +384,9 @@ of 5%, and figures that rest on them are estimates.
 ``make views`` writes the views into build/views from the final stage's
 database, and build/views/MANIFEST.txt names the commit, the run and the run
 folder that made each, with its size and checksum. None of them is committed.
-The views are given in the following table, and those of run 010 were made by
-``make views VIEWS_RUN=010`` on run 010's final folder.
+The views are given in the following table. Those of run 012 were made by
+``make final views`` in a clean checkout of commit 732ec7f, so their manifest
+names that commit and leaves the run unnamed.
 
 ==============================  ================================================================
 View                            Content
@@ -391,23 +423,36 @@ one of them.
 10 Not signed off
 =================
 
-The block is not signed off. The open items that concern the top level are
-given in the following table, each with its figure and run.
+The block is not signed off. The whole sign-off run on run 012 has not
+ended, and its verdict is pending. Sign-off run 3 on run 009 ended in
+SIGNOFF FAIL with 26 checks passed and two failed, the slack check
+(section 4.2) and the static drop on VSS (section 6.2). Run 012 carries the
+flow changes made for both.
 
-============================  ===============================================  =========================
-Item                          Figure                                           Run
-============================  ===============================================  =========================
-Whole sign-off run            none on run 010. Sign-off run 3 on run 009       run 009
-                              ended in SIGNOFF FAIL (26 checks passed, slack
-                              and ir failed)
-Setup at SS                   -2.3 ps on 2 endpoints on run 009, +11.79 ps     runs 009 and 010
-                              on run 010 with the slack check alone
-Static drop on VSS            2.363% against 2%, cause not found               sign-off run 3 on run 009
-Clock wire on M5 to M7        87.88% of the wire above the leaf buffers        run 009
-Pin-channel keep-outs         1,024 logic cells in the register files' pin     run 009
-                              channels
-Minimum-RC parasitics         same as maximum (one set of rules)               run 010
-Top-level use of the views    beyond the crossing check, no top level has      run 010
-                              placed, routed or timed the block from its
-                              views, and the abstract has no antenna data
-============================  ===============================================  =========================
+The open items are given in the following table. Apart from the verdict,
+each is a row of the sign-off pending list.
+
+=========================  ====================================================  ===================
+Item                       Figure                                                Run
+=========================  ====================================================  ===================
+Sign-off verdict           Pending until the whole sign-off run ends             run 012
+Clock wire on M5 to M7     87.88% of the 93.8 mm of clock wire above the leaf    run 009
+                           buffers. The best of three attempts reached 99.45%
+                           and was not taken through a whole layout. 93% of
+                           the wire off these layers lies in the write table's
+                           128 gated trees, and M7 takes no double-spaced
+                           clock wire beside the reserved tracks
+=========================  ====================================================  ===================
+
+Run 012 routes its clock nets as run 009 did, and the project's clock layer
+check reads 88.11% of 101.7 mm on its final DEF.
+
+After the clock-tree stage of run 012 the register files' pin channels hold
+101 logic cells (33 clock gates, 61 AND gates and 7 others), and the final
+database keeps them. The floorplan check allows none there. A fix is being
+tried, and run 012 does not contain it.
+
+The views have two further limits. Their minimum-RC parasitics equal the
+maximum ones, because the kit has one set of extraction rules (section 9).
+Beyond the crossing check, no top level has placed, routed or timed the
+block from its views, and the abstract has no antenna data.
