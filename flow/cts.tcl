@@ -51,6 +51,11 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $tie_count tie cells held in place"
 
+# The pin channels stay closed while this stage places and legalizes cells,
+# which would otherwise move grown clock gates into them (101 cells in the
+# closing rebuild's first try, most of them write-table gates sized up).
+set_channels hard
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -386,6 +391,7 @@ repair_limits
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $clock_hold_margin
 detailed_placement
+set_channels soft
 check_placement -verbose
 
 # -----------------------------------------------------------------------------

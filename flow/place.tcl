@@ -20,31 +20,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The placers in use honour hard blockages only, so the pin channels are
 # closed while cells are placed in this stage and opened again at its end.
-proc set_channels {kind} {
-  global channels
-  set block [ord::get_db_block]
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {$corners in $channels} {
-      odb::dbBlockage_destroy $blockage
-    }
-  }
-  foreach corners $channels {
-    set blockage [odb::dbBlockage_create $block {*}$corners]
-    if {$kind eq "soft"} {
-      $blockage setSoft
-    }
-  }
-}
-
-set channels {}
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
 set_channels hard
 
 set_placement_padding -global -left $place_pad_left -right $place_pad_right

@@ -52,6 +52,40 @@ proc repair_limits {} {
 }
 
 # -----------------------------------------------------------------------------
+# Pin channels
+# -----------------------------------------------------------------------------
+
+# The register files' pin channels are soft placement blockages, which the
+# placers and legalizers in use do not honour. A stage that places cells
+# makes them hard while it does (kind hard) and soft again at its end (kind
+# soft), since the floorplan check finds the channels as the soft ones.
+proc set_channels {kind} {
+  set block [ord::get_db_block]
+  if {![info exists ::channels]} {
+    set ::channels {}
+    foreach blockage [$block getBlockages] {
+      if {[$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend ::channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$corners in $::channels} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  foreach corners $::channels {
+    set blockage [odb::dbBlockage_create $block {*}$corners]
+    if {$kind eq "soft"} {
+      $blockage setSoft
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Extraction
 # -----------------------------------------------------------------------------
 

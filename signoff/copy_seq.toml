@@ -126,7 +126,7 @@ reason = "single-beat INCR bursts, addresses aligned to 8 bytes at least (semaph
 
 [[allow]]
 what   = "unread_input"
-names  = ["cmd_data[57]", "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]",
+names  = ["cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]",
             "cmd_data[63]",
           "mmu_rpl_data[1]", "mmu_rpl_data[2]", "mmu_rpl_data[3]", "mmu_rpl_data[4]", "mmu_rpl_data[5]",
             "mmu_rpl_data[6]", "mmu_rpl_data[7]", "mmu_rpl_data[16]", "mmu_rpl_data[17]",
