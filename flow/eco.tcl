@@ -19,6 +19,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] metrics.tcl]
 source [file join [file dirname [info script]] routed_checks.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 
 set out_dir $::env(FLOW_OUT_DIR)
 
@@ -61,6 +62,12 @@ report_tns
 
 # Decap and fill give up their sites to the repair and come back after it.
 remove_fillers
+
+# The write table's gated trees reach across the die, and some of their
+# routed nets give the far loads edges slower than the transition limit
+# (135.9 ps at SS on a 60 ps limit in the second closing rebuild), which the
+# tree builder's estimate did not show. A buffer halfway cuts each such net.
+repair_clock_slew $eco_clock_slew_target $eco_clock_slew_buffer $out_dir
 if {[info procs hook_routed_repair] ne ""} {
   hook_routed_repair $rules $eco_setup_margin $eco_hold_margin
 } else {

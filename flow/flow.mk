@@ -172,7 +172,7 @@ ECO_OUT := $(FLOW_DIR)/eco
 eco: $(ECO_OUT)/$(FLOW_TOP).odb $(ECO_OUT)/slow/metrics.json
 
 $(ECO_OUT)/inputs.sha: $(ROUTE_OUT)/$(FLOW_TOP).odb FORCE
-	$(call content_stamp,$< $(ROUTE_OUT)/metrics.json $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/eco.tcl flow/reroute.tcl flow/clock_nets.tcl flow/routed_checks.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
+	$(call content_stamp,$< $(ROUTE_OUT)/metrics.json $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/eco.tcl flow/reroute.tcl flow/clock_slew.tcl flow/clock_nets.tcl flow/routed_checks.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
 
 # Two passes (see flow/eco.tcl): setup at the slow corner alone, then hold
 # at the fast corner with the slow one timed beside it
