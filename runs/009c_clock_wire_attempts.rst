@@ -1,5 +1,5 @@
 .. =============================================================================
-.. 012_clock_wire_attempts.rst
+.. 009c_clock_wire_attempts.rst
 .. Clock wire above the leaf buffers: reading and attempts on M5 to M7
 .. =============================================================================
 

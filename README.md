@@ -68,12 +68,14 @@ The project's test command, which CI runs from a clean checkout:
     make test
 
 It runs the sign-off command's function checks (`signoff run signoff/copy_seq.toml
---only lock,design,bench,coverage,mutants`), the four-state check, the flow at
-full size through detailed routing and the routed timing repair (the eco
-stage: setup at the slow corner, then hold at the fast one, each in a
-session of its own), the flow stage gates (the eco stage at the fast corner
-and again at the slow one), the floorplan and scan check, the early constraint check on the placed design, and equivalence
-of the last netlist with the RTL, and ends with one line counting passes and
+--only lock,design,bench,coverage,mutants`) and the four-state check over every
+bench run beside the flow. The flow runs at full size through detailed
+routing and the routed timing repair (the eco stage: setup at the slow corner,
+then hold at the fast corner with the slow one timed beside it, with the
+clock-slew buffers of each pass), then the stage gates (the eco stage, and
+the slow corner again in a session of its own), the floorplan and scan
+check, the early constraint check on the placed design, and equivalence of
+the last netlist with the RTL. It ends with one line counting passes and
 failures. A step that fails counts as open when `signoff/pending` lists it.
 
 Other targets: `make sim TEST=name` runs one testbench run, `make model` runs
