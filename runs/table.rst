@@ -48,6 +48,14 @@ Run  RTL         Slots    Stage      WNS ps    TNS ps    Hold ps    Overflow  DR
 011  d9f5fdc     6        route      +2.3      0         +6.8       0         1      69.0    38,914       111,788
 011  d9f5fdc     6        eco        +9.0      0         +10.4      0         0      69.4    39,143       111,788
 011  d9f5fdc     6        final      +9.0      0         +10.4      0         0      69.4    39,143       111,788
+012  732ec7f     6        place      +26.3     0         +11.5      n/a       n/a    62.4    35,144       110,848
+012  732ec7f     6        cts        +3.1      0         +14.8      n/a       n/a    67.8    38,194       110,848
+012  732ec7f     6        route      +4.0      0         +4.5       0         140    68.6    38,667       110,848
+012  732ec7f     6        eco        +9.4      0         +3.1       0         0      68.6    38,670       110,848
+012  732ec7f     6        final      +10.4     0         +3.1       0         0      68.6    38,670       110,848
+013  ec435f2     6        cts        -0.9      -1        +14.8      n/a       n/a    67.8    38,220       110,848
+013  ec435f2     6        route      -37.2     -6,863    -0.0       0         95     68.6    38,635       110,848
+013  ec435f2     6        eco        +8.4      0         +3.0       0         0      68.5    38,623       110,848
 ===  ==========  =======  =========  ========  ========  =========  ========  =====  ======  ===========  ======================
 
 Overflow at placement is the global placer's final density overflow; from
@@ -62,7 +70,10 @@ parasitics; runs 008 and 009 read them before, so their eco and final
 setup figures count from another reference register (runs/010). Run 011
 is run 009's placement taken through the clock-tree, route, eco and final
 stages of commit d9f5fdc, which read the constraints after the parasitics in
-every stage; its eco hold pass times both corners (runs/011).
+every stage; its eco hold pass times both corners (runs/011). From run 012
+on the RTL is that of record, aa2dfb6, and each run is `make signoff` from a
+clean clone of the commit named; run 013's sign-off run was stopped before
+it began (runs/013).
 From run 005 on the RTL is the frozen one (d5dd88c) and the commit named is
 that of the flow; runs 005 to 009 ran on 4 threads. Run 005 was stopped in
 detailed routing. Run 004's RTL is that of commit d5dd88c, the frozen RTL; its flow
