@@ -375,7 +375,8 @@ proc is_flop {inst} {
 }
 
 # Next flop on a chain: the scan flop whose SI the net reaches, through
-# buffers and inverters that repair may have put in, else a scan output. A
+# buffers and inverters that repair may have put in (its strong inverters
+# include the kit's clock inverters), else a scan output. A
 # chain may pass through a flop whose output feeds a large buffer tree (the
 # sequencer's reset register in the closing rebuild, with the next SI behind
 # more than 64 nets of it), so the whole tree is searched.
@@ -400,7 +401,7 @@ proc chain_next {net} {
       }
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
         lappend waiting [[[$iterm getInst] findITerm Y] getNet]
       }
     }
