@@ -19,13 +19,19 @@ specification. This document gives what the top level needs in order to
 place, supply, clock, time and test the block.
 
 Every figure below names the run that gave it. The views and most figures
-come from run 012, the closing rebuild of commit 732ec7f from a clean
-checkout. Its RTL is that of commit aa2dfb6, in which a malformed descriptor
-completes with CPL_BAD_DESC (interface datasheet, section 4.4). The static
-drop, the power, the port register skew and the sign-off slack check are
-given only by the whole sign-off run, and until the one on run 012 ends they
-are those of sign-off run 3 on run 009. The block is not signed off
-(section 10).
+come from run 014, the closing rebuild made by ``make signoff`` from a clean
+checkout of commit 2c0bc48. Its RTL is that of commit aa2dfb6, in which a
+malformed descriptor completes with CPL_BAD_DESC (interface datasheet,
+section 4.4). Run 014 differs from run 012, the first closing rebuild, in two
+stages. Its clock-tree stage holds the register files' pin channels as hard
+blockages while it legalizes, and its eco stage puts a buffer halfway along
+every routed clock net whose far load saw an edge above 58 ps (175 buffers).
+
+The static drop, the power, the port register skew, the slack check and the
+electrical check are given only by the whole sign-off run. Sign-off run 5 on
+run 014 has not ended, so these figures are pending, and where an earlier
+run measured them its figure is given with that run's name. The block is not
+signed off (section 10).
 
 2 Outline and pins
 ==================
@@ -44,16 +50,16 @@ Signals use M1 to M7, and M8 and M9 carry the supplies. The abstract
 obstructs M1 to M8 over the whole block, apart from the openings at the
 signal pins and over the reserved M7 tracks. M9 holds only the supply pins.
 
-The size of run 012 is given in the following table. Cell counts leave out
+The size of run 014 is given in the following table. Cell counts leave out
 tap, fill and decap cells, and utilization counts cells, tap cells and
 macros against the core area.
 
 ==================================  ===========
-Quantity                            Run 012
+Quantity                            Run 014
 ==================================  ===========
 SRAM macros                         19
 Cells from synthesis                110,848
-Cells and macros, final database    193,941
+Cells and macros, final database    192,698
 Registers                           38,179
 Utilization after placement         62.38%
 Utilization, final database         68.61%
@@ -64,7 +70,7 @@ Utilization, final database         68.61%
 
 Every signal pin is a 0.024 x 0.084 um shape that touches the die edge, on
 M5 at the south and north edges and on M4 at the east and west edges. The
-pins of each edge and layer are given in the following table, from run 012's
+pins of each edge and layer are given in the following table, from run 014's
 abstract. Positions are the pin centres along the edge, in um from the
 origin.
 
@@ -111,7 +117,7 @@ check, so the top level needs no relation between the two clocks.
 3.2 Insertion delay
 -------------------
 
-The clock report of run 012's final stage gives the arrival at the register
+The clock report of run 014's final stage gives the arrival at the register
 clock pins, with the grade derates and the extracted parasitics, in the
 following table. First, last and mean are taken over a sample of up to 2,000
 registers of each clock, and the spread is last less first.
@@ -119,17 +125,17 @@ registers of each clock, and the spread is last less first.
 ==========  ======  =========  ========  ========  ========  =========
 Clock       Corner  Registers  First ps  Last ps   Mean ps   Spread ps
 ==========  ======  =========  ========  ========  ========  =========
-clk_core    SS      36,712     383.7     490.5     420.6     106.9
-clk_core    FF      36,712     222.6     313.6     255.1     91.1
-clk_fe      SS      1,486      124.4     129.2     126.5     4.8
-clk_fe      FF      1,486      76.5      81.2      78.9      4.7
+clk_core    SS      36,712     367.8     467.8     413.1     100.0
+clk_core    FF      36,712     212.4     294.8     251.7     82.4
+clk_fe      SS      1,486      133.8     138.7     136.0     5.0
+clk_fe      FF      1,486      80.8      87.3      84.1      6.4
 ==========  ======  =========  ========  ========  ========  =========
 
 The macro clock pins are balanced against the registers that drive and
-capture them. They stand from -8.8 to +67.5 ps off the clk_core mean at SS
-and from -11.8 to +22.0 ps at FF (run 012). The two descriptor store SRAMs
-are the earliest, and the read buffer's register files of slices 6 and 7 the
-latest. The timing models of section 9 carry these delays in their arcs.
+capture them. They stand from -14.5 to +49.6 ps off the clk_core mean at SS
+and from -23.1 to +24.2 ps at FF (run 014). The two descriptor store SRAMs
+are the earliest. The read buffer's register files of slice 6 are the latest
+at SS, and those of slice 2 at FF. The timing models of section 9 carry these delays in their arcs.
 
 3.3 Resets
 ----------
@@ -176,15 +182,15 @@ ends, is covered by the testbench runs test=reset_core and test=reset_fe.
 Each port budget counts from the mean clock arrival at the block's own
 registers of that clock, with 25 ps of setup and 8 ps of hold uncertainty.
 The constraints name the register whose arrival lies nearest the mean as the
-reference of every port delay. In run 012 these are
-``u_sequencer.u_drain.g_bypass[1].ranges[125]`` for clk_core and
-``u_host_if.u_cmd_fifo.storage[7][97]`` for clk_fe, in both modes.
+reference of every port delay. In run 014 these are
+``u_mover.u_rrb.g_next[180].stored[3]`` for clk_core and
+``u_host_if.u_cmd_fifo.storage[4][78]`` for clk_fe, in both modes.
 
 The top level therefore balances the clock of its own port registers to the
-block's mean arrival (420.6 ps at SS and 255.1 ps at FF after the clk_core
-pin, run 012). The clk_core port registers spread about that mean by up to
-27.0 ps at SS (sign-off run 3 on run 009, clocks check), within the limit of
-43.5 ps.
+block's mean arrival (413.1 ps at SS and 251.7 ps at FF after the clk_core
+pin, run 014). The spread of the block's clk_core port registers about that
+mean must stay within 43.5 ps. On run 014 it is pending sign-off run 5 (clocks
+check), and on run 009 sign-off run 3 measured up to 27.0 ps at SS.
 
 4.2 Budgets
 -----------
@@ -215,21 +221,19 @@ shift paths get hold repair at the functional clocks. The timing models hold
 it at 0.
 
 The worst slack of the block's own paths under these budgets is given in the
-following table. The view sessions time run 012's final database, one corner
+following table. The view sessions time run 014's final database, one corner
 a session, with the constraints read after the parasitics. The last row is
-the sign-off command's slack check, which is still that of sign-off run 3 on
-run 009, in every mode and corner. Its setup miss lay on two input port paths
-(``m_axi_bvalid`` the worst) and came from run 009's eco stage, which read
-the constraints before the parasitics and so counted from another reference
-register. Run 012 reads them after the parasitics in every stage.
+the sign-off command's slack check in every mode and corner, which is pending
+until sign-off run 5 ends. On run 012, sign-off run 4 passed all 42 items of
+that check.
 
 =====================================================  ========  =======
 Session                                                Setup ps  Hold ps
 =====================================================  ========  =======
-func, SS, scan_en at 0 (slow model), run 012           +14.19    +15.95
-func, FF, scan_en at 0 (fast model), run 012           +189.75   +3.09
-shift, SS, run 012                                     +386.47   +15.95
-Sign-off slack check, sign-off run 3 on run 009        -2.34     +4.19
+func, SS, scan_en at 0 (slow model), run 014           +11.13    +17.30
+func, FF, scan_en at 0 (fast model), run 014           +187.57   +3.12
+shift, SS, run 014                                     +392.44   +18.08
+Sign-off slack check, sign-off run 5 on run 014        pending   pending
 =====================================================  ========  =======
 
 5 Scan
@@ -239,7 +243,7 @@ The block holds 80 scan chains, which never mix the two domains, so shift
 needs no lockup latch between them. Shift runs both clocks at 100 MHz with
 scan_en and scan_mode at 1 and both resets held at 1. scan_mode routes each
 reset around its synchronizer and enables every clock gate. The chains are
-given in the following table, from the clock-tree stage of run 012.
+given in the following table, from the clock-tree stage of run 014.
 
 ===========  ========  ===============  ======  ===============
 Chains       Clock     Ports            Flops   Flops a chain
@@ -254,9 +258,10 @@ The scan flops pass their inverted output to the next scan input, so a bit
 leaves a chain of odd length inverted. The order of every chain is given in
 the view scan_chains.txt, one flop a line with its chain and position, and
 the project's scan shift simulation flushes all 80 chains of the final
-netlist (run 009, not yet run on run 012).
+netlist (run 012). On run 014 it runs after sign-off run 5 and has not run
+yet.
 
-The 22 flops with an asynchronous clear stay off the chains (run 012, final
+The 22 flops with an asynchronous clear stay off the chains (run 014, final
 netlist). They are the 18 valid and ready flops of the AXI, MMU, command and
 notify ports and the 4 stages of the two reset synchronizers.
 
@@ -267,7 +272,7 @@ notify ports and the 4 stages of the two reset synchronizers.
 ------------------------
 
 The block has one supply, VDD, with ground VSS. Its supply pins are its own
-M9 straps, listed in the following table from run 012's abstract. The top
+M9 straps, listed in the following table from run 014's abstract. The top
 level connects to them from above, and no M8 pin is needed.
 
 =====  =====  ======  ========  =========  =======================  ================
@@ -288,35 +293,33 @@ strap over an M7 strap of its own net.
 -------------------------
 
 The drop analysis takes 1.2 mW for each of the 16 fakeregfile_128x64 and
-1.8 mW for each of the 3 fakeram7_64x256, 24.6 mW of macro power in all. The
-block draws 181.4 mW on the test=workload activity (sign-off run 3 on run
-009).
+1.8 mW for each of the 3 fakeram7_64x256, 24.6 mW of macro power in all. On
+the test=workload activity the block drew 183 mW in sign-off run 4 on run
+012. Run 014's power is pending sign-off run 5.
 
 The static drop of each rail is given in the following table, with ideal
-supplies on the 27 M9 pin shapes of each net. Sign-off run 3 analysed run 009
-with its first grid, in which the M8 and M9 straps did not lie over straps of
-their own net, and VSS failed the limit there. The regrid is run 009's
-routing with the grid of section 6.1, which run 012 builds, analysed by the
-sign-off command's drop check alone.
+supplies on the 27 M9 pin shapes of each net. Run 012 builds the grid of
+section 6.1, as run 014 does, and sign-off run 4 analysed it. Run 014's own
+drop is pending sign-off run 5.
 
-=====  =========================  =========================  ================================
-Rail   Sign-off run 3, run 009    Regrid of run 009          Worst node on the regrid
-=====  =========================  =========================  ================================
-VDD    1.675%, 11.7 mV            1.679%, 11.8 mV            clock_macro_12 (60.534, 63.99)
-VSS    2.363%, 16.5 mV            1.415%, 9.9 mV             clock_macro_12 (60.534, 64.26)
-=====  =========================  =========================  ================================
+=====  =======================  ================================  =======================
+Rail   Sign-off run 4, run 012  Worst node, sign-off run 4        Sign-off run 5, run 014
+=====  =======================  ================================  =======================
+VDD    1.76%, 12.3 mV           clock_macro_5 (90.018, 63.99)     pending
+VSS    1.51%, 10.5 mV           clock_macro_16 (206.550, 64.26)   pending
+=====  =======================  ================================  =======================
 
 The block's drop and the top level's drop to the M9 straps add, so the limit
-of 2% per rail is shared between them. On the regrid VDD leaves 0.321% to
-the top level and VSS 0.585%. The worst nodes of both rails lie in the
-buffer row of the register files' pin channels.
+of 2% per rail is shared between them. On sign-off run 4 VDD leaves 0.24% to
+the top level and VSS 0.49%. The worst nodes of both rails lie in the buffer
+row of the register files' pin channels.
 
 7 Reserved M7 tracks
 ====================
 
 One M7 track in three is kept free across the whole block for the GPU's
 crossing buses. The tracks are given in the following table, in um from the
-block's origin (run 012).
+block's origin (run 014).
 
 ==============================  ==========================
 Quantity                        Value
@@ -346,7 +349,7 @@ the routed DEF and the abstract. The crossing check places the abstract in a
 small top level on such a position, draws a straight M7 wire across it on
 every reserved track and one on an unreserved track, and runs the router's
 rule check, which must find nothing on the first and a short on the second.
-On run 012's final DEF and abstract they give the following lines. The stock
+On run 014's final DEF and abstract they give the following lines. The stock
 abstract writer, which obstructs every layer in use, fails both, with 0 of
 1,547 tracks open and 1,547 shorts (run 010).
 
@@ -384,9 +387,10 @@ of 5%, and figures that rest on them are estimates.
 ``make views`` writes the views into build/views from the final stage's
 database, and build/views/MANIFEST.txt names the commit, the run and the run
 folder that made each, with its size and checksum. None of them is committed.
-The views are given in the following table. Those of run 012 were made by
-``make final views`` in a clean checkout of commit 732ec7f, so their manifest
-names that commit and leaves the run unnamed.
+The views are given in the following table. Those of run 014 were made by
+``make signoff`` in a clean checkout of commit 2c0bc48, whose first step is
+``make final views``, so their manifest names that commit and leaves the run
+unnamed.
 
 ==============================  ================================================================
 View                            Content
@@ -423,11 +427,14 @@ one of them.
 10 Not signed off
 =================
 
-The block is not signed off. The whole sign-off run on run 012 has not
-ended, and its verdict is pending. Sign-off run 3 on run 009 ended in
-SIGNOFF FAIL with 26 checks passed and two failed, the slack check
-(section 4.2) and the static drop on VSS (section 6.2). Run 012 carries the
-flow changes made for both.
+The block is not signed off. Sign-off run 5, the whole sign-off run on run
+014, has not ended, and its verdict is pending. Until it ends, the static
+drop and power (section 6.2), the port register skew (section 4.1), the slack
+check (section 4.2) and the electrical check are pending too. Sign-off run 4
+on run 012 failed two checks before it was stopped. The structure check
+failed on an unread-input entry that no longer matched any input, and the
+electrical check on two clock tree buffer inputs above the 90 ps slew limit.
+Run 014 carries the fixes for both.
 
 The open items are given in the following table. Apart from the verdict,
 each is a row of the sign-off pending list.
@@ -435,22 +442,44 @@ each is a row of the sign-off pending list.
 =========================  ====================================================  ===================
 Item                       Figure                                                Run
 =========================  ====================================================  ===================
-Sign-off verdict           Pending until the whole sign-off run ends             run 012
-Clock wire on M5 to M7     87.88% of the 93.8 mm of clock wire above the leaf    run 009
-                           buffers. The best of three attempts reached 99.45%
-                           and was not taken through a whole layout. 93% of
-                           the wire off these layers lies in the write table's
-                           128 gated trees, and M7 takes no double-spaced
-                           clock wire beside the reserved tracks
+Sign-off verdict           Pending until sign-off run 5 ends                     run 014
+Clock wire on M5 to M7     88.37% of the 103.2 mm of clock wire above the leaf   run 014
+                           buffers (run 009 had 87.88% of 93.8 mm). The best
+                           of three attempts reached 99.45% and was not taken
+                           through a whole layout. 93% of the wire off these
+                           layers lies in the write table's 128 gated trees,
+                           and M7 takes no double-spaced clock wire beside the
+                           reserved tracks
+Pin channel keep-outs      18 logic cells in the register files' pin channels    run 014
+                           (14 write-table scan flops and 4 gates). None are
+                           there after the clock-tree stage. The route stage's
+                           legalizing moved 1 in, and the eco stage's
+                           legalizing of its clock-slew buffers and repair
+                           moved 17. Holding the channels hard in the route
+                           and eco stages as well has not been through a
+                           layout
 =========================  ====================================================  ===================
 
-Run 012 routes its clock nets as run 009 did, and the project's clock layer
-check reads 88.11% of 101.7 mm on its final DEF.
+Run 014 routes its clock nets as run 009 did. The project's clock layer check
+gives the following line on run 014's final DEF.
 
-After the clock-tree stage of run 012 the register files' pin channels hold
-101 logic cells (33 clock gates, 61 AND gates and 7 others), and the final
-database keeps them. The floorplan check allows none there. A fix is being
-tried, and run 012 does not contain it.
+::
+
+    clock_layers: 88.37 % of 103192.5 um on M5-M7, 10439 segments off it, 0 nets unrouted: FAIL
+
+Run 014's clock-tree stage holds the pin channels hard while it places and
+legalizes, and the floorplan check finds no logic cell in them on that
+stage's DEF. On the final DEF every check passes but the keep-out check,
+which gives the following line.
+
+::
+
+    FAIL  keepouts                     0 cells in halos or hard blockages, 18 logic cells in 8 pin channels, 0 rows in halos u_mover.u_wtable.g_entry[90].stored[47]$_DFF_P_
+
+The scan check passes there with the chain search of commit 052339b, which
+also follows the kit's clock inverters. The repair put four of them
+(CKINVDCx20) on the path from the last flop of chain 70 to its scan output,
+and the search of commit 2c0bc48 stops at the first of them.
 
 The views have two further limits. Their minimum-RC parasitics equal the
 maximum ones, because the kit has one set of extraction rules (section 9).
