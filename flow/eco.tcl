@@ -61,7 +61,10 @@ report_tns
 # -----------------------------------------------------------------------------
 
 # Decap and fill give up their sites to the repair and come back after it.
+# The pin channels stay closed while the repair and the clock-slew buffers
+# place cells (run 014 had 17 cells legalized into them here).
 remove_fillers
+set_channels hard
 
 # The write table's gated trees reach across the die, and some of their
 # routed nets give the far loads edges slower than the transition limit
@@ -73,6 +76,7 @@ if {[info procs hook_routed_repair] ne ""} {
 } else {
   puts "eco: the layout tool in use has no routed repair; the database passes unchanged"
 }
+set_channels soft
 filler_placement -prefix DECAP_ [concat $decap_masters $fill_masters]
 global_connect
 check_placement -verbose

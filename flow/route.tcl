@@ -64,10 +64,14 @@ set_propagated_clock [all_clocks]
 # Repair on global routes
 # -----------------------------------------------------------------------------
 
+# The pin channels stay closed while the repair places cells, as in the
+# clock-tree stage (run 014 had one gate legalized into them here).
+set_channels hard
 repair_limits
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
+set_channels soft
 check_placement -verbose
 
 set overflow [global_route_overflow $out_dir final]
