@@ -248,11 +248,14 @@ flow-checks: $(PLACE_OUT)/$(FLOW_TOP).odb
 # Checks of the routed design
 # -----------------------------------------------------------------------------
 
+# Every check runs, and the target fails at the end if any of them failed.
 routed-checks: $(FINAL_OUT)/$(FLOW_TOP).odb
-	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) scripts/clock_layers $(FINAL_OUT)/$(FLOW_TOP).def | tee $(FINAL_OUT)/clock_layers.txt
-	set -o pipefail; scripts/reserved_tracks $(FINAL_OUT)/$(FLOW_TOP).def | tee $(FINAL_OUT)/reserved_tracks.txt
-	set -o pipefail; SCAN_SIM="$(SIM_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift $(FINAL_OUT)/$(FLOW_TOP).v \
-	  $(CTS_OUT)/scan_chains.txt --out $(FLOW_DIR)/scan_shift | tee $(FINAL_OUT)/scan_shift.txt
-	set -o pipefail; scripts/slvt_share $(FINAL_OUT)/$(FLOW_TOP).v | tee $(FINAL_OUT)/slvt_share.txt
+	set -o pipefail; status=0; \
+	PLATFORM_DIR=$(PLATFORM_DIR) scripts/clock_layers $(FINAL_OUT)/$(FLOW_TOP).def | tee $(FINAL_OUT)/clock_layers.txt || status=1; \
+	scripts/reserved_tracks $(FINAL_OUT)/$(FLOW_TOP).def | tee $(FINAL_OUT)/reserved_tracks.txt || status=1; \
+	SCAN_SIM="$(SIM_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift $(FINAL_OUT)/$(FLOW_TOP).v \
+	  $(CTS_OUT)/scan_chains.txt --out $(FLOW_DIR)/scan_shift | tee $(FINAL_OUT)/scan_shift.txt || status=1; \
+	scripts/slvt_share $(FINAL_OUT)/$(FLOW_TOP).v | tee $(FINAL_OUT)/slvt_share.txt || status=1; \
+	exit $$status
 
 FORCE:
