@@ -56,6 +56,13 @@ Run  RTL         Slots    Stage      WNS ps    TNS ps    Hold ps    Overflow  DR
 013  ec435f2     6        cts        -0.9      -1        +14.8      n/a       n/a    67.8    38,220       110,848
 013  ec435f2     6        route      -37.2     -6,863    -0.0       0         95     68.6    38,635       110,848
 013  ec435f2     6        eco        +8.4      0         +3.0       0         0      68.5    38,623       110,848
+014  2c0bc48     6        place      +26.3     0         +11.5      n/a       n/a    62.4    35,144       110,848
+014  2c0bc48     6        cts        -0.9      -1        +14.8      n/a       n/a    67.8    38,220       110,848
+014  2c0bc48     6        route      -37.2     -6,863    -0.0       0         95     68.6    38,635       110,848
+014  2c0bc48     6        eco        +11.1     0         +3.1       0         0      68.6    38,670       110,848
+014  2c0bc48     6        final      +11.1     0         +3.1       0         0      68.6    38,670       110,848
+015  f8b0770     6        route      -24.9     n/r       -3.6       n/r       123    n/r     n/r          110,848
+015  f8b0770     6        eco        +8.4      0         +3.1       0         0      n/r     n/r          110,848
 ===  ==========  =======  =========  ========  ========  =========  ========  =====  ======  ===========  ======================
 
 Overflow at placement is the global placer's final density overflow; from
@@ -73,7 +80,9 @@ stages of commit d9f5fdc, which read the constraints after the parasitics in
 every stage; its eco hold pass times both corners (runs/011). From run 012
 on the RTL is that of record, aa2dfb6, and each run is `make signoff` from a
 clean clone of the commit named; run 013's sign-off run was stopped before
-it began (runs/013).
+it began (runs/013). Run 015 is run 014's clock-tree database through the
+route and eco stages of commit f8b0770; n/r marks figures lost with its
+database (runs/014).
 From run 005 on the RTL is the frozen one (d5dd88c) and the commit named is
 that of the flow; runs 005 to 009 ran on 4 threads. Run 005 was stopped in
 detailed routing. Run 004's RTL is that of commit d5dd88c, the frozen RTL; its flow

@@ -8,58 +8,60 @@ and returns completion records to the host front end. It is closed flat on
 ASAP7 at 1.15 GHz (SS, 0.63 V, 100 C) with the automotive end-of-life grade,
 with 19 SRAM macros.
 
-**Status: not signed off.** The RTL is frozen at commit d5dd88c, and the
-outline is the one derived from it (specification, Floorplan, Outline). Run
-009 is the layout of record: routed with no router marker, streamed to GDS
-and proved equal to the RTL. The whole sign-off run on it (sign-off run 3,
-runs/009_phase_zero.rst and runs/signoff_run3_excerpt.txt) ends in SIGNOFF
-FAIL with two checks failing and 26 passing: two input port paths miss setup
-at SS by 2.3 ps, and the static drop on VSS is 2.36% against 2%. The cause
-of the setup miss is found and mended in the flow: on run 010 (run 009's routing taken through the eco
-and final stages as committed), the sign-off command's slack check alone passes
-every timing item (setup +11.79 ps, hold +4.19 ps), but run 010 has no
-whole sign-off run yet. The cause of the VSS excess is not found. Clock wire above the
-leaf buffers is 87.9% on M5 to M7 where all of it should be, and 1,024
-logic cells stand in the register files' pin channels on the final DEF.
-Each open item stands in `signoff/pending` with its figure and cause, and
-`runs/` has the records.
+**Status: not signed off.** The RTL of record is commit aa2dfb6 (the frozen
+RTL of d5dd88c with the review's changes F1 to F3: malformed descriptors
+complete with CPL_BAD_DESC, every array read in range, the unreachable
+empty-load path removed). The outline is the one fixed at freeze
+(specification, Floorplan, Outline). Run 014, `make signoff` from a clean
+clone of commit 2c0bc48, is the closing rebuild: routed with no router
+marker, streamed to GDS, with its hand-off views. Its whole sign-off run
+(sign-off run 5) errored in its timing checks when the disk filled, and the
+run again on the same database (sign-off run 6) is under way. The first
+closing rebuild (run 012, sign-off run 4) passed slack, IR drop (VDD 1.76%,
+VSS 1.51%), power, equivalence, gate-level simulation and LVS, and failed
+the structure check (an allow-list entry) and the electrical check (two
+clock buffer inputs at about 100 ps); both are mended in run 014 (runs/012,
+runs/013). Two of the project's own checks fail on run 014 and stand in
+`signoff/pending`: clock wire above the leaf buffers on M5 to M7 is 88.37%
+(best of three attempts 99.45%, runs/009c), and 18 logic cells stand in the
+register files' pin channels (mended after run 014, not yet through a whole
+rebuild). `runs/` has the records.
 
 ![Routed layout](doc/layout.png)
 
 The picture is drawn by `flow/image.tcl` and `flow/image_shrink.py` from the
-final DEF of run 009.
+final DEF of run 014.
 
 ## Targets and results
 
+Figures are those of run 014 and its sign-off run where they exist; the
+others name their run.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Large-copy read rate | >= 1.0 line/cycle | 1.00 | sign-off run 3, bench |
-| Large-copy write rate | >= 1.0 line/cycle | 1.00 | sign-off run 3, bench |
-| 256-byte copy rate | >= N_SLOTS/32 = 0.1875 | 0.329 | sign-off run 3, bench |
-| Release latency | <= 7 cycles | 6 | sign-off run 3, bench |
-| Setup, func, SS with grade | >= 0 | -2.3 ps on 2 of 79,027 endpoints (m_axi_bvalid) on run 009; +11.79 ps on run 010 | sign-off run 3 on run 009; slack check alone on run 010 |
-| Hold, func, FF | >= 0 | +4.19 ps | sign-off run 3 on run 009 |
-| Setup and hold, shift | >= 0 | +403 ps (SS), +4.19 ps (FF) | sign-off run 3 on run 009 |
-| Port register skew to the mean arrival, clk_core | <= 43.5 ps | 27.0 ps (SS) | sign-off run 3, clocks |
-| Transition, capacitance, fanout | Liberty and SDC limits (60 ps clock) | all met | sign-off run 3, electrical |
-| Power on the workload | none | 181.4 mW | sign-off run 3, power |
-| SLVT share | <= 32% of instances | 8.67% | run 009, scripts/slvt_share |
-| Clock wire above leaf buffers on M5-M7 | 100% | 87.9% | run 009, scripts/clock_layers |
-| Static IR drop per rail | <= 2% | VDD 1.68%, VSS 2.36% | sign-off run 3, ir |
-| Router markers | 0 | 0 | run 009, eco and final stages; sign-off run 3, routing |
-| DRC deck on the GDS | clean | clean | sign-off run 3, drc |
-| LVS (pins and ports on their nets) | clean | clean | sign-off run 3, lvs |
-| Equivalence of the final netlist with the RTL | proved | proved (87 s; run 010: 113 s) | runs 009 and 010 |
-| Scan shift on the final netlist | every chain flushes | 80 of 80 | run 009, scripts/scan_shift |
-| Coverage, lines and branches | >= 90% | 99.5%, 98.7% | sign-off run 3, coverage |
-| Mutants, general and control | >= 85%, 70% | 27 of 30, 17 of 20 | sign-off run 3, mutants |
-| Utilization of placed cells and macros at freeze | 62% | 62.7% placed, 68.3% routed | run 009 |
-| Cells (synthesized) | about 82,000 (estimate) | 111,788 | run 009 |
+| Large-copy read rate | >= 1.0 line/cycle | 1.00 | sign-off run 6, bench |
+| Large-copy write rate | >= 1.0 line/cycle | 1.00 | sign-off run 6, bench |
+| 256-byte copy rate | >= N_SLOTS/32 = 0.1875 | 0.329 | sign-off run 6, bench |
+| Release latency | <= 7 cycles | 6 | sign-off run 6, bench |
+| Setup, func and shift, SS with grade | >= 0 | +11.13 ps (flow, extracted) | run 014 final stage; sign-off run 6 pending |
+| Hold, func and shift, FF | >= 0 | +3.12 ps (flow, extracted) | run 014 final stage; sign-off run 6 pending |
+| Transition, capacitance, fanout | Liberty and SDC limits (90 ps data, 60 ps clock) | worst clock pin 62.7 ps in the flow's report | run 014 final stage; sign-off run 6 pending |
+| Static IR drop per rail | <= 2% | VDD 1.76%, VSS 1.51% | sign-off run 4 on run 012 (same grid); run 014 pending |
+| Power on the workload | none | 183 mW | sign-off run 4 on run 012 |
+| SLVT share | <= 32% of instances | 10.34% | run 014, scripts/slvt_share |
+| Clock wire above leaf buffers on M5-M7 | 100% | 88.37% (best attempt 99.45%) | run 014, scripts/clock_layers; runs/009c |
+| Reserved M7 tracks free | 1,547 of 1,547 | 1,547 | run 014, scripts/reserved_tracks |
+| Router markers | 0 | 0 | run 014, eco and final stages |
+| Scan shift on the final netlist | every chain flushes | 80 of 80 | run 014, scripts/scan_shift |
+| Four-state run, no unknown control output | every bench run | 12 of 12 | run 014, scripts/xcheck |
+| Keep-outs (pin channels hold repair buffers only) | 0 other cells | 18 | run 014, scripts/check_floorplan |
+| Coverage, lines and branches | >= 90% | 99.7%, 99.1% | sign-off run 6, coverage |
+| Mutants, general and control | >= 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | survivor tests, runs/014 |
+| Utilization of placed cells and macros | 62% at freeze | 62.4% placed, 68.6% routed | run 014 |
+| Cells (synthesized) | about 82,000 (estimate) | 110,848 | run 014 |
 
 The die is 296.946 x 197.910 um (core 292.626 x 193.590 um, 56,649 um2),
-fixed at RTL freeze; placed cells and macros fill 62.7% of the core after
-placement and 68.3% after routing (run 009). `runs/signoff.csv` holds the
-figures that sign-off run 3 wrote with `--record`.
+fixed at RTL freeze.
 
 ## Use
 
