@@ -759,7 +759,10 @@ tracks fall at a phase of its pin edge that routed clean (runs 004 to 008). The
 R data of slice i enters under slice i and runs straight up its pin channel,
 and the write data runs from both banks down to the aligner and the W pins.
 The pin channels take only repair buffers, through soft placement blockages,
-and rows are cut 1.08 um around every macro.
+and rows are cut 1.08 um around every macro. Each stage that places or
+legalizes cells makes the blockages hard while it does, and the tie cells of
+the register files' constant pins are held where placement put them, just
+outside the channels, with their nets (runs 011 to 014).
 
 9.4 Power grid
 --------------
@@ -817,8 +820,18 @@ thinned by the reservation. The detailed router is not held to those layers,
 because holding it there crowded the write table's gated trees on M5 and M6
 and did not converge (run 005). It then leaves jogs of 1 to 6 um on M3 and M4
 beside the tree buffers. In run 009, 87.9% of the 93.8 mm of clock wire above
-the leaf buffers lies on M5 to M7, which misses the target and is listed as
-open.
+the leaf buffers lies on M5 to M7, and in run 014 88.4% of 103.2 mm, which
+misses the target and is listed as open. Most of the rest lies in the write
+table's gated trees, whose bits are placed by bit across the east half, and
+no free M7 track takes double-spaced wire beside the reserved ones
+(runs/009c).
+
+The write table's gated trees also give some routed clock nets edges slower
+than the 60 ps limit at their far loads (135.9 ps in run 013), which the
+tree builder's estimate does not show. The eco stage therefore puts a buffer
+halfway between the driver and each clock load above 58 ps on the extracted
+design, and routes the changed nets again (175 buffers in run 014, worst
+clock pin 62.7 ps in the flow's report).
 
 The skew budgets follow from the timing budgets of sections 6 and 8.1. Port
 budgets count from the mean clock arrival at the port registers, so a port
