@@ -13,7 +13,7 @@ RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SIM_MODELS  := rtl/models/icg_cells.sv rtl/models/fakeram7_64x256.sv rtl/models/fakeregfile_128x64.sv
 
-.PHONY: all test ci sim lint model signoff signoff-early views clean
+.PHONY: all test ci sim lint model signoff release signoff-early views clean
 
 all: place
 
@@ -55,6 +55,10 @@ test ci:
 
 signoff:
 	THREADS=$(THREADS) bash scripts/full_signoff
+
+# The same rebuild and checks, with the sign-off run under the release bars.
+release:
+	THREADS=$(THREADS) SIGNOFF_RELEASE=1 bash scripts/full_signoff
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/flow $(BUILD)/signoff

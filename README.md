@@ -83,7 +83,9 @@ failures. A step that fails counts as open when `signoff/pending` lists it.
 Other targets: `make sim TEST=name` runs one testbench run, `make model` runs
 the protocol models (outside CI), `make synth floorplan place` run the layout
 stages (then `cts`, `route`, `eco`, `final` and `views`), and `make signoff` rebuilds
-everything and runs the whole sign-off and the project's own checks.
+everything and runs the whole sign-off and the project's own checks; `make
+release` does the same with the sign-off run under its release bars, under
+which no sign-off item may stand open.
 
 ## Tools
 
