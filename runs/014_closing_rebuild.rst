@@ -53,7 +53,14 @@ Scratch layouts of this closing had filled the disk. They were deleted
 (with run 015's database among them), and the sign-off command was run again
 on run 014's database from the same clone (sign-off run 6, 6 cores).
 
-Sign-off run 6 is under way; its verdict is added when it ends.
+Sign-off run 6 had no verdict: it was stopped with the session that ran
+it, and its folder was lost with the machine. Its log, as last read before
+the stop, showed lock, size, design, structure, placement, grid, crossings,
+coverage, equiv, macros, lvs, bench, rtl, electrical (13 of 13), parasitics,
+slack (42 of 42), corners, power and gatesim (24 of 24) passed, and the
+other checks (ir, routing, drc, clocks, sdc, constrained, exceptions and
+goals among them) still running. Its figures are not recorded in runs/signoff.csv. The
+closing run is run 016 (runs/016_closing_release).
 
 Project checks
 --------------

@@ -74,10 +74,11 @@ It runs the sign-off command's function checks (`signoff run signoff/copy_seq.to
 bench run beside the flow. The flow runs at full size through detailed
 routing and the routed timing repair (the eco stage: setup at the slow corner,
 then hold at the fast corner with the slow one timed beside it, with the
-clock-slew buffers of each pass), then the stage gates (the eco stage, and
-the slow corner again in a session of its own), the floorplan and scan
-check, the early constraint check on the placed design, and equivalence of
-the last netlist with the RTL. It ends with one line counting passes and
+clock-slew buffers of each pass). Once the design is placed, the floorplan
+and scan check runs on it, and the early constraint check on it runs beside
+the later stages. Then come the stage gates (the eco stage, and the slow
+corner again in a session of its own) and equivalence of the last netlist
+with the RTL. It ends with one line counting passes and
 failures. A step that fails counts as open when `signoff/pending` lists it.
 
 Other targets: `make sim TEST=name` runs one testbench run, `make model` runs
