@@ -24,6 +24,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 global_connect
 check_placement -verbose
 
+# One-track M7 straps end flush with the outermost M8 straps, whose V7 arrays
+# reach to their edges; each such end is lengthened past its last cut. The
+# second call finds none left.
+source [file join [file dirname [info script]] strap_ends.tcl]
+extend_strap_ends V7 M7 0.024
+extend_strap_ends V6 M7 0.024
+if {[extend_strap_ends V7 M7 0.024] || [extend_strap_ends V6 M7 0.024]} {
+  error "strap ends still enclose a cut by too little"
+}
+
 # -----------------------------------------------------------------------------
 # Checks of the routed database
 # -----------------------------------------------------------------------------

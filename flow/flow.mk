@@ -201,7 +201,7 @@ FINAL_OUT := $(FLOW_DIR)/final
 final: $(FINAL_OUT)/$(FLOW_TOP).gds $(FINAL_OUT)/$(FLOW_TOP)_small.png $(FINAL_OUT)/fast/metrics.json
 
 $(FINAL_OUT)/inputs.sha: $(ECO_OUT)/$(FLOW_TOP).odb FORCE
-	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/final.tcl flow/routed_checks.tcl flow/slack_by_unit.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LEFS))
+	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/final.tcl flow/strap_ends.tcl flow/routed_checks.tcl flow/slack_by_unit.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LEFS))
 
 # The slow corner alone, as in the eco stage
 $(FINAL_OUT)/$(FLOW_TOP).odb: $(FINAL_OUT)/inputs.sha
