@@ -19,19 +19,15 @@ specification. This document gives what the top level needs in order to
 place, supply, clock, time and test the block.
 
 Every figure below names the run that gave it. The views and most figures
-come from run 014, the closing rebuild made by ``make signoff`` from a clean
-checkout of commit 2c0bc48. Its RTL is that of commit aa2dfb6, in which a
+come from run 016, the closing run: its layout was built by ``make release``
+from a clean clone of commit 02b24cd, and ``make signoff`` on commit e065a9b
+in the same clone (whose stage inputs are the same) ran the whole sign-off
+on it (sign-off run 7). Its RTL is that of commit aa2dfb6, in which a
 malformed descriptor completes with CPL_BAD_DESC (interface datasheet,
-section 4.4). Run 014 differs from run 012, the first closing rebuild, in two
-stages. Its clock-tree stage holds the register files' pin channels as hard
-blockages while it legalizes, and its eco stage puts a buffer halfway along
-every routed clock net whose far load saw an edge above 58 ps (175 buffers).
-
-The static drop, the power, the port register skew, the slack check and the
-electrical check are given only by the whole sign-off run. Sign-off run 5 on
-run 014 has not ended, so these figures are pending, and where an earlier
-run measured them its figure is given with that run's name. The block is not
-signed off (section 10).
+section 4.4). Its clock-tree, route and eco stages hold the register files'
+pin channels as hard blockages while they legalize, and its eco stage puts a
+buffer halfway along every routed clock net whose far load saw an edge above
+58 ps. The block is not signed off (section 10).
 
 2 Outline and pins
 ==================
@@ -50,19 +46,19 @@ Signals use M1 to M7, and M8 and M9 carry the supplies. The abstract
 obstructs M1 to M8 over the whole block, apart from the openings at the
 signal pins and over the reserved M7 tracks. M9 holds only the supply pins.
 
-The size of run 014 is given in the following table. Cell counts leave out
+The size of run 016 is given in the following table. Cell counts leave out
 tap, fill and decap cells, and utilization counts cells, tap cells and
 macros against the core area.
 
 ==================================  ===========
-Quantity                            Run 014
+Quantity                            Run 016
 ==================================  ===========
 SRAM macros                         19
 Cells from synthesis                110,848
-Cells and macros, final database    192,698
+Cells and macros, final database    193,421
 Registers                           38,179
 Utilization after placement         62.38%
-Utilization, final database         68.61%
+Utilization, final database         68.75%
 ==================================  ===========
 
 2.2 Pin map
@@ -70,7 +66,7 @@ Utilization, final database         68.61%
 
 Every signal pin is a 0.024 x 0.084 um shape that touches the die edge, on
 M5 at the south and north edges and on M4 at the east and west edges. The
-pins of each edge and layer are given in the following table, from run 014's
+pins of each edge and layer are given in the following table, from run 016's
 abstract. Positions are the pin centres along the edge, in um from the
 origin.
 
@@ -117,7 +113,7 @@ check, so the top level needs no relation between the two clocks.
 3.2 Insertion delay
 -------------------
 
-The clock report of run 014's final stage gives the arrival at the register
+The clock report of run 016's final stage gives the arrival at the register
 clock pins, with the grade derates and the extracted parasitics, in the
 following table. First, last and mean are taken over a sample of up to 2,000
 registers of each clock, and the spread is last less first.
@@ -125,17 +121,16 @@ registers of each clock, and the spread is last less first.
 ==========  ======  =========  ========  ========  ========  =========
 Clock       Corner  Registers  First ps  Last ps   Mean ps   Spread ps
 ==========  ======  =========  ========  ========  ========  =========
-clk_core    SS      36,712     367.8     467.8     413.1     100.0
-clk_core    FF      36,712     212.4     294.8     251.7     82.4
-clk_fe      SS      1,486      133.8     138.7     136.0     5.0
-clk_fe      FF      1,486      80.8      87.3      84.1      6.4
+clk_core    SS      36,712     368.2     473.8     413.6     105.7
+clk_core    FF      36,712     212.5     299.0     252.0     86.5
+clk_fe      SS      1,486      133.8     138.4     135.9     4.6
+clk_fe      FF      1,486      80.8      87.1      84.0      6.2
 ==========  ======  =========  ========  ========  ========  =========
 
 The macro clock pins are balanced against the registers that drive and
-capture them. They stand from -14.5 to +49.6 ps off the clk_core mean at SS
-and from -23.1 to +24.2 ps at FF (run 014). The two descriptor store SRAMs
-are the earliest. The read buffer's register files of slice 6 are the latest
-at SS, and those of slice 2 at FF. The timing models of section 9 carry these delays in their arcs.
+capture them. They stand from -14.8 to +60.2 ps off the clk_core mean at SS
+and from -23.2 to +30.1 ps at FF (run 016). The two descriptor store SRAMs
+are the earliest. The timing models of section 9 carry these delays in their arcs.
 
 3.3 Resets
 ----------
@@ -182,15 +177,18 @@ ends, is covered by the testbench runs test=reset_core and test=reset_fe.
 Each port budget counts from the mean clock arrival at the block's own
 registers of that clock, with 25 ps of setup and 8 ps of hold uncertainty.
 The constraints name the register whose arrival lies nearest the mean as the
-reference of every port delay. In run 014 these are
-``u_mover.u_rrb.g_next[180].stored[3]`` for clk_core and
-``u_host_if.u_cmd_fifo.storage[4][78]`` for clk_fe, in both modes.
+reference of every port delay. In run 016's functional constraints these are
+``u_mover.u_rrb.g_next[181].stored[0]`` for clk_core and
+``u_host_if.u_cmd_rx.spare_data[82]`` for clk_fe.
 
 The top level therefore balances the clock of its own port registers to the
-block's mean arrival (413.1 ps at SS and 251.7 ps at FF after the clk_core
-pin, run 014). The spread of the block's clk_core port registers about that
-mean must stay within 43.5 ps. On run 014 it is pending sign-off run 5 (clocks
-check), and on run 009 sign-off run 3 measured up to 27.0 ps at SS.
+block's mean arrival (416.0 ps at SS and 263.8 ps at FF after the clk_core
+pin, as sign-off run 7 measured it on run 016). The spread of the block's
+clk_core port registers about that mean must stay within 43.5 ps. Sign-off
+run 7 measured up to 58.1 ps at SS, 51.1 ps at TT and 48.4 ps at FF, at two
+of the 1,621 port registers (the worst is the write table's
+``g_entry[35].stored[31]``), and failed the check (section 10). The clk_fe
+port registers stand within 1.9 ps of their mean (limit 62.5 ps).
 
 4.2 Budgets
 -----------
@@ -221,19 +219,18 @@ shift paths get hold repair at the functional clocks. The timing models hold
 it at 0.
 
 The worst slack of the block's own paths under these budgets is given in the
-following table. The view sessions time run 014's final database, one corner
+following table. The view sessions time run 016's final database, one corner
 a session, with the constraints read after the parasitics. The last row is
-the sign-off command's slack check in every mode and corner, which is pending
-until sign-off run 5 ends. On run 012, sign-off run 4 passed all 42 items of
-that check.
+the sign-off command's slack check in every mode and corner, which passed
+all 42 items.
 
 =====================================================  ========  =======
 Session                                                Setup ps  Hold ps
 =====================================================  ========  =======
-func, SS, scan_en at 0 (slow model), run 014           +11.13    +17.30
-func, FF, scan_en at 0 (fast model), run 014           +187.57   +3.12
-shift, SS, run 014                                     +392.44   +18.08
-Sign-off slack check, sign-off run 5 on run 014        pending   pending
+func, SS, scan_en at 0 (slow model), run 016           +11.99    +6.27
+func, FF, scan_en at 0 (fast model), run 016           +178.31   +3.09
+shift, SS, run 016                                     +388.98   +11.74
+Sign-off slack check, sign-off run 7 on run 016        +15.15    +2.72
 =====================================================  ========  =======
 
 5 Scan
@@ -243,7 +240,7 @@ The block holds 80 scan chains, which never mix the two domains, so shift
 needs no lockup latch between them. Shift runs both clocks at 100 MHz with
 scan_en and scan_mode at 1 and both resets held at 1. scan_mode routes each
 reset around its synchronizer and enables every clock gate. The chains are
-given in the following table, from the clock-tree stage of run 014.
+given in the following table, from the clock-tree stage of run 016.
 
 ===========  ========  ===============  ======  ===============
 Chains       Clock     Ports            Flops   Flops a chain
@@ -258,10 +255,9 @@ The scan flops pass their inverted output to the next scan input, so a bit
 leaves a chain of odd length inverted. The order of every chain is given in
 the view scan_chains.txt, one flop a line with its chain and position, and
 the project's scan shift simulation flushes all 80 chains of the final
-netlist (run 012). On run 014 it runs after sign-off run 5 and has not run
-yet.
+netlist (run 016).
 
-The 22 flops with an asynchronous clear stay off the chains (run 014, final
+The 22 flops with an asynchronous clear stay off the chains (run 016, final
 netlist). They are the 18 valid and ready flops of the AXI, MMU, command and
 notify ports and the 4 stages of the two reset synchronizers.
 
@@ -272,7 +268,7 @@ notify ports and the 4 stages of the two reset synchronizers.
 ------------------------
 
 The block has one supply, VDD, with ground VSS. Its supply pins are its own
-M9 straps, listed in the following table from run 014's abstract. The top
+M9 straps, listed in the following table from run 016's abstract. The top
 level connects to them from above, and no M8 pin is needed.
 
 =====  =====  ======  ========  =========  =======================  ================
@@ -294,32 +290,31 @@ strap over an M7 strap of its own net.
 
 The drop analysis takes 1.2 mW for each of the 16 fakeregfile_128x64 and
 1.8 mW for each of the 3 fakeram7_64x256, 24.6 mW of macro power in all. On
-the test=workload activity the block drew 183 mW in sign-off run 4 on run
-012. Run 014's power is pending sign-off run 5.
+the test=workload activity at TT the block drew 183.6 mW in sign-off run 7
+on run 016 (183 mW in sign-off run 4 on run 012).
 
 The static drop of each rail is given in the following table, with ideal
-supplies on the 27 M9 pin shapes of each net. Run 012 builds the grid of
-section 6.1, as run 014 does, and sign-off run 4 analysed it. Run 014's own
-drop is pending sign-off run 5.
+supplies on the 27 M9 pin shapes of each net. Runs 012 and 016 build the
+grid of section 6.1.
 
-=====  =======================  ================================  =======================
-Rail   Sign-off run 4, run 012  Worst node, sign-off run 4        Sign-off run 5, run 014
-=====  =======================  ================================  =======================
-VDD    1.76%, 12.3 mV           clock_macro_5 (90.018, 63.99)     pending
-VSS    1.51%, 10.5 mV           clock_macro_16 (206.550, 64.26)   pending
-=====  =======================  ================================  =======================
+=====  =======================  =======================  =================================
+Rail   Sign-off run 4, run 012  Sign-off run 7, run 016  Worst node, sign-off run 7
+=====  =======================  =======================  =================================
+VDD    1.76%, 12.3 mV           1.80%, 12.6 mV           clock_slew154586 (236.466, 66.15)
+VSS    1.51%, 10.5 mV           1.70%, 11.9 mV           clock_slew154586 (236.466, 66.42)
+=====  =======================  =======================  =================================
 
 The block's drop and the top level's drop to the M9 straps add, so the limit
-of 2% per rail is shared between them. On sign-off run 4 VDD leaves 0.24% to
-the top level and VSS 0.49%. The worst nodes of both rails lie in the buffer
-row of the register files' pin channels.
+of 2% per rail is shared between them. On sign-off run 7 VDD leaves 0.20% to
+the top level and VSS 0.30%. The worst nodes of both rails lie at the upper
+edge of the register files' row, at (236.5, 66.2 um) in run 016.
 
 7 Reserved M7 tracks
 ====================
 
 One M7 track in three is kept free across the whole block for the GPU's
 crossing buses. The tracks are given in the following table, in um from the
-block's origin (run 014).
+block's origin (run 016).
 
 ==============================  ==========================
 Quantity                        Value
@@ -349,7 +344,7 @@ the routed DEF and the abstract. The crossing check places the abstract in a
 small top level on such a position, draws a straight M7 wire across it on
 every reserved track and one on an unreserved track, and runs the router's
 rule check, which must find nothing on the first and a short on the second.
-On run 014's final DEF and abstract they give the following lines. The stock
+On run 016's final DEF and abstract they give the following lines. The stock
 abstract writer, which obstructs every layer in use, fails both, with 0 of
 1,547 tracks open and 1,547 shorts (run 010).
 
@@ -387,10 +382,11 @@ of 5%, and figures that rest on them are estimates.
 ``make views`` writes the views into build/views from the final stage's
 database, and build/views/MANIFEST.txt names the commit, the run and the run
 folder that made each, with its size and checksum. None of them is committed.
-The views are given in the following table. Those of run 014 were made by
-``make signoff`` in a clean checkout of commit 2c0bc48, whose first step is
+The views are given in the following table. Those of run 016 were made by
+``make release`` in a clean clone of commit 02b24cd, whose first step is
 ``make final views``, so their manifest names that commit and leaves the run
-unnamed.
+unnamed. The final stage of commit aab4550 (section 10) changes only the M7
+strap ends of the database, the DEF and the GDS.
 
 ==============================  ================================================================
 View                            Content
@@ -427,59 +423,42 @@ one of them.
 10 Not signed off
 =================
 
-The block is not signed off. Sign-off run 5, the whole sign-off run on run
-014, has not ended, and its verdict is pending. Until it ends, the static
-drop and power (section 6.2), the port register skew (section 4.1), the slack
-check (section 4.2) and the electrical check are pending too. Sign-off run 4
-on run 012 failed two checks before it was stopped. The structure check
-failed on an unread-input entry that no longer matched any input, and the
-electrical check on two clock tree buffer inputs above the 90 ps slew limit.
-Run 014 carries the fixes for both.
+The block is not signed off. Sign-off run 7, the whole sign-off run on run
+016, gave SIGNOFF FAIL: 26 checks passed, 6 had nothing to judge, and two
+failed, drc and clocks. The open items are given in the following table.
+Each is a row of the sign-off pending list.
 
-The open items are given in the following table. Apart from the verdict,
-each is a row of the sign-off pending list.
-
-=========================  ====================================================  ===================
+=========================  ====================================================  ====================
 Item                       Figure                                                Run
-=========================  ====================================================  ===================
-Sign-off verdict           Pending until sign-off run 5 ends                     run 014
-Clock wire on M5 to M7     88.37% of the 103.2 mm of clock wire above the leaf   run 014
+=========================  ====================================================  ====================
+Layout rules (drc)         21 V7 cuts at the ends of one-track M7 supply straps  sign-off run 7,
+                           enclosed by 4 nm, where V7.M7.EN.1 wants 11 nm on     run 016
+                           two opposite sides. The final stage of commit
+                           aab4550 lengthens those ends; no whole sign-off run
+                           has judged it yet
+Port register skew         58.1 ps at SS for clk_core (limit 43.5 ps), at two    sign-off run 7,
+                           write-table port registers at the north edge, which   run 016
+                           the eco stage's clock-slew buffers clock late (two
+                           in series on their branch). Not mended
+Clock wire on M5 to M7     87.95% of the 103.3 mm of clock wire above the leaf   run 016
                            buffers (run 009 had 87.88% of 93.8 mm). The best
                            of three attempts reached 99.45% and was not taken
                            through a whole layout. 93% of the wire off these
-                           layers lies in the write table's 128 gated trees,
-                           and M7 takes no double-spaced clock wire beside the
+                           layers lies in the write table's gated trees, and
+                           M7 takes no double-spaced clock wire beside the
                            reserved tracks
-Pin channel keep-outs      18 logic cells in the register files' pin channels    run 014
-                           (14 write-table scan flops and 4 gates). None are
-                           there after the clock-tree stage. The route stage's
-                           legalizing moved 1 in, and the eco stage's
-                           legalizing of its clock-slew buffers and repair
-                           moved 17. Holding the channels hard in the route
-                           and eco stages as well has not been through a
-                           layout
-=========================  ====================================================  ===================
+=========================  ====================================================  ====================
 
-Run 014 routes its clock nets as run 009 did. The project's clock layer check
-gives the following line on run 014's final DEF.
+The project's clock layer check gives the following line on run 016's final
+DEF; its tables by clock, tree and level are in the run records.
 
 ::
 
-    clock_layers: 88.37 % of 103192.5 um on M5-M7, 10439 segments off it, 0 nets unrouted: FAIL
+    clock_layers: 87.95 % of 103258.0 um on M5-M7, 11208 segments off it, 0 nets unrouted: FAIL
 
-Run 014's clock-tree stage holds the pin channels hard while it places and
-legalizes, and the floorplan check finds no logic cell in them on that
-stage's DEF. On the final DEF every check passes but the keep-out check,
-which gives the following line.
-
-::
-
-    FAIL  keepouts                     0 cells in halos or hard blockages, 18 logic cells in 8 pin channels, 0 rows in halos u_mover.u_wtable.g_entry[90].stored[47]$_DFF_P_
-
-The scan check passes there with the chain search of commit 052339b, which
-also follows the kit's clock inverters. The repair put four of them
-(CKINVDCx20) on the path from the last flop of chain 70 to its scan output,
-and the search of commit 2c0bc48 stops at the first of them.
+The pin channel keep-outs, open on run 014, pass on run 016's final DEF: no
+logic cell stands in the channels, since the route and eco stages hold them
+as the clock-tree stage does.
 
 The views have two further limits. Their minimum-RC parasitics equal the
 maximum ones, because the kit has one set of extraction rules (section 9).

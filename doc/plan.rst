@@ -795,8 +795,9 @@ Copy sequencer integration notes give.
 Sign-off run 3 on run 009 read 1.68% on VDD and 2.36% on VSS, worst at a
 register file of the buffer row. These are estimates, because the macros are
 abstract views with a stated power. The grid of run 009 had M8 and M9 at the
-same pitches but not over the straps of their own net, and the grid described
-here has no sign-off run yet.
+same pitches but not over the straps of their own net. The grid described
+here read 1.80% on VDD and 1.70% on VSS in sign-off run 7 on run 016, both
+worst at (236.5, 66.2 um), at the upper edge of the register files' row.
 
 9.5 Clock tree
 --------------
@@ -820,7 +821,7 @@ thinned by the reservation. The detailed router is not held to those layers,
 because holding it there crowded the write table's gated trees on M5 and M6
 and did not converge (run 005). It then leaves jogs of 1 to 6 um on M3 and M4
 beside the tree buffers. In run 009, 87.9% of the 93.8 mm of clock wire above
-the leaf buffers lies on M5 to M7, and in run 014 88.4% of 103.2 mm, which
+the leaf buffers lies on M5 to M7, and in run 016 87.95% of 103.3 mm, which
 misses the target and is listed as open. Most of the rest lies in the write
 table's gated trees, whose bits are placed by bit across the east half, and
 no free M7 track takes double-spaced wire beside the reserved ones
@@ -830,8 +831,13 @@ The write table's gated trees also give some routed clock nets edges slower
 than the 60 ps limit at their far loads (135.9 ps in run 013), which the
 tree builder's estimate does not show. The eco stage therefore puts a buffer
 halfway between the driver and each clock load above 58 ps on the extracted
-design, and routes the changed nets again (175 buffers in run 014, worst
-clock pin 62.7 ps in the flow's report).
+design, and routes the changed nets again (184 buffers in run 016: 152 in
+its setup pass and 32 in its hold pass). Where the hold pass buffers the
+input of a buffer that the setup pass put in, the branch gets two stages in
+series; in run 016 that clocks two write-table port registers 58.1 ps after
+the clk_core mean at SS, over the 43.5 ps below, and the sign-off clocks
+check fails (runs/016). The worst clock pin stays at 43.7 ps at TT, the
+sign-off check's corner, against the 60 ps limit.
 
 The skew budgets follow from the timing budgets of sections 6 and 8.1. Port
 budgets count from the mean clock arrival at the port registers, so a port
@@ -851,6 +857,7 @@ clk_core mean insertion, SS and FF               none       394.2, 240.8 ps   ru
 clk_core spread over 2,000 registers, SS and FF  none       77.3, 45.0 ps     run 009
 clk_fe mean insertion, SS and FF                 none       121.5, 75.3 ps    run 010
 clk_core port registers from the mean, SS        43.5 ps    27.0 ps           sign-off run 3
+clk_core port registers from the mean, SS        43.5 ps    58.1 ps (fail)    sign-off run 7
 ===============================================  =========  ================  ===============
 
 10 Protocol models

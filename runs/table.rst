@@ -63,6 +63,11 @@ Run  RTL         Slots    Stage      WNS ps    TNS ps    Hold ps    Overflow  DR
 014  2c0bc48     6        final      +11.1     0         +3.1       0         0      68.6    38,670       110,848
 015  f8b0770     6        route      -24.9     n/r       -3.6       n/r       123    n/r     n/r          110,848
 015  f8b0770     6        eco        +8.4      0         +3.1       0         0      n/r     n/r          110,848
+016  02b24cd     6        place      +26.3     0         +11.5      n/a       n/a    62.4    35,144       110,848
+016  02b24cd     6        cts        -0.9      -1        +14.8      n/a       n/a    67.8    38,220       110,848
+016  02b24cd     6        route      -24.9     -1,432    -3.6       0         123    68.6    38,683       110,848
+016  02b24cd     6        eco        +8.4      0         +3.1       0         0      68.8    38,751       110,848
+016  02b24cd     6        final      +9.9      0         +3.1       0         0      68.8    38,751       110,848
 ===  ==========  =======  =========  ========  ========  =========  ========  =====  ======  ===========  ======================
 
 Overflow at placement is the global placer's final density overflow; from
@@ -82,7 +87,9 @@ on the RTL is that of record, aa2dfb6, and each run is `make signoff` from a
 clean clone of the commit named; run 013's sign-off run was stopped before
 it began (runs/013). Run 015 is run 014's clock-tree database through the
 route and eco stages of commit f8b0770; n/r marks figures lost with its
-database (runs/014).
+database (runs/014). Run 016 is `make release` from a clean clone of commit
+02b24cd, whose layout sign-off run 7 judged (runs/016); its place and
+clock-tree rows equal run 014's, and its route and eco rows run 015's.
 From run 005 on the RTL is the frozen one (d5dd88c) and the commit named is
 that of the flow; runs 005 to 009 ran on 4 threads. Run 005 was stopped in
 detailed routing. Run 004's RTL is that of commit d5dd88c, the frozen RTL; its flow

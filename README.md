@@ -12,53 +12,64 @@ with 19 SRAM macros.
 RTL of d5dd88c with the review's changes F1 to F3: malformed descriptors
 complete with CPL_BAD_DESC, every array read in range, the unreachable
 empty-load path removed). The outline is the one fixed at freeze
-(specification, Floorplan, Outline). Run 014, `make signoff` from a clean
-clone of commit 2c0bc48, is the closing rebuild: routed with no router
-marker, streamed to GDS, with its hand-off views. Its whole sign-off run
-(sign-off run 5) errored in its timing checks when the disk filled, and the
-run again on the same database (sign-off run 6) is under way. The first
-closing rebuild (run 012, sign-off run 4) passed slack, IR drop (VDD 1.76%,
-VSS 1.51%), power, equivalence, gate-level simulation and LVS, and failed
-the structure check (an allow-list entry) and the electrical check (two
-clock buffer inputs at about 100 ps); both are mended in run 014 (runs/012,
-runs/013). Two of the project's own checks fail on run 014 and stand in
-`signoff/pending`: clock wire above the leaf buffers on M5 to M7 is 88.37%
-(best of three attempts 99.45%, runs/009c), and 18 logic cells stand in the
-register files' pin channels (mended after run 014, not yet through a whole
-rebuild). `runs/` has the records.
+(specification, Floorplan, Outline). Run 016 is the closing run: its layout
+was built by `make release` from a clean clone of commit 02b24cd, and `make
+signoff` on commit e065a9b in the same clone (no stage's inputs changed)
+ran the whole sign-off (sign-off run 7). It gave SIGNOFF FAIL: 26 checks
+passed, 6 had nothing to judge, and two failed (runs/016_closing_release,
+runs/signoff_run7_excerpt.txt):
+
+- drc: 21 V7 cuts at the ends of one-track M7 supply straps enclosed by
+  4 nm where the deck wants 11 (V7.M7.EN.1). Commit aab4550 lengthens those
+  strap ends in the final stage; a drc-only sign-off run on the patched
+  database is recorded in runs/016, and no whole sign-off run has judged it.
+- clocks: two port registers of the write table's entry 35 are clocked
+  58.1 ps after the clk_core register mean at SS (limit 43.5 ps), behind two
+  clock-slew buffers that the eco stage put in series. Not mended.
+
+Every other check passed, among them slack in all 42 mode and corner items
+(setup +15.1 ps at SS, hold +2.7 ps at FF), electrical, IR drop (VDD 1.80%,
+VSS 1.70%), LVS, equivalence, gate-level simulation and routing. Of the
+project's own checks, only the clock wire above the leaf buffers on M5 to
+M7 fails (87.95%; best of three attempts 99.45%, runs/009c); the pin-channel
+keep-outs now pass on the final DEF. `signoff/pending` lists the three open
+items. Release 1.0 has not been made, since a release admits no open item.
+`runs/` has the records.
 
 ![Routed layout](doc/layout.png)
 
 The picture is drawn by `flow/image.tcl` and `flow/image_shrink.py` from the
-final DEF of run 014.
+final DEF of run 016.
 
 ## Targets and results
 
-Figures are those of run 014 and its sign-off run where they exist; the
-others name their run.
+Figures are those of run 016 and its sign-off run (sign-off run 7) where
+they exist; the others name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Large-copy read rate | >= 1.0 line/cycle | 1.00 | sign-off run 6, bench |
-| Large-copy write rate | >= 1.0 line/cycle | 1.00 | sign-off run 6, bench |
-| 256-byte copy rate | >= N_SLOTS/32 = 0.1875 | 0.329 | sign-off run 6, bench |
-| Release latency | <= 7 cycles | 6 | sign-off run 6, bench |
-| Setup, func and shift, SS with grade | >= 0 | +11.13 ps (flow, extracted) | run 014 final stage; sign-off run 6 pending |
-| Hold, func and shift, FF | >= 0 | +3.12 ps (flow, extracted) | run 014 final stage; sign-off run 6 pending |
-| Transition, capacitance, fanout | Liberty and SDC limits (90 ps data, 60 ps clock) | worst clock pin 62.7 ps in the flow's report | run 014 final stage; sign-off run 6 pending |
-| Static IR drop per rail | <= 2% | VDD 1.76%, VSS 1.51% | sign-off run 4 on run 012 (same grid); run 014 pending |
-| Power on the workload | none | 183 mW | sign-off run 4 on run 012 |
-| SLVT share | <= 32% of instances | 10.34% | run 014, scripts/slvt_share |
-| Clock wire above leaf buffers on M5-M7 | 100% | 88.37% (best attempt 99.45%) | run 014, scripts/clock_layers; runs/009c |
-| Reserved M7 tracks free | 1,547 of 1,547 | 1,547 | run 014, scripts/reserved_tracks |
-| Router markers | 0 | 0 | run 014, eco and final stages |
-| Scan shift on the final netlist | every chain flushes | 80 of 80 | run 014, scripts/scan_shift |
-| Four-state run, no unknown control output | every bench run | 12 of 12 | run 014, scripts/xcheck |
-| Keep-outs (pin channels hold repair buffers only) | 0 other cells | 18 | run 014, scripts/check_floorplan |
-| Coverage, lines and branches | >= 90% | 99.7%, 99.1% | sign-off run 6, coverage |
-| Mutants, general and control | >= 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | survivor tests, runs/014 |
-| Utilization of placed cells and macros | 62% at freeze | 62.4% placed, 68.6% routed | run 014 |
-| Cells (synthesized) | about 82,000 (estimate) | 110,848 | run 014 |
+| Large-copy read rate | >= 1.0 line/cycle | 1.00 | sign-off run 7, bench |
+| Large-copy write rate | >= 1.0 line/cycle | 1.00 | sign-off run 7, bench |
+| 256-byte copy rate | >= N_SLOTS/32 = 0.1875 | 0.329 | sign-off run 7, bench |
+| Release latency | <= 7 cycles | 6 | sign-off run 7, bench |
+| Setup, func and shift, SS with grade | >= 0 | +15.1 ps | sign-off run 7, slack |
+| Hold, func and shift, FF | >= 0 | +2.7 ps | sign-off run 7, slack |
+| Transition, capacitance, fanout | Liberty and SDC limits (90 ps data, 60 ps clock) | worst pin 83.3 ps, worst clock pin 43.7 ps at TT | sign-off run 7, electrical and clocks |
+| Port register clock skew | <= 43.5 ps (clk_core), 62.5 ps (clk_fe) | 58.1 ps (fail), 1.9 ps | sign-off run 7, clocks |
+| Layout rules | 0 markers | 21 (V7.M7.EN.1, fail; mended in aab4550) | sign-off run 7, drc |
+| Static IR drop per rail | <= 2% | VDD 1.80%, VSS 1.70% | sign-off run 7, ir |
+| Power on the workload | none | 183.6 mW | sign-off run 7, power |
+| SLVT share | <= 32% of instances | 10.41% | run 016, scripts/slvt_share |
+| Clock wire above leaf buffers on M5-M7 | 100% | 87.95% (best attempt 99.45%) | run 016, scripts/clock_layers; runs/009c |
+| Reserved M7 tracks free | 1,547 of 1,547 | 1,547 | run 016, scripts/reserved_tracks |
+| Router markers | 0 | 0 | run 016, eco and final stages |
+| Scan shift on the final netlist | every chain flushes | 80 of 80 | run 016, scripts/scan_shift |
+| Four-state run, no unknown control output | every bench run | 12 of 12 | run 016, scripts/xcheck |
+| Keep-outs (pin channels hold repair buffers only) | 0 other cells | 0 | run 016, scripts/check_floorplan |
+| Coverage, lines and branches | >= 90% | 99.7%, 99.1% | sign-off run 7, coverage |
+| Mutants, general and control | >= 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off run 7, mutants |
+| Utilization of placed cells and macros | 62% at freeze | 62.4% placed, 68.8% routed | run 016 |
+| Cells (synthesized) | about 82,000 (estimate) | 110,848 | run 016 |
 
 The die is 296.946 x 197.910 um (core 292.626 x 193.590 um, 56,649 um2),
 fixed at RTL freeze.
