@@ -434,7 +434,8 @@ Item                       Figure                                               
 Layout rules (drc)         21 V7 cuts at the ends of one-track M7 supply straps  sign-off run 7,
                            enclosed by 4 nm, where V7.M7.EN.1 wants 11 nm on     run 016
                            two opposite sides. The final stage of commit
-                           aab4550 lengthens those ends; no whole sign-off run
+                           aab4550 lengthens those ends; the drc check alone
+                           passes on that database, and no whole sign-off run
                            has judged it yet
 Port register skew         58.1 ps at SS for clk_core (limit 43.5 ps), at two    sign-off run 7,
                            write-table port registers at the north edge, which   run 016

@@ -99,11 +99,26 @@ same grid (runs 012 and 014) may have had the same cuts unjudged.
 
 Commit aab4550 makes the final stage lengthen each such strap end past its
 last V7 and V6 cut by 24 nm, by a patch on the strap's own special wire,
-and stop if a second pass finds any left. On run 016's eco database it put
+and stop if a second pass finds any left. Its first version took a patch,
+which is shorter than it is wide, for a strap across the layer, so the
+second pass saw the 110 ends unmended and the stage stopped ("strap ends
+still enclose a cut by too little"); the strap direction now comes from the
+layer. On run 016's eco database it put
 110 patches for V7 cuts and 110 for V6 cuts (the V6 arrays at the far ends
 are enclosed by exactly 11 nm), and the second pass found none; the router's
 check and the timing of the final stage are unchanged (router markers 0,
-setup +9.85 ps at SS and hold +3.09 ps at FF in the flow's reports). DRC_CHECK_RESULT
+setup +9.85 ps at SS and hold +3.09 ps at FF in the flow's reports).
+
+The drc check alone (``signoff run --only drc``) on that database, the
+final stage of commit aab4550 on run 016's eco database, passed::
+
+    PASS  drc          3 of 3 items passed, 1770 s
+
+It ran on 120 of the 600 windows, and its 76,921 markers of the unjudged
+stock rules equal those of sign-off run 7 rule for rule, so the windows are
+the same; no V7.M7.EN.1 marker is left. The
+drc check of a whole sign-off run on a closing run has still to confirm
+it.
 
 clocks
 ~~~~~~

@@ -21,8 +21,8 @@ runs/signoff_run7_excerpt.txt):
 
 - drc: 21 V7 cuts at the ends of one-track M7 supply straps enclosed by
   4 nm where the deck wants 11 (V7.M7.EN.1). Commit aab4550 lengthens those
-  strap ends in the final stage; a drc-only sign-off run on the patched
-  database is recorded in runs/016, and no whole sign-off run has judged it.
+  strap ends in the final stage; the drc check alone passes on the patched
+  database (runs/016), and no whole sign-off run has judged it.
 - clocks: two port registers of the write table's entry 35 are clocked
   58.1 ps after the clk_core register mean at SS (limit 43.5 ps), behind two
   clock-slew buffers that the eco stage put in series. Not mended.
@@ -56,7 +56,7 @@ they exist; the others name their run.
 | Hold, func and shift, FF | >= 0 | +2.7 ps | sign-off run 7, slack |
 | Transition, capacitance, fanout | Liberty and SDC limits (90 ps data, 60 ps clock) | worst pin 83.3 ps, worst clock pin 43.7 ps at TT | sign-off run 7, electrical and clocks |
 | Port register clock skew | <= 43.5 ps (clk_core), 62.5 ps (clk_fe) | 58.1 ps (fail), 1.9 ps | sign-off run 7, clocks |
-| Layout rules | 0 markers | 21 (V7.M7.EN.1, fail; mended in aab4550) | sign-off run 7, drc |
+| Layout rules | 0 markers | 21 (V7.M7.EN.1, fail); 0 after aab4550 | sign-off run 7, drc; drc check alone on the patched database |
 | Static IR drop per rail | <= 2% | VDD 1.80%, VSS 1.70% | sign-off run 7, ir |
 | Power on the workload | none | 183.6 mW | sign-off run 7, power |
 | SLVT share | <= 32% of instances | 10.41% | run 016, scripts/slvt_share |
