@@ -23,19 +23,88 @@ proc clock_slew_pins {target} {
   return $found
 }
 
+# Clock input pins on the way from a clock port to a port register: the
+# register's own clock pin and the input of every buffer, inverter and clock
+# gate above it. Port registers are those that a data or scan port reaches,
+# or that reach one, through logic alone: the scan chains' first and last
+# flops are timed against their ports in the functional mode too. Each buffer on their way clocks
+# them later than the registers' mean, which the port budgets count from, so
+# a slow edge there is mended only above a higher bound.
+proc port_register_clock_pins {} {
+  set block [ord::get_db_block]
+  set data_ports [get_ports -quiet {m_axi_* mmu_* cmd_* ntf_* scan_in* scan_out*}]
+  set inputs {}
+  set outputs {}
+  foreach port $data_ports {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                      [get_fanin -to $outputs -startpoints_only -flat]] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm ne "NULL"} {
+      dict set registers [$iterm getInst] 1
+    }
+  }
+  set pins [dict create]
+  foreach inst [dict keys $registers] {
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock_pin $iterm
+      }
+    }
+    # Up the tree to the clock port, through buffers, inverters and gates
+    while {$clock_pin ne "" && ![dict exists $pins $clock_pin]} {
+      dict set pins $clock_pin 1
+      set driver ""
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      set clock_pin ""
+      if {$driver eq ""} {
+        break
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+        break
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[[$iterm getMTerm] getName] in {A CLK}} {
+          set clock_pin $iterm
+        }
+      }
+    }
+  }
+  puts "clock slew: [dict size $registers] port registers, [dict size $pins] clock pins on their way"
+  return $pins
+}
+
 # One buffer for each slow load, halfway between its net's driver and the
 # load, so that the long clock wire to it is cut in two. A buffer shared by
 # the slow loads of a net stood between loads on opposite sides of the
 # driver and drove as much wire as before. The wires of the changed nets go,
 # and the incremental router lays them again.
-proc repair_clock_slew {target buffer_cell out_dir} {
+proc repair_clock_slew {target buffer_cell out_dir {port_bound 0}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set loads [dict create]
+  set port_pins [expr {$port_bound > 0 ? [port_register_clock_pins] : [dict create]}]
   foreach entry [clock_slew_pins $target] {
     lassign $entry name slew
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL"} {
+      continue
+    }
+    if {[dict exists $port_pins $iterm] && $slew <= $port_bound} {
+      puts [format "clock slew: %s %.1f ps left, on the way to a port register" $name $slew]
       continue
     }
     set net [$iterm getNet]
