@@ -440,7 +440,9 @@ Layout rules (drc)         21 V7 cuts at the ends of one-track M7 supply straps 
 Port register skew         58.1 ps at SS for clk_core (limit 43.5 ps), at two    sign-off run 7,
                            write-table port registers at the north edge, which   run 016
                            the eco stage's clock-slew buffers clock late (two
-                           in series on their branch). Not mended
+                           in series on their branch). Commit 26f1bb6 keeps
+                           clock-slew buffers off the way to port registers
+                           below 75 ps; not yet judged by sign-off
 Clock wire on M5 to M7     87.95% of the 103.3 mm of clock wire above the leaf   run 016
                            buffers (run 009 had 87.88% of 93.8 mm). The best
                            of three attempts reached 99.45% and was not taken

@@ -837,7 +837,10 @@ input of a buffer that the setup pass put in, the branch gets two stages in
 series; in run 016 that clocks two write-table port registers 58.1 ps after
 the clk_core mean at SS, over the 43.5 ps below, and the sign-off clocks
 check fails (runs/016). The worst clock pin stays at 43.7 ps at TT, the
-sign-off check's corner, against the 60 ps limit.
+sign-off check's corner, against the 60 ps limit. The pass therefore leaves
+a clock pin on the way to a port register unbuffered up to 75 ps at SS,
+within the 90 ps that sign-off allows there (run 017 left 4 and 5 such pins,
+at most 67.4 ps).
 
 The skew budgets follow from the timing budgets of sections 6 and 8.1. Port
 budgets count from the mean clock arrival at the port registers, so a port

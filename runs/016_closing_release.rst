@@ -190,3 +190,41 @@ V7 enclosure (drc)      21 markers (sign-off run 7)          strap ends lengthen
 Port register skew      58.1 ps at SS (sign-off run 7)       two clock-slew buffers in series;  open
                                                              fix not written
 ======================  ===================================  =================================  ==========================
+
+After run 016: port registers in the clock-slew pass (run 017)
+--------------------------------------------------------------
+
+Commit 26f1bb6 makes the eco stage's clock-slew pass find the port
+registers, those that a data or scan port reaches or that reach one through
+logic alone (2,005, against the 2,003 of sign-off run 7's clocks check), and
+the clock pins on their way up the tree (2,591). Such a pin gets a buffer
+only above 75 ps at SS, within sign-off's 90 ps at SS; elsewhere the 58 ps
+target stands. The port register ``g_entry[35].stored[31]`` is the last
+flop of scan chain 53, which reaches ``scan_out[53]`` through the kit's
+clock inverters, so the scan ports count.
+
+Run 017 is run 016's route database taken through the eco and final stages
+of that commit (not a clean rebuild). Its figures are given in the
+following table.
+
+==================================================  ==============  ==============
+Item                                                Run 016         Run 017
+==================================================  ==============  ==============
+Clock-slew buffers, setup and hold passes           152 and 32      148 and 32
+Pins left unbuffered on the way to port registers   none            4 and 5 (60.4
+                                                                    to 67.4 ps, SS)
+Setup at SS, hold at FF (final stage)               +9.85, +3.09    +7.31, +3.12
+Router markers                                      0               0
+clk_core register mean at SS (clock report)         413.6 ps        413.6 ps
+Capture clock of ``g_entry[35].stored[31]`` at SS,  431.5 ps        409.6 ps
+flow's timing with the extracted parasitics
+Sign-off slack and electrical checks alone          pass (run 7)    pass, 42 of 42
+                                                                    and 13 of 13
+==================================================  ==============  ==============
+
+The register is clocked 21.9 ps earlier against an unchanged mean, which
+would take sign-off run 7's 58.1 ps to about 36 ps; that is an estimate. The
+clocks check itself was started on run 017 (``signoff run --only
+clocks,electrical,slack``) and had not ended when the session stopped: its
+timing audit runs for more than an hour and a half on one core. The port
+skew rows stay in the pending list until a whole sign-off run judges them.

@@ -68,6 +68,8 @@ Run  RTL         Slots    Stage      WNS ps    TNS ps    Hold ps    Overflow  DR
 016  02b24cd     6        route      -24.9     -1,432    -3.6       0         123    68.6    38,683       110,848
 016  02b24cd     6        eco        +8.4      0         +3.1       0         0      68.8    38,751       110,848
 016  02b24cd     6        final      +9.9      0         +3.1       0         0      68.8    38,751       110,848
+017  26f1bb6     6        eco        +8.5      0         +3.1       0         0      68.8    n/r          110,848
+017  26f1bb6     6        final      +7.3      0         +3.1       0         0      68.8    n/r          110,848
 ===  ==========  =======  =========  ========  ========  =========  ========  =====  ======  ===========  ======================
 
 Overflow at placement is the global placer's final density overflow; from
@@ -89,7 +91,9 @@ it began (runs/013). Run 015 is run 014's clock-tree database through the
 route and eco stages of commit f8b0770; n/r marks figures lost with its
 database (runs/014). Run 016 is `make release` from a clean clone of commit
 02b24cd, whose layout sign-off run 7 judged (runs/016); its place and
-clock-tree rows equal run 014's, and its route and eco rows run 015's.
+clock-tree rows equal run 014's, and its route and eco rows run 015's. Run
+017 is run 016's route database through the eco and final stages of commit
+26f1bb6 (runs/016).
 From run 005 on the RTL is the frozen one (d5dd88c) and the commit named is
 that of the flow; runs 005 to 009 ran on 4 threads. Run 005 was stopped in
 detailed routing. Run 004's RTL is that of commit d5dd88c, the frozen RTL; its flow

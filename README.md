@@ -25,7 +25,11 @@ runs/signoff_run7_excerpt.txt):
   database (runs/016), and no whole sign-off run has judged it.
 - clocks: two port registers of the write table's entry 35 are clocked
   58.1 ps after the clk_core register mean at SS (limit 43.5 ps), behind two
-  clock-slew buffers that the eco stage put in series. Not mended.
+  clock-slew buffers that the eco stage put in series. Commit 26f1bb6 keeps
+  such buffers off the way to port registers below 75 ps; on run 017 (run
+  016's route database through its eco and final stages) the worst register
+  is clocked 21.9 ps earlier in the flow's timing, and slack and electrical
+  pass, but no sign-off clocks check has judged it.
 
 Every other check passed, among them slack in all 42 mode and corner items
 (setup +15.1 ps at SS, hold +2.7 ps at FF), electrical, IR drop (VDD 1.80%,
