@@ -36,8 +36,11 @@ Every other check passed, among them slack in all 42 mode and corner items
 VSS 1.70%), LVS, equivalence, gate-level simulation and routing. Of the
 project's own checks, only the clock wire above the leaf buffers on M5 to
 M7 fails (87.95%; best of three attempts 99.45%, runs/009c); the pin-channel
-keep-outs now pass on the final DEF. `signoff/pending` lists the three open
-items. Release 1.0 has not been made, since a release admits no open item.
+keep-outs now pass on the final DEF. `signoff/pending` now lists only the
+clock-wire row: the drc and port-skew rows were taken out for the closing
+rebuild of the head commit, since the command fails a check under a pending
+row that covers nothing, and that rebuild is the run that judges both
+fixes. Release 1.0 has not been made, since a release admits no open item.
 `runs/` has the records.
 
 ![Routed layout](doc/layout.png)
