@@ -70,7 +70,7 @@ R11   The buffer macros had no supply straps,       high    M5 and M6 straps cov
       because their M4 supplies are reached only            register files have M5 straps of their own    static drop: VDD 1.68% passes,
       from M5, and one strap per macro dropped              every 1.8 um, and the buses keep to the pin   VSS 2.36% fails. With the M8
       about 3.9% against 2%                                 channels                                      and M9 straps aligned, sign-off
-                                                                                                          run 7 on run 016: VDD 1.80%,
+                                                                                                          run 8 on run 018: VDD 1.80%,
                                                                                                           VSS 1.70%, both pass
 R12   The stage budget was 60 to 100 ps short, and  medium  The budget is derived again (about 670 ps),   The flow, setup at SS: +22.8 ps
       the issue loop's ready came from south of             the AR credit counter sits beside the         at placement (run 009), +11.79

@@ -19,15 +19,17 @@ specification. This document gives what the top level needs in order to
 place, supply, clock, time and test the block.
 
 Every figure below names the run that gave it. The views and most figures
-come from run 016, the closing run: its layout was built by ``make release``
-from a clean clone of commit 02b24cd, and ``make signoff`` on commit e065a9b
-in the same clone (whose stage inputs are the same) ran the whole sign-off
-on it (sign-off run 7). Its RTL is that of commit aa2dfb6, in which a
+come from run 018, the closing run: ``make signoff`` built its layout and
+views in a clean clone of commit b12375e and ran the whole sign-off on it
+(sign-off run 8), which gave SIGNOFF PASS. Its RTL is that of commit aa2dfb6, in which a
 malformed descriptor completes with CPL_BAD_DESC (interface datasheet,
 section 4.4). Its clock-tree, route and eco stages hold the register files'
 pin channels as hard blockages while they legalize, and its eco stage puts a
 buffer halfway along every routed clock net whose far load saw an edge above
-58 ps. The block is not signed off (section 10).
+58 ps at SS, or above 75 ps where the net leads to a port register. Its final
+stage lengthens the ends of the one-track M7 supply straps past their last
+cuts. One project target, the clock wire on M5 to M7, is not met (section
+10).
 
 2 Outline and pins
 ==================
@@ -46,19 +48,19 @@ Signals use M1 to M7, and M8 and M9 carry the supplies. The abstract
 obstructs M1 to M8 over the whole block, apart from the openings at the
 signal pins and over the reserved M7 tracks. M9 holds only the supply pins.
 
-The size of run 016 is given in the following table. Cell counts leave out
+The size of run 018 is given in the following table. Cell counts leave out
 tap, fill and decap cells, and utilization counts cells, tap cells and
 macros against the core area.
 
 ==================================  ===========
-Quantity                            Run 016
+Quantity                            Run 018
 ==================================  ===========
 SRAM macros                         19
 Cells from synthesis                110,848
-Cells and macros, final database    193,421
+Cells and macros, final database    193,370
 Registers                           38,179
 Utilization after placement         62.38%
-Utilization, final database         68.75%
+Utilization, final database         68.74%
 ==================================  ===========
 
 2.2 Pin map
@@ -66,7 +68,7 @@ Utilization, final database         68.75%
 
 Every signal pin is a 0.024 x 0.084 um shape that touches the die edge, on
 M5 at the south and north edges and on M4 at the east and west edges. The
-pins of each edge and layer are given in the following table, from run 016's
+pins of each edge and layer are given in the following table, from run 018's
 abstract. Positions are the pin centres along the edge, in um from the
 origin.
 
@@ -113,7 +115,7 @@ check, so the top level needs no relation between the two clocks.
 3.2 Insertion delay
 -------------------
 
-The clock report of run 016's final stage gives the arrival at the register
+The clock report of run 018's final stage gives the arrival at the register
 clock pins, with the grade derates and the extracted parasitics, in the
 following table. First, last and mean are taken over a sample of up to 2,000
 registers of each clock, and the spread is last less first.
@@ -121,15 +123,15 @@ registers of each clock, and the spread is last less first.
 ==========  ======  =========  ========  ========  ========  =========
 Clock       Corner  Registers  First ps  Last ps   Mean ps   Spread ps
 ==========  ======  =========  ========  ========  ========  =========
-clk_core    SS      36,712     368.2     473.8     413.6     105.7
-clk_core    FF      36,712     212.5     299.0     252.0     86.5
+clk_core    SS      36,712     368.2     475.3     413.6     107.1
+clk_core    FF      36,712     212.5     298.6     252.2     86.1
 clk_fe      SS      1,486      133.8     138.4     135.9     4.6
 clk_fe      FF      1,486      80.8      87.1      84.0      6.2
 ==========  ======  =========  ========  ========  ========  =========
 
 The macro clock pins are balanced against the registers that drive and
-capture them. They stand from -14.8 to +60.2 ps off the clk_core mean at SS
-and from -23.2 to +30.1 ps at FF (run 016). The two descriptor store SRAMs
+capture them. They stand from -14.8 to +58.0 ps off the clk_core mean at SS
+and from -23.4 to +29.6 ps at FF (run 018). The two descriptor store SRAMs
 are the earliest. The timing models of section 9 carry these delays in their arcs.
 
 3.3 Resets
@@ -177,18 +179,19 @@ ends, is covered by the testbench runs test=reset_core and test=reset_fe.
 Each port budget counts from the mean clock arrival at the block's own
 registers of that clock, with 25 ps of setup and 8 ps of hold uncertainty.
 The constraints name the register whose arrival lies nearest the mean as the
-reference of every port delay. In run 016's functional constraints these are
-``u_mover.u_rrb.g_next[181].stored[0]`` for clk_core and
+reference of every port delay. In run 018's functional constraints these are
+``u_mover.u_rrb.g_next[200].stored[6]`` for clk_core and
 ``u_host_if.u_cmd_rx.spare_data[82]`` for clk_fe.
 
 The top level therefore balances the clock of its own port registers to the
-block's mean arrival (416.0 ps at SS and 263.8 ps at FF after the clk_core
-pin, as sign-off run 7 measured it on run 016). The spread of the block's
+block's mean arrival (416.0 ps at SS and 264.0 ps at FF after the clk_core
+pin, as sign-off run 8 measured it on run 018). The spread of the block's
 clk_core port registers about that mean must stay within 43.5 ps. Sign-off
-run 7 measured up to 58.1 ps at SS, 51.1 ps at TT and 48.4 ps at FF, at two
-of the 1,621 port registers (the worst is the write table's
-``g_entry[35].stored[31]``), and failed the check (section 10). The clk_fe
-port registers stand within 1.9 ps of their mean (limit 62.5 ps).
+run 8 measured at most 42.0 ps at SS, 40.7 ps at TT and 41.2 ps at FF, over
+all 1,621 port registers; the worst is ``u_host_if.u_cmd_fifo.read_ack``,
+clocked early, and the latest is the write table's
+``g_entry[75].stored[54]`` at +41.6 ps at SS. The margin is 1.5 ps. The
+clk_fe port registers stand within 2.8 ps of their mean (limit 62.5 ps).
 
 4.2 Budgets
 -----------
@@ -219,7 +222,7 @@ shift paths get hold repair at the functional clocks. The timing models hold
 it at 0.
 
 The worst slack of the block's own paths under these budgets is given in the
-following table. The view sessions time run 016's final database, one corner
+following table. The view sessions time run 018's final database, one corner
 a session, with the constraints read after the parasitics. The last row is
 the sign-off command's slack check in every mode and corner, which passed
 all 42 items.
@@ -227,10 +230,10 @@ all 42 items.
 =====================================================  ========  =======
 Session                                                Setup ps  Hold ps
 =====================================================  ========  =======
-func, SS, scan_en at 0 (slow model), run 016           +11.99    +6.27
-func, FF, scan_en at 0 (fast model), run 016           +178.31   +3.09
-shift, SS, run 016                                     +388.98   +11.74
-Sign-off slack check, sign-off run 7 on run 016        +15.15    +2.72
+func, SS, scan_en at 0 (slow model), run 018           +9.49     +6.16
+func, FF, scan_en at 0 (fast model), run 018           +177.79   +3.12
+shift, SS, run 018                                     +388.98   +11.63
+Sign-off slack check, sign-off run 8 on run 018        +12.26    +2.27
 =====================================================  ========  =======
 
 5 Scan
@@ -240,7 +243,7 @@ The block holds 80 scan chains, which never mix the two domains, so shift
 needs no lockup latch between them. Shift runs both clocks at 100 MHz with
 scan_en and scan_mode at 1 and both resets held at 1. scan_mode routes each
 reset around its synchronizer and enables every clock gate. The chains are
-given in the following table, from the clock-tree stage of run 016.
+given in the following table, from the clock-tree stage of run 018.
 
 ===========  ========  ===============  ======  ===============
 Chains       Clock     Ports            Flops   Flops a chain
@@ -255,9 +258,9 @@ The scan flops pass their inverted output to the next scan input, so a bit
 leaves a chain of odd length inverted. The order of every chain is given in
 the view scan_chains.txt, one flop a line with its chain and position, and
 the project's scan shift simulation flushes all 80 chains of the final
-netlist (run 016).
+netlist (run 018).
 
-The 22 flops with an asynchronous clear stay off the chains (run 016, final
+The 22 flops with an asynchronous clear stay off the chains (run 018, final
 netlist). They are the 18 valid and ready flops of the AXI, MMU, command and
 notify ports and the 4 stages of the two reset synchronizers.
 
@@ -268,7 +271,7 @@ notify ports and the 4 stages of the two reset synchronizers.
 ------------------------
 
 The block has one supply, VDD, with ground VSS. Its supply pins are its own
-M9 straps, listed in the following table from run 016's abstract. The top
+M9 straps, listed in the following table from run 018's abstract. The top
 level connects to them from above, and no M8 pin is needed.
 
 =====  =====  ======  ========  =========  =======================  ================
@@ -290,31 +293,31 @@ strap over an M7 strap of its own net.
 
 The drop analysis takes 1.2 mW for each of the 16 fakeregfile_128x64 and
 1.8 mW for each of the 3 fakeram7_64x256, 24.6 mW of macro power in all. On
-the test=workload activity at TT the block drew 183.6 mW in sign-off run 7
-on run 016 (183 mW in sign-off run 4 on run 012).
+the test=workload activity at TT the block drew 183.5 mW in sign-off run 8
+on run 018 (183.6 mW in sign-off run 7 on run 016).
 
 The static drop of each rail is given in the following table, with ideal
-supplies on the 27 M9 pin shapes of each net. Runs 012 and 016 build the
-grid of section 6.1.
+supplies on the 27 M9 pin shapes of each net. Runs 012, 016 and 018 build
+the grid of section 6.1.
 
 =====  =======================  =======================  =================================
-Rail   Sign-off run 4, run 012  Sign-off run 7, run 016  Worst node, sign-off run 7
+Rail   Sign-off run 4, run 012  Sign-off run 8, run 018  Worst node, sign-off run 8
 =====  =======================  =======================  =================================
-VDD    1.76%, 12.3 mV           1.80%, 12.6 mV           clock_slew154586 (236.466, 66.15)
-VSS    1.51%, 10.5 mV           1.70%, 11.9 mV           clock_slew154586 (236.466, 66.42)
+VDD    1.76%, 12.3 mV           1.80%, 12.6 mV           clock_slew154584 (236.466, 66.15)
+VSS    1.51%, 10.5 mV           1.70%, 11.9 mV           clock_slew154584 (236.466, 66.42)
 =====  =======================  =======================  =================================
 
 The block's drop and the top level's drop to the M9 straps add, so the limit
-of 2% per rail is shared between them. On sign-off run 7 VDD leaves 0.20% to
+of 2% per rail is shared between them. On sign-off run 8 VDD leaves 0.20% to
 the top level and VSS 0.30%. The worst nodes of both rails lie at the upper
-edge of the register files' row, at (236.5, 66.2 um) in run 016.
+edge of the register files' row, at (236.5, 66.2 um) in run 018.
 
 7 Reserved M7 tracks
 ====================
 
 One M7 track in three is kept free across the whole block for the GPU's
 crossing buses. The tracks are given in the following table, in um from the
-block's origin (run 016).
+block's origin (run 018).
 
 ==============================  ==========================
 Quantity                        Value
@@ -344,7 +347,7 @@ the routed DEF and the abstract. The crossing check places the abstract in a
 small top level on such a position, draws a straight M7 wire across it on
 every reserved track and one on an unreserved track, and runs the router's
 rule check, which must find nothing on the first and a short on the second.
-On run 016's final DEF and abstract they give the following lines. The stock
+On run 018's final DEF and abstract they give the following lines. The stock
 abstract writer, which obstructs every layer in use, fails both, with 0 of
 1,547 tracks open and 1,547 shorts (run 010).
 
@@ -382,11 +385,10 @@ of 5%, and figures that rest on them are estimates.
 ``make views`` writes the views into build/views from the final stage's
 database, and build/views/MANIFEST.txt names the commit, the run and the run
 folder that made each, with its size and checksum. None of them is committed.
-The views are given in the following table. Those of run 016 were made by
-``make release`` in a clean clone of commit 02b24cd, whose first step is
+The views are given in the following table. Those of run 018 were made by
+``make signoff`` in a clean clone of commit b12375e, whose first step is
 ``make final views``, so their manifest names that commit and leaves the run
-unnamed. The final stage of commit aab4550 (section 10) changes only the M7
-strap ends of the database, the DEF and the GDS.
+unnamed.
 
 ==============================  ================================================================
 View                            Content
@@ -420,48 +422,41 @@ out path exceptions with -through or -to, which are the bounds between the
 two clocks, so a model may be tighter than the block where a port path meets
 one of them.
 
-10 Not signed off
-=================
+10 Open items and limits
+========================
 
-The block is not signed off. Sign-off run 7, the whole sign-off run on run
-016, gave SIGNOFF FAIL: 26 checks passed, 6 had nothing to judge, and two
-failed, drc and clocks. The open items are given in the following table.
-Each is a row of the sign-off pending list.
+Sign-off run 8, the whole sign-off run on run 018, gave SIGNOFF PASS: 28
+checks passed and 6 had nothing to judge. The run under the release bars on the same clone is
+recorded in the run records once it ends. One target that the
+sign-off command does not measure is open, the clock wire above the leaf
+buffers on M5 to M7, which the grade asks for in full. It is the only row of
+the pending list, and is given in the following table.
 
 =========================  ====================================================  ====================
 Item                       Figure                                                Run
 =========================  ====================================================  ====================
-Layout rules (drc)         21 V7 cuts at the ends of one-track M7 supply straps  sign-off run 7,
-                           enclosed by 4 nm, where V7.M7.EN.1 wants 11 nm on     run 016
-                           two opposite sides. The final stage of commit
-                           aab4550 lengthens those ends; the drc check alone
-                           passes on that database, and no whole sign-off run
-                           has judged it yet
-Port register skew         58.1 ps at SS for clk_core (limit 43.5 ps), at two    sign-off run 7,
-                           write-table port registers at the north edge, which   run 016
-                           the eco stage's clock-slew buffers clock late (two
-                           in series on their branch). Commit 26f1bb6 keeps
-                           clock-slew buffers off the way to port registers
-                           below 75 ps; not yet judged by sign-off
-Clock wire on M5 to M7     87.95% of the 103.3 mm of clock wire above the leaf   run 016
+Clock wire on M5 to M7     88.00% of the 103.2 mm of clock wire above the leaf   run 018
                            buffers (run 009 had 87.88% of 93.8 mm). The best
                            of three attempts reached 99.45% and was not taken
-                           through a whole layout. 93% of the wire off these
+                           through a whole layout. 93.6% of the wire off these
                            layers lies in the write table's gated trees, and
                            M7 takes no double-spaced clock wire beside the
                            reserved tracks
 =========================  ====================================================  ====================
 
-The project's clock layer check gives the following line on run 016's final
+The project's clock layer check gives the following line on run 018's final
 DEF; its tables by clock, tree and level are in the run records.
 
 ::
 
-    clock_layers: 87.95 % of 103258.0 um on M5-M7, 11208 segments off it, 0 nets unrouted: FAIL
+    clock_layers: 88.00 % of 103156.6 um on M5-M7, 11363 segments off it, 0 nets unrouted: FAIL
 
-The pin channel keep-outs, open on run 014, pass on run 016's final DEF: no
-logic cell stands in the channels, since the route and eco stages hold them
-as the clock-tree stage does.
+Some margins are thin, and the top level should know them. The clk_core port
+registers stand up to 42.0 ps off their mean against 43.5 ps (sign-off run
+8), so a change to the block's clock tree or its clock-slew buffers can use
+up the 1.5 ps. Hold at FF is +2.3 ps, and VDD leaves 0.20% of the 2% drop to
+the top level. Flat timing at a top level may read hold inside a block a few
+picoseconds worse than the block alone, which this margin does not cover.
 
 The views have two further limits. Their minimum-RC parasitics equal the
 maximum ones, because the kit has one set of extraction rules (section 9).

@@ -796,8 +796,9 @@ Sign-off run 3 on run 009 read 1.68% on VDD and 2.36% on VSS, worst at a
 register file of the buffer row. These are estimates, because the macros are
 abstract views with a stated power. The grid of run 009 had M8 and M9 at the
 same pitches but not over the straps of their own net. The grid described
-here read 1.80% on VDD and 1.70% on VSS in sign-off run 7 on run 016, both
-worst at (236.5, 66.2 um), at the upper edge of the register files' row.
+here read 1.80% on VDD and 1.70% on VSS in sign-off run 7 on run 016 and
+again in sign-off run 8 on run 018, the closing run, both worst at (236.5,
+66.2 um), at the upper edge of the register files' row.
 
 9.5 Clock tree
 --------------
@@ -821,8 +822,8 @@ thinned by the reservation. The detailed router is not held to those layers,
 because holding it there crowded the write table's gated trees on M5 and M6
 and did not converge (run 005). It then leaves jogs of 1 to 6 um on M3 and M4
 beside the tree buffers. In run 009, 87.9% of the 93.8 mm of clock wire above
-the leaf buffers lies on M5 to M7, and in run 016 87.95% of 103.3 mm, which
-misses the target and is listed as open. Most of the rest lies in the write
+the leaf buffers lies on M5 to M7, and in run 018, the closing run, 88.00% of
+103.2 mm, which misses the target and is listed as open. Most of the rest lies in the write
 table's gated trees, whose bits are placed by bit across the east half, and
 no free M7 track takes double-spaced wire beside the reserved ones
 (runs/009c).
@@ -840,7 +841,9 @@ check fails (runs/016). The worst clock pin stays at 43.7 ps at TT, the
 sign-off check's corner, against the 60 ps limit. The pass therefore leaves
 a clock pin on the way to a port register unbuffered up to 75 ps at SS,
 within the 90 ps that sign-off allows there (run 017 left 4 and 5 such pins,
-at most 67.4 ps).
+at most 67.4 ps). On run 018, whose final database equals run 017's, the
+port registers stand at most 42.0 ps from the mean and the worst clock pin
+at TT is 38.6 ps (sign-off run 8).
 
 The skew budgets follow from the timing budgets of sections 6 and 8.1. Port
 budgets count from the mean clock arrival at the port registers, so a port
@@ -861,6 +864,7 @@ clk_core spread over 2,000 registers, SS and FF  none       77.3, 45.0 ps     ru
 clk_fe mean insertion, SS and FF                 none       121.5, 75.3 ps    run 010
 clk_core port registers from the mean, SS        43.5 ps    27.0 ps           sign-off run 3
 clk_core port registers from the mean, SS        43.5 ps    58.1 ps (fail)    sign-off run 7
+clk_core port registers from the mean, SS        43.5 ps    42.0 ps           sign-off run 8
 ===============================================  =========  ================  ===============
 
 10 Protocol models

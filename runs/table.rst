@@ -70,6 +70,11 @@ Run  RTL         Slots    Stage      WNS ps    TNS ps    Hold ps    Overflow  DR
 016  02b24cd     6        final      +9.9      0         +3.1       0         0      68.8    38,751       110,848
 017  26f1bb6     6        eco        +8.5      0         +3.1       0         0      68.8    n/r          110,848
 017  26f1bb6     6        final      +7.3      0         +3.1       0         0      68.8    n/r          110,848
+018  b12375e     6        place      +26.3     0         +11.5      n/a       n/a    62.4    35,144       110,848
+018  b12375e     6        cts        -0.9      -1        +14.8      n/a       n/a    67.8    38,220       110,848
+018  b12375e     6        route      -24.9     -1,432    -3.6       0         123    68.6    38,683       110,848
+018  b12375e     6        eco        +8.5      0         +3.1       0         0      68.7    38,746       110,848
+018  b12375e     6        final      +7.3      0         +3.1       0         0      68.7    38,746       110,848
 ===  ==========  =======  =========  ========  ========  =========  ========  =====  ======  ===========  ======================
 
 Overflow at placement is the global placer's final density overflow; from
@@ -93,7 +98,9 @@ database (runs/014). Run 016 is `make release` from a clean clone of commit
 02b24cd, whose layout sign-off run 7 judged (runs/016); its place and
 clock-tree rows equal run 014's, and its route and eco rows run 015's. Run
 017 is run 016's route database through the eco and final stages of commit
-26f1bb6 (runs/016).
+26f1bb6 (runs/016). Run 018, the closing run, is `make signoff` from a clean
+clone of commit b12375e (runs/018); its route DEF equals run 016's and its
+final DEF run 017's, byte for byte, and sign-off run 8 on it gave SIGNOFF PASS.
 From run 005 on the RTL is the frozen one (d5dd88c) and the commit named is
 that of the flow; runs 005 to 009 ran on 4 threads. Run 005 was stopped in
 detailed routing. Run 004's RTL is that of commit d5dd88c, the frozen RTL; its flow
