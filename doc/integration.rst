@@ -426,8 +426,8 @@ one of them.
 ========================
 
 Sign-off run 8, the whole sign-off run on run 018, gave SIGNOFF PASS: 28
-checks passed and 6 had nothing to judge. The run under the release bars on the same clone is
-recorded in the run records once it ends. One target that the
+checks passed and 6 had nothing to judge. The run under the release bars on the same clone,
+sign-off run 9, gave SIGNOFF PASS as well, and commit b12375e is release 1.0. One target that the
 sign-off command does not measure is open, the clock wire above the leaf
 buffers on M5 to M7, which the grade asks for in full. It is the only row of
 the pending list, and is given in the following table.

@@ -174,5 +174,15 @@ the same clone, still at commit b12375e with only that file written, ran
 build/signoff/copy_seq_release``, which compares its figures with that record.
 An earlier start of it beside sign-off run 8's last hour was stopped after
 12 minutes by a memory guard on the machine (3 GB free), which protects the
-recording run, and was started again when sign-off run 8 ended. Its verdict
-had not been reached when this record was written.
+recording run, and was started again when sign-off run 8 ended. It took 9,600 s and ended::
+
+    SIGNOFF PASS copy_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the figures with those of sign-off run 8::
+
+    PASS  record       21 of 21 items passed, 0 s
+
+The excerpt is runs/signoff_run9_excerpt.txt and the report
+runs/signoff_run9_report.json. Commit b12375e is release 1.0, tagged ``v1.0``. The
+project target that the command does not measure, the clock wire on M5 to
+M7, stays open (88.00%), so release 1.0 is not signed off against it.

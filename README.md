@@ -20,10 +20,15 @@ runs/018_closing_rebuild, runs/signoff_run8_excerpt.txt). Every project
 check passed on the same database except the clock wire above the leaf
 buffers on M5 to M7: 88.00% against a target of all of it, the one row of
 `signoff/pending`, after three recorded attempts (best 99.45%,
-runs/009c). Release 1.0 is not yet
-recorded: its sign-off run under the release bars (`signoff run
-signoff/copy_seq.toml --release`) runs on the same clone of b12375e, and
-until its verdict is recorded in runs/ release 1.0 is not signed off.
+runs/009c). **Release 1.0 is commit b12375e** (tag `v1.0`): from a
+clean clone of it, `make signoff` gave SIGNOFF PASS (sign-off run 8), and
+then `signoff run signoff/copy_seq.toml --release` on the same clone gave
+SIGNOFF PASS under the release bars, its figures within the record (sign-off
+run 9, runs/018_closing_rebuild, runs/signoff_run9_excerpt.txt). One project
+target is still open, so release 1.0 is not signed off against it: the
+clock wire above the leaf buffers on M5 to M7 (the `clock_layers` row of
+`signoff/pending`), 88.00% on the release's layout, best figure 99.45% in an
+attempt that was not taken through a whole layout (runs/009c).
 
 Thin margins: the clk_core port registers stand up to 42.0 ps off their mean
 against 43.5 ps, hold at FF is +2.3 ps, and VDD leaves 0.20% of the 2% drop
