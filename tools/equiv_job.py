@@ -27,12 +27,13 @@ def parse_arguments():
     parser.add_argument("--stages")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
-    parser.add_argument("--rtl", nargs="+", required=True)
+    parser.add_argument("--rtl", nargs="+", default=[])
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--constant", nargs="*", default=[])
     parser.add_argument("--remove-port", nargs="*", default=[])
     parser.add_argument("--budget", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--golden-netlist")
     return parser.parse_args()
 
 
@@ -117,18 +118,31 @@ def quoted(items):
 def write_job(work, arguments, libraries, with_hints):
     constants = ", ".join(f"{name}: {value}" for name, _, value in
                           (item.partition("=") for item in arguments.constant))
-    lines = [
-        "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/netlist.v', 'in/ref.v.boxes']",
-        f"verilog_design1_top: '{arguments.top}'",
-        f"verilog_design2_top: '{arguments.top}'",
-        f"liberty_files: {quoted(libraries)}",
-        "mode: replace",
-        "golden_x: free",
-        "coarse_cells: true",
-        f"clock: {quoted(arguments.clock)}",
-    ]
+    if arguments.golden_netlist:
+        # Two netlists of the layout. The clock-tree stage copies the write
+        # table's clock gates, whose latches may power up apart, so the
+        # designs are alike only once the clock has ticked (mode settled).
+        lines = [
+            "input_paths: ['in/golden.v', 'in/netlist.v']",
+            f"verilog_design1_top: '{arguments.top}'",
+            f"verilog_design2_top: '{arguments.top}'",
+            f"liberty_files: {quoted(libraries)}",
+            "mode: settled",
+            f"clock: {quoted(arguments.clock)}",
+        ]
+    else:
+        lines = [
+            "input_paths:",
+            "  - ['in/ref.v', 'in/ref.v.boxes']",
+            "  - ['in/netlist.v', 'in/ref.v.boxes']",
+            f"verilog_design1_top: '{arguments.top}'",
+            f"verilog_design2_top: '{arguments.top}'",
+            f"liberty_files: {quoted(libraries)}",
+            "mode: replace",
+            "golden_x: free",
+            "coarse_cells: true",
+            f"clock: {quoted(arguments.clock)}",
+        ]
     # Every clock is listed and the clocks are asynchronous, so the pulse
     # and crossing guards are off. Glitches and crossings are left to the
     # crossing check of sign-off.
@@ -151,7 +165,10 @@ def write_job(work, arguments, libraries, with_hints):
 # exit 0 passes. Two copies of the placed netlist with one cell changed, an
 # OAI22 made AOI22 (_201746_, before u_fault_skid.skid_data[20] of u_axi_if)
 # and the output buffer of mmu_flt_data[20] made an inverter, each ended with
-# exit 2 after about 12 minutes, where the true netlist passed in 6.
+# exit 2 after about 12 minutes, where the true netlist passed in 6. Against
+# the placed netlist, a clock-tree netlist with one copied write-table gate
+# given another entry's enable ended with exit 2 after 117 s, where the true
+# one passed in 11.
 def main():
     arguments = parse_arguments()
 
@@ -174,6 +191,16 @@ def main():
         "lib": [os.path.realpath(path) for path in arguments.lib],
         "rtl": [os.path.realpath(path) for path in arguments.rtl],
     }
+    if arguments.golden_netlist:
+        golden = Path(os.path.realpath(arguments.golden_netlist))
+        if not golden.is_file():
+            sys.exit(f"equiv: no netlist at {arguments.golden_netlist}")
+        copy_netlist(golden, inputs_dir / "golden.v", arguments.top, arguments.remove_port)
+        write_job(work, arguments, inputs["lib"], False)
+        print(f"equiv: job written to {work / 'job.yaml'}")
+        return
+    if not inputs["rtl"]:
+        sys.exit("equiv: give the RTL or a golden netlist")
     write_reference(work, arguments, inputs)
 
     # The stages only guide the search, so a missing folder costs time and
