@@ -103,3 +103,90 @@ proc route_nets_alone {names layers drc_file} {
   }
   return $markers
 }
+
+# -----------------------------------------------------------------------------
+# Clock wire below the clock layers
+# -----------------------------------------------------------------------------
+
+# Length in um of a net's wire below the given routing level that lies
+# farther than access um from the outline of every cell and port on the net;
+# wire within that distance is the way into a pin
+proc off_layer_wire {net bottom_level access} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set margin [expr {round($access * $dbu)}]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set outlines {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend outlines [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                           [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend outlines [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                           [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set length 0
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $bottom_level} {
+      continue
+    }
+    set inside 0
+    foreach outline $outlines {
+      lassign $outline x1 y1 x2 y2
+      if {[$shape xMin] >= $x1 && [$shape yMin] >= $y1 && [$shape xMax] <= $x2 && [$shape yMax] <= $y2} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      incr length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+    }
+  }
+  return [expr {$length / double($dbu)}]
+}
+
+# Clock nets above the leaf buffers with wire below the clock layers lose
+# their wires and are routed again alone, held to their layers, round by
+# round; the eco stage's clock-slew buffers make such nets after the routers
+# were told the layers. The signal layers are set back for the routes that
+# follow. Returns {nets off_um} left after the last round.
+proc reroute_clock_wire {names layers signal_layers access rounds out_prefix} {
+  set block [ord::get_db_block]
+  set bottom [[[ord::get_db_tech] findLayer [lindex [split $layers -] 0]] getRoutingLevel]
+  for {set round 0} {1} {incr round} {
+    set off {}
+    set total 0.0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set length [off_layer_wire $net $bottom $access]
+      if {$length > 0} {
+        lappend off $name
+        set total [expr {$total + $length}]
+      }
+    }
+    puts [format "clock wire: round %d, %d nets with %.2f um below %s" $round [llength $off] $total $layers]
+    if {![llength $off] || $round == $rounds} {
+      return [list [llength $off] $total]
+    }
+    if {[info procs hook_clock_nets] ne ""} {
+      hook_clock_nets $off $layers
+    }
+    foreach name $off {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    set markers [route_nets_alone $off $layers ${out_prefix}_$round.rpt]
+    lassign [split $signal_layers -] low high
+    detailed_route -check_only -bottom_routing_layer $low -top_routing_layer $high -output_drc ${out_prefix}_${round}_check.rpt
+    puts "clock wire: round $round, $markers markers alone, [detailed_route_num_drvs] with every net"
+  }
+}

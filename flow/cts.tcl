@@ -5,6 +5,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] metrics.tcl]
+source [file join [file dirname [info script]] clock_split.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
 
 set out_dir $::env(FLOW_OUT_DIR)
 
@@ -82,6 +84,21 @@ foreach iterm $macro_clock_pins {
   $iterm disconnect
 }
 puts "clock: [llength $macro_clock_pins] macro clock pins taken off $scan_core_clock"
+
+# -----------------------------------------------------------------------------
+# Write-table clock gates by region
+# -----------------------------------------------------------------------------
+
+# The write table's bits are placed by bit, so each entry's registers spread
+# over the east half and its gated tree crossed the register-file row (113
+# of 128 in run 009). A copy of the gate for each group of nearby registers
+# drives them with no tree below, and the tap trees reach the copies.
+set split_nets [split_clock_gates $clock_split_pattern $clock_split_max_registers \
+  $clock_split_max_span $clock_split_masters]
+set unsplit [dict create]
+foreach net $split_nets {
+  dict set unsplit [$net getName] 1
+}
 
 # -----------------------------------------------------------------------------
 # Trunk and H-tree of clk_core
@@ -207,7 +224,8 @@ while {[llength $pending]} {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp $clock_gate_pattern [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+            && ![dict exists $unsplit [[$output getNet] getName]]} {
           lappend gated_nets [$output getNet]
           lappend pending [$output getNet]
         }
@@ -216,7 +234,8 @@ while {[llength $pending]} {
   }
 }
 set fe_net [[$block findBTerm $scan_fe_clock] getNet]
-puts "clock: trees on [llength $tap_nets] taps, [llength $gated_nets] gated clocks and $scan_fe_clock"
+puts "clock: trees on [llength $tap_nets] taps, [llength $gated_nets] gated clocks and $scan_fe_clock,\
+  [llength $split_nets] split gated clocks left without a tree"
 
 # The gated trees are built first. The taps' trees then take each clock
 # gate's own insertion delay into account and feed it early, which the
@@ -367,6 +386,24 @@ if {[info procs hook_after_cts] ne ""} {
 }
 
 # -----------------------------------------------------------------------------
+# Port registers near the mean
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival, which the timer finds as
+# the constraints are read, so the parasitics come first. A port register
+# far from the mean moves to a nearby leaf net clocked nearer it (in the
+# first trial of the split gates, 55 AXI read-address registers stood
+# 49.5 ps after the mean at SS on one slow leaf, over the 43.5 ps bound).
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach clock [dict keys $clock_port_skew_bound] {
+  balance_port_registers $clock $clock_port_skew_target $clock_port_skew_radius $clock_port_skew_added \
+    $clock_port_skew_step
+}
+
+# -----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # -----------------------------------------------------------------------------
 
@@ -376,8 +413,7 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 # Constraints after the tree
 # -----------------------------------------------------------------------------
 
-# Port budgets now count from the mean clock arrival at the registers, which
-# the timer finds as the constraints are read, so the parasitics come first.
+# The constraints again, since registers and chains have moved
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
@@ -387,6 +423,8 @@ set_propagated_clock [all_clocks]
 # Repair
 # -----------------------------------------------------------------------------
 
+# The trees before repair, for the reading of clock arrivals
+write_db $out_dir/trees.odb
 repair_limits
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $clock_hold_margin
@@ -412,8 +450,23 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded >
 source [file join [file dirname [info script]] slack_by_unit.tcl]
 slack_by_unit $out_dir/slack_by_unit.txt
 
+# Port registers against their clock's mean at both corners. Port budgets
+# count from the mean, so a register beyond the bound moves its port paths
+# by more than the specification allows and the stage stops.
+set port_skew_failed 0
+foreach {clock bound} $clock_port_skew_bound {
+  set worst [port_register_offsets $clock $out_dir/port_skew_$clock.txt]
+  if {$worst > $bound} {
+    puts [format "port skew: %s %.1f ps over the bound of %.1f ps" $clock $worst $bound]
+    set port_skew_failed 1
+  }
+}
+
 write_metrics $out_dir cts
 write_db  $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def
 write_verilog $out_dir/$design_top.v
 write_sdc $out_dir/$design_top.sdc
+if {$port_skew_failed} {
+  error "port skew: a port register stands beyond its clock's bound"
+}

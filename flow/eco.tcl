@@ -32,7 +32,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source [file join [file dirname [info script]] clock_nets.tcl]
 set clock_upper [clock_upper_nets {clk_core clk_fe}]
 if {$route_clock_keep_layers && [info procs hook_clock_nets] ne ""} {
-  hook_clock_nets $clock_upper $clock_layers
+  hook_clock_nets $clock_upper [clock_route_layers $clock_layers $reserved_layer]
 }
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -86,6 +86,14 @@ set_channels soft
 filler_placement -prefix DECAP_ [concat $decap_masters $fill_masters]
 global_connect
 check_placement -verbose
+
+# Clock wire that the routers left below the clock layers is routed again
+if {$route_clock_keep_layers} {
+  set clock_upper [clock_upper_nets {clk_core clk_fe}]
+  reroute_clock_wire $clock_upper [clock_route_layers $clock_layers $reserved_layer] $signal_layers \
+    $clock_access_um $eco_clock_reroute_rounds $out_dir/drc_clock
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
 
 # The fill cells' shapes are checked against the wires, and what they break
 # is mended.

@@ -29,6 +29,7 @@ kit_libs = $(KIT_LIB)/asap7sc7p5t_AO_$(2)VT_$(1)_nldm_211120.lib.gz \
 
 FLOW_LIBS_SLOW := $(foreach vt,$(FLOW_VTS),$(call kit_libs,SS,$(vt))) $(FLOW_MACROS:%=$(KIT_LIB)/%.lib)
 FLOW_LIBS_FAST := $(foreach vt,$(FLOW_VTS),$(call kit_libs,FF,$(vt))) $(FLOW_MACROS:%=$(KIT_LIB)/%.lib)
+FLOW_LIBS_TYP  := $(foreach vt,$(FLOW_VTS),$(call kit_libs,TT,$(vt))) $(FLOW_MACROS:%=$(KIT_LIB)/%.lib)
 FLOW_TECH_LEF  := $(KIT_LEF)/asap7_tech_1x_201209.lef
 FLOW_LEFS      := $(FLOW_VTS:%=$(KIT_LEF)/asap7sc7p5t_28_%_1x_220121a.lef) $(FLOW_MACROS:%=$(KIT_LEF)/%.lef)
 
@@ -132,15 +133,23 @@ $(PLACE_OUT)/$(FLOW_TOP).odb: $(PLACE_OUT)/inputs.sha
 
 CTS_OUT := $(FLOW_DIR)/cts
 
-cts: $(CTS_OUT)/$(FLOW_TOP).odb
+cts: $(CTS_OUT)/$(FLOW_TOP).odb $(CTS_OUT)/typical/port_skew.txt
 
 $(CTS_OUT)/inputs.sha: $(PLACE_OUT)/$(FLOW_TOP).odb FORCE
-	$(call content_stamp,$< $(PLACE_OUT)/scan_chains.txt $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/cts.tcl flow/scan_reorder.tcl flow/slack_by_unit.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
+	$(call content_stamp,$< $(PLACE_OUT)/scan_chains.txt $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/cts.tcl flow/clock_split.tcl flow/port_skew.tcl flow/scan_reorder.tcl flow/slack_by_unit.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
 
 $(CTS_OUT)/$(FLOW_TOP).odb: $(CTS_OUT)/inputs.sha
 	$(FLOW_ENV_CORNERS) FLOW_OUT_DIR=$(CTS_OUT) FLOW_PLACE_DB=$(PLACE_OUT)/$(FLOW_TOP).odb FLOW_SCAN_CHAINS=$(PLACE_OUT)/scan_chains.txt \
 	  $(PNR_RUN) flow/cts.tcl > $(CTS_OUT)/log.txt 2>&1
 	$(call clock_report,$(CTS_OUT)/$(FLOW_TOP).def,,$(CTS_OUT)/clock_tree.txt)
+
+# Port registers at the typical corner, on the placement's estimate; the
+# stage itself measures the slow and fast corners
+$(CTS_OUT)/typical/port_skew.txt: $(CTS_OUT)/$(FLOW_TOP).odb flow/port_skew_corner.tcl flow/port_skew.tcl
+	mkdir -p $(@D)
+	$(FLOW_ENV) FLOW_LIBS="$(FLOW_LIBS_TYP)" FLOW_OUT_DIR=$(@D) FLOW_DB=$< FLOW_CORNER=typical \
+	  $(PNR_RUN) flow/port_skew_corner.tcl > $(@D)/log.txt 2>&1
+	grep '^port skew:' $(@D)/log.txt > $@
 
 # Skew and insertion delay of each clock, from a stage's DEF
 define clock_report
@@ -156,7 +165,7 @@ ROUTE_OUT := $(FLOW_DIR)/route
 
 route: $(ROUTE_OUT)/$(FLOW_TOP).odb
 
-$(ROUTE_OUT)/inputs.sha: $(CTS_OUT)/$(FLOW_TOP).odb FORCE
+$(ROUTE_OUT)/inputs.sha: $(CTS_OUT)/$(FLOW_TOP).odb $(CTS_OUT)/typical/port_skew.txt FORCE
 	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/route.tcl flow/clock_nets.tcl flow/routed_checks.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
 
 $(ROUTE_OUT)/$(FLOW_TOP).odb: $(ROUTE_OUT)/inputs.sha
@@ -198,7 +207,8 @@ $(ECO_OUT)/slow/metrics.json: $(ECO_OUT)/slow/inputs.sha
 
 FINAL_OUT := $(FLOW_DIR)/final
 
-final: $(FINAL_OUT)/$(FLOW_TOP).gds $(FINAL_OUT)/$(FLOW_TOP)_small.png $(FINAL_OUT)/fast/metrics.json
+final: $(FINAL_OUT)/$(FLOW_TOP).gds $(FINAL_OUT)/$(FLOW_TOP)_small.png $(FINAL_OUT)/$(FLOW_TOP)_units.png \
+  $(FINAL_OUT)/fast/metrics.json
 
 $(FINAL_OUT)/inputs.sha: $(ECO_OUT)/$(FLOW_TOP).odb FORCE
 	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/final.tcl flow/strap_ends.tcl flow/routed_checks.tcl flow/slack_by_unit.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LEFS))
@@ -229,6 +239,11 @@ $(FINAL_OUT)/$(FLOW_TOP).gds: $(FINAL_OUT)/$(FLOW_TOP).odb flow/gds_merge.py
 $(FINAL_OUT)/$(FLOW_TOP)_small.png: $(FINAL_OUT)/$(FLOW_TOP).odb flow/image.tcl flow/image_shrink.py
 	$(call stage_image,$(FINAL_OUT)/$(FLOW_TOP).def,$(FINAL_OUT)/$(FLOW_TOP).png)
 	$(PYTHON_EXE) flow/image_shrink.py $(FINAL_OUT)/$(FLOW_TOP).png $@ --factor 3
+
+# Placed cells coloured by unit, the README picture
+$(FINAL_OUT)/$(FLOW_TOP)_units.png: $(FINAL_OUT)/$(FLOW_TOP).odb flow/unit_picture.py
+	$(PYTHON_EXE) flow/unit_picture.py --def $(FINAL_OUT)/$(FLOW_TOP).def --lef $(FLOW_TECH_LEF) $(FLOW_LEFS) \
+	  -o $@ --width 1000 --title "$(FLOW_TOP) final" > $(@:.png=.log) 2>&1
 
 # -----------------------------------------------------------------------------
 # Hand-off views

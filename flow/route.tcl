@@ -20,7 +20,7 @@ source [file join [file dirname [info script]] clock_nets.tcl]
 set clock_upper [clock_upper_nets {clk_core clk_fe}]
 puts "route: [llength $clock_upper] clock nets above the leaf buffers"
 if {$route_clock_keep_layers && [info procs hook_clock_nets] ne ""} {
-  hook_clock_nets $clock_upper $clock_layers
+  hook_clock_nets $clock_upper [clock_route_layers $clock_layers $reserved_layer]
 }
 
 # -----------------------------------------------------------------------------

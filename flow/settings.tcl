@@ -176,6 +176,21 @@ set clock_ndr_spacing      *2
 set clock_max_skew         30
 set clock_hold_margin      15
 set clock_gate_pattern     {^ICG}
+# Write-table gates copied by region (see cts.tcl): at most 16 registers in
+# a box of 30 um width plus height, with the gate sized by its load
+set clock_split_pattern    {^u_mover\.u_wtable\.}
+set clock_split_max_registers 16
+set clock_split_max_span   30.0
+set clock_split_masters    {4 ICGx1_ASAP7_75t_R 10 ICGx2_ASAP7_75t_R 16 ICGx3_ASAP7_75t_R}
+# Port registers from their clock's mean arrival, in ps: 5% of each period
+set clock_port_skew_bound  {clk_core 43.5 clk_fe 62.5}
+# Port registers beyond this many ps from the mean at SS or FF move to a
+# leaf net within the radius (um) that is clocked nearer it, at most this
+# many to one leaf net, whose driver grows a size for every step of them
+set clock_port_skew_target 25.0
+set clock_port_skew_radius 40.0
+set clock_port_skew_added  8
+set clock_port_skew_step   3
 set tie_pattern            {^TIE(HI|LO)}
 
 # -----------------------------------------------------------------------------
@@ -183,12 +198,18 @@ set tie_pattern            {^TIE(HI|LO)}
 # -----------------------------------------------------------------------------
 
 set route_hold_margin      10
-# Clock nets above the leaf buffers: held to the clock layers in detailed
-# routing too, and routed first. Run 005 did both: 128 write-table entries,
-# each with three such nets in a dense cluster, left about 20,000 markers on
-# M5 and M6 there after five router iterations, against 1,896 in run 004.
-set route_clock_keep_layers 0
-set route_clock_first      0
+# Clock nets above the leaf buffers: held to the clock layers in both
+# routers, less the reserved layer on top, and routed first. Run 005 did so
+# with the write table's gated trees, 128 entries each with three such nets
+# across the register-file row, and left about 20,000 markers on M5 and M6
+# after five router iterations; the split gates take those nets away.
+set route_clock_keep_layers 1
+set route_clock_first      1
+# Wire below the clock layers within this many um of a cell or port of its
+# own net is the way into a pin (specification, Clock tree); the eco stage
+# routes again, in rounds, the clock nets with any other such wire.
+set clock_access_um        1.0
+set eco_clock_reroute_rounds 3
 # Repair on the routed database, on extracted parasitics, in ps. The stage
 # times the slow corner alone (see eco.tcl); the setup margin covers what is
 # left between the layout tool's extraction and sign-off's (on run 007 a
