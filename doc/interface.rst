@@ -528,6 +528,9 @@ Replay in one stream        A younger copy writing the bytes of a faulted write 
 Replay across streams       The order against another stream's writes to the same bytes is free. The replay writes the
                             data read before the fault
 Credit against full queue   The descriptor is dropped (section 8)
+Fetches of several streams  Streams whose next descriptor waits for a queue-head entry are served in turn, so a stream
+                            waits for at most one queue exit of each other stream. Two streams that each hold a copy
+                            in their poller leave their queues past it in turn
 Write between descriptors   A configuration write applies to all later descriptors. REG_STREAM_EN also holds back
                             earlier descriptors still in their queue, and REG_POLL_GAP applies to the next poll of an
                             earlier copy still polling
@@ -640,7 +643,9 @@ the restart record gives as last written. The host front end resends the
 descriptors that follow it, and takes the copies up to the last retired tag as
 complete. Configuration writes that were in flight at a reset of clk_fe may or
 may not have been applied, so the host writes them again, and read packets in
-flight get no read-back. After a reset of clk_core the registers have their
+flight get no read-back. The core takes no beat of the link from the second
+clk_core edge after ``rst_fe_n`` falls, so a packet whose last beat reaches the
+core later is dropped. After a reset of clk_core the registers have their
 reset values and all copies that had not completed are lost.
 
 The AXI and MMU ready outputs rise no earlier than the third and no later than

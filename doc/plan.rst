@@ -90,6 +90,15 @@ full queue is dropped without stalling the link, so one stream can never block
 another. The credit returns when the descriptor leaves its queue, not when it
 completes, which keeps the credit loop short (section 8.6).
 
+Each stream holds its queue head, and the copy behind it, in entries from a
+pool of nine, one for each stream and one spare. Fetches from the store are
+granted in round-robin order over the streams that have a stored descriptor
+and an entry to fill, so a waiting stream is served before any other stream
+is served twice. A fetch is requested in the cycle after an entry frees and
+reads the store in the next cycle. A descriptor store takes the store's single
+port for one cycle, so it delays only a fetch whose read falls in that cycle,
+and by one cycle.
+
 A descriptor whose acquire has a reserved compare code (``acq_en`` = 1 and
 ``acq_op`` 6 or 7) is malformed. ``cmd_decode`` marks it in the second beat,
 and it is stored with its acquire and release enables cleared, as an empty

@@ -435,6 +435,50 @@ module copy_seq_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Data reads of two watched copies
+  // ---------------------------------------------------------------------------
+
+  longint burst_low[2]  = '{0, 0};
+  longint burst_high[2] = '{0, 0};
+  int     burst_order[$];
+
+  always @(posedge clk_core) begin
+    if (m_axi_arvalid && m_axi_arready && m_axi_arsize == 3'd6) begin
+      for (int i = 0; i < 2; i++) begin
+        if (longint'(m_axi_araddr) >= burst_low[i] && longint'(m_axi_araddr) < burst_high[i]) begin
+          burst_order.push_back(i);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Credit order and reads of one range
+  // ---------------------------------------------------------------------------
+
+  bit      credit_watch = 0;
+  int      credit_order[$];
+  longint  turn_low  = 0;
+  longint  turn_high = 0;
+  longint  turn_reads[$];
+  realtime core_rise = 0;
+
+  always @(posedge clk_fe) begin
+    if (credit_watch && rec_fire && rec_data[3:0] == NTF_CREDIT) begin
+      for (int i = 0; i < int'(rec_data[11:8]); i++) begin
+        credit_order.push_back(int'(rec_data[6:4]));
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_rise = $realtime;
+    if (m_axi_arvalid && m_axi_arready && longint'(m_axi_araddr) >= turn_low && longint'(m_axi_araddr) < turn_high) begin
+      turn_reads.push_back(core_cycle);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Watchdog and end of run
   // ---------------------------------------------------------------------------
 
@@ -1511,6 +1555,64 @@ module copy_seq_tb;
 
   // Each line of the case file is a copy: stream, source and destination
   // offsets in hex, row length, row count, source and destination pitch.
+  // A slot keeps the read grant for 32 lines once it has it, so a 32-line
+  // copy reads in one run even when the AR channel stalls and a copy in a
+  // later slot waits for the other bank. The slots are set up from reset:
+  // slot 2 has made an odd number of reads and slot 1 an even number, and a
+  // copy whose writes are held keeps slot 0, so the two watched copies take
+  // slots 1 and 2 and start on different banks.
+  task automatic read_burst();
+    int     held;
+    int     watched[2];
+    int     runs[2];
+    longint offset;
+    longint start;
+    offset = 64'h60_0000;
+
+    // slot read counts
+    for (int s = 0; s < 3; s++) begin
+      void'(send(plain(s, source_base(s) + offset, dest_base(s) + offset, 64)));
+    end
+    wait_done(3000, "slot set-up");
+    for (int s = 0; s < 2; s++) begin
+      void'(send(plain(s, source_base(s) + offset + 64'h1000, dest_base(s) + offset + 64'h1000, 64)));
+    end
+    wait_done(3000, "slot set-up");
+
+    // slot 0 held, two 32-line copies behind it
+    held = add(plain(3, source_base(3) + offset, dest_base(3) + offset, 64));
+    hold_responses(held, 1);
+    u_host.push_copy(held);
+    for (int i = 0; i < 2; i++) begin
+      watched[i]    = add(plain(4 + i, source_base(4 + i) + offset, dest_base(4 + i) + offset, 32 * 64));
+      burst_low[i]  = copies[watched[i]].src;
+      burst_high[i] = copies[watched[i]].src + 32 * 64;
+      u_host.push_copy(watched[i]);
+    end
+    burst_order.delete();
+    ar_stall_pct = 50;
+    start = core_cycle;
+    while (burst_order.size() < 64 && core_cycle - start < 4000) begin
+      @(posedge clk_core);
+    end
+    ar_stall_pct = 0;
+    hold_responses(held, 0);
+    wait_done(4000, "read bursts");
+
+    runs = '{0, 0};
+    foreach (burst_order[n]) begin
+      if (n == 0 || burst_order[n] != burst_order[n - 1]) begin
+        runs[burst_order[n]]++;
+      end
+    end
+    if (burst_order.size() != 64 || runs[0] != 1 || runs[1] != 1) begin
+      bench_fail($sformatf("two 32-line copies read %0d lines in %0d and %0d runs, expected 64 lines in one run each",
+                           burst_order.size(), runs[0], runs[1]));
+    end
+    burst_low  = '{0, 0};
+    burst_high = '{0, 0};
+  endtask
+
   task automatic test_pitch();
     int     fd;
     int     n;
@@ -1519,6 +1621,7 @@ module copy_seq_tb;
     watchdog_cycles = 40000;
     lat_r = 30;
     lat_b = 12;
+    read_burst();
     fd = $fopen("tests/cases/pitched_copies.txt", "r");
     if (fd == 0) begin
       bench_fail("cannot open tests/cases/pitched_copies.txt");
@@ -1595,6 +1698,162 @@ module copy_seq_tb;
 
     set_sem(sem, 64'd1);
     wait_done(10000, "records behind a waiting acquire");
+  endtask
+
+  // Streams 0 and 7 each hold a copy in their poller, with six empty copies
+  // behind it. The head pool has one spare entry, so only one stream at a
+  // time holds the copy behind its poller's, and the round-robin fetch makes
+  // the two streams take turns. A stream may leave its queue twice in a row
+  // only when it fetched ahead before the streams were enabled.
+  task automatic fetch_turns();
+    int     streams[2];
+    int     left[2];
+    int     run;
+    int     last;
+    longint sem[2];
+    longint start;
+    string  order;
+    streams = '{0, 7};
+    write_reg(REG_STREAM_EN, 32'h7e);
+    foreach (streams[i]) begin
+      sem[i] = sem_addr(streams[i], 4);
+      set_sem(sem[i], 64'd0);
+      void'(send(acquired(plain(streams[i], source_base(streams[i]) + 64'h50_0000, dest_base(streams[i]) + 64'h50_0000, 256),
+                          sem[i], ACQ_EQ, 64'd1)));
+      for (int j = 0; j < 6; j++) begin
+        void'(send(plain(streams[i], 0, 0, 0)));
+      end
+    end
+    wait_host(5000);
+    wait_cycles(50);
+
+    credit_order.delete();
+    credit_watch = 1;
+    write_reg(REG_STREAM_EN, 32'hff);
+    start = core_cycle;
+    while ((credits[streams[0]] < QUEUE_DEPTH || credits[streams[1]] < QUEUE_DEPTH) && core_cycle - start < 3000) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(20);
+    credit_watch = 0;
+
+    // the first credit of each stream is its poller copy's
+    left  = '{7, 7};
+    run   = 0;
+    last  = -1;
+    order = "";
+    foreach (credit_order[n]) begin
+      int i;
+      i = (credit_order[n] == streams[0]) ? 0 : 1;
+      order = {order, $sformatf(" %0d", credit_order[n])};
+      left[i]--;
+      if (left[i] < 6) begin
+        run  = (credit_order[n] == last) ? run + 1 : 1;
+        last = credit_order[n];
+        if (run == 3 && left[1 - i] > 0) begin
+          bench_fail($sformatf("stream %0d left its queue %0d times in a row past its poller while stream %0d waited (credits%s)",
+                               credit_order[n], run, streams[1 - i], order));
+        end
+      end
+    end
+    if (left[0] != 0 || left[1] != 0) begin
+      bench_fail($sformatf("%0d and %0d credits of streams 0 and 7 missing past their pollers (credits%s)", left[0], left[1], order));
+    end
+    foreach (streams[i]) begin
+      set_sem(sem[i], 64'd1);
+    end
+    wait_done(5000, "copies past two pollers");
+  endtask
+
+  // Waits for a clk_fe edge at a set offset after a clk_core edge, in an
+  // even clk_core cycle, so that packets sent from it cross to the core the
+  // same way each time
+  task automatic link_phase(real low, real high);
+    real offset;
+    forever begin
+      @(posedge clk_fe);
+      #0.01;
+      offset = $realtime - 0.01 - core_rise;
+      if (core_cycle % 2 == 0 && offset >= low && offset < high) begin
+        break;
+      end
+    end
+  endtask
+
+  // Stream 2 holds a copy in its poller that does not poll yet, because an
+  // older copy with a release waits for its write responses. Two one-line
+  // copies pass it through the one other head entry of the stream: the
+  // second is fetched when the first leaves. A third descriptor is stored
+  // while that happens, at a later link offset in each step. The store
+  // delays the fetch only when it falls in the fetch's read cycle, and each
+  // step moves the store by at least one clk_core cycle, so at most one step
+  // may see a longer gap between the two reads.
+  task automatic store_fetch(real low, real high);
+    int     s;
+    int     held;
+    int     gaps[$];
+    int     late;
+    int     shortest;
+    longint src;
+    longint dst;
+    string  text;
+    s = 2;
+    src = source_base(s) + 64'h58_0000;
+    dst = dest_base(s) + 64'h58_0000;
+    set_sem(sem_addr(s, 5), 64'd1);
+    held = add(released(plain(s, src, dst, 64), sem_addr(s, 6)));
+    hold_responses(held, 1);
+    u_host.push_copy(held);
+    void'(send(acquired(plain(s, src + 64'h1000, dst + 64'h1000, 64), sem_addr(s, 5), ACQ_EQ, 64'd1)));
+    wait_host(5000);
+    wait_cycles(60);
+
+    for (int k = 0; k < 8; k++) begin
+      longint base;
+      longint start;
+      base = 64'h2000 + longint'(k) * 64'h1000;
+      write_reg(REG_STREAM_EN, 32'hff & ~(32'd1 << s));
+      void'(send(plain(s, src + base, dst + base, 64)));
+      void'(send(plain(s, src + base + 64'h400, dst + base + 64'h400, 64)));
+      wait_host(5000);
+      wait_cycles(40);
+      turn_reads.delete();
+      turn_low  = src + base;
+      turn_high = src + base + 64'h800;
+
+      link_phase(low, high);
+      write_reg(REG_STREAM_EN, 32'hff);
+      for (int j = 0; j < k; j++) begin
+        write_reg(REG_ID, 32'd0);
+      end
+      void'(send(plain(s, src + base + 64'h800, dst + base + 64'h800, 64)));
+      start = core_cycle;
+      while (turn_reads.size() < 2 && core_cycle - start < 2000) begin
+        @(posedge clk_core);
+      end
+      wait_host(5000);
+      wait_cycles(40);
+      gaps.push_back(turn_reads.size() == 2 ? int'(turn_reads[1] - turn_reads[0]) : 9999);
+    end
+    turn_low  = 0;
+    turn_high = 0;
+
+    shortest = gaps[0];
+    foreach (gaps[k]) begin
+      shortest = (gaps[k] < shortest) ? gaps[k] : shortest;
+    end
+    late = 0;
+    text = "";
+    foreach (gaps[k]) begin
+      late += (gaps[k] > shortest);
+      text = {text, $sformatf(" %0d", gaps[k])};
+    end
+    if (late > 1) begin
+      bench_fail($sformatf("a descriptor store delayed the fetch behind a queue exit at %0d of %0d link offsets, expected at most one (read gaps%s)",
+                           late, gaps.size(), text));
+    end
+    hold_responses(held, 0);
+    wait_done(5000, "copies past a poller with stores between");
   endtask
 
   task automatic test_credit();
@@ -1719,6 +1978,10 @@ module copy_seq_tb;
 
     // record pool at its reserve
     pool_reserve();
+
+    // fetch order and fetch timing at the head pool
+    fetch_turns();
+    store_fetch(0.10, 0.13);
 
     for (int i = 0; i < 5; i++) begin
       write_reg(REG_COPIES + i, 32'ha5a5_0000 + i);
@@ -2426,6 +2689,40 @@ module copy_seq_tb;
     wait_restarts(3000);
     wait_done(20000, "after a core reset during the link flush");
     expect_reg(REG_POLL_GAP, 32'(POLL_GAP_RESET), "after a core reset during the link flush");
+    late_write();
+  endtask
+
+  // A configuration write taken by the link just before rst_fe_n falls may or
+  // may not be applied. Here the cut-off of the design is held: the write is
+  // dropped when the reset falls just after the first clk_core edge that
+  // follows its entry into the command FIFO, and applied when it falls three
+  // edges later, because the core stops taking beats two edges after it sees
+  // the reset.
+  task automatic late_write();
+    longint    during;
+    bit [31:0] value;
+    int        delays[4];
+    delays = '{0, 0, 0, 3};
+    foreach (delays[i]) begin
+      int n;
+      n = u_host.sent_packets;
+      write_reg(REG_POLL_GAP, 32'(200 + i));
+      while (u_host.sent_packets == n) begin
+        @(posedge clk_fe);
+        #0.05;
+      end
+      @(posedge clk_fe);
+      repeat (delays[i] + 1) @(posedge clk_core);
+      #0.05;
+      fe_reset(6, 0.0, during);
+      expect_readback_id(3000, "write just before a front-end reset");
+      wait_restarts(3000);
+      read_reg(REG_POLL_GAP, value);
+      if ((value == 32'(200 + i)) != (delays[i] > 0)) begin
+        bench_fail($sformatf("a write followed by rst_fe_n %0d clk_core edges after it entered the command FIFO was %s",
+                             delays[i] + 1, (value == 32'(200 + i)) ? "applied" : "dropped"));
+      end
+    end
   endtask
 
   // ===========================================================================
