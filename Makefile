@@ -5,7 +5,7 @@
 
 SHELL      := /bin/bash
 BUILD      := build
-THREADS    ?= 4
+THREADS    ?= 8
 CONFIG     := signoff/copy_seq.toml
 TEST       ?= workload
 
