@@ -134,11 +134,11 @@ F1    A descriptor with acq_en = 1 and acq_op 6 or  high    The descriptor is ma
       copy of the stream waited, until a reset of           completes in order with CPL_BAD_DESC and
       clk_core                                              sets BAD_DESC, which stops no stream
                                                             (interface datasheet, section 4.4)
-F2    The 6-entry AR buffer was read with its       low     Each such read compares its index with every  Equivalence of the flow's last
+F2    The 6-entry AR buffer was read with its       low     Each such read compares its index with every  Equivalence of the placed
       3-bit read pointer, and the 6 slot line               entry, and an unused code reads 0. The proof  netlist with the RTL, with no
       lists of the buffer with a 3-bit slot index,          keeps every unknown value of the RTL unknown  unknown taken as any value
-      so the reads could pass the end of their
-      arrays and the equivalence proof took the
+      so the reads could pass the end of their                                                            (the last netlist is proved
+      arrays and the equivalence proof took the                                                           against the placed one)
       unknown value there as any value
 F3    The write side of each slot kept a path for   low     The path is removed as dead logic. An         The load assertion of the write
       an empty copy (a slot state, a write-less             assertion at the load of each slot's write    side, in every testbench run

@@ -19,17 +19,19 @@ specification. This document gives what the top level needs in order to
 place, supply, clock, time and test the block.
 
 Every figure below names the run that gave it. The views and most figures
-come from run 018, the closing run: ``make signoff`` built its layout and
-views in a clean clone of commit b12375e and ran the whole sign-off on it
-(sign-off run 8), which gave SIGNOFF PASS. Its RTL is that of commit aa2dfb6, in which a
-malformed descriptor completes with CPL_BAD_DESC (interface datasheet,
-section 4.4). Its clock-tree, route and eco stages hold the register files'
-pin channels as hard blockages while they legalize, and its eco stage puts a
-buffer halfway along every routed clock net whose far load saw an edge above
-58 ps at SS, or above 75 ps where the net leads to a port register. Its final
-stage lengthens the ends of the one-track M7 supply straps past their last
-cuts. One project target, the clock wire on M5 to M7, is not met (section
-10).
+come from run 020, the closing run: ``make signoff`` built its layout and
+views in a clean clone of commit 14eb580 and ran the whole sign-off on it
+(sign-off run 10). Its RTL is that of commit aa2dfb6, in which a malformed
+descriptor completes with CPL_BAD_DESC (interface datasheet, section 4.4).
+Its clock-tree stage copies each of the write table's 128 clock gates by the
+placed positions of its registers (1,629 gates in all), so that no gated
+tree crosses the register-file row, and moves port registers far from their
+clock's mean to nearby leaf nets. Both routers hold every clock net above
+the leaf buffers to M5 and M6, and the eco stage routes alone any such net
+that its buffers leave below M5. The eco stage puts a buffer halfway along
+every routed clock net whose far load saw an edge above 58 ps at SS, or above
+75 ps where the net leads to a port register, and the final stage lengthens
+the ends of the one-track M7 supply straps past their last cuts.
 
 2 Outline and pins
 ==================
@@ -48,19 +50,20 @@ Signals use M1 to M7, and M8 and M9 carry the supplies. The abstract
 obstructs M1 to M8 over the whole block, apart from the openings at the
 signal pins and over the reserved M7 tracks. M9 holds only the supply pins.
 
-The size of run 018 is given in the following table. Cell counts leave out
+The size of run 020 is given in the following table. Cell counts leave out
 tap, fill and decap cells, and utilization counts cells, tap cells and
 macros against the core area.
 
 ==================================  ===========
-Quantity                            Run 018
+Quantity                            Run 020
 ==================================  ===========
 SRAM macros                         19
 Cells from synthesis                110,848
-Cells and macros, final database    193,370
+Cells and macros, final database    193,915
 Registers                           38,179
+Clock gates                         2,120
 Utilization after placement         62.38%
-Utilization, final database         68.74%
+Utilization, final database         69.66%
 ==================================  ===========
 
 2.2 Pin map
@@ -68,7 +71,7 @@ Utilization, final database         68.74%
 
 Every signal pin is a 0.024 x 0.084 um shape that touches the die edge, on
 M5 at the south and north edges and on M4 at the east and west edges. The
-pins of each edge and layer are given in the following table, from run 018's
+pins of each edge and layer are given in the following table, from run 020's
 abstract. Positions are the pin centres along the edge, in um from the
 origin.
 
@@ -115,7 +118,7 @@ check, so the top level needs no relation between the two clocks.
 3.2 Insertion delay
 -------------------
 
-The clock report of run 018's final stage gives the arrival at the register
+The clock report of run 020's final stage gives the arrival at the register
 clock pins, with the grade derates and the extracted parasitics, in the
 following table. First, last and mean are taken over a sample of up to 2,000
 registers of each clock, and the spread is last less first.
@@ -123,16 +126,17 @@ registers of each clock, and the spread is last less first.
 ==========  ======  =========  ========  ========  ========  =========
 Clock       Corner  Registers  First ps  Last ps   Mean ps   Spread ps
 ==========  ======  =========  ========  ========  ========  =========
-clk_core    SS      36,712     368.2     475.3     413.6     107.1
-clk_core    FF      36,712     212.5     298.6     252.2     86.1
-clk_fe      SS      1,486      133.8     138.4     135.9     4.6
-clk_fe      FF      1,486      80.8      87.1      84.0      6.2
+clk_core    SS      36,712     375.1     462.4     405.2     87.3
+clk_core    FF      36,712     215.6     283.1     244.7     67.5
+clk_fe      SS      1,486      134.6     139.8     137.0     5.2
+clk_fe      FF      1,486      81.5      87.8      84.7      6.3
 ==========  ======  =========  ========  ========  ========  =========
 
 The macro clock pins are balanced against the registers that drive and
-capture them. They stand from -14.8 to +58.0 ps off the clk_core mean at SS
-and from -23.4 to +29.6 ps at FF (run 018). The two descriptor store SRAMs
-are the earliest. The timing models of section 9 carry these delays in their arcs.
+capture them. They stand from +1.8 to +76.6 ps off the clk_core mean at SS
+and from -14.1 to +38.8 ps at FF (run 020). The two descriptor store SRAMs
+are the earliest, and the write port of register file slice 2 of bank 0 the
+latest. The timing models of section 9 carry these delays in their arcs.
 
 3.3 Resets
 ----------
@@ -179,9 +183,9 @@ ends, is covered by the testbench runs test=reset_core and test=reset_fe.
 Each port budget counts from the mean clock arrival at the block's own
 registers of that clock, with 25 ps of setup and 8 ps of hold uncertainty.
 The constraints name the register whose arrival lies nearest the mean as the
-reference of every port delay. In run 018's functional constraints these are
-``u_mover.u_rrb.g_next[200].stored[6]`` for clk_core and
-``u_host_if.u_cmd_rx.spare_data[82]`` for clk_fe.
+reference of every port delay. In run 020's functional constraints these are
+``u_mover.u_axi_if.u_write_skid.aw_data_n[44]`` for clk_core and
+``u_host_if.u_cmd_fifo.storage[3][113]`` for clk_fe.
 
 The top level therefore balances the clock of its own port registers to the
 block's mean arrival (416.0 ps at SS and 264.0 ps at FF after the clk_core
@@ -222,7 +226,7 @@ shift paths get hold repair at the functional clocks. The timing models hold
 it at 0.
 
 The worst slack of the block's own paths under these budgets is given in the
-following table. The view sessions time run 018's final database, one corner
+following table. The view sessions time run 020's final database, one corner
 a session, with the constraints read after the parasitics. The last row is
 the sign-off command's slack check in every mode and corner, which passed
 all 42 items.
@@ -230,9 +234,9 @@ all 42 items.
 =====================================================  ========  =======
 Session                                                Setup ps  Hold ps
 =====================================================  ========  =======
-func, SS, scan_en at 0 (slow model), run 018           +9.49     +6.16
-func, FF, scan_en at 0 (fast model), run 018           +177.79   +3.12
-shift, SS, run 018                                     +388.98   +11.63
+func, SS, scan_en at 0 (slow model), run 020           +14.69    +24.64
+func, FF, scan_en at 0 (fast model), run 020           +198.49   +4.08
+shift, SS, run 020                                     +391.28   +24.64
 Sign-off slack check, sign-off run 8 on run 018        +12.26    +2.27
 =====================================================  ========  =======
 
@@ -243,7 +247,7 @@ The block holds 80 scan chains, which never mix the two domains, so shift
 needs no lockup latch between them. Shift runs both clocks at 100 MHz with
 scan_en and scan_mode at 1 and both resets held at 1. scan_mode routes each
 reset around its synchronizer and enables every clock gate. The chains are
-given in the following table, from the clock-tree stage of run 018.
+given in the following table, from the clock-tree stage of run 020.
 
 ===========  ========  ===============  ======  ===============
 Chains       Clock     Ports            Flops   Flops a chain
@@ -258,9 +262,9 @@ The scan flops pass their inverted output to the next scan input, so a bit
 leaves a chain of odd length inverted. The order of every chain is given in
 the view scan_chains.txt, one flop a line with its chain and position, and
 the project's scan shift simulation flushes all 80 chains of the final
-netlist (run 018).
+netlist (run 020).
 
-The 22 flops with an asynchronous clear stay off the chains (run 018, final
+The 22 flops with an asynchronous clear stay off the chains (run 020, final
 netlist). They are the 18 valid and ready flops of the AXI, MMU, command and
 notify ports and the 4 stages of the two reset synchronizers.
 
@@ -271,7 +275,7 @@ notify ports and the 4 stages of the two reset synchronizers.
 ------------------------
 
 The block has one supply, VDD, with ground VSS. Its supply pins are its own
-M9 straps, listed in the following table from run 018's abstract. The top
+M9 straps, listed in the following table from run 020's abstract. The top
 level connects to them from above, and no M8 pin is needed.
 
 =====  =====  ======  ========  =========  =======================  ================
@@ -317,7 +321,7 @@ edge of the register files' row, at (236.5, 66.2 um) in run 018.
 
 One M7 track in three is kept free across the whole block for the GPU's
 crossing buses. The tracks are given in the following table, in um from the
-block's origin (run 018).
+block's origin (run 020).
 
 ==============================  ==========================
 Quantity                        Value
@@ -347,7 +351,7 @@ the routed DEF and the abstract. The crossing check places the abstract in a
 small top level on such a position, draws a straight M7 wire across it on
 every reserved track and one on an unreserved track, and runs the router's
 rule check, which must find nothing on the first and a short on the second.
-On run 018's final DEF and abstract they give the following lines. The stock
+On run 020's final DEF and abstract they give the following lines. The stock
 abstract writer, which obstructs every layer in use, fails both, with 0 of
 1,547 tracks open and 1,547 shorts (run 010).
 
@@ -385,8 +389,8 @@ of 5%, and figures that rest on them are estimates.
 ``make views`` writes the views into build/views from the final stage's
 database, and build/views/MANIFEST.txt names the commit, the run and the run
 folder that made each, with its size and checksum. None of them is committed.
-The views are given in the following table. Those of run 018 were made by
-``make signoff`` in a clean clone of commit b12375e, whose first step is
+The views are given in the following table. Those of run 020 were made by
+``make signoff`` in a clean clone of commit 14eb580, whose first step is
 ``make final views``, so their manifest names that commit and leaves the run
 unnamed.
 

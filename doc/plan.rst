@@ -824,35 +824,52 @@ the net above the leaf buffer of the registers that drive and capture the
 macro, so the macro is clocked at their depth. clk_fe is a small tree in the
 north band.
 
+Each of the write table's 128 entries has a clock gate over its 58 registers.
+The entry's bits are placed by bit along the data paths, so one entry's
+registers spread over about 185 um of height in the east half, and its gated
+tree crossed the register-file row (113 of 128 trees in run 009). At the row,
+x 220 to 260 um, 172 double-spaced vertical clock wires met room for about 280
+on M5 before any signal, and M7 takes no double-spaced wire beside the
+reserved tracks, so those trees left M5 to M7 (runs/009c). Before the tree
+builder runs, the clock-tree stage therefore copies each entry's gate by the
+placed positions of its registers. The registers are split in two along the
+longer side of their box, at the widest gap, until each group holds at most
+16 registers within a box of 30 um width plus height. Each copy takes the
+gate's clock, enable and test enable, stands at its group's centre and
+drives the group with no tree below it, as ICGx1 for up to 4 registers, ICGx2
+for up to 10 and ICGx3 for up to 16. A group of 16 loads its copy with about
+10 fF of clock pins and at most 30 um of wire, which ICGx3 drives within the
+60 ps clock slew limit. The write table's gated clocks thus become leaf nets,
+and the tap trees reach the copies as they reach registers. In run 019 the
+128 gates became 1,629 (924 ICGx1, 621 ICGx2, 84 ICGx3), and the clock wire
+above the leaf buffers fell from 103.2 mm to 47.4 mm, none of it in the write
+table.
+
 The trunk, the H-tree and every clock net above the leaf buffers are given M5
 to M7 with double spacing. They stay away from the 512-bit buses in the pin
 channels and the south band, which share M5 and M6 with them because M7 is
-thinned by the reservation. The detailed router is not held to those layers,
-because holding it there crowded the write table's gated trees on M5 and M6
-and did not converge (run 005). It then leaves jogs of 1 to 6 um on M3 and M4
-beside the tree buffers. In run 009, 87.9% of the 93.8 mm of clock wire above
-the leaf buffers lies on M5 to M7, and in run 018, the closing run, 88.00% of
-103.2 mm, which misses the target and is listed as open. Most of the rest lies in the write
-table's gated trees, whose bits are placed by bit across the east half, and
-no free M7 track takes double-spaced wire beside the reserved ones
-(runs/009c).
+thinned by the reservation. Both routers hold these nets to M5 and M6 (M7
+takes no double-spaced wire, see above), and detailed routing routes them
+first. The eco stage's clock-slew buffers make new such nets after the routers
+were told their layers, so the eco stage measures, on every clock net above
+the leaves, the wire below M5 that lies more than 1 um from a cell or port of
+its own net, which is the pin access that this rule allows. Each net with
+such wire loses its wires and is routed again alone on M5 and M6. In run 019
+the route stage left 2.7 um in 24 segments below M5, the eco stage's two
+passes routed 9 nets again, and the final database holds all 47.4 mm of it on
+M5 to M7.
 
-The write table's gated trees also give some routed clock nets edges slower
-than the 60 ps limit at their far loads (135.9 ps in run 013), which the
-tree builder's estimate does not show. The eco stage therefore puts a buffer
-halfway between the driver and each clock load above 58 ps on the extracted
-design, and routes the changed nets again (184 buffers in run 016: 152 in
-its setup pass and 32 in its hold pass). Where the hold pass buffers the
-input of a buffer that the setup pass put in, the branch gets two stages in
-series; in run 016 that clocks two write-table port registers 58.1 ps after
-the clk_core mean at SS, over the 43.5 ps below, and the sign-off clocks
-check fails (runs/016). The worst clock pin stays at 43.7 ps at TT, the
-sign-off check's corner, against the 60 ps limit. The pass therefore leaves
-a clock pin on the way to a port register unbuffered up to 75 ps at SS,
-within the 90 ps that sign-off allows there (run 017 left 4 and 5 such pins,
-at most 67.4 ps). On run 018, whose final database equals run 017's, the
-port registers stand at most 42.0 ps from the mean and the worst clock pin
-at TT is 38.6 ps (sign-off run 8).
+Some routed clock nets give their far loads edges slower than the 60 ps limit,
+which the tree builder's estimate does not show. The eco stage therefore puts
+a buffer halfway between the driver and each clock load above 58 ps on the
+extracted design, and routes the changed nets again (51 buffers in run 019,
+43 in its setup pass and 8 in its hold pass; 184 in run 016, most of them on
+the write table's former gated trees). Where the hold pass buffers the input
+of a buffer that the setup pass put in, the branch gets two stages in series.
+In run 016 that clocked two write-table port registers 58.1 ps after the
+clk_core mean at SS, over the 43.5 ps below, so the pass leaves a clock pin on
+the way to a port register unbuffered up to 75 ps at SS, within the 90 ps
+that sign-off allows there.
 
 The skew budgets follow from the timing budgets of sections 6 and 8.1. Port
 budgets count from the mean clock arrival at the port registers, so a port
@@ -862,8 +879,18 @@ mean at every corner, 43.5 ps on clk_core and 62.5 ps on clk_fe. Inside the
 block the tree builder bounds the skew of each tree at 30 ps and spends it on
 timing. The insertion delay costs nothing at the ports, but its part that a
 launching and a capturing register do not share costs 0.142 of its length in
-derate difference. The stage budget allows 150 ps of it (21 ps). The built
-tree gives the figures in the following table.
+derate difference. The stage budget allows 150 ps of it (21 ps).
+
+The copied write-table gates move the mean, since the write table holds 19%
+of the clk_core registers. The clock-tree stage therefore moves each port
+register that stands more than 25 ps from its clock's mean at SS or FF to a
+leaf net within 40 um, below the same clock gate or port, whose registers are
+clocked nearer the mean. At most 8 registers join one leaf net, and its
+driver grows a size for every 3 of them, so that its edges stay sharp (in
+the first trial of run 019, 55 AXI read-address registers stood 49.5 ps late
+on one slow leaf net). The stage then measures the port registers at SS and
+FF, and at TT in a session of its own, and stops if one stands beyond the
+bound. The built tree gives the figures in the following table.
 
 ===============================================  =========  ================  ===============
 Quantity                                         Limit      Measured          Run

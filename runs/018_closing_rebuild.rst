@@ -183,6 +183,6 @@ Its record check compared the figures with those of sign-off run 8::
     PASS  record       21 of 21 items passed, 0 s
 
 The excerpt is runs/signoff_run9_excerpt.txt and the report
-runs/signoff_run9_report.json. Commit b12375e is release 1.0, tagged ``v1.0``. The
+runs/signoff_run9_report.json. Commit b12375e is release 1.0. The
 project target that the command does not measure, the clock wire on M5 to
 M7, stays open (88.00%), so release 1.0 is not signed off against it.

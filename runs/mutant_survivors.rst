@@ -57,13 +57,17 @@ write showed the cut-off of the design: a write is dropped when the reset falls
 just after the first clk_core edge that follows its entry into the FIFO, and
 applied from one edge later, for each clock phase tried. The front-end reset
 run now ends with four such writes, three at the first edge and one three edges
-later, and checks each outcome.
+later, and checks each outcome. The interface datasheet (section 11) now gives
+that cut-off.
 
 Mutants 101 and 108 change only the order or the timing of queue-head
 fetches. Mutant 101 fetches by fixed stream priority instead of round robin,
 and mutant 108 delays a fetch by one cycle when it meets a descriptor store.
 Both show at the ports only as a different order or time of credit records and
-reads, and no run placed several streams, or a store, against one fetch.
+reads, and no run placed several streams, or a store, against one fetch. The
+specification (section 2.1) and the interface datasheet (section 9.2) now give
+the round-robin fetch over waiting streams and the one-cycle delay of a fetch
+whose read meets a store.
 
 The queue heads take their entries from a pool of nine, one for each stream
 and one spare, so a stream whose copy waits in its poller needs the spare

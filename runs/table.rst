@@ -75,6 +75,11 @@ Run  RTL         Slots    Stage      WNS ps    TNS ps    Hold ps    Overflow  DR
 018  b12375e     6        route      -24.9     -1,432    -3.6       0         123    68.6    38,683       110,848
 018  b12375e     6        eco        +8.5      0         +3.1       0         0      68.7    38,746       110,848
 018  b12375e     6        final      +7.3      0         +3.1       0         0      68.7    38,746       110,848
+020  14eb580     6        place      +26.3     0         +11.5      n/a       n/a    62.4    35,144       110,848
+020  14eb580     6        cts        +1.1      0         +14.9      n/a       n/a    68.6    38,681       110,848
+020  14eb580     6        route      -2.3      -4        +6.0       0         1      69.4    39,112       110,848
+020  14eb580     6        eco        +13.9     0         +4.1       0         0      69.7    39,265       110,848
+020  14eb580     6        final      +14.7     0         +4.1       0         0      69.7    39,265       110,848
 ===  ==========  =======  =========  ========  ========  =========  ========  =====  ======  ===========  ======================
 
 Overflow at placement is the global placer's final density overflow; from
@@ -101,6 +106,11 @@ clock-tree rows equal run 014's, and its route and eco rows run 015's. Run
 26f1bb6 (runs/016). Run 018, the closing run, is `make signoff` from a clean
 clone of commit b12375e (runs/018); its route DEF equals run 016's and its
 final DEF run 017's, byte for byte, and sign-off run 8 on it gave SIGNOFF PASS.
+Run 019 is five trials of the clock-tree to final stages on run 018's
+placement with the write table's clock gates copied by region (runs/019),
+and run 020, the closing run, is ``make signoff`` from a clean clone of
+commit 14eb580 on 8 threads (runs/020); its placed DEF equals run 018's and
+its final DEF that of run 019's last trial, byte for byte.
 From run 005 on the RTL is the frozen one (d5dd88c) and the commit named is
 that of the flow; runs 005 to 009 ran on 4 threads. Run 005 was stopped in
 detailed routing. Run 004's RTL is that of commit d5dd88c, the frozen RTL; its flow

@@ -36,8 +36,10 @@ to the top level (doc/integration.rst, Open items and limits).
 
 ![Routed layout](doc/layout.png)
 
-The picture is drawn by `flow/image.tcl` and `flow/image_shrink.py` from the
-final DEF of run 018.
+The picture is drawn by `flow/unit_picture.py` from the final DEF of run
+020: placed cells coloured by unit (a gate that synthesis left unnamed takes
+the unit of most of its neighbours), the 19 macros with their pin edge drawn
+heavy, and the register files' pin channels hatched.
 
 ## Targets and results
 
@@ -80,23 +82,28 @@ The project's test command, which CI runs from a clean checkout:
     make test
 
 It runs the sign-off command's function checks (`signoff run signoff/copy_seq.toml
---only lock,design,bench,coverage,mutants`) and the four-state check over every
-bench run beside the flow. The flow runs at full size through detailed
-routing and the routed timing repair (the eco stage: setup at the slow corner,
-then hold at the fast corner with the slow one timed beside it, with the
-clock-slew buffers of each pass). Once the design is placed, the floorplan
-and scan check runs on it, and the early constraint check on it runs beside
-the later stages. Then come the stage gates (the eco stage, and the slow
-corner again in a session of its own) and equivalence of the last netlist
-with the RTL. It ends with one line counting passes and
-failures. A step that fails counts as open when `signoff/pending` lists it.
+--only lock,design,bench,coverage,mutants`, on 3 cores) and the four-state
+check over every bench run beside the flow. The flow runs at full size on 8
+threads through detailed routing and the routed timing repair (the eco
+stage: setup at the slow corner, then hold at the fast corner with the slow
+one timed beside it, with the clock-slew buffers of each pass). The layout
+repeats exactly at a pinned thread count, and 8 is the count of record. Once
+the design is placed, the floorplan and scan check runs on it, and the early
+constraint check on it runs beside the later stages (3 cores). Then come the
+stage gates (the eco stage, and the slow corner again in a session of its
+own) and equivalence as a chain: the placed netlist against the RTL, and the
+last netlist against the placed one. It ends with one line counting passes
+and failures. A step that fails counts as open when `signoff/pending` lists
+it. On this machine (15 cores) a rehearsal from a clean clone of commit
+14eb580 with an empty HOME took 1,863 s, 10 steps passed, while run 020's
+layout ran beside it.
 
 Other targets: `make sim TEST=name` runs one testbench run, `make model` runs
 the protocol models (outside CI), `make synth floorplan place` run the layout
 stages (then `cts`, `route`, `eco`, `final` and `views`), and `make signoff` rebuilds
-everything and runs the whole sign-off and the project's own checks; `make
-release` does the same with the sign-off run under its release bars, under
-which no sign-off item may stand open.
+everything and runs the whole sign-off (on 6 cores, about 29 GB) and the
+project's own checks; `make release` does the same with the sign-off run under
+its release bars, under which no sign-off item may stand open.
 
 ## Tools
 
