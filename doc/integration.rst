@@ -188,14 +188,17 @@ reference of every port delay. In run 020's functional constraints these are
 ``u_host_if.u_cmd_fifo.storage[3][113]`` for clk_fe.
 
 The top level therefore balances the clock of its own port registers to the
-block's mean arrival (416.0 ps at SS and 264.0 ps at FF after the clk_core
-pin, as sign-off run 8 measured it on run 018). The spread of the block's
-clk_core port registers about that mean must stay within 43.5 ps. Sign-off
-run 8 measured at most 42.0 ps at SS, 40.7 ps at TT and 41.2 ps at FF, over
-all 1,621 port registers; the worst is ``u_host_if.u_cmd_fifo.read_ack``,
-clocked early, and the latest is the write table's
-``g_entry[75].stored[54]`` at +41.6 ps at SS. The margin is 1.5 ps. The
-clk_fe port registers stand within 2.8 ps of their mean (limit 62.5 ps).
+block's mean arrival (407.0 ps at SS and 256.0 ps at FF after the clk_core
+pin, as sign-off run 10 measured it on run 020; 416.0 and 264.0 ps on run
+018). A rebuild of the block is held within 25 ps of these means at each
+corner, since a move of the mean shows at the top as skew between its port
+registers and the block's, which the 25 ps of setup uncertainty covers; a
+larger move is a change of this hand-off. The spread of the block's clk_core
+port registers about that mean must stay within 43.5 ps. Sign-off run 10
+measured at most 39.1 ps at SS, 40.2 ps at TT and 42.1 ps at FF, over all
+1,621 port registers; the worst is ``u_sequencer.u_queue.g_entry[7].stored[331]``,
+clocked late. The margin is 1.4 ps. The clk_fe port registers stand within
+3.1 ps of their mean (limit 62.5 ps).
 
 4.2 Budgets
 -----------
@@ -237,7 +240,7 @@ Session                                                Setup ps  Hold ps
 func, SS, scan_en at 0 (slow model), run 020           +14.69    +24.64
 func, FF, scan_en at 0 (fast model), run 020           +198.49   +4.08
 shift, SS, run 020                                     +391.28   +24.64
-Sign-off slack check, sign-off run 8 on run 018        +12.26    +2.27
+Sign-off slack check, sign-off run 10 on run 020       +16.34    +2.34
 =====================================================  ========  =======
 
 5 Scan
@@ -297,24 +300,26 @@ strap over an M7 strap of its own net.
 
 The drop analysis takes 1.2 mW for each of the 16 fakeregfile_128x64 and
 1.8 mW for each of the 3 fakeram7_64x256, 24.6 mW of macro power in all. On
-the test=workload activity at TT the block drew 183.5 mW in sign-off run 8
-on run 018 (183.6 mW in sign-off run 7 on run 016).
+the test=workload activity at TT the block drew 193.1 mW in sign-off run 10
+on run 020, of which 26.9 mW is clock power (183.5 mW and 17.1 mW in
+sign-off run 8 on run 018; the write table's gate copies account for the
+difference).
 
 The static drop of each rail is given in the following table, with ideal
-supplies on the 27 M9 pin shapes of each net. Runs 012, 016 and 018 build
-the grid of section 6.1.
+supplies on the 27 M9 pin shapes of each net. Runs 018 and 020 build the
+grid of section 6.1.
 
-=====  =======================  =======================  =================================
-Rail   Sign-off run 4, run 012  Sign-off run 8, run 018  Worst node, sign-off run 8
-=====  =======================  =======================  =================================
-VDD    1.76%, 12.3 mV           1.80%, 12.6 mV           clock_slew154584 (236.466, 66.15)
-VSS    1.51%, 10.5 mV           1.70%, 11.9 mV           clock_slew154584 (236.466, 66.42)
-=====  =======================  =======================  =================================
+=====  =======================  ========================  =================================
+Rail   Sign-off run 8, run 018  Sign-off run 10, run 020  Worst node, sign-off run 10
+=====  =======================  ========================  =================================
+VDD    1.80%, 12.6 mV           1.41%, 9.9 mV             clock_slew139180 (236.628, 66.15)
+VSS    1.70%, 11.9 mV           1.75%, 12.3 mV            _159005_ (243.297, 66.42)
+=====  =======================  ========================  =================================
 
 The block's drop and the top level's drop to the M9 straps add, so the limit
-of 2% per rail is shared between them. On sign-off run 8 VDD leaves 0.20% to
-the top level and VSS 0.30%. The worst nodes of both rails lie at the upper
-edge of the register files' row, at (236.5, 66.2 um) in run 018.
+of 2% per rail is shared between them. On sign-off run 10 VDD leaves 0.59%
+to the top level and VSS 0.25%. The worst nodes of both rails lie at the
+upper edge of the register files' row, near (240, 66.3 um) in run 020.
 
 7 Reserved M7 tracks
 ====================
@@ -429,38 +434,26 @@ one of them.
 10 Open items and limits
 ========================
 
-Sign-off run 8, the whole sign-off run on run 018, gave SIGNOFF PASS: 28
-checks passed and 6 had nothing to judge. The run under the release bars on the same clone,
-sign-off run 9, gave SIGNOFF PASS as well, and commit b12375e is release 1.0. One target that the
-sign-off command does not measure is open, the clock wire above the leaf
-buffers on M5 to M7, which the grade asks for in full. It is the only row of
-the pending list, and is given in the following table.
-
-=========================  ====================================================  ====================
-Item                       Figure                                                Run
-=========================  ====================================================  ====================
-Clock wire on M5 to M7     88.00% of the 103.2 mm of clock wire above the leaf   run 018
-                           buffers (run 009 had 87.88% of 93.8 mm). The best
-                           of three attempts reached 99.45% and was not taken
-                           through a whole layout. 93.6% of the wire off these
-                           layers lies in the write table's gated trees, and
-                           M7 takes no double-spaced clock wire beside the
-                           reserved tracks
-=========================  ====================================================  ====================
-
-The project's clock layer check gives the following line on run 018's final
-DEF; its tables by clock, tree and level are in the run records.
+Sign-off run 10, the whole sign-off run on run 020, gave SIGNOFF PASS: 28
+checks passed and 6 had nothing to judge. Every project check passed on the
+same database, and the pending list is empty. The project's clock layer check
+gives the following line on run 020's final DEF.
 
 ::
 
-    clock_layers: 88.00 % of 103156.6 um on M5-M7, 11363 segments off it, 0 nets unrouted: FAIL
+    clock_layers: 100.00 % of 47402.5 um on M5-M7, 0 segments off it, 0 nets unrouted: pass
+
+The sign-off run under the release bars has not been run on this layout yet.
+Release 1.0 (commit b12375e, sign-off runs 8 and 9) had 88.00% of its clock
+wire on M5 to M7.
 
 Some margins are thin, and the top level should know them. The clk_core port
-registers stand up to 42.0 ps off their mean against 43.5 ps (sign-off run
-8), so a change to the block's clock tree or its clock-slew buffers can use
-up the 1.5 ps. Hold at FF is +2.3 ps, and VDD leaves 0.20% of the 2% drop to
-the top level. Flat timing at a top level may read hold inside a block a few
-picoseconds worse than the block alone, which this margin does not cover.
+registers stand up to 42.1 ps off their mean against 43.5 ps (sign-off run
+10, at FF), so a change to the block's clock tree or its clock-slew buffers
+can use up the 1.4 ps. Hold at FF is +2.3 ps, and VSS leaves 0.25% of the 2%
+drop to the top level. Flat timing at a top level may read hold inside a
+block a few picoseconds worse than the block alone, which this margin does
+not cover.
 
 The views have two further limits. Their minimum-RC parasitics equal the
 maximum ones, because the kit has one set of extraction rules (section 9).

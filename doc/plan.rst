@@ -840,7 +840,7 @@ drives the group with no tree below it, as ICGx1 for up to 4 registers, ICGx2
 for up to 10 and ICGx3 for up to 16. A group of 16 loads its copy with about
 10 fF of clock pins and at most 30 um of wire, which ICGx3 drives within the
 60 ps clock slew limit. The write table's gated clocks thus become leaf nets,
-and the tap trees reach the copies as they reach registers. In run 019 the
+and the tap trees reach the copies as they reach registers. In runs 019 and 020 the
 128 gates became 1,629 (924 ICGx1, 621 ICGx2, 84 ICGx3), and the clock wire
 above the leaf buffers fell from 103.2 mm to 47.4 mm, none of it in the write
 table.
@@ -901,6 +901,9 @@ clk_fe mean insertion, SS and FF                 none       121.5, 75.3 ps    ru
 clk_core port registers from the mean, SS        43.5 ps    27.0 ps           sign-off run 3
 clk_core port registers from the mean, SS        43.5 ps    58.1 ps (fail)    sign-off run 7
 clk_core port registers from the mean, SS        43.5 ps    42.0 ps           sign-off run 8
+clk_core mean insertion, SS and FF               none       405.2, 244.7 ps   run 020
+clk_core spread over 2,000 registers, SS and FF  none       87.3, 67.5 ps     run 020
+clk_core port registers from the mean, FF        43.5 ps    42.1 ps           sign-off run 10
 ===============================================  =========  ================  ===============
 
 10 Protocol models

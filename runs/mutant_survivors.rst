@@ -121,8 +121,7 @@ mutant 108 credit      BENCH FAIL: a descriptor store delayed the fetch behind a
 
 No equivalence proof was run, because the handshake comparison already shows a
 port change for each mutant. Mutants 101 and 108 were run on the credit run
-only. The sign-off command was not run again, so the new mutant count is not
-measured, and the four-state simulation was not run on the new checks. Neither
-the round-robin fetch with its spare head entry nor the rule that a store
-delays only a fetch whose read falls in its cycle is stated in the
-specification yet, so both checks rest on the RTL's behaviour until it is.
+only. The four-state check passed all 12 runs with the new checks in
+(scripts/xcheck), and sign-off run 10 on run 020 caught 30 of 30 and 20 of 20
+of its own draw, which differs from that of sign-off run 8, so the four
+survivors above are shown caught only by the runs in section 3.

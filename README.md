@@ -8,31 +8,31 @@ and returns completion records to the host front end. It is closed flat on
 ASAP7 at 1.15 GHz (SS, 0.63 V, 100 C) with the automotive end-of-life grade,
 with 19 SRAM macros.
 
-**Status: SIGNOFF PASS on the closing run; one project target open.** The
-RTL of record is commit aa2dfb6 (the frozen RTL of d5dd88c with the review's
-changes F1 to F3: malformed descriptors complete with CPL_BAD_DESC, every
-array read in range, the unreachable empty-load path removed). The outline is
-the one fixed at freeze (specification, Floorplan, Outline). Run 018 is the
-closing run: `make signoff` rebuilt the layout from a clean clone of commit
-b12375e and ran the whole sign-off on it (sign-off run 8), which gave
-**SIGNOFF PASS** (28 checks passed, 6 had nothing to judge;
-runs/018_closing_rebuild, runs/signoff_run8_excerpt.txt). Every project
-check passed on the same database except the clock wire above the leaf
-buffers on M5 to M7: 88.00% against a target of all of it, the one row of
-`signoff/pending`, after three recorded attempts (best 99.45%,
-runs/009c). **Release 1.0 is commit b12375e** (tag `v1.0`): from a
-clean clone of it, `make signoff` gave SIGNOFF PASS (sign-off run 8), and
-then `signoff run signoff/copy_seq.toml --release` on the same clone gave
-SIGNOFF PASS under the release bars, its figures within the record (sign-off
-run 9, runs/018_closing_rebuild, runs/signoff_run9_excerpt.txt). One project
-target is still open, so release 1.0 is not signed off against it: the
-clock wire above the leaf buffers on M5 to M7 (the `clock_layers` row of
-`signoff/pending`), 88.00% on the release's layout, best figure 99.45% in an
-attempt that was not taken through a whole layout (runs/009c).
+**Status: SIGNOFF PASS on the closing run, every project target met, release
+1.1 not yet named.** The RTL of record is commit aa2dfb6 (the frozen RTL of
+d5dd88c with the review's changes F1 to F3). The outline is the one fixed at
+freeze (specification, Floorplan, Outline). Run 020 is the closing run:
+`make signoff` rebuilt the layout from a clean clone of commit 14eb580, whose
+clock-tree stage copies the write table's clock gates by region, and ran the
+whole sign-off on it (sign-off run 10), which gave **SIGNOFF PASS** (28 checks
+passed, 6 had nothing to judge; runs/020_closing_rebuild,
+runs/signoff_run10_excerpt.txt). Every project check passed on the same
+database, including the clock wire above the leaf buffers, 100.00% of 47.4 mm
+on M5 to M7, and `signoff/pending` is empty. The sign-off run under the
+release bars has not yet been run on it, so no release 1.1 is named.
 
-Thin margins: the clk_core port registers stand up to 42.0 ps off their mean
-against 43.5 ps, hold at FF is +2.3 ps, and VDD leaves 0.20% of the 2% drop
-to the top level (doc/integration.rst, Open items and limits).
+**Release 1.0 is commit b12375e** (the repository holds no tag): from a clean
+clone of it, `make signoff` gave SIGNOFF PASS (sign-off run 8), and the
+sign-off run under the release bars on the same clone gave SIGNOFF PASS
+(sign-off run 9, runs/018_closing_rebuild). Its clock wire on M5 to M7 was
+88.00%, so release 1.0 is not signed off against that target. It is rebuilt by
+checking out commit b12375e and running `SIGNOFF_CORES=6 make signoff` there;
+that commit's own default of 4 threads gives its layout.
+
+Thin margins and weaknesses: the clk_core port registers stand up to 42.1 ps
+off their mean against 43.5 ps (at FF), hold at FF is +2.3 ps, VDD leaves
+0.59% and VSS 0.25% of the 2% drop to the top level, and the gate copies add
+9.8 mW of clock power (doc/integration.rst, Open items and limits).
 
 ![Routed layout](doc/layout.png)
 
@@ -43,34 +43,35 @@ heavy, and the register files' pin channels hatched.
 
 ## Targets and results
 
-Figures are those of run 018, the closing run (commit b12375e), and its
-sign-off run (sign-off run 8); the others name their run.
+Figures are those of run 020, the closing run (commit 14eb580), and its
+sign-off run (sign-off run 10); the others name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Large-copy read rate | >= 1.0 line/cycle | 1.00 | sign-off run 8, bench |
-| Large-copy write rate | >= 1.0 line/cycle | 1.00 | sign-off run 8, bench |
-| 256-byte copy rate | >= N_SLOTS/32 = 0.1875 | 0.329 | sign-off run 8, bench |
-| Release latency | <= 7 cycles | 6 | sign-off run 8, bench |
-| Setup, func and shift, SS with grade | >= 0 | +12.3 ps | sign-off run 8, slack |
-| Hold, func and shift, FF | >= 0 | +2.3 ps | sign-off run 8, slack |
-| Transition, capacitance, fanout | Liberty and SDC limits (90 ps data, 60 ps clock) | worst pin 83.8 ps, worst clock pin 38.6 ps at TT | sign-off run 8, electrical and clocks |
-| Port register clock skew | <= 43.5 ps (clk_core), 62.5 ps (clk_fe) | 42.0 ps, 2.8 ps | sign-off run 8, clocks |
-| Layout rules | 0 markers | 0 | sign-off run 8, drc |
-| LVS, opens and shorts | 0 | 0 | sign-off run 8, lvs and routing |
-| Static IR drop per rail | <= 2% | VDD 1.80%, VSS 1.70% | sign-off run 8, ir |
-| Power on the workload | none | 183.5 mW | sign-off run 8, power |
-| SLVT share | <= 32% of instances | 10.41% | run 018, scripts/slvt_share |
-| Clock wire above leaf buffers on M5-M7 | 100% | 88.00% (best attempt 99.45%), open | run 018, scripts/clock_layers; runs/009c |
-| Reserved M7 tracks free | 1,547 of 1,547 | 1,547 | run 018, scripts/reserved_tracks |
-| Router markers | 0 | 0 | run 018, eco and final stages |
-| Scan shift on the final netlist | every chain flushes | 80 of 80 | run 018, scripts/scan_shift |
-| Four-state run, no unknown control output | every bench run | 12 of 12 | run 018, scripts/xcheck |
-| Keep-outs (pin channels hold repair buffers only) | 0 other cells | 0 | run 018, scripts/check_floorplan |
-| Coverage, lines and branches | >= 90% | 99.7%, 99.1% | sign-off run 8, coverage |
-| Mutants, general and control | >= 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off run 8, mutants |
-| Utilization of placed cells and macros | 62% at freeze | 62.4% placed, 68.7% routed | run 018 |
-| Cells (synthesized) | about 82,000 (estimate) | 110,848 | run 018 |
+| Large-copy read rate | >= 1.0 line/cycle | 1.00 | sign-off run 10, bench |
+| Large-copy write rate | >= 1.0 line/cycle | 1.00 | sign-off run 10, bench |
+| 256-byte copy rate | >= N_SLOTS/32 = 0.1875 | 0.329 | sign-off run 10, bench |
+| Release latency | <= 7 cycles | 6 | sign-off run 10, bench |
+| Setup, func and shift, SS with grade | >= 0 | +16.3 ps | sign-off run 10, slack |
+| Hold, func and shift, FF | >= 0 | +2.3 ps | sign-off run 10, slack |
+| Transition, capacitance, fanout | Liberty and SDC limits (90 ps data, 60 ps clock) | worst pin 81.2 ps, worst clock pin 34.2 ps at TT | sign-off run 10, electrical and clocks |
+| Port register clock skew | <= 43.5 ps (clk_core), 62.5 ps (clk_fe) | 42.1 ps, 3.1 ps | sign-off run 10, clocks |
+| Layout rules | 0 markers | 0 | sign-off run 10, drc |
+| LVS, opens and shorts | 0 | 0 | sign-off run 10, lvs and routing |
+| Static IR drop per rail | <= 2% | VDD 1.41%, VSS 1.75% | sign-off run 10, ir |
+| Power on the workload | none | 193.1 mW | sign-off run 10, power |
+| SLVT share | <= 32% of instances | 10.54% | run 020, scripts/slvt_share |
+| Clock wire above leaf buffers on M5-M7 | 100% | 100.00% of 47.4 mm | run 020, scripts/clock_layers |
+| Reserved M7 tracks free | 1,547 of 1,547 | 1,547 | run 020, scripts/reserved_tracks |
+| Router markers | 0 | 0 | run 020, eco and final stages |
+| Scan shift on the final netlist | every chain flushes | 80 of 80 | run 020, scripts/scan_shift |
+| Four-state run, no unknown control output | every bench run | 12 of 12 | run 020, scripts/xcheck |
+| Keep-outs (pin channels hold repair buffers only) | 0 other cells | 0 | run 020, scripts/check_floorplan |
+| Equivalence, RTL to placed to final netlist | proved | proved | run 020, make equiv and equiv-layout |
+| Coverage, lines and branches | >= 90% | 99.7%, 99.1% | sign-off run 10, coverage |
+| Mutants, general and control | >= 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off run 10, mutants |
+| Utilization of placed cells and macros | 62% at freeze | 62.4% placed, 69.7% routed | run 020 |
+| Cells (synthesized) | about 82,000 (estimate) | 110,848 | run 020 |
 
 The die is 296.946 x 197.910 um (core 292.626 x 193.590 um, 56,649 um2),
 fixed at RTL freeze.
