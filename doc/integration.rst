@@ -166,13 +166,15 @@ after ``rst_core_n`` rises. After any reset the block sends one restart
 record per stream and takes no new packet until the eighth has been taken.
 Both resets together act as a reset of clk_core.
 
-The SoC may release the two resets in either order and at any distance
-apart. The flush handshake of the crossing FIFOs completes once both domains
-are out of reset and both clocks run, and the restart records follow it. The
-memory system and the MMU must be reset by ``rst_core_n`` with the block,
-because transfers outstanding at a core reset are abandoned on both sides.
-Each reset alone, in mid-traffic, with an access in the first cycle after it
-ends, is covered by the testbench runs test=reset_core and test=reset_fe.
+The SoC may release the two resets in either order and at any distance apart.
+Both clocks run while either reset is low, and each reset is held low for at
+least two periods of the slower clock (2.5 ns in functional mode). The flush
+handshake of the crossing FIFOs completes once both domains are out of reset
+and both clocks run, and the restart records follow it. The memory system and
+the MMU must be reset by ``rst_core_n`` with the block, because transfers
+outstanding at a core reset are abandoned on both sides. Each reset alone, in
+mid-traffic, with an access in the first cycle after it ends, is covered by the
+testbench runs test=reset_core and test=reset_fe.
 
 4 Port timing
 =============

@@ -194,9 +194,12 @@ Kind   Packet     Beats  Action
 3      none       1      Discarded, and sets BAD_PACKET in REG_ERR_STATUS
 =====  =========  =====  =====================================================
 
-Packets are taken in link order. The link has no packet marker beyond the kind
-field, so the block keeps the beat position of the current packet in the clk_fe
-domain (section 11). Reserved and zero fields are ignored by the block and must
+Packets are taken in link order. Outside a reset, ``cmd_ready`` is low only
+while beats already taken wait to be carried out, such as a read packet behind
+a read-back (section 4.2), and it is high once every packet taken has been
+carried out. The link has no packet marker beyond the kind field, so the block
+keeps the beat position of the current packet in the clk_fe domain
+(section 11). Reserved and zero fields are ignored by the block and must
 be sent as 0.
 
 4.1 Copy descriptor
@@ -317,9 +320,8 @@ stream's descriptor order and sends one NTF_COMPLETE record with status
 CPL_BAD_DESC, also when its stream is stopped.
 
 A malformed descriptor written to its queue sets BAD_DESC in REG_ERR_STATUS
-(section 7), and a read packet sent after it on the link reads the bit as 1.
-BAD_DESC does not stop the stream, and every other copy of the stream runs as
-it would without the malformed descriptor.
+(section 7). BAD_DESC does not stop the stream, and every other copy of the
+stream runs as it would without the malformed descriptor.
 
 5 Notify link
 =============
@@ -403,13 +405,14 @@ A command covers exactly the faulted writes of the streams that it names whose
 fault records completed their handshake in the cycle of the command's handshake
 or earlier. Faulted writes reported later wait for a later command, and a
 command that covers none is accepted and has no effect. Fault records and
-replays are handled one at a time, each in about 5 clk_core cycles. A replayed
-write has the same ID, address, strobes and data as the original, the data
-coming from the source lines read before the fault. ``mmu_rpl_ready`` may be
-low for any number of cycles while earlier replays are issued. A copy with a
-faulted write completes only after that write is answered with OKAY or DECERR,
-so the block makes progress only if each fault is followed by a command that
-covers it. Replays go on while the write's stream is stopped.
+replays are handled one at a time, each in 9 clk_core cycles plus one for each
+bit of the write's row number. A replayed write has the same ID, address,
+strobes and data as the original, the data coming from the source lines read
+before the fault. ``mmu_rpl_ready`` may be low for any number of cycles while
+earlier replays are issued. A copy with a faulted write completes only after
+that write is answered with OKAY or DECERR, so the block makes progress only if
+each fault is followed by a command that covers it. Replays go on while the
+write's stream is stopped.
 
 7 Configuration registers
 =========================
@@ -426,17 +429,21 @@ Index  Name             Access  Reset         Meaning
 0x02   REG_POLL_GAP     RW      0x0000_0040   Bits 15:0 are the cycles between polls (section 4.3). Bits 31:16 read 0
 0x03   REG_ERR_STATUS   W1C     0x0000_0000   Error bits (next table)
 0x04   REG_SLOTS        RO      N_SLOTS       The number of copy slots (6)
-0x05   REG_COPIES       RO      0             Completion records sent
+0x05   REG_COPIES       RO      0             Copies retired, including those whose completion
+                                              record a reset of clk_fe dropped
 0x06   REG_LINES_RD     RO      0             Data read beats received
 0x07   REG_LINES_WR     RO      0             Data writes answered with OKAY
 0x08   REG_FAULTS       RO      0             Data writes answered with SLVERR
-0x09   REG_REPLAYS      RO      0             Data writes re-issued by a replay command
+0x09   REG_REPLAYS      RO      0             Data writes re-issued by a replay command, counted
+                                              at the re-issue, which can precede the AW request
 =====  ===============  ======  ============  =====================================================
 
 The counters at indices 0x05 to 0x09 are 32 bits wide, wrap, and ignore writes
 like the other read-only registers. A stream whose enable bit is 0 takes no
 copy out of its queue, but it accepts descriptors and finishes the copies that
-have left its queue.
+have left its queue. An empty copy with an acquire at the head of a disabled
+stream's queue may or may not poll, and it leaves the queue only after the
+enabling write.
 
 The bits of REG_ERR_STATUS are given in the following table. Writing 1 to a bit
 clears it, and writing 0 leaves it. A bit that an error sets in the cycle of a
@@ -451,6 +458,9 @@ Bits    Name             Set by
 24      BAD_PACKET       A command beat of kind 3
 25      BAD_DESC         A malformed descriptor written to its queue (section 4.4). Stops no stream
 ======  ===============  ========================================================================
+
+A read packet sent after the packet that sets OVERFLOW[s], BAD_PACKET or
+BAD_DESC reads the bit as 1.
 
 8 Credits and queues
 ====================
@@ -562,12 +572,15 @@ Each error has an error cycle, which is the cycle of its error response, or for
 a read error the first cycle in which the AW request of the first data write
 that uses the failed line is offered. The error sets the stream's bit in
 REG_ERR_STATUS, and the stream is stopped while its DATA_ERR or SEM_ERR bit is
-set. From 16 clk_core cycles after the error cycle until the clearing write,
-the bit reads 1, and the stream takes no copy out of its queue and issues no
-poll. Copies that have left the queue go on moving data and retiring, and
-faulted writes are replayed. A copy whose poll got an error stays in the
-poller. It polls again once the stream is no longer stopped, and then runs and
-completes as if the error had not occurred.
+set. Each later write that uses a failed line has an error cycle of its own and
+sets the bit again. From 16 clk_core cycles after the error cycle until the
+clearing write, the bit reads 1, and the stream takes no copy out of its queue
+and issues no poll. A poll granted before that cycle may still wait in the
+block for ``m_axi_arready`` and reach the port later. Copies that have left the
+queue go on moving data and retiring, and faulted writes are replayed. A copy
+whose poll got an error stays in the poller. It polls again once the stream is
+no longer stopped, and then runs and completes as if the error had not
+occurred.
 
 No release is written for a copy with a data error, even when the host clears
 DATA_ERR before the copy retires, because the copy keeps its own error flag.
@@ -595,7 +608,9 @@ synchronizer in its own domain. The port valid and ready flops of the AXI and
 MMU ports are cleared asynchronously by ``rst_core_n`` only, and those of the
 command and notify links by ``rst_fe_n`` only. Each domain sees the other
 domain's reset through a two-flop synchronizer, and stops its transfers on a
-clock edge. No port accepts a transfer while the logic behind it is in reset.
+clock edge. Both clocks run while either reset is low, and each reset is held
+low for at least two periods of the slower clock (2.5 ns in functional mode).
+No port accepts a transfer while the logic behind it is in reset.
 
 A reset of clk_core alone clears all copies, queues, slots, records, buffer
 lines, faulted writes and registers. The memory system and the MMU share
@@ -608,7 +623,8 @@ formed after the reset. The host front end resumes from them.
 
 The behaviour of each port group during and after a reset of each domain alone
 is given in the following table. Both resets together behave as a reset of
-clk_core, with the link ports also cleared at once.
+clk_core, with the link ports also cleared at once, and a partly received
+packet is dropped, as after a reset of clk_fe.
 
 =============  ==================================================  ==================================================
 Ports          rst_core_n alone                                    rst_fe_n alone

@@ -317,23 +317,24 @@ handshake. A replay command takes every reported faulted write of the streams
 that it names, including those reported in the cycle of the command's
 handshake, and the aligner re-issues them ahead of new writes, from the buffer
 and with the address held in the entry. A replayed write may fault again and is
-then reported again. Fault records and replays use the write table's port one
-at a time, about five cycles each, so the B channel may be held for a cycle
-while they read it, and for longer while fault records wait for the MMU.
+then reported again. Fault records and replays are handled one at a time, each
+in 9 clk_core cycles plus one for each bit of the write's row number. They use
+the write table's port, so the B channel may be held for a cycle while they
+read it, and for longer while fault records wait for the MMU.
 
 A data write answered with DECERR, or any error on a data read, is not
 replayed. A DECERR write frees its entry and source lines as OKAY does, so
 errors never leak entries and the record's count still reaches zero. The copy's
 other reads and writes are still issued, and a write that uses a failed line
 carries whatever the read returned. The record's own data-error flag is set,
-and the stream's DATA_ERR bit with it, by DECERR at its response and by a read
-error when the first write that uses the line is issued. The copy completes
-with a data error and never writes its release, even when the host clears the
-bit before the copy retires (the message model's counterexample M2, section
-10.1). The stream stops taking copies until the host clears the error, and
-every copy that retires while it is stopped has its release withheld.
-Withholding only the failing copy's release would not protect the consumer,
-because a later copy's higher payload would satisfy a greater-or-equal compare.
+and the stream's DATA_ERR bit with it, by DECERR at its response and by each
+write that uses a failed line, as it is issued. The copy completes with a data
+error and never writes its release, even when the host clears the bit before
+the copy retires (the message model's counterexample M2, section 10.1). The
+stream stops taking copies until the host clears the error, and every copy that
+retires while it is stopped has its release withheld. Withholding only the
+failing copy's release would not protect the consumer, because a later copy's
+higher payload would satisfy a greater-or-equal compare.
 
 Semaphores must be resident, so an error on a poll or a release is not replayed
 either. It stops the stream with a semaphore error. A copy whose poll failed
