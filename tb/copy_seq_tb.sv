@@ -1036,7 +1036,7 @@ module copy_seq_tb;
     end
     read_lpc  = rate_window(ar_log, a, t - b_back);
     write_lpc = rate_window(aw_log, a, aw_log.size() - b_back);
-    $display("%s: %0d lines, %0d cycles, window %0d to %0d, read rate %.4f, write rate %.4f",
+    $display("%s: %0d lines, %0d cycles, window %0d to %0d, read rate %.5f, write rate %.5f",
              what, t, core_cycle - start, a, t - b_back, read_lpc, write_lpc);
     $display("%s: read gaps%s, write gaps%s", what, gap_counts(ar_log, a, t - b_back), gap_counts(aw_log, a, aw_log.size() - b_back));
     wait_cycles(20);
@@ -1044,44 +1044,80 @@ module copy_seq_tb;
     aw_log.delete();
   endtask
 
-  task automatic test_workload();
-    int  sizes_kb[11];
-    int  spread_kb[4];
-    real one_read;
-    real one_write;
-    real eight_read;
-    real eight_write;
-    real small_read;
-    real small_write;
-    longint offset;
-    watchdog_cycles = 40000;
-    lat_r = 128;
-    lat_b = 64;
-    sizes_kb = '{4, 8, 16, 32, 64, 4, 8, 16, 32, 64, 8};
-    spread_kb = '{4, 8, 16, 4};
+  // Next byte offset of each stream's large copies
+  longint large_offset[N_STREAMS];
 
-    // large copies on one stream
+  // One phase of large copies, given in lines, on stream 0 alone or on the
+  // eight streams in turn. Every cycle of the window must carry a read and
+  // a write handshake.
+  task automatic large_phase(string what, int lines[$], bit spread, inout real read_low, inout real write_low);
+    real read_lpc;
+    real write_lpc;
+    int  total;
+    total = 0;
     ar_log.delete();
     aw_log.delete();
     log_on = 1;
-    offset = 0;
-    foreach (sizes_kb[i]) begin
-      void'(send(plain(0, source_base(0) + offset, dest_base(0) + offset, sizes_kb[i] * 1024)));
-      offset = offset + longint'(sizes_kb[i]) * 1024;
+    foreach (lines[i]) begin
+      int s;
+      s = spread ? i % N_STREAMS : 0;
+      void'(send(plain(s, source_base(s) + large_offset[s], dest_base(s) + large_offset[s], lines[i] * 64)));
+      large_offset[s] = large_offset[s] + longint'(lines[i]) * 64;
+      total = total + lines[i];
     end
-    run_phase("large copies on one stream", 12000, one_read, one_write, 1024, 1024);
+    if (total < 4096) begin
+      bench_fail($sformatf("%s: a phase of %0d lines is shorter than 4096", what, total));
+    end
+    run_phase(what, 3 * total, read_lpc, write_lpc, 1024, 1024);
+    if (read_lpc < 1.0 || write_lpc < 1.0) begin
+      bench_fail($sformatf("%s: read rate %.5f and write rate %.5f, below one line per cycle", what, read_lpc, write_lpc));
+    end
+    read_low  = (read_lpc < read_low) ? read_lpc : read_low;
+    write_low = (write_lpc < write_low) ? write_lpc : write_low;
+  endtask
 
-    // large copies on eight streams
-    log_on = 1;
-    for (int i = 0; i < 4; i++) begin
-      for (int s = 0; s < N_STREAMS; s++) begin
-        offset = 64'h80_0000 + longint'(i) * 64'h1_0000;
-        void'(send(plain(s, source_base(s) + offset, dest_base(s) + offset, spread_kb[i] * 1024)));
-      end
+  task automatic test_workload();
+    int          listed[$];
+    int          mixed[$];
+    int          total;
+    bit [31:0]   draw;
+    real         large_read;
+    real         large_write;
+    real         small_read;
+    real         small_write;
+    longint      offset;
+    watchdog_cycles = 60000;
+    lat_r = 128;
+    lat_b = 64;
+
+    // Sizes in lines from 4 KB to 64 KB, the ends of the range among them.
+    // On one stream the rate window meets a copy of each size.
+    listed = '{65, 96, 100, 333, 1000, 64, 1024, 65, 96, 100, 333, 1000};
+
+    // The mixed sizes come from a fixed xorshift draw, so that every
+    // simulator and every gate-level start sees the same copies.
+    draw  = 32'h2545_f491;
+    total = 0;
+    while (total < 4096) begin
+      draw = draw ^ (draw << 13);
+      draw = draw ^ (draw >> 17);
+      draw = draw ^ (draw << 5);
+      mixed.push_back(64 + int'(draw % 961));
+      total = total + mixed[$];
     end
-    run_phase("large copies on eight streams", 12000, eight_read, eight_write, 1024, 1024);
-    $display("FIGURE large_read_lpc %.4f", (one_read < eight_read) ? one_read : eight_read);
-    $display("FIGURE large_write_lpc %.4f", (one_write < eight_write) ? one_write : eight_write);
+
+    // large copies, one stream and then eight
+    large_read  = 1.0;
+    large_write = 1.0;
+    foreach (large_offset[s]) begin
+      large_offset[s] = 0;
+    end
+    large_phase("listed sizes on one stream", listed, 0, large_read, large_write);
+    large_phase("listed sizes on eight streams", listed, 1, large_read, large_write);
+    large_phase("mixed sizes on one stream", mixed, 0, large_read, large_write);
+    large_phase("mixed sizes on eight streams", mixed, 1, large_read, large_write);
+    $display("FIGURE large_read_lpc %.5f", large_read);
+    $display("FIGURE large_write_lpc %.5f", large_write);
 
     // 256-byte copies on eight streams
     log_on = 1;
