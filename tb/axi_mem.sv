@@ -524,7 +524,7 @@ module axi_mem
         pick = -1;
         if (!chance(b_gap_pct)) begin
           for (int i = 0; i < writes.size(); i++) begin
-            if (writes[i].id < N_WTAB && b_hold_line.exists(writes[i].line)) begin
+            if (b_hold_line.exists(writes[i].line)) begin
               continue;
             end
             if (writes[i].due <= core_cycle && (pick < 0 || writes[i].due < writes[pick].due)) begin

@@ -2186,6 +2186,151 @@ module copy_seq_tb;
     wait_done(20000, $sformatf("after data error %0d on stream %0d", kind, s));
   endtask
 
+  // An error response taken while fault records wait for mmu_flt_ready
+  // (0 DECERR on a data write, 1 SLVERR on a release), so that m_axi_bready
+  // may be low behind it. Copy A polls a semaphore that fails its compare,
+  // and copy C reaches the queue after the stop, so a late stop shows as a
+  // poll, a queue exit or an error bit read as 0.
+  task automatic late_error_case(int kind);
+    int        a;
+    int        b;
+    int        c;
+    int        d;
+    int        r;
+    int        faults_before;
+    longint    base;
+    int        held;
+    int        misses;
+    longint    start;
+    bit [31:0] status;
+    bit [31:0] error_bit;
+    base = 64'h60_0000 + longint'(kind) * 64'h1_0000;
+    error_bit = (kind == 0) ? 32'h0000_0002 : 32'h0000_0200;
+    lat_r = 20;
+    lat_b = 30;
+    flt_stall_pct = 100;
+    write_reg(REG_POLL_GAP, 32'd4);
+    poll_gap_now = 16'd4;
+    set_sem(sem_addr(1, 4), 64'd0);
+
+    // the release of copy R is written and its response held
+    r = -1;
+    if (kind == 1) begin
+      r = add(released(plain(1, source_base(1) + base + 64'h4000, dest_base(1) + base + 64'h4000, 256), sem_addr(1, 5)));
+      relerr_addr[sem_addr(1, 5)] = r;
+      b_hold_line[sem_addr(1, 5) >>> 6] = 1;
+      u_host.push_copy(r);
+      start = core_cycle;
+      while (cp_rel_aw[r] == 0) begin
+        @(posedge clk_core);
+        if (core_cycle - start > 2000) begin
+          bench_fail("late release error: the release of the first copy was not written");
+          finish_run();
+        end
+      end
+    end
+
+    // copy A polls, and copy B passes it and faults on its first four lines
+    a = send(acquired(plain(1, source_base(1) + base, dest_base(1) + base, 64), sem_addr(1, 4), ACQ_EQ, 64'd7));
+    b = add(plain(1, source_base(1) + base + 64'h1000, dest_base(1) + base + 64'h1000, 768));
+    for (int i = 0; i < 4; i++) begin
+      fault_line(b, i, 1);
+    end
+    if (kind == 0) begin
+      decerr_line[(copies[b].dst >>> 6) + 5] = b;
+      free_destination(b);
+    end
+    else begin
+      // the release response comes first once the fault records wait
+      for (int i = 4; i < 12; i++) begin
+        b_hold_line[(copies[b].dst >>> 6) + i] = 1;
+      end
+    end
+    faults_before = int'(n_faults);
+    u_host.push_copy(b);
+
+    // error response at the port
+    start = core_cycle;
+    while (!err_timed[1]) begin
+      @(posedge clk_core);
+      if (kind == 1 && int'(n_faults) == faults_before + 4 && b_hold_line.exists(sem_addr(1, 5) >>> 6)) begin
+        wait_cycles(2);
+        for (int i = 4; i < 12; i++) begin
+          b_hold_line.delete((copies[b].dst >>> 6) + i);
+        end
+        b_hold_line.delete(sem_addr(1, 5) >>> 6);
+      end
+      if (core_cycle - start > 4000) begin
+        bench_fail($sformatf("late error %0d: no error response on stream 1", kind));
+        finish_run();
+      end
+    end
+    $display("late error %0d: error response in cycle %0d with %0d faulted writes waiting for their records",
+             kind, err_cycle[1], int'(n_faults) - faults_before);
+
+    // stopped from 16 cycles on: the scoreboard fails a poll, the host
+    // link a queue exit of copy C, and the bit must read 1
+    while (core_cycle <= err_cycle[1] + 16) begin
+      @(posedge clk_core);
+    end
+    c = send(plain(1, source_base(1) + base + 64'h2000, dest_base(1) + base + 64'h2000, 256));
+    misses = 0;
+    while (core_cycle < err_cycle[1] + 400) begin
+      read_reg(REG_ERR_STATUS, status);
+      if ((status & error_bit) == 0) begin
+        if (misses == 0) begin
+          bench_fail($sformatf("late error %0d: REG_ERR_STATUS reads %h %0d cycles after the error cycle, with fault records waiting",
+                               kind, status, core_cycle - err_cycle[1]));
+        end
+        misses++;
+      end
+    end
+
+    // the fault records go, the faulted writes are replayed, and the stream
+    // stays stopped until the clear
+    flt_stall_pct = 0;
+    start = core_cycle;
+    held = 1;
+    while (held > 0) begin
+      held = 0;
+      for (int i = 0; i < N_WTAB; i++) begin
+        held = held + ((hold_state[i] != HOLD_NONE) ? 1 : 0);
+      end
+      @(posedge clk_core);
+      if (core_cycle - start > 4000) begin
+        bench_fail($sformatf("late error %0d: the faulted writes were not replayed", kind));
+        finish_run();
+      end
+    end
+    wait_cycles(100);
+    expect_reg(REG_ERR_STATUS, error_bit, $sformatf("late error %0d after the replays", kind));
+    if (cp_done[a] || cp_done[c]) begin
+      bench_fail($sformatf("late error %0d: a copy of the stopped stream went on", kind));
+    end
+
+    // clear: A polls again and passes, and a later release is written
+    set_sem(sem_addr(1, 4), 64'd7);
+    write_reg(REG_ERR_STATUS, error_bit);
+    expect_reg(REG_ERR_STATUS, 32'd0, $sformatf("late error %0d after the clear", kind));
+    d = send(released(plain(1, source_base(1) + base + 64'h3000, dest_base(1) + base + 64'h3000, 512), sem_addr(1, 6)));
+    wait_copy(d, 5000);
+    if (cp_rel_ok[d] == 0) begin
+      bench_fail($sformatf("late error %0d: the release of the copy after the clear was not written", kind));
+    end
+    if (cp_status[b] != ((kind == 0) ? CPL_DATA_ERR : CPL_OK)) begin
+      bench_fail($sformatf("late error %0d: copy B completed with status %0d", kind, cp_status[b]));
+    end
+    if (kind == 1 && cp_status[r] != CPL_REL_ERR) begin
+      bench_fail($sformatf("late error %0d: the copy whose release failed completed with status %0d", kind, cp_status[r]));
+    end
+    relerr_addr.delete(sem_addr(1, 5));
+    write_reg(REG_POLL_GAP, 32'(POLL_GAP_RESET));
+    expect_reg(REG_POLL_GAP, 32'(POLL_GAP_RESET), "after the late errors");
+    poll_gap_now = POLL_GAP_RESET;
+    lat_r = 48;
+    lat_b = 24;
+  endtask
+
   task automatic test_error();
     int        e;
     int        k;
@@ -2193,6 +2338,10 @@ module copy_seq_tb;
     watchdog_cycles = 60000;
     lat_r = 48;
     lat_b = 24;
+
+    // errors taken while fault records wait
+    late_error_case(0);
+    late_error_case(1);
 
     // data errors of each kind: no release for the copy, and the younger
     // copies' releases withheld until the host clears the error

@@ -66,7 +66,8 @@ package copy_tb_pkg;
   int         relerr_addr[longint];
   int         pollerr_addr[longint];
 
-  // Data writes to these lines get no response while the entry is set
+  // Writes to these lines, data or release, get no response while the
+  // entry is set
   bit         b_hold_line[longint];
 
   // Data write requests counted for the copy that owns the line
