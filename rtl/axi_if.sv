@@ -87,6 +87,11 @@ module axi_if
   output logic [AXI_ID_W-1:0]     response_id_next,
   output logic [1:0]              response_code,
 
+  // error answers, a cycle after their port handshake
+  output logic                    data_error_valid,
+  output logic                    release_error_valid,
+  output logic [AXI_ID_W-1:0]     error_id,
+
   // fault records and replay commands
   input  logic                    fault_valid,
   output logic                    fault_ready,
@@ -350,6 +355,37 @@ module axi_if
 
   assign response_id   = b_data[B_W-1 -: AXI_ID_W];
   assign response_code = b_data[1:0];
+
+  // Error answers are captured at the port beside the skid buffer, which
+  // holds its beats while fault records wait for the MMU. The port inputs
+  // go straight into flops, and the handshake and class are decoded after
+  // them.
+  logic                b_seen_valid;
+  logic                b_seen_ready;
+  logic [AXI_ID_W-1:0] b_seen_id;
+  logic [1:0]          b_seen_code;
+  logic                b_take;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      b_seen_ready <= 1'b0;
+    end else begin
+      b_seen_ready <= m_axi_bready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_seen_valid <= m_axi_bvalid;
+    b_seen_id    <= m_axi_bid;
+    b_seen_code  <= m_axi_bresp;
+  end
+
+  assign b_take = b_seen_valid & b_seen_ready;
+
+  // EXOKAY on a data write is taken as DECERR, and SLVERR is a fault.
+  assign data_error_valid    = b_take & ~b_seen_id[8] & b_seen_code[0];
+  assign release_error_valid = b_take & b_seen_id[8] & (b_seen_code != RESP_OKAY);
+  assign error_id            = b_seen_id;
 
   // ---------------------------------------------------------------------------
   // MMU channels

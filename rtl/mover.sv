@@ -149,6 +149,13 @@ module mover
   logic [AXI_ID_W-1:0]    response_id_next;
   logic [1:0]             response_code;
 
+  // error answers at the port
+  logic                   port_data_error;
+  logic                   port_release_error;
+  logic [AXI_ID_W-1:0]    port_error_id;
+  logic                   data_error_valid;
+  logic [STREAM_W-1:0]    data_error_stream;
+
   // fault records and replay commands
   logic                   record_valid;
   logic                   record_ready;
@@ -185,7 +192,6 @@ module mover
   logic [LINE_W-1:0]      ack_line_b;
   logic                   ack_two;
   logic [REC_W-1:0]       ack_rec;
-  logic [STREAM_W-1:0]    ack_stream;
 
   // write table
   logic                   entry_available;
@@ -302,6 +308,9 @@ module mover
     .response_id    (response_id),
     .response_id_next (response_id_next),
     .response_code  (response_code),
+    .data_error_valid (port_data_error),
+    .release_error_valid (port_release_error),
+    .error_id       (port_error_id),
     .fault_valid    (record_valid),
     .fault_ready    (record_ready),
     .fault_data     (record_data),
@@ -470,10 +479,13 @@ module mover
     .ack_line_b        (ack_line_b),
     .ack_two           (ack_two),
     .ack_rec           (ack_rec),
-    .ack_stream        (ack_stream),
     .fault_valid       (fault_valid),
     .fault_index       (fault_index),
     .fault_room        (fault_room),
+    .port_error_valid  (port_data_error),
+    .port_error_index  (port_error_id[WTAB_W-1:0]),
+    .data_error_valid  (data_error_valid),
+    .data_error_stream (data_error_stream),
     .read_request      (read_request),
     .read_request_next (read_request_next),
     .read_index_next   (read_index_next),
@@ -547,7 +559,10 @@ module mover
     .ack_valid         (ack_valid),
     .ack_rec           (ack_rec),
     .ack_decode_error  (ack_decode_error),
-    .ack_stream        (ack_stream),
+    .data_error_valid  (data_error_valid),
+    .data_error_stream (data_error_stream),
+    .release_error_valid (port_release_error),
+    .release_error_stream (port_error_id[STREAM_W-1:0]),
     .copy_request      (copy_request),
     .copy_rec          (copy_rec),
     .copy_grant        (copy_grant),

@@ -31,7 +31,12 @@ module rel_list
   input  logic                   ack_valid,
   input  logic [REC_W-1:0]       ack_rec,
   input  logic                   ack_decode_error,
-  input  logic [STREAM_W-1:0]    ack_stream,
+
+  // data write and release errors at the port
+  input  logic                   data_error_valid,
+  input  logic [STREAM_W-1:0]    data_error_stream,
+  input  logic                   release_error_valid,
+  input  logic [STREAM_W-1:0]    release_error_stream,
 
   // record reads for a slot's copy and for rebuilding a faulted write
   input  logic                   copy_request,
@@ -254,12 +259,14 @@ module rel_list
     end
   end
 
+  // A DECERR sets the stream's bit from the port, because its answer can
+  // wait in the skid buffer. The record's flag is set when it is taken.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       err_data_set <= '0;
     end else begin
       err_data_set <= ({N_STREAMS{issue_valid & issue_error}} & (N_STREAMS'(1) << issue_stream))
-                    | ({N_STREAMS{ack_valid & ack_decode_error}} & (N_STREAMS'(1) << ack_stream));
+                    | ({N_STREAMS{data_error_valid}} & (N_STREAMS'(1) << data_error_stream));
     end
   end
 
@@ -654,7 +661,7 @@ module rel_list
           release_done[stream] <= 1'b0;
         end
       end
-      err_rel_set <= {N_STREAMS{release_answer & release_answer_error}} & (N_STREAMS'(1) << release_answer_stream);
+      err_rel_set <= {N_STREAMS{release_error_valid}} & (N_STREAMS'(1) << release_error_stream);
     end
   end
 

@@ -35,10 +35,15 @@ module wtable
   output logic [LINE_W-1:0]               ack_line_b,
   output logic                            ack_two,
   output logic [REC_W-1:0]                ack_rec,
-  output logic [STREAM_W-1:0]             ack_stream,
   output logic                            fault_valid,
   output logic [WTAB_W-1:0]               fault_index,
   input  logic                            fault_room,
+
+  // DECERR or EXOKAY at the port, and the stream of its write
+  input  logic                            port_error_valid,
+  input  logic [WTAB_W-1:0]               port_error_index,
+  output logic                            data_error_valid,
+  output logic [STREAM_W-1:0]             data_error_stream,
 
   // entry read for fault records and replays, one cycle after the request
   input  logic                            read_request,
@@ -119,7 +124,6 @@ module wtable
   assign ack_line_b = read_entry.line_b;
   assign ack_two    = read_entry.two;
   assign ack_rec    = read_entry.rec;
-  assign ack_stream = read_entry.stream;
 
   // SLVERR keeps the entry and its lines for a replay. EXOKAY is never
   // expected, because no access is exclusive, and is taken as DECERR.
@@ -128,6 +132,24 @@ module wtable
   assign ack_okay         = ack_valid & (response_stage_code == RESP_OKAY);
   assign fault_valid      = response_stage & (response_stage_code == RESP_SLVERR);
   assign fault_index      = response_stage_index;
+
+  // ---------------------------------------------------------------------------
+  // Errors at the port
+  // ---------------------------------------------------------------------------
+
+  // The entry of an answered write is kept until its response is taken from
+  // the skid buffer, so its stream is read here from the port's ID.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      data_error_valid <= 1'b0;
+    end else begin
+      data_error_valid <= port_error_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_error_stream <= entry[port_error_index].stream;
+  end
 
   // ---------------------------------------------------------------------------
   // Entry offer
