@@ -325,9 +325,13 @@ A data write answered with DECERR, or any error on a data read, is not
 replayed. A DECERR write frees its entry and source lines as OKAY does, so
 errors never leak entries and the record's count still reaches zero. The copy's
 other reads and writes are still issued, and a write that uses a failed line
-carries whatever the read returned. The record's own data-error flag is set,
-and the stream's DATA_ERR bit with it, by DECERR at its response and by a read
-error when the first write that uses the line is issued. The copy completes
+carries whatever the read returned. The record's own data-error flag is set
+by a read error when the first write that uses the line is issued, and the
+stream's DATA_ERR bit with it. A DECERR sets the flag when the write table
+takes the response, but sets the stream's bit from a register that captures
+the response at its port handshake, with the stream read from the write's
+entry. The B skid buffer can hold a response for as long as fault records wait
+for the MMU, and the stop must not wait for it. The copy completes
 with a data error and never writes its release, even when the host clears the
 bit before the copy retires (the message model's counterexample M2, section
 10.1). The stream stops taking copies until the host clears the error, and
@@ -336,7 +340,8 @@ Withholding only the failing copy's release would not protect the consumer,
 because a later copy's higher payload would satisfy a greater-or-equal compare.
 
 Semaphores must be resident, so an error on a poll or a release is not replayed
-either. It stops the stream with a semaphore error. A copy whose poll failed
+either. It stops the stream with a semaphore error, which a failed release
+sets from its port handshake as DECERR does. A copy whose poll failed
 stays in the poller, polls again after the clear, and then runs and completes
 as if the poll had not failed. A failed release is reported in its completion,
 and later releases of the stream are withheld until the clear.
