@@ -148,4 +148,10 @@ F3    The write side of each slot kept a path for   low     The path is removed 
       copy whose poll failed was loaded as empty.
       No copy can enter it, because only copies
       that move data are loaded
+F5    A DECERR, EXOKAY or release error taken at    high    The error class and the write's stream are    test=error, late-error cases
+      the port while fault records waited for               decoded from registers that capture the B     with a DECERR and with a release
+      mmu_flt_ready sat in the B skid buffer, so            beat at its port handshake, so the bit and    SLVERR
+      its stream's error bit was set, and the               the stop act 3 to 4 cycles after it
+      stream stopped, only when the write table             (interface datasheet, section 10)
+      took it, hundreds of cycles later
 ====  ============================================  ======  ============================================  ================================

@@ -1117,8 +1117,10 @@ test=credit         Register reset values and writes, BAD_PACKET, a disabled str
 test=fault          SLVERR with replays of all streams and by stream mask, repeated faults,
                     a younger copy over a faulted write, a command that covers nothing,
                     and many faults with a slow MMU
-test=error          Each kind of data error with later copies withheld until the clear, a
-                    release error, a poll error with its retry after the clear, 160
+test=error          A DECERR and a release SLVERR answered while four fault records wait
+                    for mmu_flt_ready, each stopping its stream 16 cycles after its
+                    handshake, each kind of data error with later copies withheld until
+                    the clear, a release error, a poll error with its retry after the clear, 160
                     DECERR writes on one copy, and malformed descriptors (acquire with
                     compare code 6 or 7) of both codes, with and without a release:
                     between good copies of four streams while the other four run,
