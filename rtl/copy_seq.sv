@@ -164,6 +164,8 @@ module copy_seq
   // buffer lines
   logic [1:0]            bank_free;
   logic [1:0][6:0]       bank_free_line;
+  logic [1:0]            bank_second;
+  logic [1:0][6:0]       bank_second_line;
   logic                  line_alloc_valid;
   logic                  line_alloc_bank;
   logic [SLOT_W-1:0]     line_alloc_slot;
@@ -260,6 +262,8 @@ module copy_seq
     .slot_done_slot    (slot_done_slot),
     .bank_free         (bank_free),
     .bank_free_line    (bank_free_line),
+    .bank_second       (bank_second),
+    .bank_second_line  (bank_second_line),
     .line_alloc_valid  (line_alloc_valid),
     .line_alloc_bank   (line_alloc_bank),
     .line_alloc_slot   (line_alloc_slot),
@@ -342,6 +346,8 @@ module copy_seq
     .slot_done_slot    (slot_done_slot),
     .bank_free         (bank_free),
     .bank_free_line    (bank_free_line),
+    .bank_second       (bank_second),
+    .bank_second_line  (bank_second_line),
     .line_alloc_valid  (line_alloc_valid),
     .line_alloc_bank   (line_alloc_bank),
     .line_alloc_slot   (line_alloc_slot),

@@ -25,6 +25,8 @@ module issue
   // buffer lines
   input  logic [1:0]                           bank_free,
   input  logic [1:0][6:0]                      bank_free_line,
+  input  logic [1:0]                           bank_second,
+  input  logic [1:0][6:0]                      bank_second_line,
   output logic                                 line_alloc_valid,
   output logic                                 line_alloc_bank,
   output logic [SLOT_W-1:0]                    line_alloc_slot,
@@ -72,13 +74,18 @@ module issue
   // Banks
   // ---------------------------------------------------------------------------
 
-  // The line offered in the bank that is being allocated now is already
-  // taken, and the next offer of that bank is not visible until the next
-  // cycle. Two data reads in a row therefore never use the same bank.
-  logic [1:0] bank_ok;
+  // A bank that is allocated in this cycle has given its first offer to
+  // the grant before, so a grant to it now takes the second offer. Both
+  // choices are made from registers.
+  logic [1:0]      bank_taken;
+  logic [1:0]      bank_ok;
+  logic [1:0][6:0] bank_offer_line;
 
-  assign bank_ok[0] = bank_free[0] & ~(line_alloc_valid & ~line_alloc_bank);
-  assign bank_ok[1] = bank_free[1] & ~(line_alloc_valid & line_alloc_bank);
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    assign bank_taken[bank]      = line_alloc_valid & (line_alloc_bank == 1'(bank));
+    assign bank_ok[bank]         = bank_taken[bank] ? bank_second[bank] : bank_free[bank];
+    assign bank_offer_line[bank] = bank_taken[bank] ? bank_second_line[bank] : bank_free_line[bank];
+  end
 
   // ---------------------------------------------------------------------------
   // Arbitration
@@ -257,7 +264,7 @@ module issue
       ar_size <= 3'd3;
     end else if (data_win) begin
       ar_addr         <= {(choose_one ? bank_line[1] : bank_line[0]), 6'b000000};
-      ar_id           <= {1'b0, choose_one, (choose_one ? bank_free_line[1] : bank_free_line[0])};
+      ar_id           <= {1'b0, choose_one, (choose_one ? bank_offer_line[1] : bank_offer_line[0])};
       ar_size         <= 3'd6;
       line_alloc_bank <= choose_one;
       line_alloc_slot <= choose_one ? bank_slot[1] : bank_slot[0];

@@ -82,6 +82,8 @@ module mover
   // buffer lines
   output logic [1:0]              bank_free,
   output logic [1:0][6:0]         bank_free_line,
+  output logic [1:0]              bank_second,
+  output logic [1:0][6:0]         bank_second_line,
   input  logic                    line_alloc_valid,
   input  logic                    line_alloc_bank,
   input  logic [SLOT_W-1:0]       line_alloc_slot,
@@ -340,6 +342,8 @@ module mover
     .line_alloc_slot  (line_alloc_slot),
     .bank_free        (bank_free),
     .bank_free_line   (bank_free_line),
+    .bank_second      (bank_second),
+    .bank_second_line (bank_second_line),
     .return_valid     (return_valid),
     .return_line      (return_line),
     .return_data_n    (return_data_n),

@@ -16,6 +16,8 @@ module rrb
   input  logic [SLOT_W-1:0]             line_alloc_slot,
   output logic [1:0]                    bank_free,
   output logic [1:0][6:0]               bank_free_line,
+  output logic [1:0]                    bank_second,
+  output logic [1:0][6:0]               bank_second_line,
 
   // data returns
   input  logic                          return_valid,
@@ -119,18 +121,25 @@ module rrb
   // Free offers
   // ---------------------------------------------------------------------------
 
-  // An offer holds until it is taken, because the issue loop may register
-  // it a cycle before the allocation. One search leaves out the line on
-  // offer, so it gives the next offer whether or not this one is taken.
+  // Each bank offers two free lines. An offer holds until it is taken,
+  // because the issue loop registers it a cycle before the allocation. The
+  // allocation always takes the first offer and the second moves up, so a
+  // grant in the cycle of an allocation to the same bank uses the second.
+  // One search leaves out both offers, so it gives the next offer whether
+  // or not one is taken.
   for (genvar bank = 0; bank < 2; bank++) begin : g_offer
     logic [BANK_LINES-1:0] free_vector;
+    logic [BANK_LINES-1:0] second_onehot;
     logic [BANK_LINES-1:0] search_vector;
     logic                  search_found;
     logic [6:0]            search_index;
     logic                  taken;
 
+    assign second_onehot = BANK_LINES'(1) << bank_second_line[bank];
     assign free_vector   = ~line_used[bank*BANK_LINES +: BANK_LINES];
-    assign search_vector = free_vector & ~(offer_onehot[bank] & {BANK_LINES{bank_free[bank]}});
+    assign search_vector = free_vector
+                         & ~(offer_onehot[bank] & {BANK_LINES{bank_free[bank]}})
+                         & ~(second_onehot & {BANK_LINES{bank_second[bank]}});
     assign taken         = line_alloc_valid & (line_alloc_bank == 1'(bank));
 
     mov_first #(.N(BANK_LINES), .W(7)) u_search (
@@ -141,11 +150,20 @@ module rrb
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        bank_free[bank]      <= 1'b0;
-        bank_free_line[bank] <= '0;
+        bank_free[bank]        <= 1'b0;
+        bank_free_line[bank]   <= '0;
+        bank_second[bank]      <= 1'b0;
+        bank_second_line[bank] <= '0;
+      end else if (taken & bank_second[bank]) begin
+        bank_free_line[bank]   <= bank_second_line[bank];
+        bank_second[bank]      <= search_found;
+        bank_second_line[bank] <= search_index;
       end else if (taken | ~bank_free[bank]) begin
-        bank_free[bank]      <= search_found;
-        bank_free_line[bank] <= search_index;
+        bank_free[bank]        <= search_found;
+        bank_free_line[bank]   <= search_index;
+      end else if (~bank_second[bank]) begin
+        bank_second[bank]      <= search_found;
+        bank_second_line[bank] <= search_index;
       end
     end
   end
@@ -286,6 +304,7 @@ module rrb
   // ---------------------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (!reset_n) line_alloc_valid |-> bank_free[line_alloc_bank]);
+  assert property (@(posedge clk) disable iff (!reset_n) (bank_second & ~bank_free) == 2'b00);
   assert property (@(posedge clk) disable iff (!reset_n) fetch_valid |-> ((take_slot < SLOT_INDEX_W'(N_SLOTS)) && list_ready[take_slot]));
   assert property (@(posedge clk) disable iff (!reset_n) (use_valid & use_two) |-> (use_line_a[7] != use_line_b[7]));
   assert property (@(posedge clk) disable iff (!reset_n) return_valid |-> line_used[return_line]);

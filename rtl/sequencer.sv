@@ -49,6 +49,8 @@ module sequencer
   // buffer lines
   input  logic [1:0]              bank_free,
   input  logic [1:0][6:0]         bank_free_line,
+  input  logic [1:0]              bank_second,
+  input  logic [1:0][6:0]         bank_second_line,
   output logic                    line_alloc_valid,
   output logic                    line_alloc_bank,
   output logic [SLOT_W-1:0]       line_alloc_slot,
@@ -905,6 +907,8 @@ module sequencer
     .poll_stage_addr  (poll_addr),
     .bank_free        (bank_free),
     .bank_free_line   (bank_free_line),
+    .bank_second      (bank_second),
+    .bank_second_line (bank_second_line),
     .line_alloc_valid (line_alloc_valid),
     .line_alloc_bank  (line_alloc_bank),
     .line_alloc_slot  (line_alloc_slot),
