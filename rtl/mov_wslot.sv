@@ -25,6 +25,7 @@ module mov_wslot
   // window fill and line completion
   output logic                   fetch_room,
   output logic                   fetch_room_two,
+  output logic                   fetch_front,
   input  logic                   fetch_valid,
   input  logic [LINE_W-1:0]      fetch_line,
   input  logic                   fetch_done,
@@ -304,6 +305,7 @@ module mov_wslot
   assign moved_position = window_count - {1'b0, shift};
   assign fetch_room     = window_count < 3'(WINDOW);
   assign fetch_room_two = window_count < 3'(WINDOW - 1);
+  assign fetch_front    = (window_count != 3'd0) & window_done[0];
 
   always_comb begin
     for (int entry = 0; entry < WINDOW; entry++) begin

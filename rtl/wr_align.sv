@@ -104,6 +104,7 @@ module wr_align
   logic [N_SLOTS-1:0]                  slot_grant;
   logic [N_SLOTS-1:0]                  slot_fetch_room;
   logic [N_SLOTS-1:0]                  slot_fetch_room_two;
+  logic [N_SLOTS-1:0]                  slot_fetch_front;
   logic [N_SLOTS-1:0]                  slot_fetch;
   write_entry_t [N_SLOTS-1:0]          slot_entry_n;
   write_shape_t [N_SLOTS-1:0]          slot_shape_n;
@@ -128,6 +129,7 @@ module wr_align
       .record_shape       (record_shape),
       .fetch_room         (slot_fetch_room[slot]),
       .fetch_room_two     (slot_fetch_room_two[slot]),
+      .fetch_front        (slot_fetch_front[slot]),
       .fetch_valid        (slot_fetch[slot]),
       .fetch_line         (fetch_line),
       .fetch_done         (fetch_done),
@@ -167,7 +169,12 @@ module wr_align
 
   // The fill grant is registered and the line is read from the list in
   // the next cycle, so a slot with a fill in flight counts it as taken.
+  // A slot whose window starts with a complete line writes at the rate of
+  // the fills and runs dry on one missed fill, so it is filled before a
+  // slot that waits on its returns.
   logic [N_SLOTS-1:0]         fetch_request;
+  logic [N_SLOTS-1:0]         fetch_first;
+  logic [N_SLOTS-1:0]         fetch_choice;
   logic [N_SLOTS-1:0]         fetch_pick;
   logic                       fetch_found;
   logic [$clog2(N_SLOTS)-1:0] fetch_index;
@@ -182,10 +189,13 @@ module wr_align
     end
   end
 
+  assign fetch_first  = fetch_request & slot_fetch_front;
+  assign fetch_choice = (fetch_first != '0) ? fetch_first : fetch_request;
+
   mov_rr_arb #(.N(N_SLOTS)) u_fetch_arb (
     .clk     (clk),
     .reset_n (reset_n),
-    .request (fetch_request),
+    .request (fetch_choice),
     .advance (1'b1),
     .found   (fetch_found),
     .index   (fetch_index),
