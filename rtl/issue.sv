@@ -12,6 +12,7 @@ module issue
   // slots
   input  logic [N_SLOTS-1:0]                   slot_want,
   input  logic [N_SLOTS-1:0]                   slot_last,
+  input  logic [N_SLOTS-1:0]                   slot_tail,
   input  logic [N_SLOTS-1:0]                   slot_bank,
   input  logic [N_SLOTS-1:0][LINE_ADDR_W-1:0]  slot_line,
   output logic [N_SLOTS-1:0]                   slot_grant,
@@ -41,11 +42,12 @@ module issue
 
   localparam int CREDIT_W = $clog2(AR_CREDITS + 1);
 
-  // A slot keeps the grant for up to BURST_LINES reads or to the end of its
-  // copy. Spreading a copy's reads over many slots would make every slot
-  // finish its reads at the same time and wait on its write side together,
-  // which leaves the loop idle when there are few slots. 32 lines keep one
-  // line per cycle down to 6 slots.
+  // A slot keeps the grant for BURST_LINES reads, and on to the end of its
+  // copy when no more than BURST_LINES reads would be left. Spreading a
+  // copy's reads over many slots would make every slot finish its reads at
+  // the same time and wait on its write side together, which leaves the
+  // loop idle when there are few slots. Runs of 32 lines, and a last run of
+  // 33 to 64 lines, keep one line per cycle down to 6 slots.
   localparam int BURST_LINES = 32;
 
   // ---------------------------------------------------------------------------
@@ -173,10 +175,15 @@ module issue
 
   // The next pointer and burst count are formed for both picks before the
   // choice between them, so that the choice only selects registered values.
+  // Whether each slot would keep the grant is known from registers before
+  // the pick.
   logic [1:0][N_SLOTS-1:0] bank_above;
   logic [1:0]              bank_hold;
+  logic [N_SLOTS-1:0]      slot_keep;
   logic [4:0]              burst;
   logic [4:0]              burst_next;
+
+  assign slot_keep = ~slot_last & ({N_SLOTS{burst != 5'(BURST_LINES - 1)}} | slot_tail);
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
@@ -186,7 +193,7 @@ module issue
         bank_above[bank][slot] = seen;
         seen                   = seen | bank_pick[bank][slot];
       end
-      bank_hold[bank] = ((bank_pick[bank] & slot_last) == '0) & (burst != 5'(BURST_LINES - 1));
+      bank_hold[bank] = (bank_pick[bank] & slot_keep) != '0;
       if (bank_hold[bank]) begin
         bank_above[bank] = bank_above[bank] | bank_pick[bank];
       end

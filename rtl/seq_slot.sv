@@ -30,6 +30,7 @@ module seq_slot
   input  logic                    grant,
   output logic                    want,
   output logic                    last,
+  output logic                    tail,
   output logic                    bank,
   output logic [LINE_ADDR_W-1:0]  line,
 
@@ -110,6 +111,10 @@ module seq_slot
   assign following_lines  = seq_row_lines(following_offset, row_len_minus_one);
 
   assign last = row_end & last_row;
+
+  // The issue loop keeps the grant to the end of the copy once no more than
+  // one run of 32 reads is left after the current line.
+  assign tail = last_row & (row_lines_left <= ROW_LINES_W'(32));
 
   // The values after a grant are selected by registers only, and the grant
   // picks them or the held values with the last multiplexer.

@@ -795,6 +795,7 @@ module sequencer
   logic [N_SLOTS-1:0]                  slot_grant;
   logic [N_SLOTS-1:0]                  slot_want;
   logic [N_SLOTS-1:0]                  slot_last;
+  logic [N_SLOTS-1:0]                  slot_tail;
   logic [N_SLOTS-1:0]                  slot_bank;
   logic [N_SLOTS-1:0][LINE_ADDR_W-1:0] slot_line;
   logic                                drain_accept;
@@ -826,6 +827,7 @@ module sequencer
     .slot_grant          (slot_grant),
     .slot_want           (slot_want),
     .slot_last           (slot_last),
+    .slot_tail           (slot_tail),
     .slot_bank           (slot_bank),
     .slot_line           (slot_line),
     .slot_done_valid     (slot_done_valid),
@@ -898,6 +900,7 @@ module sequencer
     .reset_n          (reset_n),
     .slot_want        (slot_want),
     .slot_last        (slot_last),
+    .slot_tail        (slot_tail),
     .slot_bank        (slot_bank),
     .slot_line        (slot_line),
     .slot_grant       (slot_grant),

@@ -32,6 +32,7 @@ module slot_table
   input  logic [N_SLOTS-1:0]                   slot_grant,
   output logic [N_SLOTS-1:0]                   slot_want,
   output logic [N_SLOTS-1:0]                   slot_last,
+  output logic [N_SLOTS-1:0]                   slot_tail,
   output logic [N_SLOTS-1:0]                   slot_bank,
   output logic [N_SLOTS-1:0][LINE_ADDR_W-1:0]  slot_line,
 
@@ -159,6 +160,7 @@ module slot_table
       .grant                  (slot_grant[slot]),
       .want                   (slot_want[slot]),
       .last                   (slot_last[slot]),
+      .tail                   (slot_tail[slot]),
       .bank                   (slot_bank[slot]),
       .line                   (slot_line[slot]),
       .done                   (done_here),
