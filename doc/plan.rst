@@ -124,14 +124,16 @@ whose bank has no free line waits and does not switch banks.
 The issue loop picks one ready slot per cycle, sends its read and advances its
 address, all in one cycle. A slot is ready when it has a read left, the bank of
 its next read has a free line, an AR credit is left and its read-ahead limit is
-not reached. Two data reads in a row never use the same bank. The pick is round
-robin, but a slot keeps the grant for up to 32 lines or to the end of its copy,
-and a slot with no copy being written is served before one that would read
-ahead. Polls go ahead of data reads on the AR channel. Each slot's next address
-is computed ahead, so the grant only enables registers. The AR credit counter
-(AR_CREDITS = 8, section 8.10) sits beside the arbiter, and the granted request
-is registered before it leaves the middle band, so the loop never reaches the
-south band.
+not reached. The pick is round robin, but a slot keeps the grant for 32 lines,
+and on to the end of its copy when no more than 32 of its reads would be left.
+A copy's last run is thus 33 to 64 lines long, so slots that start equal
+copies together do not finish their reads, and wait on their writes, at the
+same time. A slot with no copy being written is served before one that would
+read ahead. Polls go ahead of data reads on the AR channel. Each slot's next
+address is computed ahead, so the grant only enables registers. The AR credit
+counter (AR_CREDITS = 8, section 8.10) sits beside the arbiter, and the granted
+request is registered before it leaves the middle band, so the loop never
+reaches the south band.
 
 The read-return buffer holds 256 lines in two banks of 128. A line is made of
 eight fakeregfile_128x64 macros side by side, one per 64-bit slice. The read ID
@@ -139,6 +141,11 @@ is the line index, so a return is written straight into its line whatever its
 order. The line table holds, for each line, a complete bit, a use count and the
 next line of the same slot. Each bank has its own free list, and a line is
 freed when all writes that used it have been answered with OKAY or DECERR.
+Each bank offers two free lines from registers. A grant takes the first offer,
+or the second when the bank's first offer is being allocated in the same
+cycle, because the allocation follows the grant by one cycle. The allocation
+always takes the first offer and moves the second up, so two data reads in a
+row can use the same bank.
 
 2.3 Write side and write table
 ------------------------------
@@ -152,6 +159,11 @@ and rotates the merged line once. Merge and rotate are two pipeline stages.
 Strobes cover exactly the row's bytes in the line, so a destination line shared
 by two rows is written once for each row, and both writes count in the record
 and in the line use counts.
+
+Each slot's write side keeps a window of the next three lines of its line
+list, and one list read per cycle fills one window. A slot whose window starts
+with a complete line writes as fast as it is filled and stalls on a missed
+fill, so it is filled before a slot that waits on its returns.
 
 Each data write takes one of the 128 write-table entries, whose index is its
 AXI ID. The entry holds what a replay needs, which is its destination line
