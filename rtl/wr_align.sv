@@ -171,13 +171,19 @@ module wr_align
   // the next cycle, so a slot with a fill in flight counts it as taken.
   // A slot whose window starts with a complete line writes at the rate of
   // the fills and runs dry on one missed fill, so it is filled before a
-  // slot that waits on its returns.
+  // slot that waits on its returns. Each group has its own round robin,
+  // and both arbiters run side by side, so the priority only selects
+  // between their grants.
   logic [N_SLOTS-1:0]         fetch_request;
   logic [N_SLOTS-1:0]         fetch_first;
-  logic [N_SLOTS-1:0]         fetch_choice;
   logic [N_SLOTS-1:0]         fetch_pick;
   logic                       fetch_found;
   logic [$clog2(N_SLOTS)-1:0] fetch_index;
+  logic [N_SLOTS-1:0]         first_pick;
+  logic                       first_found;
+  logic [$clog2(N_SLOTS)-1:0] first_index;
+  logic [N_SLOTS-1:0]         other_pick;
+  logic [$clog2(N_SLOTS)-1:0] other_index;
 
   always_comb begin
     for (int slot = 0; slot < N_SLOTS; slot++) begin
@@ -186,21 +192,32 @@ module wr_align
       end else begin
         fetch_request[slot] = list_ready[slot] & slot_fetch_room[slot];
       end
+      fetch_first[slot] = fetch_request[slot] & slot_fetch_front[slot];
     end
   end
 
-  assign fetch_first  = fetch_request & slot_fetch_front;
-  assign fetch_choice = (fetch_first != '0) ? fetch_first : fetch_request;
+  mov_rr_arb #(.N(N_SLOTS)) u_first_arb (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .request (fetch_first),
+    .advance (1'b1),
+    .found   (first_found),
+    .index   (first_index),
+    .grant   (first_pick)
+  );
 
   mov_rr_arb #(.N(N_SLOTS)) u_fetch_arb (
     .clk     (clk),
     .reset_n (reset_n),
-    .request (fetch_choice),
-    .advance (1'b1),
+    .request (fetch_request),
+    .advance (~first_found),
     .found   (fetch_found),
-    .index   (fetch_index),
-    .grant   (fetch_pick)
+    .index   (other_index),
+    .grant   (other_pick)
   );
+
+  assign fetch_pick  = first_found ? first_pick : other_pick;
+  assign fetch_index = first_found ? first_index : other_index;
 
   assign fetch_grant = fetch_pick;
 
