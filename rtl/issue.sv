@@ -12,6 +12,7 @@ module issue
   // slots
   input  logic [N_SLOTS-1:0]                   slot_want,
   input  logic [N_SLOTS-1:0]                   slot_last,
+  input  logic [N_SLOTS-1:0]                   slot_tail,
   input  logic [N_SLOTS-1:0]                   slot_bank,
   input  logic [N_SLOTS-1:0][LINE_ADDR_W-1:0]  slot_line,
   output logic [N_SLOTS-1:0]                   slot_grant,
@@ -25,6 +26,8 @@ module issue
   // buffer lines
   input  logic [1:0]                           bank_free,
   input  logic [1:0][6:0]                      bank_free_line,
+  input  logic [1:0]                           bank_second,
+  input  logic [1:0][6:0]                      bank_second_line,
   output logic                                 line_alloc_valid,
   output logic                                 line_alloc_bank,
   output logic [SLOT_W-1:0]                    line_alloc_slot,
@@ -39,11 +42,12 @@ module issue
 
   localparam int CREDIT_W = $clog2(AR_CREDITS + 1);
 
-  // A slot keeps the grant for up to BURST_LINES reads or to the end of its
-  // copy. Spreading a copy's reads over many slots would make every slot
-  // finish its reads at the same time and wait on its write side together,
-  // which leaves the loop idle when there are few slots. 32 lines keep one
-  // line per cycle down to 6 slots.
+  // A slot keeps the grant for BURST_LINES reads, and on to the end of its
+  // copy when no more than BURST_LINES reads would be left. Spreading a
+  // copy's reads over many slots would make every slot finish its reads at
+  // the same time and wait on its write side together, which leaves the
+  // loop idle when there are few slots. Runs of 32 lines, and a last run of
+  // 33 to 64 lines, keep one line per cycle down to 6 slots.
   localparam int BURST_LINES = 32;
 
   // ---------------------------------------------------------------------------
@@ -72,13 +76,18 @@ module issue
   // Banks
   // ---------------------------------------------------------------------------
 
-  // The line offered in the bank that is being allocated now is already
-  // taken, and the next offer of that bank is not visible until the next
-  // cycle. Two data reads in a row therefore never use the same bank.
-  logic [1:0] bank_ok;
+  // A bank that is allocated in this cycle has given its first offer to
+  // the grant before, so a grant to it now takes the second offer. Both
+  // choices are made from registers.
+  logic [1:0]      bank_taken;
+  logic [1:0]      bank_ok;
+  logic [1:0][6:0] bank_offer_line;
 
-  assign bank_ok[0] = bank_free[0] & ~(line_alloc_valid & ~line_alloc_bank);
-  assign bank_ok[1] = bank_free[1] & ~(line_alloc_valid & line_alloc_bank);
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    assign bank_taken[bank]      = line_alloc_valid & (line_alloc_bank == 1'(bank));
+    assign bank_ok[bank]         = bank_taken[bank] ? bank_second[bank] : bank_free[bank];
+    assign bank_offer_line[bank] = bank_taken[bank] ? bank_second_line[bank] : bank_free_line[bank];
+  end
 
   // ---------------------------------------------------------------------------
   // Arbitration
@@ -166,10 +175,15 @@ module issue
 
   // The next pointer and burst count are formed for both picks before the
   // choice between them, so that the choice only selects registered values.
+  // Whether each slot would keep the grant is known from registers before
+  // the pick.
   logic [1:0][N_SLOTS-1:0] bank_above;
   logic [1:0]              bank_hold;
+  logic [N_SLOTS-1:0]      slot_keep;
   logic [4:0]              burst;
   logic [4:0]              burst_next;
+
+  assign slot_keep = ~slot_last & ({N_SLOTS{burst != 5'(BURST_LINES - 1)}} | slot_tail);
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
@@ -179,7 +193,7 @@ module issue
         bank_above[bank][slot] = seen;
         seen                   = seen | bank_pick[bank][slot];
       end
-      bank_hold[bank] = ((bank_pick[bank] & slot_last) == '0) & (burst != 5'(BURST_LINES - 1));
+      bank_hold[bank] = (bank_pick[bank] & slot_keep) != '0;
       if (bank_hold[bank]) begin
         bank_above[bank] = bank_above[bank] | bank_pick[bank];
       end
@@ -257,7 +271,7 @@ module issue
       ar_size <= 3'd3;
     end else if (data_win) begin
       ar_addr         <= {(choose_one ? bank_line[1] : bank_line[0]), 6'b000000};
-      ar_id           <= {1'b0, choose_one, (choose_one ? bank_free_line[1] : bank_free_line[0])};
+      ar_id           <= {1'b0, choose_one, (choose_one ? bank_offer_line[1] : bank_offer_line[0])};
       ar_size         <= 3'd6;
       line_alloc_bank <= choose_one;
       line_alloc_slot <= choose_one ? bank_slot[1] : bank_slot[0];

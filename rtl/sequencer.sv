@@ -49,6 +49,8 @@ module sequencer
   // buffer lines
   input  logic [1:0]              bank_free,
   input  logic [1:0][6:0]         bank_free_line,
+  input  logic [1:0]              bank_second,
+  input  logic [1:0][6:0]         bank_second_line,
   output logic                    line_alloc_valid,
   output logic                    line_alloc_bank,
   output logic [SLOT_W-1:0]       line_alloc_slot,
@@ -793,6 +795,7 @@ module sequencer
   logic [N_SLOTS-1:0]                  slot_grant;
   logic [N_SLOTS-1:0]                  slot_want;
   logic [N_SLOTS-1:0]                  slot_last;
+  logic [N_SLOTS-1:0]                  slot_tail;
   logic [N_SLOTS-1:0]                  slot_bank;
   logic [N_SLOTS-1:0][LINE_ADDR_W-1:0] slot_line;
   logic                                drain_accept;
@@ -824,6 +827,7 @@ module sequencer
     .slot_grant          (slot_grant),
     .slot_want           (slot_want),
     .slot_last           (slot_last),
+    .slot_tail           (slot_tail),
     .slot_bank           (slot_bank),
     .slot_line           (slot_line),
     .slot_done_valid     (slot_done_valid),
@@ -896,6 +900,7 @@ module sequencer
     .reset_n          (reset_n),
     .slot_want        (slot_want),
     .slot_last        (slot_last),
+    .slot_tail        (slot_tail),
     .slot_bank        (slot_bank),
     .slot_line        (slot_line),
     .slot_grant       (slot_grant),
@@ -905,6 +910,8 @@ module sequencer
     .poll_stage_addr  (poll_addr),
     .bank_free        (bank_free),
     .bank_free_line   (bank_free_line),
+    .bank_second      (bank_second),
+    .bank_second_line (bank_second_line),
     .line_alloc_valid (line_alloc_valid),
     .line_alloc_bank  (line_alloc_bank),
     .line_alloc_slot  (line_alloc_slot),

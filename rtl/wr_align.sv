@@ -104,6 +104,7 @@ module wr_align
   logic [N_SLOTS-1:0]                  slot_grant;
   logic [N_SLOTS-1:0]                  slot_fetch_room;
   logic [N_SLOTS-1:0]                  slot_fetch_room_two;
+  logic [N_SLOTS-1:0]                  slot_fetch_front;
   logic [N_SLOTS-1:0]                  slot_fetch;
   write_entry_t [N_SLOTS-1:0]          slot_entry_n;
   write_shape_t [N_SLOTS-1:0]          slot_shape_n;
@@ -128,6 +129,7 @@ module wr_align
       .record_shape       (record_shape),
       .fetch_room         (slot_fetch_room[slot]),
       .fetch_room_two     (slot_fetch_room_two[slot]),
+      .fetch_front        (slot_fetch_front[slot]),
       .fetch_valid        (slot_fetch[slot]),
       .fetch_line         (fetch_line),
       .fetch_done         (fetch_done),
@@ -167,10 +169,21 @@ module wr_align
 
   // The fill grant is registered and the line is read from the list in
   // the next cycle, so a slot with a fill in flight counts it as taken.
+  // A slot whose window starts with a complete line writes at the rate of
+  // the fills and runs dry on one missed fill, so it is filled before a
+  // slot that waits on its returns. Each group has its own round robin,
+  // and both arbiters run side by side, so the priority only selects
+  // between their grants.
   logic [N_SLOTS-1:0]         fetch_request;
+  logic [N_SLOTS-1:0]         fetch_first;
   logic [N_SLOTS-1:0]         fetch_pick;
   logic                       fetch_found;
   logic [$clog2(N_SLOTS)-1:0] fetch_index;
+  logic [N_SLOTS-1:0]         first_pick;
+  logic                       first_found;
+  logic [$clog2(N_SLOTS)-1:0] first_index;
+  logic [N_SLOTS-1:0]         other_pick;
+  logic [$clog2(N_SLOTS)-1:0] other_index;
 
   always_comb begin
     for (int slot = 0; slot < N_SLOTS; slot++) begin
@@ -179,18 +192,32 @@ module wr_align
       end else begin
         fetch_request[slot] = list_ready[slot] & slot_fetch_room[slot];
       end
+      fetch_first[slot] = fetch_request[slot] & slot_fetch_front[slot];
     end
   end
+
+  mov_rr_arb #(.N(N_SLOTS)) u_first_arb (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .request (fetch_first),
+    .advance (1'b1),
+    .found   (first_found),
+    .index   (first_index),
+    .grant   (first_pick)
+  );
 
   mov_rr_arb #(.N(N_SLOTS)) u_fetch_arb (
     .clk     (clk),
     .reset_n (reset_n),
     .request (fetch_request),
-    .advance (1'b1),
+    .advance (~first_found),
     .found   (fetch_found),
-    .index   (fetch_index),
-    .grant   (fetch_pick)
+    .index   (other_index),
+    .grant   (other_pick)
   );
+
+  assign fetch_pick  = first_found ? first_pick : other_pick;
+  assign fetch_index = first_found ? first_index : other_index;
 
   assign fetch_grant = fetch_pick;
 
