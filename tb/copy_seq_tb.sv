@@ -1090,9 +1090,10 @@ module copy_seq_tb;
     lat_r = 128;
     lat_b = 64;
 
-    // Sizes in lines from 4 KB to 64 KB, the ends of the range among them.
+    // Sizes in lines from 4 KB to 64 KB, the ends of the range among them,
+    // and sizes at which a writer's window once ran empty at its hand-over.
     // On one stream the rate window meets a copy of each size.
-    listed = '{65, 96, 100, 333, 1000, 64, 1024, 65, 96, 100, 333, 1000};
+    listed = '{65, 96, 100, 333, 1000, 64, 1024, 269, 368, 557, 568, 575, 592, 656};
 
     // The mixed sizes come from a fixed xorshift draw, so that every
     // simulator and every gate-level start sees the same copies.
