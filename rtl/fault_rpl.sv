@@ -195,7 +195,7 @@ module fault_rpl
   // write's line and byte range are then rebuilt from its copy's record:
   // the row start is the destination address plus the row times the pitch,
   // summed one row bit per cycle, and the line within the row is added
-  // last. A record or replay takes about ten cycles plus one per row bit.
+  // last. A record or replay takes 9 cycles plus one per row bit.
 
   // The record valid flop drives mmu_flt_valid, so reset clears it at once.
   always_ff @(posedge clk or negedge rst_n) begin
