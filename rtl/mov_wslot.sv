@@ -26,6 +26,7 @@ module mov_wslot
   output logic                   fetch_room,
   output logic                   fetch_room_two,
   output logic                   fetch_front,
+  output logic                   fetch_starting,
   input  logic                   fetch_valid,
   input  logic [LINE_W-1:0]      fetch_line,
   input  logic                   fetch_done,
@@ -300,12 +301,14 @@ module mov_wslot
   logic [WINDOW-1:0]             moved_done;
   logic [WINDOW-1:0]             moved_error;
   logic [2:0]                    moved_position;
+  logic                          front_returning;
 
   assign shift          = {pass_b, pass_a & ~pass_b};
   assign moved_position = window_count - {1'b0, shift};
   assign fetch_room     = window_count < 3'(WINDOW);
   assign fetch_room_two = window_count < 3'(WINDOW - 1);
   assign fetch_front    = (window_count != 3'd0) & window_done[0];
+  assign fetch_starting = (window_count != 3'd0) & ~window_done[0] & front_returning;
 
   always_comb begin
     for (int entry = 0; entry < WINDOW; entry++) begin
@@ -315,6 +318,8 @@ module mov_wslot
       updated_error[entry] = returning ? return_error : window_error[entry];
     end
   end
+
+  assign front_returning = return_valid & (return_line == window_line[0]);
 
   always_comb begin
     for (int entry = 0; entry < WINDOW; entry++) begin

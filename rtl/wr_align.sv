@@ -105,6 +105,7 @@ module wr_align
   logic [N_SLOTS-1:0]                  slot_fetch_room;
   logic [N_SLOTS-1:0]                  slot_fetch_room_two;
   logic [N_SLOTS-1:0]                  slot_fetch_front;
+  logic [N_SLOTS-1:0]                  slot_fetch_starting;
   logic [N_SLOTS-1:0]                  slot_fetch;
   write_entry_t [N_SLOTS-1:0]          slot_entry_n;
   write_shape_t [N_SLOTS-1:0]          slot_shape_n;
@@ -130,6 +131,7 @@ module wr_align
       .fetch_room         (slot_fetch_room[slot]),
       .fetch_room_two     (slot_fetch_room_two[slot]),
       .fetch_front        (slot_fetch_front[slot]),
+      .fetch_starting     (slot_fetch_starting[slot]),
       .fetch_valid        (slot_fetch[slot]),
       .fetch_line         (fetch_line),
       .fetch_done         (fetch_done),
@@ -174,11 +176,19 @@ module wr_align
   // slot that waits on its returns. Each group has its own round robin,
   // and both arbiters run side by side, so the priority only selects
   // between their grants.
+  //
+  // A slot whose window front completes in this cycle can write in the
+  // next, and its second line must be granted now to follow without a gap,
+  // so it goes ahead of both groups. At most one window front completes
+  // per cycle, so this grant needs no arbiter.
   logic [N_SLOTS-1:0]         fetch_request;
   logic [N_SLOTS-1:0]         fetch_first;
   logic [N_SLOTS-1:0]         fetch_pick;
   logic                       fetch_found;
   logic [$clog2(N_SLOTS)-1:0] fetch_index;
+  logic [N_SLOTS-1:0]         start_pick;
+  logic                       start_found;
+  logic [$clog2(N_SLOTS)-1:0] start_index;
   logic [N_SLOTS-1:0]         first_pick;
   logic                       first_found;
   logic [$clog2(N_SLOTS)-1:0] first_index;
@@ -193,14 +203,24 @@ module wr_align
         fetch_request[slot] = list_ready[slot] & slot_fetch_room[slot];
       end
       fetch_first[slot] = fetch_request[slot] & slot_fetch_front[slot];
+      start_pick[slot]  = fetch_request[slot] & slot_fetch_starting[slot];
     end
   end
+
+  always_comb begin
+    start_index = '0;
+    for (int slot = 0; slot < N_SLOTS; slot++) begin
+      start_index = start_index | (start_pick[slot] ? $clog2(N_SLOTS)'(slot) : '0);
+    end
+  end
+
+  assign start_found = start_pick != '0;
 
   mov_rr_arb #(.N(N_SLOTS)) u_first_arb (
     .clk     (clk),
     .reset_n (reset_n),
     .request (fetch_first),
-    .advance (1'b1),
+    .advance (~start_found),
     .found   (first_found),
     .index   (first_index),
     .grant   (first_pick)
@@ -210,14 +230,26 @@ module wr_align
     .clk     (clk),
     .reset_n (reset_n),
     .request (fetch_request),
-    .advance (~first_found),
+    .advance (~start_found & ~first_found),
     .found   (fetch_found),
     .index   (other_index),
     .grant   (other_pick)
   );
 
-  assign fetch_pick  = first_found ? first_pick : other_pick;
-  assign fetch_index = first_found ? first_index : other_index;
+  always_comb begin
+    if (start_found) begin
+      fetch_pick  = start_pick;
+      fetch_index = start_index;
+    end else if (first_found) begin
+      fetch_pick  = first_pick;
+      fetch_index = first_index;
+    end else begin
+      fetch_pick  = other_pick;
+      fetch_index = other_index;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n) $onehot0(start_pick));
 
   assign fetch_grant = fetch_pick;
 
