@@ -163,7 +163,10 @@ and in the line use counts.
 Each slot's write side keeps a window of the next three lines of its line
 list, and one list read per cycle fills one window. A slot whose window starts
 with a complete line writes as fast as it is filled and stalls on a missed
-fill, so it is filled before a slot that waits on its returns.
+fill, so it is filled before a slot that waits on its returns. A fill reaches
+its window two cycles after the grant. A slot whose window front completes in
+the current cycle can write its first line in the next, so it is filled ahead
+of both, and its second line follows without a gap.
 
 Each data write takes one of the 128 write-table entries, whose index is its
 AXI ID. The entry holds what a replay needs, which is its destination line
