@@ -148,6 +148,14 @@ F3    The write side of each slot kept a path for   low     The path is removed 
       copy whose poll failed was loaded as empty.
       No copy can enter it, because only copies
       that move data are loaded
+F4    Large copies of sizes other than 64 lines     high    Each buffer bank offers two free lines, so a  test=workload, large copies of
+      times a power of two moved fewer than one             bank can be granted in consecutive cycles. A  listed and mixed sizes from 64
+      line per cycle (0.98717 on W at 96 lines).            slot keeps the grant to the end of its copy   to 1,024 lines on one stream and
+      The issue loop granted no read in the bank            once at most 32 reads are left. Fills go      on eight
+      granted the cycle before, a copy's last               first to a window whose front line completes
+      short burst left the slots reading ahead              in the cycle, then to windows that start
+      together, and line-list fills went to                 with a complete line (Copy sequencer
+      windows that were not writing                         specification, sections 2.2 and 2.3)
 F5    A DECERR, EXOKAY or release error taken at    high    The error class and the write's stream are    test=error, late-error cases
       the port while fault records waited for               decoded from registers that capture the B     with a DECERR and with a release
       mmu_flt_ready sat in the B skid buffer, so            beat at its port handshake, so the bit and    SLVERR

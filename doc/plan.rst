@@ -720,9 +720,9 @@ Cells and macros       62.1%            62.0%
 =====================  ===============  ==================
 
 The RTL was frozen at commit d5dd88c. After it, an RTL change needs a reason
-from a report, a review or a failing test. Findings F1 to F3 of the Copy
+from a report, a review or a failing test. Findings F1 to F5 of the Copy
 sequencer design review changed it after the freeze, with the outline kept,
-and the RTL of record is commit aa2dfb6. The freeze figure of A_cell is the
+and the RTL of record is commit 57a28fc. The freeze figure of A_cell is the
 placed standard-cell area of run 004, after placement repair. That run was
 still laid out on a core of 275.5 x 182.3 um, sized from the synthesized area
 at 62%, and the flow reported its placed cells and macros at 70.3% of that
