@@ -1079,6 +1079,7 @@ module copy_seq_tb;
   task automatic test_workload();
     int          listed[$];
     int          mixed[$];
+    int          single[$];
     int          total;
     bit [31:0]   draw;
     real         large_read;
@@ -1107,6 +1108,14 @@ module copy_seq_tb;
       total = total + mixed[$];
     end
 
+    // Seventeen copies of 269 lines on one stream, so that a hand-over
+    // between two writers near the end of the queue falls inside the rate
+    // window. A window fill that goes elsewhere there leaves the writer
+    // that takes over without its next line.
+    for (int i = 0; i < 17; i++) begin
+      single.push_back(269);
+    end
+
     // large copies, one stream and then eight
     large_read  = 1.0;
     large_write = 1.0;
@@ -1117,6 +1126,7 @@ module copy_seq_tb;
     large_phase("listed sizes on eight streams", listed, 1, large_read, large_write);
     large_phase("mixed sizes on one stream", mixed, 0, large_read, large_write);
     large_phase("mixed sizes on eight streams", mixed, 1, large_read, large_write);
+    large_phase("269-line copies on one stream", single, 0, large_read, large_write);
     $display("FIGURE large_read_lpc %.5f", large_read);
     $display("FIGURE large_write_lpc %.5f", large_write);
 
