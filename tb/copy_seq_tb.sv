@@ -569,6 +569,13 @@ module copy_seq_tb;
 
   function automatic int add(copy_t c);
     int k;
+
+    // The per-copy arrays of the bench hold MAX_COPIES entries. A copy past
+    // them would be read back from another copy's entries by the simulator.
+    if (copies.size() >= MAX_COPIES) begin
+      bench_fail($sformatf("copy %0d is past the %0d copies that the bench can follow", copies.size(), MAX_COPIES));
+    end
+
     k = add_copy(c);
     cp_pos[k] = stream_list[c.stream].size() - 1;
     return k;
