@@ -1113,8 +1113,10 @@ every faulted write has completed.
 ==================  ====================================================================
 Run                 Content
 ==================  ====================================================================
-test=workload       Copies of 4 KB to 64 KB on one stream and then on eight, and 256-byte
-                    copies on eight streams, at L_r = 128 and L_b = 64. Prints the
+test=workload       Large copies of listed and mixed sizes from 64 to 1,024 lines on one
+                    stream and then on eight, seventeen 269-line copies on one stream,
+                    and 256-byte copies on eight streams, at L_r = 128 and L_b = 64.
+                    Fails below one line per cycle on large copies, prints the
                     throughput figures and gives the activity for power
 test=release        Nine copies of different shapes, each with a release, one at a time.
                     Prints the worst release latency
