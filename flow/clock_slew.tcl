@@ -173,3 +173,64 @@ proc repair_clock_slew {target buffer_cell out_dir {port_bound 0}} {
   puts "clock slew: $count buffers on [dict size $loads] clock nets"
   return $count
 }
+
+# Every pin of the clock nets, from the clock ports through buffers,
+# inverters and clock gates down to the register and macro clock pins
+proc clock_net_iterms {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  set iterms {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      lappend iterms $iterm
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([regexp {^(BUF|INV|CKINV|HB)} $master] && $pin eq "A") || ([regexp {^ICG} $master] && $pin eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $iterms
+}
+
+# Transition of every clock-net pin at the loaded corner, slowest first, as
+# {pin ps} pairs; a pin that the timer does not know stops the caller
+proc clock_pin_transitions {} {
+  set rows {}
+  foreach iterm [clock_net_iterms] {
+    set name [$iterm getName]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "clock transition: the timer has no pin $name"
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "clock transition: no transition on $name"
+    }
+    lappend rows [list $name $slew]
+  }
+  return [lsort -real -decreasing -index 1 $rows]
+}

@@ -271,6 +271,10 @@ routed-checks: $(FINAL_OUT)/$(FLOW_TOP).odb
 	SCAN_SIM="$(SIM_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift $(FINAL_OUT)/$(FLOW_TOP).v \
 	  $(CTS_OUT)/scan_chains.txt --out $(FLOW_DIR)/scan_shift | tee $(FINAL_OUT)/scan_shift.txt || status=1; \
 	scripts/slvt_share $(FINAL_OUT)/$(FLOW_TOP).v | tee $(FINAL_OUT)/slvt_share.txt || status=1; \
+	$(FLOW_ENV) FLOW_LIBS_SLOW="$(FLOW_LIBS_SLOW)" FLOW_LIBS_TYP="$(FLOW_LIBS_TYP)" FLOW_LIBS_FAST="$(FLOW_LIBS_FAST)" \
+	  CLOCK_TRANSITION_RUN="$(PNR_RUN)" scripts/clock_transition $(FINAL_OUT)/$(FLOW_TOP).odb \
+	  $(FINAL_OUT)/$(FLOW_TOP)_slow.spef $(FINAL_OUT)/$(FLOW_TOP)_fast.spef $(FINAL_OUT)/clock_transition \
+	  | tee $(FINAL_OUT)/clock_transition.txt || status=1; \
 	exit $$status
 
 FORCE:
