@@ -178,7 +178,10 @@ $(ROUTE_OUT)/$(FLOW_TOP).odb: $(ROUTE_OUT)/inputs.sha
 
 ECO_OUT := $(FLOW_DIR)/eco
 
-eco: $(ECO_OUT)/$(FLOW_TOP).odb $(ECO_OUT)/slow/metrics.json
+ECO_CORNERS := slow typical fast
+ECO_GATE    := $(ECO_CORNERS:%=$(ECO_OUT)/%/clock_check.txt)
+
+eco: $(ECO_OUT)/$(FLOW_TOP).odb $(ECO_OUT)/slow/metrics.json $(ECO_GATE)
 
 $(ECO_OUT)/inputs.sha: $(ROUTE_OUT)/$(FLOW_TOP).odb FORCE
 	$(call content_stamp,$< $(ROUTE_OUT)/metrics.json $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/eco.tcl flow/reroute.tcl flow/clock_slew.tcl flow/clock_nets.tcl flow/routed_checks.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LIBS_FAST) $(FLOW_LEFS) $(FLOW_DONT_USE_LAYOUT))
@@ -201,6 +204,20 @@ $(ECO_OUT)/slow/metrics.json: $(ECO_OUT)/slow/inputs.sha
 	  FLOW_SPEF=$(ECO_OUT)/after.spef FLOW_CORNER=slow FLOW_STAGE=eco/slow \
 	  $(PNR_RUN) flow/corner_timing.tcl > $(ECO_OUT)/slow/log.txt 2>&1
 
+# Clock-net transitions and port registers at each corner, one session a
+# corner. The stage stops on a clock pin above the grade's limit or a port
+# register beyond its bound, so the final stage waits for all three.
+corner_libs = $(FLOW_LIBS_$(if $(filter slow,$(1)),SLOW,$(if $(filter fast,$(1)),FAST,TYP)))
+
+$(ECO_OUT)/%/clock_check.txt: $(ECO_OUT)/$(FLOW_TOP).odb flow/clock_transition.tcl flow/clock_slew.tcl \
+  flow/port_skew_corner.tcl flow/port_skew.tcl
+	mkdir -p $(@D)
+	$(FLOW_ENV) FLOW_LIBS="$(call corner_libs,$*)" FLOW_OUT_DIR=$(@D) FLOW_DB=$< FLOW_SPEF=$(ECO_OUT)/after.spef \
+	  FLOW_CORNER=$* $(PNR_RUN) flow/clock_transition.tcl > $(@D)/clock_transition_log.txt 2>&1
+	$(FLOW_ENV) FLOW_LIBS="$(call corner_libs,$*)" FLOW_OUT_DIR=$(@D) FLOW_DB=$< FLOW_SPEF=$(ECO_OUT)/after.spef \
+	  FLOW_CORNER=$* $(PNR_RUN) flow/port_skew_corner.tcl > $(@D)/port_skew_log.txt 2>&1
+	grep -h '^clock transition\|^port skew:' $(@D)/clock_transition_log.txt $(@D)/port_skew_log.txt > $@
+
 # -----------------------------------------------------------------------------
 # Final database, parasitics, GDS and pictures
 # -----------------------------------------------------------------------------
@@ -210,7 +227,7 @@ FINAL_OUT := $(FLOW_DIR)/final
 final: $(FINAL_OUT)/$(FLOW_TOP).gds $(FINAL_OUT)/$(FLOW_TOP)_small.png $(FINAL_OUT)/$(FLOW_TOP)_units.png \
   $(FINAL_OUT)/fast/metrics.json
 
-$(FINAL_OUT)/inputs.sha: $(ECO_OUT)/$(FLOW_TOP).odb FORCE
+$(FINAL_OUT)/inputs.sha: $(ECO_OUT)/$(FLOW_TOP).odb $(ECO_GATE) FORCE
 	$(call content_stamp,$< $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/metrics.tcl flow/final.tcl flow/strap_ends.tcl flow/routed_checks.tcl flow/slack_by_unit.tcl $(PNR_HOOK),$(FLOW_LIBS_SLOW) $(FLOW_LEFS))
 
 # The slow corner alone, as in the eco stage
