@@ -69,14 +69,19 @@ set_channels hard
 # The write table's gated trees reach across the die, and some of their
 # routed nets give the far loads edges slower than the transition limit
 # (135.9 ps at SS on a 60 ps limit in the second closing rebuild), which the
-# tree builder's estimate did not show. A buffer halfway cuts each such net.
-# On the way to a port register, where each buffer adds to the port
-# registers' skew (two in series clocked two write-table port registers
-# 58.1 ps after the mean on a 43.5 ps budget in run 016), a clock pin gets a
-# buffer only above 75 ps at SS; sign-off bounds clock pins at 90 ps at SS and
-# 60 ps at TT.
-set clock_slew_port_bound 75
-repair_clock_slew $eco_clock_slew_target $eco_clock_slew_buffer $out_dir $clock_slew_port_bound
+# tree builder's estimate did not show. Each such net is mended by its cause
+# (see clock_slew.tcl), with no tree buffer added on the way to a port
+# register, since each adds to the port registers' skew (two in series
+# clocked two write-table port registers 58.1 ps after the mean on a 43.5 ps
+# budget in run 016). A mended net can leave the next one down slow, so the
+# repair runs again on fresh parasitics, round by round.
+for {set round 1} {$round <= $eco_clock_slew_rounds} {incr round} {
+  if {![repair_clock_slew $eco_clock_slew_target $eco_clock_slew_buffer $out_dir]} {
+    break
+  }
+  extract_routed $rules $out_dir/clock_slew_$round.spef
+}
+
 if {[info procs hook_routed_repair] ne ""} {
   hook_routed_repair $rules $eco_setup_margin $eco_hold_margin
 } else {

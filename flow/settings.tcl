@@ -221,6 +221,7 @@ set eco_hold_margin        3
 # the limit is 60 ps and the sign-off check failed two pins at about 100 ps
 set eco_clock_slew_target  58
 set eco_clock_slew_buffer  BUFx12f_ASAP7_75t_SL
+set eco_clock_slew_rounds  3
 # Markers left after the router's clean-up: rounds of routing again the nets
 # on a macro's pins within this many um of each marker (run 008: 6 markers
 # at two register files' pins, none left after 3 rounds)
