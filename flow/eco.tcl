@@ -87,6 +87,13 @@ if {[info procs hook_routed_repair] ne ""} {
 } else {
   puts "eco: the layout tool in use has no routed repair; the database passes unchanged"
 }
+
+# The routed repair routes its own cells' nets again and can slow a clock
+# net that the rounds above had mended (68.7 ps at SS on one rebuild), so
+# the clock nets get one more round on the repaired database.
+extract_routed $rules $out_dir/repaired.spef
+repair_clock_slew $eco_clock_slew_target $eco_clock_slew_buffer $out_dir
+
 set_channels soft
 filler_placement -prefix DECAP_ [concat $decap_masters $fill_masters]
 global_connect
