@@ -145,11 +145,16 @@ set core_y2 [expr {[$core yMax] / double($dbu)}]
 set center_x [expr {($core_x1 + $core_x2) / 2.0}]
 set center_y [expr {($core_y1 + $core_y2) / 2.0}]
 
-# Trunk from the pin to the centre
+# Trunk from the pin to the centre. Its first buffer stands at the pin,
+# because the port's driver in the constraints is weak and a trunk step of
+# wire behind it gave the first trunk buffer's input 62.4 ps at SS.
 lassign [center [lindex [[$block findBTerm $scan_core_clock] getBPins] 0]] pin_x pin_y
 set pin_x [expr {$pin_x / double($dbu)}]
 set pin_y [expr {$pin_y / double($dbu)}]
-set root_net [trunk_run clock_htree_root $pin_x $pin_y $center_x $center_y $core_net]
+set entry_x [expr {min(max($pin_x, $core_x1 + 1.0), $core_x2 - 1.0)}]
+set entry_y [expr {min(max($pin_y, $core_y1), $core_y2)}]
+set entry_net [trunk_buffer clock_htree_entry $entry_x $entry_y $core_net]
+set root_net [trunk_run clock_htree_root $entry_x $entry_y $center_x $center_y $entry_net]
 
 # Taps: the south ones clear of the buffer row, the north ones mirrored
 set buffer_row_top $core_y1

@@ -168,7 +168,9 @@ set repair_setup_margin    0
 # just north of the buffer row, and the north taps mirror them.
 set clock_wire_layer       M5
 set clock_trunk_buffer     BUFx16f_ASAP7_75t_L
-set clock_macro_buffer     BUFx12f_ASAP7_75t_R
+# The two clock pins of a register file load a BUFx12f to 78 ps at SS, a
+# BUFx24 to 53 ps
+set clock_macro_buffer     BUFx24_ASAP7_75t_R
 set clock_trunk_step       40.0
 set clock_tap_clearance    4.32
 set clock_ndr              clock_double_spacing
