@@ -58,7 +58,44 @@ proc units_of {members} {
   return $units
 }
 
+# Mean offset of each leaf net's registers from their clock's mean, the
+# larger of the loaded corners, in ps
+proc leaf_offsets {clock} {
+  set block [ord::get_db_block]
+  set worst [dict create]
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set mean [::clock_arrival::mean $pins]
+    set sums [dict create]
+    set counts [dict create]
+    dict for {pin latency} $pins {
+      set iterm [$block findITerm [get_full_name $pin]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set leaf [[$iterm getNet] getName]
+      if {![dict exists $sums $leaf]} {
+        dict set sums $leaf 0.0
+      }
+      dict set sums $leaf [expr {[dict get $sums $leaf] + $latency - $mean}]
+      dict incr counts $leaf
+    }
+    dict for {leaf sum} $sums {
+      set offset [expr {abs($sum / [dict get $counts $leaf])}]
+      if {![dict exists $worst $leaf] || $offset > [dict get $worst $leaf]} {
+        dict set worst $leaf $offset
+      }
+    }
+  }
+  return $worst
+}
+
+set offsets [dict create]
+foreach clock [lsort -unique [dict values $chain_clock]] {
+  dict set offsets $clock [leaf_offsets $clock]
+}
+
 set moved 0
+set ends 0
 set reordered [open $out_dir/scan_chains.txt w]
 set orphans {}
 dict for {chain members} $chains {
@@ -74,9 +111,41 @@ dict for {chain members} $chains {
     set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]] / double([llength $entries])}]
     lappend ranked [list $mean $entries]
   }
+  set ranked [lsort -real -index 0 $ranked]
+
+  # The first and last flops are port registers, timed against scan_in and
+  # scan_out in the functional mode too, so the chain starts and ends on
+  # its leaf nets clocked nearest the mean. A chain that ended on a late
+  # gated tree of the queue entries put its last flop 44.6 ps after the
+  # clk_core mean at FF, over the 43.5 ps bound, once the eco stage had
+  # mended that tree's slow nets.
+  set leaf_offset [dict get $offsets [dict get $chain_clock $chain]]
+  set distance {}
+  foreach group $ranked {
+    set leaf [clock_leaf [lindex [lindex $group 1 0 1] 0]]
+    lappend distance [expr {[dict exists $leaf_offset $leaf] ? [dict get $leaf_offset $leaf] : 1e9}]
+  }
+  set nearest [lsort -real -indices $distance]
+  set sequence {}
+  if {[llength $ranked] > 1} {
+    set first [lindex $nearest 1]
+    set last [lindex $nearest 0]
+    lappend sequence $first
+    for {set index 0} {$index < [llength $ranked]} {incr index} {
+      if {$index != $first && $index != $last} {
+        lappend sequence $index
+      }
+    }
+    lappend sequence $last
+    if {$first != 0 || $last != [llength $ranked] - 1} {
+      incr ends
+    }
+  } else {
+    set sequence 0
+  }
   set order {}
-  foreach group [lsort -real -index 0 $ranked] {
-    foreach entry [lindex $group 1] {
+  foreach index $sequence {
+    foreach entry [lindex $ranked $index 1] {
       lappend order {*}[lindex $entry 1]
     }
   }
@@ -155,4 +224,5 @@ while {[llength $orphans]} {
   odb::dbNet_destroy $net
   incr removed
 }
-puts "scan: [dict size $chains] chains reordered by clock leaf, $moved scan inputs moved, $removed buffers removed"
+puts "scan: [dict size $chains] chains reordered by clock leaf, $ends with new end leaves, $moved scan inputs moved,\
+  $removed buffers removed"
