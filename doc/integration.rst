@@ -28,10 +28,14 @@ placed positions of its registers (1,629 gates in all), so that no gated
 tree crosses the register-file row, and moves port registers far from their
 clock's mean to nearby leaf nets. Both routers hold every clock net above
 the leaf buffers to M5 and M6, and the eco stage routes alone any such net
-that its buffers leave below M5. The eco stage puts a buffer halfway along
-every routed clock net whose far load saw an edge above 58 ps at SS, or above
-75 ps where the net leads to a port register, and the final stage lengthens
-the ends of the one-track M7 supply straps past their last cuts.
+that its buffers leave below M5. The final stage lengthens the ends of the
+one-track M7 supply straps past their last cuts.
+
+The eco stage mends every routed clock net with a pin above 58 ps by its
+cause, adds no clock stage on the way to a port register, and stops unless
+every clock-net pin is within the 60 ps limit at SS, TT and FF. Run 020's eco
+stage did not hold that limit, and its clock pins reach 61.1 ps at TT in
+sign-off run 10.
 
 2 Outline and pins
 ==================

@@ -462,6 +462,12 @@ a chain. The port flops with an asynchronous clear stay off the chains. Until
 the chains are stitched the RTL holds ``scan_out`` at 0, so the port list
 never changes.
 
+Once the clock trees are built, each chain is reordered so that the flops of
+one leaf clock net follow each other, and their shift paths share most of
+their clock path. A chain's first and last flops are port registers, timed
+against ``scan_in`` and ``scan_out`` in the functional mode too, so each chain
+starts and ends on its two leaf nets clocked nearest the clock's mean.
+
 8 Sizes and margins
 ===================
 
@@ -813,16 +819,19 @@ again in sign-off run 8 on run 018, the closing run, both worst at (236.5,
 --------------
 
 clk_core enters at the middle of the west edge. A trunk of BUFx16f_ASAP7_75t_L
-buffers, at most 40 um apart, runs east to the centre of the core, and an
-H-tree of two levels reaches four quadrant taps. The arms run a quarter of the
-core width east and west, and the south taps stand 4.32 um north of the buffer
-row with the north taps mirrored about the centre, so the trunk stays inside
-the middle band. Every register and clock gate is fed from the tap of its
-quadrant, and the tree builder makes the leaf trees below each tap and behind
-each clock gate. Each macro clock pin has its own BUFx12f_ASAP7_75t_R, fed from
-the net above the leaf buffer of the registers that drive and capture the
-macro, so the macro is clocked at their depth. clk_fe is a small tree in the
-north band.
+buffers, the first beside the pin and the rest at most 40 um apart, runs east
+to the centre of the core, and an H-tree of two levels reaches four quadrant
+taps. The first buffer stands at the pin because the port's driver in the
+constraints is weak and gave 62.4 ps at SS across one 37 um step of wire. The
+arms run a quarter of the core width east and west, and the south taps stand
+4.32 um north of the buffer row with the north taps mirrored about the centre,
+so the trunk stays inside the middle band. Every register and clock gate is fed
+from the tap of its quadrant, and the tree builder makes the leaf trees below
+each tap and behind each clock gate. Each macro clock pin has its own
+BUFx24_ASAP7_75t_R, fed from the net above the leaf buffer of the registers
+that drive and capture the macro, so the macro is clocked at their depth. A
+register file's two clock pins load a BUFx12f to 78 ps at SS and a BUFx24 to
+53 ps. clk_fe is a small tree in the north band.
 
 Each of the write table's 128 entries has a clock gate over its 58 registers.
 The entry's bits are placed by bit along the data paths, so one entry's
@@ -860,16 +869,19 @@ passes routed 9 nets again, and the final database holds all 47.4 mm of it on
 M5 to M7.
 
 Some routed clock nets give their far loads edges slower than the 60 ps limit,
-which the tree builder's estimate does not show. The eco stage therefore puts
-a buffer halfway between the driver and each clock load above 58 ps on the
-extracted design, and routes the changed nets again (51 buffers in run 019,
-43 in its setup pass and 8 in its hold pass; 184 in run 016, most of them on
-the write table's former gated trees). Where the hold pass buffers the input
-of a buffer that the setup pass put in, the branch gets two stages in series.
-In run 016 that clocked two write-table port registers 58.1 ps after the
-clk_core mean at SS, over the 43.5 ps below, so the pass leaves a clock pin on
-the way to a port register unbuffered up to 75 ps at SS, within the 90 ps
-that sign-off allows there.
+which the tree builder's estimate does not show. The eco stage therefore
+measures every clock-net pin, driver outputs included, on the extracted
+design, and mends each net with a pin above 58 ps by its cause. A driver whose
+own edge takes most of the limit grows a size at a time. Where the wire slows
+the edge, a buffer goes halfway between the driver and each slow load. On the
+way to a port register no stage is added, because each one clocks the port
+registers later than the mean (two in series clocked two write-table port
+registers 58.1 ps late at SS in run 016). There the slow tree buffer moves
+toward its driver just far enough. The repair runs in up to three rounds on
+fresh parasitics, and once more after the routed timing repair, which routes
+its own cells' nets again and can slow a clock net. The stage then measures
+every clock-net pin against 60 ps and the port registers against their bound
+at SS, TT and FF, one corner a session, and stops on a miss.
 
 The skew budgets follow from the timing budgets of sections 6 and 8.1. Port
 budgets count from the mean clock arrival at the port registers, so a port
