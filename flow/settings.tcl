@@ -168,7 +168,9 @@ set repair_setup_margin    0
 # just north of the buffer row, and the north taps mirror them.
 set clock_wire_layer       M5
 set clock_trunk_buffer     BUFx16f_ASAP7_75t_L
-set clock_macro_buffer     BUFx12f_ASAP7_75t_R
+# The two clock pins of a register file load a BUFx12f to 78 ps at SS, a
+# BUFx24 to 53 ps
+set clock_macro_buffer     BUFx24_ASAP7_75t_R
 set clock_trunk_step       40.0
 set clock_tap_clearance    4.32
 set clock_ndr              clock_double_spacing
@@ -221,6 +223,7 @@ set eco_hold_margin        3
 # the limit is 60 ps and the sign-off check failed two pins at about 100 ps
 set eco_clock_slew_target  58
 set eco_clock_slew_buffer  BUFx12f_ASAP7_75t_SL
+set eco_clock_slew_rounds  3
 # Markers left after the router's clean-up: rounds of routing again the nets
 # on a macro's pins within this many um of each marker (run 008: 6 markers
 # at two register files' pins, none left after 3 rounds)
