@@ -495,7 +495,7 @@ starts and ends on its two leaf nets clocked nearest the clock's mean.
 The figures of this section are derived from the SS libraries of the kit and
 from the pipeline of section 2. Figures that rest on the SRAM models, which
 have a typical view only, are estimates. The measured rates and latencies are
-those of the testbench in sign-off run 3, on the frozen RTL (d5dd88c).
+those of the testbench in sign-off run 11, on the RTL of record (57a28fc).
 
 8.1 Stage budget
 ----------------
@@ -562,9 +562,9 @@ L_b = 64 that is 208 lines. In the large-copy workload a slot spends about 140
 of every 1,160 cycles reading ahead, so about two slots hold 8 lines each and
 the buffer holds 224 of its 256 lines, a margin of 32 lines. Even with all 6
 slots reading ahead, the buffer needs 208 + 48 = 256 lines, which still fits,
-with no margin left. The run test=workload measured 1.00 line read and 1.00
-line written per cycle on large copies, on one stream and on eight (sign-off
-run 3).
+with no margin left. The run test=workload measured 1.00000 line read and
+1.00000 line written per cycle on large copies of 64 to 1,024 lines, on one
+stream and on eight (sign-off run 11).
 
 8.3 Write-table size
 --------------------
@@ -591,7 +591,7 @@ L_r + 11 cycles, or 6 x 8 / 139 = 0.345 line per cycle at 6 slots.
 
 The run test=workload measured 0.329 line per cycle on 256-byte copies over
 eight streams, the lower of the read and write rates, which is 1.75 times the
-target (sign-off run 3). This corresponds to a turn of 48 / 0.329 = 146 cycles,
+target (sign-off run 11). This corresponds to a turn of 48 / 0.329 = 146 cycles,
 or L_r + 18. The rate is bound by the slot count and the read latency, and not
 by the command link (section 8.5), the queue exit (one copy every 3 cycles,
 1.33 lines per cycle) or the completions (one every 2 cycles). The same count
@@ -642,7 +642,7 @@ From the B handshake of a copy's last data write, the release passes through
 the B register, the record count, the retire decision, the AW arbitration and
 the AW register, and reaches the port skid buffer in the sixth cycle. The AW
 handshake then comes in cycle 6 or 7, within the limit of 7, and the run
-test=release measured 6 cycles (sign-off run 3). This path uses the prefetched
+test=release measured 6 cycles (sign-off run 11). This path uses the prefetched
 head register, so no SRAM read lies on it.
 
 One release outstanding per stream bounds the releasing copies of a stream to
@@ -823,18 +823,15 @@ straps, which feed the static drop analysis.
 The limit is a 2% static drop on each rail at the typical corner, 14 mV of
 0.7 V. The macros are taken at 1.2 mW for each fakeregfile_128x64 and 1.8 mW
 for each fakeram7_64x256 at full rate, 16 x 1.2 + 3 x 1.8 = 24.6 mW in all.
-With the logic on the test=workload activity the block draws 181.4 mW, or
-259 mA at 0.7 V (sign-off run 3). The drop of the top level's grid above the
+With the logic on the test=workload activity the block draws 192.4 mW, or
+275 mA at 0.7 V (sign-off run 11). The drop of the top level's grid above the
 M9 pins adds to the block's, so the 2% is shared between the two levels, as the
 Copy sequencer integration notes give.
 
-Sign-off run 3 on run 009 read 1.68% on VDD and 2.36% on VSS, worst at a
-register file of the buffer row. These are estimates, because the macros are
-abstract views with a stated power. The grid of run 009 had M8 and M9 at the
-same pitches but not over the straps of their own net. The grid described
-here read 1.80% on VDD and 1.70% on VSS in sign-off run 7 on run 016 and
-again in sign-off run 8 on run 018, the closing run, both worst at (236.5,
-66.2 um), at the upper edge of the register files' row.
+These are estimates, because the macros are abstract views with a stated
+power. Sign-off run 11 on run 022 read 1.31% on VDD and 1.28% on VSS, both
+worst at the clock buffer of a register file in the buffer row (90.99,
+66.2 um).
 
 9.5 Clock tree
 --------------
@@ -928,15 +925,14 @@ bound. The built tree gives the figures in the following table.
 ===============================================  =========  ================  ===============
 Quantity                                         Limit      Measured          Run
 ===============================================  =========  ================  ===============
-clk_core mean insertion, SS and FF               none       394.2, 240.8 ps   run 009
-clk_core spread over 2,000 registers, SS and FF  none       77.3, 45.0 ps     run 009
-clk_fe mean insertion, SS and FF                 none       121.5, 75.3 ps    run 010
-clk_core port registers from the mean, SS        43.5 ps    27.0 ps           sign-off run 3
-clk_core port registers from the mean, SS        43.5 ps    58.1 ps (fail)    sign-off run 7
-clk_core port registers from the mean, SS        43.5 ps    42.0 ps           sign-off run 8
-clk_core mean insertion, SS and FF               none       405.2, 244.7 ps   run 020
-clk_core spread over 2,000 registers, SS and FF  none       87.3, 67.5 ps     run 020
-clk_core port registers from the mean, FF        43.5 ps    42.1 ps           sign-off run 10
+clk_core mean insertion, SS and FF               none       394.1, 242.9 ps   run 022
+clk_core spread over 2,000 registers, SS and FF  none       50.0, 42.9 ps     run 022
+clk_fe mean insertion, SS and FF                 none       134.0, 81.3 ps    run 022
+clk_core port registers from the mean, SS        43.5 ps    17.0 ps           sign-off run 11
+clk_core port registers from the mean, TT        43.5 ps    15.2 ps           sign-off run 11
+clk_core port registers from the mean, FF        43.5 ps    16.4 ps           sign-off run 11
+Every clock-net pin, SS, TT and FF               60 ps      57.4, 55.1,       run 022
+                                                            55.4 ps
 ===============================================  =========  ================  ===============
 
 10 Protocol models

@@ -80,6 +80,18 @@ Run  RTL         Slots    Stage      WNS ps    TNS ps    Hold ps    Overflow  DR
 020  14eb580     6        route      -2.3      -4        +6.0       0         1      69.4    39,112       110,848
 020  14eb580     6        eco        +13.9     0         +4.1       0         0      69.7    39,265       110,848
 020  14eb580     6        final      +14.7     0         +4.1       0         0      69.7    39,265       110,848
+021  40341bb     6        place      +19.2     0         +8.7       n/a       n/a    61.6    34,687       111,790
+021  40341bb     6        cts        +5.0      0         +14.1      n/a       n/a    67.5    38,056       111,790
+021  40341bb     6        route      +7.7      0         +7.7       0         2      68.1    38,370       111,790
+021  40341bb     6        eco        +14.9     0         +8.1       0         0      68.1    38,379       111,790
+021  e47e536     6        cts        +4.2      0         +14.9      n/a       n/a    67.8    38,197       111,790
+021  e47e536     6        route      +4.7      0         +6.1       0         2      68.3    38,510       111,790
+021  e47e536     6        eco        +10.6     0         +4.8       0         0      68.3    38,511       111,790
+022  c9be435     6        place      +39.4     0         +8.5       n/a       n/a    62.3    35,085       111,797
+022  c9be435     6        cts        +2.6      0         +10.2      n/a       n/a    68.3    38,475       111,797
+022  c9be435     6        route      +4.0      0         +7.1       0         1      68.9    38,831       111,797
+022  c9be435     6        eco        +13.4     0         +9.2       0         0      68.9    38,832       111,797
+022  c9be435     6        final      +7.9      0         +9.2       0         0      68.9    38,832       111,797
 ===  ==========  =======  =========  ========  ========  =========  ========  =====  ======  ===========  ======================
 
 Overflow at placement is the global placer's final density overflow; from
@@ -111,6 +123,12 @@ placement with the write table's clock gates copied by region (runs/019),
 and run 020, the closing run, is ``make signoff`` from a clean clone of
 commit 14eb580 on 8 threads (runs/020); its placed DEF equals run 018's and
 its final DEF that of run 019's last trial, byte for byte.
+Run 021 is trials for findings F4 and F5 and the 60 ps clock pins
+(runs/021): trial1 is the new RTL (40341bb) with run 020's flow, and the
+e47e536 rows are trial b4, the flow of that commit from trial1's placement.
+Run 022, the closing run, is ``make signoff`` from a clean clone of commit
+c9be435, whose RTL is that of record, 57a28fc (runs/022); sign-off run 11 on
+it gave SIGNOFF PASS.
 From run 005 on the RTL is the frozen one (d5dd88c) and the commit named is
 that of the flow; runs 005 to 009 ran on 4 threads. Run 005 was stopped in
 detailed routing. Run 004's RTL is that of commit d5dd88c, the frozen RTL; its flow
