@@ -19,23 +19,30 @@ specification. This document gives what the top level needs in order to
 place, supply, clock, time and test the block.
 
 Every figure below names the run that gave it. The views and most figures
-come from run 020, the closing run: ``make signoff`` built its layout and
-views in a clean clone of commit 14eb580 and ran the whole sign-off on it
-(sign-off run 10). Its RTL is that of commit aa2dfb6, in which a malformed
-descriptor completes with CPL_BAD_DESC (interface datasheet, section 4.4).
-Its clock-tree stage copies each of the write table's 128 clock gates by the
-placed positions of its registers (1,629 gates in all), so that no gated
-tree crosses the register-file row, and moves port registers far from their
-clock's mean to nearby leaf nets. Both routers hold every clock net above
-the leaf buffers to M5 and M6, and the eco stage routes alone any such net
-that its buffers leave below M5. The final stage lengthens the ends of the
-one-track M7 supply straps past their last cuts.
+come from run 022, the closing run: ``make signoff`` built its layout and
+views in a clean clone of commit c9be435 and ran the whole sign-off on it
+(sign-off run 11). Its RTL is that of commit 57a28fc, in which copies of
+every size from 64 lines up move one line read and one written per cycle,
+and a DECERR, EXOKAY or release error stops its stream 3 to 4 cycles after
+the B handshake that carries it (findings F4 and F5, Copy sequencer design
+review, section 1).
+
+The clock-tree stage copies each of the write table's 128 clock gates by the
+placed positions of its registers (1,439 gates in all in run 022), so that no
+gated tree crosses the register-file row. A trunk buffer stands beside the
+clk_core pin, and the clock pins of each macro have a BUFx24 of their own.
+Each scan chain starts and ends on the leaf nets clocked nearest the mean, and
+port registers far from their clock's mean are moved to nearby leaf nets
+(none in run 022). Both routers hold every clock net above the leaf buffers to
+M5 and M6, and the eco stage routes alone any such net that its buffers leave
+below M5. The final stage lengthens the ends of the one-track M7 supply straps
+past their last cuts.
 
 The eco stage mends every routed clock net with a pin above 58 ps by its
 cause, adds no clock stage on the way to a port register, and stops unless
-every clock-net pin is within the 60 ps limit at SS, TT and FF. Run 020's eco
-stage did not hold that limit, and its clock pins reach 61.1 ps at TT in
-sign-off run 10.
+every clock-net pin is within the 60 ps limit at SS, TT and FF. In run 022 the
+worst clock-net pin is at 57.40 ps at SS, 55.10 ps at TT and 55.40 ps at FF,
+and sign-off run 11 measured at most 32.5 ps at the register clock pins at TT.
 
 2 Outline and pins
 ==================
@@ -54,20 +61,20 @@ Signals use M1 to M7, and M8 and M9 carry the supplies. The abstract
 obstructs M1 to M8 over the whole block, apart from the openings at the
 signal pins and over the reserved M7 tracks. M9 holds only the supply pins.
 
-The size of run 020 is given in the following table. Cell counts leave out
+The size of run 022 is given in the following table. Cell counts leave out
 tap, fill and decap cells, and utilization counts cells, tap cells and
 macros against the core area.
 
 ==================================  ===========
-Quantity                            Run 020
+Quantity                            Run 022
 ==================================  ===========
 SRAM macros                         19
-Cells from synthesis                110,848
-Cells and macros, final database    193,915
-Registers                           38,179
-Clock gates                         2,120
-Utilization after placement         62.38%
-Utilization, final database         69.66%
+Cells from synthesis                111,797
+Cells and macros, final database    188,300
+Registers                           38,217
+Clock gates                         1,930
+Utilization after placement         62.28%
+Utilization, final database         68.89%
 ==================================  ===========
 
 2.2 Pin map
@@ -75,23 +82,23 @@ Utilization, final database         69.66%
 
 Every signal pin is a 0.024 x 0.084 um shape that touches the die edge, on
 M5 at the south and north edges and on M4 at the east and west edges. The
-pins of each edge and layer are given in the following table, from run 020's
+pins of each edge and layer are given in the following table, from run 022's
 abstract. Positions are the pin centres along the edge, in um from the
 origin.
 
 ======  =====  ==============================  =====  ===================
 Edge    Layer  Ports                           Pins   Along the edge (um)
 ======  =====  ==============================  =====  ===================
-south   M5     ``m_axi_*``                     1,264  17.484 to 279.468
+south   M5     ``m_axi_*``                     1,264  17.484 to 281.772
 east    M4     ``mmu_*``                       132    69.036 to 138.924
 north   M5     ``cmd_*``                       130    35.436 to 67.692
-north   M5     clk_fe                          1      46.572
+north   M5     clk_fe                          1      52.716
 north   M5     ``ntf_*``                       66     101.004 to 107.244
 west    M4     clk_core                        1      99.948
-west    M4     rst_core_n, rst_fe_n            2      128.940, 129.420
+west    M4     rst_core_n, rst_fe_n            2      135.084, 136.428
 west    M4     scan_en, scan_mode              2      138.924, 83.340
 west    M4     ``scan_in[79:0]``               80     58.956 to 138.828
-west    M4     ``scan_out[79:0]``              80     91.404 to 102.156
+west    M4     ``scan_out[79:0]``              80     91.212 to 100.620
 ======  =====  ==============================  =====  ===================
 
 The south pins stand mostly at 0.096 um, two M5 tracks, and the R and W data
@@ -122,7 +129,7 @@ check, so the top level needs no relation between the two clocks.
 3.2 Insertion delay
 -------------------
 
-The clock report of run 020's final stage gives the arrival at the register
+The clock report of run 022's final stage gives the arrival at the register
 clock pins, with the grade derates and the extracted parasitics, in the
 following table. First, last and mean are taken over a sample of up to 2,000
 registers of each clock, and the spread is last less first.
@@ -130,17 +137,18 @@ registers of each clock, and the spread is last less first.
 ==========  ======  =========  ========  ========  ========  =========
 Clock       Corner  Registers  First ps  Last ps   Mean ps   Spread ps
 ==========  ======  =========  ========  ========  ========  =========
-clk_core    SS      36,712     375.1     462.4     405.2     87.3
-clk_core    FF      36,712     215.6     283.1     244.7     67.5
-clk_fe      SS      1,486      134.6     139.8     137.0     5.2
-clk_fe      FF      1,486      81.5      87.8      84.7      6.3
+clk_core    SS      36,750     367.1     417.1     394.1     50.0
+clk_core    FF      36,750     219.9     262.8     242.9     42.9
+clk_fe      SS      1,486      131.9     135.9     134.0     4.0
+clk_fe      FF      1,486      79.3      83.4      81.3      4.1
 ==========  ======  =========  ========  ========  ========  =========
 
 The macro clock pins are balanced against the registers that drive and
-capture them. They stand from +1.8 to +76.6 ps off the clk_core mean at SS
-and from -14.1 to +38.8 ps at FF (run 020). The two descriptor store SRAMs
-are the earliest, and the write port of register file slice 2 of bank 0 the
-latest. The timing models of section 9 carry these delays in their arcs.
+capture them. They stand from -11.9 to +67.5 ps off the clk_core mean at SS
+and from -15.8 to +35.6 ps at FF (run 022). The two descriptor store SRAMs
+are the earliest at both corners. The latest is the write port of register
+file slice 7 of bank 1 at SS and that of slice 2 of bank 1 at FF. The timing
+models of section 9 carry these delays in their arcs.
 
 3.3 Resets
 ----------
@@ -189,22 +197,28 @@ testbench runs test=reset_core and test=reset_fe.
 Each port budget counts from the mean clock arrival at the block's own
 registers of that clock, with 25 ps of setup and 8 ps of hold uncertainty.
 The constraints name the register whose arrival lies nearest the mean as the
-reference of every port delay. In run 020's functional constraints these are
-``u_mover.u_axi_if.u_write_skid.aw_data_n[44]`` for clk_core and
-``u_host_if.u_cmd_fifo.storage[3][113]`` for clk_fe.
+reference of every port delay. In run 022's functional constraints these are
+``u_sequencer.pick_onehot[2]`` for clk_core and
+``u_host_if.u_cmd_fifo.storage[1][109]`` for clk_fe.
 
 The top level therefore balances the clock of its own port registers to the
-block's mean arrival (407.0 ps at SS and 256.0 ps at FF after the clk_core
-pin, as sign-off run 10 measured it on run 020; 416.0 and 264.0 ps on run
-018). A rebuild of the block is held within 25 ps of these means at each
-corner, since a move of the mean shows at the top as skew between its port
-registers and the block's, which the 25 ps of setup uncertainty covers; a
-larger move is a change of this hand-off. The spread of the block's clk_core
-port registers about that mean must stay within 43.5 ps. Sign-off run 10
-measured at most 39.1 ps at SS, 40.2 ps at TT and 42.1 ps at FF, over all
-1,621 port registers; the worst is ``u_sequencer.u_queue.g_entry[7].stored[331]``,
-clocked late. The margin is 1.4 ps. The clk_fe port registers stand within
-3.1 ps of their mean (limit 62.5 ps).
+block's mean arrival after the clk_core pin, which sign-off run 11 measured on
+run 022 as 395.1 ps at SS, 303.7 ps at TT and 254.3 ps at FF. A rebuild of the
+block is held within 25 ps of the means given to the top level at each
+corner, because a move of the mean shows at the top as skew between its port
+registers and the block's, which the 25 ps of setup uncertainty covers. A
+larger move is a change of this hand-off. Run 022 is within that tolerance of
+every mean given before. It is 11.9 ps earlier at SS and 1.7 ps earlier at FF
+than run 020 (407.0 and 256.0 ps, sign-off run 10), and 20.9 ps earlier at SS
+and 9.7 ps earlier at FF than run 018 (416.0 and 264.0 ps). A top level
+balanced to run 018 therefore keeps only 4.1 ps of the 25 ps at SS.
+
+The spread of the block's clk_core port registers about that mean must stay
+within 43.5 ps. Sign-off run 11 measured at most 17.0 ps at SS, 15.2 ps at TT
+and 16.4 ps at FF over all 1,680 port registers. The worst is clocked late,
+``u_mover.u_axi_if.ar_credit`` at SS and ``u_mover.u_axi_if.r_data[112]`` at
+TT and FF. The clk_fe port registers stand within 1.8 ps of their mean
+(limit 62.5 ps).
 
 4.2 Budgets
 -----------
@@ -235,7 +249,7 @@ shift paths get hold repair at the functional clocks. The timing models hold
 it at 0.
 
 The worst slack of the block's own paths under these budgets is given in the
-following table. The view sessions time run 020's final database, one corner
+following table. The view sessions time run 022's final database, one corner
 a session, with the constraints read after the parasitics. The last row is
 the sign-off command's slack check in every mode and corner, which passed
 all 42 items.
@@ -243,10 +257,10 @@ all 42 items.
 =====================================================  ========  =======
 Session                                                Setup ps  Hold ps
 =====================================================  ========  =======
-func, SS, scan_en at 0 (slow model), run 020           +14.69    +24.64
-func, FF, scan_en at 0 (fast model), run 020           +198.49   +4.08
-shift, SS, run 020                                     +391.28   +24.64
-Sign-off slack check, sign-off run 10 on run 020       +16.34    +2.34
+func, SS, scan_en at 0 (slow model), run 022           +13.52    +22.76
+func, FF, scan_en at 0 (fast model), run 022           +190.75   +5.33
+shift, SS, run 022                                     +385.77   +22.76
+Sign-off slack check, sign-off run 11 on run 022       +13.73    +8.54
 =====================================================  ========  =======
 
 5 Scan
@@ -256,14 +270,14 @@ The block holds 80 scan chains, which never mix the two domains, so shift
 needs no lockup latch between them. Shift runs both clocks at 100 MHz with
 scan_en and scan_mode at 1 and both resets held at 1. scan_mode routes each
 reset around its synchronizer and enables every clock gate. The chains are
-given in the following table, from the clock-tree stage of run 020.
+given in the following table, from the clock-tree stage of run 022.
 
 ===========  ========  ===============  ======  ===============
 Chains       Clock     Ports            Flops   Flops a chain
 ===========  ========  ===============  ======  ===============
 0 to 2       clk_fe    ``scan_in[k]``,  1,482   494
                        ``scan_out[k]``
-3 to 79      clk_core  ``scan_in[k]``,  36,675  423 to 477
+3 to 79      clk_core  ``scan_in[k]``,  36,713  461 to 477
                        ``scan_out[k]``
 ===========  ========  ===============  ======  ===============
 
@@ -271,9 +285,9 @@ The scan flops pass their inverted output to the next scan input, so a bit
 leaves a chain of odd length inverted. The order of every chain is given in
 the view scan_chains.txt, one flop a line with its chain and position, and
 the project's scan shift simulation flushes all 80 chains of the final
-netlist (run 020).
+netlist (run 022).
 
-The 22 flops with an asynchronous clear stay off the chains (run 020, final
+The 22 flops with an asynchronous clear stay off the chains (run 022, final
 netlist). They are the 18 valid and ready flops of the AXI, MMU, command and
 notify ports and the 4 stages of the two reset synchronizers.
 
@@ -284,7 +298,7 @@ notify ports and the 4 stages of the two reset synchronizers.
 ------------------------
 
 The block has one supply, VDD, with ground VSS. Its supply pins are its own
-M9 straps, listed in the following table from run 020's abstract. The top
+M9 straps, listed in the following table from run 022's abstract. The top
 level connects to them from above, and no M8 pin is needed.
 
 =====  =====  ======  ========  =========  =======================  ================
@@ -306,33 +320,32 @@ strap over an M7 strap of its own net.
 
 The drop analysis takes 1.2 mW for each of the 16 fakeregfile_128x64 and
 1.8 mW for each of the 3 fakeram7_64x256, 24.6 mW of macro power in all. On
-the test=workload activity at TT the block drew 193.1 mW in sign-off run 10
-on run 020, of which 26.9 mW is clock power (183.5 mW and 17.1 mW in
-sign-off run 8 on run 018; the write table's gate copies account for the
-difference).
+the test=workload activity at TT the block drew 192.4 mW in sign-off run 11
+on run 022, of which 26.7 mW is clock power.
 
 The static drop of each rail is given in the following table, with ideal
-supplies on the 27 M9 pin shapes of each net. Runs 018 and 020 build the
-grid of section 6.1.
+supplies on the 27 M9 pin shapes of each net. Run 022 builds the grid of
+section 6.1.
 
-=====  =======================  ========================  =================================
-Rail   Sign-off run 8, run 018  Sign-off run 10, run 020  Worst node, sign-off run 10
-=====  =======================  ========================  =================================
-VDD    1.80%, 12.6 mV           1.41%, 9.9 mV             clock_slew139180 (236.628, 66.15)
-VSS    1.70%, 11.9 mV           1.75%, 12.3 mV            _159005_ (243.297, 66.42)
-=====  =======================  ========================  =================================
+=====  =========================  ==============================
+Rail   Sign-off run 11, run 022   Worst node, sign-off run 11
+=====  =========================  ==============================
+VDD    1.31%, 9.2 mV              clock_macro_5 (90.99, 66.15)
+VSS    1.28%, 9.0 mV              clock_macro_5 (90.99, 66.42)
+=====  =========================  ==============================
 
 The block's drop and the top level's drop to the M9 straps add, so the limit
-of 2% per rail is shared between them. On sign-off run 10 VDD leaves 0.59%
-to the top level and VSS 0.25%. The worst nodes of both rails lie at the
-upper edge of the register files' row, near (240, 66.3 um) in run 020.
+of 2% per rail is shared between them. On sign-off run 11 VDD leaves 0.69%
+to the top level and VSS 0.72%. The worst node of both rails is the BUFx24
+that clocks register file slice 2 of bank 0, at the upper edge of the
+register files' row (run 022).
 
 7 Reserved M7 tracks
 ====================
 
 One M7 track in three is kept free across the whole block for the GPU's
 crossing buses. The tracks are given in the following table, in um from the
-block's origin (run 020).
+block's origin (run 022).
 
 ==============================  ==========================
 Quantity                        Value
@@ -362,9 +375,10 @@ the routed DEF and the abstract. The crossing check places the abstract in a
 small top level on such a position, draws a straight M7 wire across it on
 every reserved track and one on an unreserved track, and runs the router's
 rule check, which must find nothing on the first and a short on the second.
-On run 020's final DEF and abstract they give the following lines. The stock
-abstract writer, which obstructs every layer in use, fails both, with 0 of
-1,547 tracks open and 1,547 shorts (run 010).
+On run 022's final DEF and abstract they give the following lines. An
+abstract from the stock writer, which obstructs every layer in use, fails
+both (0 of 1,547 tracks open and 1,547 shorts in run 010), so the top level
+must use the abstract among the views.
 
 ::
 
@@ -400,8 +414,8 @@ of 5%, and figures that rest on them are estimates.
 ``make views`` writes the views into build/views from the final stage's
 database, and build/views/MANIFEST.txt names the commit, the run and the run
 folder that made each, with its size and checksum. None of them is committed.
-The views are given in the following table. Those of run 020 were made by
-``make signoff`` in a clean clone of commit 14eb580, whose first step is
+The views are given in the following table. Those of run 022 were made by
+``make signoff`` in a clean clone of commit c9be435, whose first step is
 ``make final views``, so their manifest names that commit and leaves the run
 unnamed.
 
@@ -440,26 +454,29 @@ one of them.
 10 Open items and limits
 ========================
 
-Sign-off run 10, the whole sign-off run on run 020, gave SIGNOFF PASS: 28
+Sign-off run 11, the whole sign-off run on run 022, gave SIGNOFF PASS: 28
 checks passed and 6 had nothing to judge. Every project check passed on the
-same database, and the pending list is empty. The project's clock layer check
-gives the following line on run 020's final DEF.
+same database, and the pending list is empty. The project's clock layer and
+clock transition checks give the following lines on run 022's final
+database.
 
 ::
 
-    clock_layers: 100.00 % of 47402.5 um on M5-M7, 0 segments off it, 0 nets unrouted: pass
+    clock_layers: 100.00 % of 43633.0 um on M5-M7, 0 segments off it, 0 nets unrouted: pass
+    clock_transition: SS 57.40 ps (clkbuf_1_0_0__039467_/A, 0 over); TT 55.10 ps (clkbuf_1_0_0__039467_/A, 0 over); FF 55.40 ps (clkbuf_leaf_0__039381_/A, 0 over); 0 clock-net pins over the limit: pass
 
 The sign-off run under the release bars has not been run on this layout yet.
-Release 1.0 (commit b12375e, sign-off runs 8 and 9) had 88.00% of its clock
-wire on M5 to M7.
 
-Some margins are thin, and the top level should know them. The clk_core port
-registers stand up to 42.1 ps off their mean against 43.5 ps (sign-off run
-10, at FF), so a change to the block's clock tree or its clock-slew buffers
-can use up the 1.4 ps. Hold at FF is +2.3 ps, and VSS leaves 0.25% of the 2%
-drop to the top level. Flat timing at a top level may read hold inside a
-block a few picoseconds worse than the block alone, which this margin does
-not cover.
+Some margins are thin, and the top level should know them. Hold at FF is
++8.5 ps and setup at SS +13.7 ps (sign-off run 11). Flat timing at a top
+level may read hold inside a block a few picoseconds worse than the block
+alone, which the hold margin covers only in part. The worst clock-net pin
+stands at 57.40 ps at SS against the 60 ps limit (run 022), so a change to
+the block's clock tree or its clock-slew buffers can use up the 2.6 ps. A top
+level that balanced its port registers to run 018's mean keeps 4.1 ps of the
+25 ps at SS (section 4.1). The clk_core port registers stand up to 17.0 ps
+off their mean against 43.5 ps, and the drop leaves 0.69% of the 2% to the
+top level on VDD and 0.72% on VSS (sign-off run 11), so neither is thin.
 
 The views have two further limits. Their minimum-RC parasitics equal the
 maximum ones, because the kit has one set of extraction rules (section 9).
