@@ -465,7 +465,8 @@ database.
     clock_layers: 100.00 % of 43633.0 um on M5-M7, 0 segments off it, 0 nets unrouted: pass
     clock_transition: SS 57.40 ps (clkbuf_1_0_0__039467_/A, 0 over); TT 55.10 ps (clkbuf_1_0_0__039467_/A, 0 over); FF 55.40 ps (clkbuf_leaf_0__039381_/A, 0 over); 0 clock-net pins over the limit: pass
 
-The sign-off run under the release bars has not been run on this layout yet.
+The sign-off run under the release bars on the same layout, sign-off run 12,
+gave SIGNOFF PASS (29 passed), and commit c9be435 is release 1.1.
 
 Some margins are thin, and the top level should know them. Hold at FF is
 +8.5 ps and setup at SS +13.7 ps (sign-off run 11). Flat timing at a top

@@ -101,10 +101,12 @@ the entries' bits more tightly. The mean insertion moved 11.9 ps earlier at
 SS and 1.7 ps at FF, mostly from the trunk buffer beside the clk_core pin;
 the integration notes give the tolerance.
 
-Not checked
------------
+Release and what was not checked
+--------------------------------
 
-The sign-off run under the release bars was started on the same clone after
-this run (release 1.1); its result is recorded only if it ended before the
-landing. The top level has not used the views, and the abstract has no
+Sign-off run 12, ``signoff run signoff/copy_seq.toml -j 6 --release`` on the
+same clone after sign-off run 11, compared its figures with that record and
+ended ``SIGNOFF PASS copy_seq: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`` (runs/signoff_run12_release_excerpt.txt), so commit
+c9be435 is release 1.1. The top level has not used the views, and the abstract has no
 antenna data.

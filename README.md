@@ -18,8 +18,14 @@ a clean clone of commit c9be435 and ran the whole sign-off on it (sign-off
 run 11), which gave **SIGNOFF PASS** (28 checks passed, 6 had nothing to
 judge; runs/022_closing_rebuild, runs/signoff_run11_excerpt.txt). Every
 project check passed on the same database, including every clock-net pin
-within 60 ps at SS, TT and FF, and `signoff/pending` is empty. No release is
-named on run 022.
+within 60 ps at SS, TT and FF, and `signoff/pending` is empty.
+
+**Release 1.1 is commit c9be435** (the repository holds no tag): on the same
+clone, the sign-off run under the release bars, compared with the figures
+that sign-off run 11 recorded (runs/signoff.csv), gave SIGNOFF PASS (sign-off
+run 12, runs/signoff_run12_release_excerpt.txt). It is rebuilt by checking
+out commit c9be435, copying runs/signoff.csv of this commit beside it, and
+running `SIGNOFF_CORES=6 make release`.
 
 **Release 1.0 is commit b12375e** (the repository holds no tag): from a clean
 clone of it, `make signoff` gave SIGNOFF PASS (sign-off run 8), and the
